@@ -1,0 +1,50 @@
+// -----------------------------------------------------------------------------
+// fakeram7_64x256.sv: simulation model of the 64x256 single-port SRAM
+// -----------------------------------------------------------------------------
+
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] mem [0:63];
+
+  // Fault injection for BIST tests
+  // A run given +macro_fault=PATH makes bit 0 of this instance stuck at 1
+  // when the instance's hierarchical name ends with PATH. Escapes and
+  // spaces of netlist names are dropped before the comparison.
+  string fault_path;
+  string own_path;
+  string clean_path;
+  logic  stuck;
+
+  initial begin
+    stuck = 1'b0;
+    if ($value$plusargs("macro_fault=%s", fault_path)) begin
+      own_path = $sformatf("%m");
+      clean_path = "";
+      for (int index = 0; index < own_path.len(); index++) begin
+        if (own_path[index] != "\\" && own_path[index] != " ") begin
+          clean_path = {clean_path, own_path.substr(index, index)};
+        end
+      end
+      if (clean_path.len() >= fault_path.len()) begin
+        stuck = (clean_path.substr(clean_path.len() - fault_path.len(), clean_path.len() - 1) == fault_path);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in | {255'b0, stuck};
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule

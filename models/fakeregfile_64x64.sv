@@ -1,0 +1,57 @@
+// -----------------------------------------------------------------------------
+// fakeregfile_64x64.sv: simulation model of the 64x64 two-port register file
+// -----------------------------------------------------------------------------
+
+module fakeregfile_64x64 (
+  output logic [63:0] rdata_out,
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] mem [0:63];
+
+  // Fault injection for BIST tests
+  // A run given +macro_fault=PATH makes bit 0 of this instance stuck at 1
+  // when the instance's hierarchical name ends with PATH. Escapes and
+  // spaces of netlist names are dropped before the comparison.
+  string fault_path;
+  string own_path;
+  string clean_path;
+  logic  stuck;
+
+  initial begin
+    stuck = 1'b0;
+    if ($value$plusargs("macro_fault=%s", fault_path)) begin
+      own_path = $sformatf("%m");
+      clean_path = "";
+      for (int index = 0; index < own_path.len(); index++) begin
+        if (own_path[index] != "\\" && own_path[index] != " ") begin
+          clean_path = {clean_path, own_path.substr(index, index)};
+        end
+      end
+      if (clean_path.len() >= fault_path.len()) begin
+        stuck = (clean_path.substr(clean_path.len() - fault_path.len(), clean_path.len() - 1) == fault_path);
+      end
+    end
+  end
+
+  // A read of a word written on the same edge returns the old word
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= ((mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in)) | {63'b0, stuck};
+    end
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,30 @@
+// -----------------------------------------------------------------------------
+// plog_reset_sync.sv: reset synchronizer with a test-mode bypass
+// -----------------------------------------------------------------------------
+
+module plog_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Asserted at once, released on the second edge. These are the only
+  // registers with an asynchronous reset, so they stay off the scan chains.
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Tester drives the reset pin directly
+  assign rst_out_n = test_mode ? rst_in_n : stage2;
+
+endmodule
