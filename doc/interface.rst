@@ -145,8 +145,8 @@ Port               Dir   Width Description
 ``tx_ready`` is driven from a register. The logger first registers the
 offered Begin or End and checks it against the state of the ID, and only then
 raises ``tx_ready`` for one cycle. A transfer therefore takes at least two
-cycles, and a Begin for an ID that is not yet free is never accepted (section
-4.5).
+cycles (three in the present design), and a Begin for an ID that is not yet
+free is never accepted (section 4.5).
 
 2.6 APB
 -------
@@ -200,8 +200,9 @@ Truncating      every slice has freed the entries and table ways of i.
                 The ID is then free
 =============== ===========================================================
 
-A Begin assigns the transaction the next 16-bit sequence number. Sequence
-numbers start at 0 after reset and increase by one for each accepted Begin.
+A Begin that opens a transaction assigns it the next 16-bit sequence number.
+Sequence numbers start at 0 after reset and increase by one for each Begin
+that opens a transaction. A Begin that is dropped (section 4.5) takes none.
 
 3.3 Stores
 ----------
@@ -534,7 +535,10 @@ core clock, the slices' macros in parallel. During the run ``STATUS.BIST_BUSY``
 is 1 and every ready and valid output is low. At its end, ``STATUS.BIST_DONE``
 is set, ``BIST_FAILn`` hold a 1 for each macro that failed, ``BIST_CYCLES`` holds
 the run's length in core cycles (at most 20,000), and the logger's state is as
-after a core reset, except that the registers keep their values.
+after a core reset, except that the registers keep their values and every log
+port keeps its credits. The memory controller is not reset around a BIST run,
+so credits that it has returned stay valid. ``STATUS.IDLE`` reads 0 during the
+run.
 
 10 Test modes
 =============
