@@ -296,7 +296,9 @@ Begin for an Open ID        Accepted and dropped, ``ERROR.BEGIN_OPEN`` set
 Begin for an ID that is     Not accepted (``tx_ready`` stays low) until the ID
 Ended, Released or          is free, then accepted
 Truncating
-End for an Open ID          Accepted, the ID is ended
+End for an Open ID          Accepted once region 4 has a line for its commit
+                            record (section 7.3), then the ID is ended. Until
+                            then ``tx_ready`` stays low
 End for any other ID        Accepted and dropped, ``ERROR.END_NOT_OPEN`` set
 =========================== ====================================================
 
@@ -486,6 +488,13 @@ carries heads that have passed every entry of T in every region. When that is
 the only thing that holds region 4's head, and no record is in flight, the
 logger writes a head record. A commit record therefore outlives every entry
 that recovery could still read.
+
+Region 4 cannot fill with records that wait for each other. Each End takes a
+line of region 4 for its commit record when it is accepted, in the order of
+acceptance, and one line is always kept free for a head record. Without the
+reservation, commit records of later transactions could fill region 4 while
+an earlier transaction's commit record waits for a line, and that
+transaction's entries would hold every slice's head.
 
 8 Resets
 ========

@@ -1,0 +1,165 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst: integration notes for the chip
+.. ----------------------------------------------------------------------------
+
+=====================================
+Matola-PLOG logger: integration notes
+=====================================
+
+1 Placement and abutment
+========================
+
+``plog`` is placed as one hard block between the four memory-side cache slices
+to its north and the routes to the memory controller on its south side. Its
+outline is a rectangle of 3:1, about 802 um by 267 um (estimate, Logger
+specification, section 8). The four slice partitions are placed in orientation
+R0 in a row along the north edge, and slice K lies directly under the pins of
+cache slice K. The cache slices must therefore be placed so that each one's
+store, release and writeback-done pins lie above its slice of the logger, and
+the wires between them run straight down.
+
+The block's edges carry the ports listed in this table.
+
+================  ============================================  ====================
+Edge              Ports                                         Partner
+================  ============================================  ====================
+North             ``stK_*``, ``rlK_*`` and ``wbK_*`` above      Cache slice K
+                  slice K
+South             ``lgK_*`` and ``akK_*`` under slice K,        Memory controller
+                  ``lg4_*`` and ``ak4_*`` at the centre
+West              ``tx_*``, ``apb_*``, ``apb_clk``, ``rst_n``,  Coherence agent,
+                  ``apb_rst_n``, ``scan_*``, ``test_mode``      APB, tester
+Southwest corner  ``clk``                                       Expander clock spine
+================  ============================================  ====================
+
+The log ports and their acknowledges leave on the south edge, because the
+memory controller lies across the die, and their budget allows for that route.
+The block's signals use M1 to M7, and its grid uses M8 and M9 with power pins
+on M9 straps. The port budgets that the chip must meet are given in the Logger
+specification, section 10.4.
+
+2 Clocks and resets
+===================
+
+The chip provides the clocks and resets listed in this table.
+
+==============  ==============================================================
+Signal          Provided as
+==============  ==============================================================
+``clk``         1.35 GHz (740 ps) from the expander's clock spine at the
+                southwest corner, 100 MHz during scan shift
+``apb_clk``     100 MHz, asynchronous to ``clk``. It is not used while
+                ``test_mode`` is 1
+``rst_n``       Active low, asserted asynchronously. The block synchronizes
+                its release
+``apb_rst_n``   Active low, asserted asynchronously. The block synchronizes
+                its release
+==============  ==============================================================
+
+The block's clock insertion from its pin is at most 650 ps, and its Liberty
+views carry the latency that the chip's tree balances against. Each reset must
+be held for at least its minimum length, alone or together with the other, as
+given in the Logger interface specification, section 8.
+
+The logger forgets all outstanding writes and releases at a core reset. Its
+partners must therefore reset this state together with ``rst_n``:
+
+- the memory controller's log-port, credit and acknowledge state for all
+  five log ports,
+- each cache slice's writeback-done state for the logger.
+
+Otherwise a credit or acknowledge for a write issued before the reset would be
+taken for a new one. An APB reset alone leaves the core running and its
+registers intact.
+
+3 Set-up
+========
+
+After a core reset, software sets the logger up in this order:
+
+1. Write ``REGIONr_BASE``, ``REGIONr_BASEHI`` and ``REGIONr_SIZE`` for
+   each region r from 0 to 4, with at least the sizes of the Logger interface
+   specification, section 5. The five regions lie in persistent memory and
+   must not overlap.
+2. Set ``CTRL.ENABLE``. The store and transaction channels open, and the
+   region registers become read-only.
+
+To move or resize a region, software clears ``CTRL.ENABLE``, waits until
+``STATUS.IDLE`` reads 1, writes the region registers and sets the enable again.
+After a power failure the log is read as the Logger specification, section 12,
+describes before the logger is enabled.
+
+The cache slices and the coherence agent must keep to the capacity contract of
+the Logger interface specification, section 5. Its line and set limits bind the
+agent and the cache slices together, the rule on held lines binds each cache
+slice, and the rule on End binds the agent. A partner that breaks the contract
+can hang the block.
+
+4 Memory BIST
+=============
+
+Memory BIST tests all 66 macros with March C- at the core clock, in mode mbist
+with ``test_mode`` at 0. A run is made over APB in these steps:
+
+1. Clear ``CTRL.ENABLE`` and wait until ``STATUS.IDLE`` reads 1.
+2. Write 1 to ``BIST_CTRL.START``. A start while the logger is enabled or
+   busy is refused and sets ``ERROR.BIST_REFUSED``.
+3. Poll ``STATUS`` until ``BIST_DONE`` is 1. The run takes at most 20,000
+   core cycles, and about 1,300 are planned.
+4. Read ``STATUS.BIST_PASS``, ``BIST_FAIL0`` to ``BIST_FAIL2`` and
+   ``BIST_CYCLES``. The fail bits are numbered by macro as in the Logger
+   interface specification, section 6.
+5. Set ``CTRL.ENABLE`` to resume traffic.
+
+During the run all ready and valid outputs are low, and the partners see no
+traffic. After it the logger's state is as after a core reset, while the
+registers keep their values, and the region positions restart at 0. The BIST
+record in the hand-off holds these values from the testbench's BIST run.
+
+5 Scan
+======
+
+The block has 72 scan chains, 8 in the top and 16 in each slice, on ``scan_in``
+and ``scan_out`` (Logger interface specification, section 2.1). The tester
+shifts all 72 together at 100 MHz on ``clk``, and the shift length is that of
+the longest chain. ``test_mode`` is static and held at 1 for the whole scan
+test, and ``scan_en`` is 1 to shift and 0 to capture.
+
+In ``test_mode`` the ``apb_clk`` domain is clocked from ``clk``, the reset
+synchronizers are bypassed and each macro's read data comes from a bypass
+register. Every chain then lies in the ``clk`` domain. The chain lengths of
+both levels, with the ratio of a top chain to a slice chain, are handed back
+with the views.
+
+6 Hand-off views
+================
+
+``make handoff`` builds the views of both levels from their routed databases
+and writes them to ``build/plog/views/`` and ``build/plog_slice/views/``. The
+chip uses the views of ``plog``, and the slice views are those that the top was
+built with. The files of a level are listed in this table, with ``LEVEL``
+standing for the level's name.
+
+============  ======================  ==========================================
+View          File                    Contents
+============  ======================  ==========================================
+Layout        ``LEVEL.gds``           GDS of the routed level, merged with the
+                                      macros and, at the top, the slices
+Abstract      ``LEVEL.lef``           Outline, pins and blockages
+Timing        ``LEVEL_slow.lib``      Liberty at SS, 0.63 V, 100 C
+Timing        ``LEVEL_fast.lib``      Liberty at FF, 0.77 V, 0 C
+Netlist       ``LEVEL.v``             Routed netlist with the scan chains
+                                      stitched
+Parasitics    ``LEVEL.spef``          Extracted parasitics of the routed level
+Constraints   ``LEVEL_func.sdc``      Mode func
+Constraints   ``LEVEL_mbist.sdc``     Mode mbist
+Constraints   ``LEVEL_shift.sdc``     Mode shift
+BIST record   ``bist.txt``            Pass/fail of each macro and the run length
+                                      in cycles
+Chains        ``chains.txt``          Length of each chain and the ratio of top
+                                      to slice
+============  ======================  ==========================================
+
+The README states whether each level has signed off. Where a level has not, its
+views come from the best routed database, and the README lists what is still
+open.
