@@ -9,7 +9,22 @@ module plog_clock_mux (
   output logic clk_out
 );
 
-  // test_mode is static in every mode, so the select never glitches
-  assign clk_out = test_mode ? test_clk : func_clk;
+  logic func_select;
+
+  // Kit cells, so that synthesis cannot add a consensus term that passes
+  // test_clk while test_mode is held at 0 by case analysis. test_mode is
+  // static in every mode, so the select never glitches.
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A (test_mode),
+    .Y (func_select)
+  );
+
+  AO22x1_ASAP7_75t_R u_mux (
+    .A1(test_clk),
+    .A2(test_mode),
+    .B1(func_clk),
+    .B2(func_select),
+    .Y (clk_out)
+  );
 
 endmodule

@@ -1,0 +1,94 @@
+# -----------------------------------------------------------------------------
+# plog_interfaces.sdc: top-level port budgets, crossings and derates
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Core clock interfaces
+# -----------------------------------------------------------------------------
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+proc input_budget {ps ports} {
+  set_input_delay {*}$::core -max $ps $ports
+  set_input_delay {*}$::core -min 0 $ports
+}
+
+proc output_budget {ps ports} {
+  set_output_delay {*}$::core -max $ps $ports
+  set_output_delay {*}$::core -min 0 $ports
+}
+
+# North: store channels
+input_budget  330 [get_ports {st*_valid st*_prior st*_data* st*_mask* st*_line* st*_id*}]
+output_budget 330 [get_ports st*_ready]
+
+# North: releases and writeback done
+output_budget 300 [get_ports {rl*_valid rl*_mask*}]
+input_budget  300 [get_ports {wb*_valid wb*_id*}]
+
+# South: log ports, credits and persist acknowledges
+output_budget 400 [get_ports {lg*_valid lg*_data* lg*_addr* lg*_tag*}]
+input_budget  400 [get_ports {lg*_credit ak*_valid ak*_tag*}]
+
+# West: transaction channel
+input_budget  370 [get_ports {tx_valid tx_end tx_id*}]
+output_budget 370 [get_ports tx_ready]
+
+# West: scan ports outside shift mode, where the tester leaves them idle
+input_budget  100 [get_ports {scan_in* scan_en}]
+output_budget 100 [get_ports scan_out*]
+
+# -----------------------------------------------------------------------------
+# APB clock interface
+# -----------------------------------------------------------------------------
+
+set apb [at_mean_arrival apb_clk]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+set_input_delay  {*}$apb -max 4000 $apb_inputs
+set_input_delay  {*}$apb -min 0    $apb_inputs
+set_output_delay {*}$apb -max 4000 $apb_outputs
+set_output_delay {*}$apb -min 0    $apb_outputs
+
+# -----------------------------------------------------------------------------
+# Crossings and asynchronous inputs
+# -----------------------------------------------------------------------------
+
+# APB to core: the request passes a two-stage synchronizer, and the address,
+# write data and direction are held until it has been seen. One core period
+# bounds them all, so the held words settle before the synchronized request.
+set_max_delay 740 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk] ;# hold is meaningless across asynchronous clocks
+
+# Core to APB: the acknowledge, the read data it qualifies and the core reset
+# state, all bounded to one core period like the other direction
+set_max_delay 740 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk] ;# hold is meaningless across asynchronous clocks
+
+# Both resets clear their synchronizers at once and are released by a clock
+# edge inside, so only the wire to the synchronizer is bounded
+set_max_delay 740 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
+set_false_path -hold -from [get_ports {rst_n apb_rst_n}] ;# asynchronous assertion, no hold relation
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The macros have only a typical view, so they carry twice the margin
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]

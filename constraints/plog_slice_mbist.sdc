@@ -1,0 +1,27 @@
+# -----------------------------------------------------------------------------
+# plog_slice_mbist.sdc: slice partition, memory BIST mode
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+
+create_clock -name clk -period 740 [get_ports clk]
+set_clock_uncertainty -setup 22 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# -----------------------------------------------------------------------------
+# BIST running
+# -----------------------------------------------------------------------------
+
+# Test mode off, so the BIST compare sees real read data
+set_case_analysis 0 [get_ports test_mode]
+
+# Scan enable low, so every scan flop captures its functional input
+set_case_analysis 0 [get_ports scan_en]
+
+# BIST busy: its inverting output (QN) low selects the BIST port of every
+# wrapper, so the March paths into the macros are timed at the core clock
+set_case_analysis 0 [get_pins u_bist.u_march.busy*/QN]
+
+source constraints/plog_slice_interfaces.sdc

@@ -1,0 +1,93 @@
+{
+  "top": "plog",
+  "files": [
+    "rtl/plog_pkg.sv",
+    "rtl/plog_sync.sv",
+    "rtl/plog_reset_sync.sv",
+    "rtl/plog_clock_gate.sv",
+    "rtl/plog_clock_mux.sv",
+    "rtl/plog_crc32c.sv",
+    "rtl/plog_sram_64x256.sv",
+    "rtl/plog_regfile.sv",
+    "rtl/plog_march.sv",
+    "rtl/plog_slice_bist.sv",
+    "rtl/plog_intake.sv",
+    "rtl/plog_coalescer.sv",
+    "rtl/plog_log_buffer.sv",
+    "rtl/plog_drain.sv",
+    "rtl/plog_txn_state.sv",
+    "rtl/plog_slice.sv",
+    "rtl/plog_txn_channel.sv",
+    "rtl/plog_txn_tracker.sv",
+    "rtl/plog_txn_table.sv",
+    "rtl/plog_commit.sv",
+    "rtl/plog_apb.sv",
+    "rtl/plog_regs.sv",
+    "rtl/plog_bist.sv",
+    "rtl/plog.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.74,
+      "target_ns": 0.74
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "plog_tb",
+    "files": [
+      "models/fakeram7_64x256.sv",
+      "models/fakeregfile_128x64.sv",
+      "models/fakeregfile_64x64.sv",
+      "tb/plog_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/plog_model.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "plog_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/plog_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

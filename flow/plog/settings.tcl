@@ -1,0 +1,87 @@
+# -----------------------------------------------------------------------------
+# settings.tcl: layout settings of the logger top level
+# -----------------------------------------------------------------------------
+
+set hardened_blocks        {plog_slice}
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+set block_aspect           3.0
+set core_margin            1.08
+set slice_channel          10.0
+set slice_grid_x           0.432
+set slice_grid_y           4.32
+set row_height             0.27
+set site_width             0.054
+
+# -----------------------------------------------------------------------------
+# Macros and groups
+# -----------------------------------------------------------------------------
+
+set macro_halo             1.08
+set file_macro_channel     3.24
+set west_group_width       120.0
+set centre_group_width     240.0
+set west_group_pattern     {^u_(apb|regs|txn_channel|bist|reset_sync|apb_reset_sync)[./]}
+set centre_group_pattern   {^u_(txn_tracker|commit|txn_table)[./]}
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+set pin_layer_vertical     M5
+set pin_layer_horizontal   M4
+set pin_min_pitch          0.096
+set centre_port_span       90.0
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+set rail_width             0.018
+set strap_m5_width         0.12
+set strap_m5_pitch         4.32
+set strap_m6_width         0.288
+set strap_m6_pitch         8.64
+set strap_m7_width         0.544
+set strap_m7_pitch         10.8
+set strap_m8_width         1.6
+set strap_m8_pitch         21.6
+set strap_m9_width         1.6
+set strap_m9_pitch         21.6
+set power_pin_layer        M9
+set macro_strap_m5_pitch   2.16
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+set min_routing_layer      M2
+set max_routing_layer      M7
+set min_clock_layer        M4
+set max_clock_layer        M7
+set clock_wire_layer       M5
+
+# -----------------------------------------------------------------------------
+# Taps
+# -----------------------------------------------------------------------------
+
+set tap_cell               TAPCELL_ASAP7_75t_R
+set tap_distance           25
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set scan_chains            8
+set scan_balance           0.05
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_density          0.60
+set setup_margin           0
+set dont_use_cells         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}

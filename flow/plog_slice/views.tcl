@@ -1,0 +1,66 @@
+# -----------------------------------------------------------------------------
+# views.tcl: slice abstract and timing view for the top
+# -----------------------------------------------------------------------------
+
+source flow/lib/setup.tcl
+
+# One corner per session, because a session with several corners writes the
+# slow clock-to-output into the fast view and hides hold misses at the top
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set kit_corner [dict get {slow SS fast FF typical TT} $corner]
+
+# The latest stage that has been written
+foreach stage {finish route cts place} {
+  if {[file exists $build/$stage.odb]} {
+    break
+  }
+}
+puts "Views: $level $corner corner from $stage"
+
+set views $build/views
+file mkdir $views
+
+# -----------------------------------------------------------------------------
+# Database and constraints
+# -----------------------------------------------------------------------------
+
+read_libraries $kit_corner
+read_db $build/$stage.odb
+
+# Without set_driving_cell, or every arc of the model carries the clock
+# port's driver (25 ps) and the top reads hold too optimistically
+set source_sdc [open $build/synth/synth.sdc]
+set views_sdc [open $views/views_$corner.sdc w]
+foreach line [split [read $source_sdc] "\n"] {
+  if {![string match "*set_driving_cell*" $line]} {
+    puts $views_sdc $line
+  }
+}
+close $source_sdc
+close $views_sdc
+read_sdc $views/views_$corner.sdc
+set_wire_values
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+
+if {$stage in {cts route finish}} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage in {route finish}} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+
+write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+if {$corner == "slow"} {
+  # Layers M1 to M6 are closed over the whole slice, and the top routes over
+  # it on M7 and above
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+}

@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# flow_gate.py: fail a flow stage on faults that pending does not list
+# -----------------------------------------------------------------------------
+"""Read a stage's gate figures and constraint checks and compare them with
+signoff/pending. Exit 1 on any fault that is not listed, and on any file or
+line that cannot be read."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+CHECK_LINE = re.compile(r"^Warning: There (?:is|are) (\d+) (.+?)\.?$")
+GATE_LINE = re.compile(r"^(\w+) (-?[0-9.eE+-]+)$")
+
+
+def pending_keys(path):
+    keys = set()
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--stage", required=True)
+    parser.add_argument("--reports", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    reports = Path(args.reports)
+    gate_file = reports / f"{args.stage}.gate"
+    checks_file = reports / f"{args.stage}.checks"
+    listed = pending_keys(args.pending) if Path(args.pending).exists() else set()
+    faults = []
+
+    # Timing figures
+    figures = {}
+    for line in gate_file.read_text().splitlines():
+        match = GATE_LINE.match(line.strip())
+        if not match:
+            sys.exit(f"flow gate: unparsed line in {gate_file}: {line!r}")
+        figures[match.group(1)] = float(match.group(2))
+    if "setup_slack_ps" not in figures:
+        sys.exit(f"flow gate: no setup_slack_ps in {gate_file}")
+    if figures["setup_slack_ps"] < 0:
+        faults.append(("setup_slack", f"worst setup slack {figures['setup_slack_ps']:.1f} ps"))
+
+    # Constraint checks: unconstrained endpoints, missing delays, unmatched names
+    for line in checks_file.read_text().splitlines():
+        match = CHECK_LINE.match(line.strip())
+        if match:
+            kind = re.sub(r"[^a-z]+", "_", match.group(2).lower()).strip("_")
+            faults.append((kind, f"{match.group(1)} {match.group(2)}"))
+        elif line.startswith("Warning:") or line.startswith("Error:"):
+            faults.append(("check", line.strip()))
+
+    failed = 0
+    for kind, text in faults:
+        key = f"flow_{args.level}_{args.stage}_{kind}"
+        state = "pending" if key in listed else "FAIL"
+        failed += state == "FAIL"
+        print(f"{state:8s} {key:50s} {text}")
+    print(f"flow gate {args.level} {args.stage}: {len(faults) - failed} listed, {failed} unlisted")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
