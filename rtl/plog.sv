@@ -147,8 +147,6 @@ module plog
   // add their own stage B, so every register leaves reset on the same edge.
   logic [N_SLICE-1:0] slice_rst_n;
   logic               strip_rst_a_n;
-  logic               rst_b_n;
-  logic               logic_rst_n;
   logic               bist_hold;
 
   always_ff @(posedge clk) begin
@@ -156,11 +154,31 @@ module plog
     strip_rst_a_n <= rst_sync_n;
   end
 
-  // Stage B of the strip. The logic behind the ports is also held in reset
-  // by a BIST run, while the registers and the port credits are not.
+  // Stage B of the strip, one copy for each unit, each driving a local
+  // tree. A single register cannot reach the whole strip in one cycle.
+  // BIST holds the unit logic in reset, but not the registers, the BIST
+  // controller or the port credits. Keep the name rst_b_n, because sign-off
+  // finds its crossing into the APB domain by that name.
+  logic                rst_b_n;
+  logic                rst_b_bist_n;
+  logic                rst_b_channel_n;
+  logic                rst_b_tracker_n;
+  logic                rst_b_commit_n;
+  logic                rst_b_commit_port_n;
+  logic                rst_b_status_n;
+  logic [N_SLICE-1:0]  rst_b_strip_port_n;
+  logic [N_SLICE-1:0]  rst_b_strip_report_n;
+
   always_ff @(posedge clk) begin
-    rst_b_n     <= strip_rst_a_n;
-    logic_rst_n <= strip_rst_a_n && !bist_hold;
+    rst_b_n              <= strip_rst_a_n;
+    rst_b_bist_n         <= strip_rst_a_n;
+    rst_b_commit_port_n  <= strip_rst_a_n;
+    rst_b_strip_port_n   <= {N_SLICE{strip_rst_a_n}};
+    rst_b_channel_n      <= strip_rst_a_n && !bist_hold;
+    rst_b_tracker_n      <= strip_rst_a_n && !bist_hold;
+    rst_b_commit_n       <= strip_rst_a_n && !bist_hold;
+    rst_b_status_n       <= strip_rst_a_n && !bist_hold;
+    rst_b_strip_report_n <= {N_SLICE{strip_rst_a_n && !bist_hold}};
   end
 
   logic apb_domain_clk;
@@ -203,13 +221,8 @@ module plog
   logic [N_SLICE-1:0][SLICE_MACROS-1:0]  slice_bist_fail;
   logic [N_SLICE-1:0][SLICE_CHAINS-1:0]  slice_scan_out;
 
-  // The top keeps no use for these: the commit port measures each region
-  // by the lines written through its strip register instead of the End
-  // bound, and the BIST run ends on the done pulses.
+  // The BIST run ends on the done pulses, so the busy flags go unused
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [N_SLICE-1:0]                    slice_ended_valid;
-  logic [N_SLICE-1:0][ID_W-1:0]          slice_ended_id;
-  logic [N_SLICE-1:0][POS_W-1:0]         slice_ended_bound;
   logic [N_SLICE-1:0]                    slice_bist_busy;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -297,9 +310,11 @@ module plog
     .trk_begin_seq       (begin_seq),
     .trk_end_valid       (end_valid),
     .trk_end_id          (end_id),
-    .trk_ended_valid     (slice_ended_valid[0]),
-    .trk_ended_id        (slice_ended_id[0]),
-    .trk_ended_bound     (slice_ended_bound[0]),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .trk_ended_valid     (),
+    .trk_ended_id        (),
+    .trk_ended_bound     (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .trk_done_valid      (slice_done_valid[0]),
     .trk_done_mask       (slice_done_mask[0]),
     .trk_release_valid   (release_valid_q[0]),
@@ -353,9 +368,11 @@ module plog
     .trk_begin_seq       (begin_seq),
     .trk_end_valid       (end_valid),
     .trk_end_id          (end_id),
-    .trk_ended_valid     (slice_ended_valid[1]),
-    .trk_ended_id        (slice_ended_id[1]),
-    .trk_ended_bound     (slice_ended_bound[1]),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .trk_ended_valid     (),
+    .trk_ended_id        (),
+    .trk_ended_bound     (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .trk_done_valid      (slice_done_valid[1]),
     .trk_done_mask       (slice_done_mask[1]),
     .trk_release_valid   (release_valid_q[1]),
@@ -409,9 +426,11 @@ module plog
     .trk_begin_seq       (begin_seq),
     .trk_end_valid       (end_valid),
     .trk_end_id          (end_id),
-    .trk_ended_valid     (slice_ended_valid[2]),
-    .trk_ended_id        (slice_ended_id[2]),
-    .trk_ended_bound     (slice_ended_bound[2]),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .trk_ended_valid     (),
+    .trk_ended_id        (),
+    .trk_ended_bound     (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .trk_done_valid      (slice_done_valid[2]),
     .trk_done_mask       (slice_done_mask[2]),
     .trk_release_valid   (release_valid_q[2]),
@@ -465,9 +484,11 @@ module plog
     .trk_begin_seq       (begin_seq),
     .trk_end_valid       (end_valid),
     .trk_end_id          (end_id),
-    .trk_ended_valid     (slice_ended_valid[3]),
-    .trk_ended_id        (slice_ended_id[3]),
-    .trk_ended_bound     (slice_ended_bound[3]),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .trk_ended_valid     (),
+    .trk_ended_id        (),
+    .trk_ended_bound     (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .trk_done_valid      (slice_done_valid[3]),
     .trk_done_mask       (slice_done_mask[3]),
     .trk_release_valid   (release_valid_q[3]),
@@ -498,22 +519,24 @@ module plog
   // Log port boundary, credits and acknowledges. These keep running
   // through a BIST run, in which the slices write nothing.
   always_ff @(posedge clk) begin
-    if (!rst_b_n) begin
-      lg_valid_q <= '0;
-      lg_data_q  <= '0;
-      lg_addr_q  <= '0;
-      lg_tag_q   <= '0;
-      credit_q   <= '0;
-      ak_valid_q <= '0;
-      ak_tag_q   <= '0;
-    end else begin
-      lg_valid_q <= slice_lg_valid;
-      lg_data_q  <= slice_lg_data;
-      lg_addr_q  <= slice_lg_addr;
-      lg_tag_q   <= slice_lg_tag;
-      credit_q   <= lg_credit_in;
-      ak_valid_q <= ak_valid_in;
-      ak_tag_q   <= ak_tag_in;
+    for (int slice = 0; slice < N_SLICE; slice++) begin
+      if (!rst_b_strip_port_n[slice]) begin
+        lg_valid_q[slice] <= 1'b0;
+        lg_data_q[slice]  <= '0;
+        lg_addr_q[slice]  <= '0;
+        lg_tag_q[slice]   <= '0;
+        credit_q[slice]   <= 1'b0;
+        ak_valid_q[slice] <= 1'b0;
+        ak_tag_q[slice]   <= '0;
+      end else begin
+        lg_valid_q[slice] <= slice_lg_valid[slice];
+        lg_data_q[slice]  <= slice_lg_data[slice];
+        lg_addr_q[slice]  <= slice_lg_addr[slice];
+        lg_tag_q[slice]   <= slice_lg_tag[slice];
+        credit_q[slice]   <= lg_credit_in[slice];
+        ak_valid_q[slice] <= ak_valid_in[slice];
+        ak_tag_q[slice]   <= ak_tag_in[slice];
+      end
     end
   end
 
@@ -536,36 +559,38 @@ module plog
 
   // Tracker reports and release path
   always_ff @(posedge clk) begin
-    if (!logic_rst_n) begin
-      done_valid_q       <= '0;
-      done_mask_q        <= '0;
-      wb_valid_q         <= '0;
-      wb_id_q            <= '0;
-      trunc_done_valid_q <= '0;
-      trunc_done_mask_q  <= '0;
-      idle_q             <= '0;
-      head_q             <= '0;
-      stall_q            <= '0;
-      error_q            <= '0;
-      release_valid_q    <= '0;
-      release_mask_q     <= '0;
-      trunc_valid_q      <= '0;
-      trunc_mask_q       <= '0;
-    end else begin
-      done_valid_q       <= slice_done_valid;
-      done_mask_q        <= slice_done_mask;
-      wb_valid_q         <= slice_wb_valid;
-      wb_id_q            <= slice_wb_id;
-      trunc_done_valid_q <= slice_trunc_done_valid;
-      trunc_done_mask_q  <= slice_trunc_done_mask;
-      idle_q             <= slice_idle;
-      head_q             <= slice_head;
-      stall_q            <= slice_stall;
-      error_q            <= slice_error;
-      release_valid_q    <= {N_SLICE{release_valid}};
-      release_mask_q     <= {N_SLICE{release_mask}};
-      trunc_valid_q      <= {N_SLICE{trunc_valid}};
-      trunc_mask_q       <= {N_SLICE{trunc_mask}};
+    for (int slice = 0; slice < N_SLICE; slice++) begin
+      if (!rst_b_strip_report_n[slice]) begin
+        done_valid_q[slice]       <= 1'b0;
+        done_mask_q[slice]        <= '0;
+        wb_valid_q[slice]         <= 1'b0;
+        wb_id_q[slice]            <= '0;
+        trunc_done_valid_q[slice] <= 1'b0;
+        trunc_done_mask_q[slice]  <= '0;
+        idle_q[slice]             <= 1'b0;
+        head_q[slice]             <= '0;
+        stall_q[slice]            <= 1'b0;
+        error_q[slice]            <= '0;
+        release_valid_q[slice]    <= 1'b0;
+        release_mask_q[slice]     <= '0;
+        trunc_valid_q[slice]      <= 1'b0;
+        trunc_mask_q[slice]       <= '0;
+      end else begin
+        done_valid_q[slice]       <= slice_done_valid[slice];
+        done_mask_q[slice]        <= slice_done_mask[slice];
+        wb_valid_q[slice]         <= slice_wb_valid[slice];
+        wb_id_q[slice]            <= slice_wb_id[slice];
+        trunc_done_valid_q[slice] <= slice_trunc_done_valid[slice];
+        trunc_done_mask_q[slice]  <= slice_trunc_done_mask[slice];
+        idle_q[slice]             <= slice_idle[slice];
+        head_q[slice]             <= slice_head[slice];
+        stall_q[slice]            <= slice_stall[slice];
+        error_q[slice]            <= slice_error[slice];
+        release_valid_q[slice]    <= release_valid;
+        release_mask_q[slice]     <= release_mask;
+        trunc_valid_q[slice]      <= trunc_valid;
+        trunc_mask_q[slice]       <= trunc_mask;
+      end
     end
   end
 
@@ -574,7 +599,7 @@ module plog
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!logic_rst_n) begin
+    if (!rst_b_channel_n) begin
       run_enable <= 1'b0;
     end else begin
       run_enable <= ctrl_enable;
@@ -588,10 +613,11 @@ module plog
   logic            error_end_not_open;
   logic            free_valid;
   logic [N_ID-1:0] free_mask;
+  logic            end_room;
 
   plog_txn_channel u_txn_channel (
     .clk               (clk),
-    .rst_n             (logic_rst_n),
+    .rst_n             (rst_b_channel_n),
     .enable            (run_enable),
     .tx_valid          (tx_valid),
     .tx_ready          (tx_ready),
@@ -599,6 +625,7 @@ module plog
     .tx_id             (tx_id),
     .free_valid        (free_valid),
     .free_mask         (free_mask),
+    .end_room          (end_room),
     .cmd_begin         (cmd_begin),
     .cmd_end           (cmd_end),
     .cmd_id            (cmd_id),
@@ -617,7 +644,7 @@ module plog
 
   plog_txn_tracker u_txn_tracker (
     .clk                (clk),
-    .rst_n              (logic_rst_n),
+    .rst_n              (rst_b_tracker_n),
     .cmd_begin          (cmd_begin),
     .cmd_end            (cmd_end),
     .cmd_id             (cmd_id),
@@ -664,8 +691,8 @@ module plog
 
   plog_commit u_commit (
     .clk                 (clk),
-    .rst_n               (logic_rst_n),
-    .port_rst_n          (rst_b_n),
+    .rst_n               (rst_b_commit_n),
+    .port_rst_n          (rst_b_commit_port_n),
     .region_base         (region_base[4]),
     .region_size         (region_size[4]),
     .slice_size          (region_size[3:0]),
@@ -680,6 +707,8 @@ module plog
     .id_generation       (id_generation),
     .commit_ack_valid    (commit_ack_valid),
     .commit_ack_id       (commit_ack_id),
+    .end_reserve         (cmd_end),
+    .end_room            (end_room),
     .lg_valid            (lg4_valid),
     .lg_data             (lg4_data),
     .lg_addr             (lg4_addr),
@@ -737,7 +766,7 @@ module plog
 
   plog_bist u_bist (
     .clk           (clk),
-    .rst_n         (rst_b_n),
+    .rst_n         (rst_b_bist_n),
     .start         (bist_start),
     .busy          (bist_busy),
     .hold          (bist_hold),
@@ -793,7 +822,7 @@ module plog
   logic [6:0] error_set;
 
   always_ff @(posedge clk) begin
-    if (!logic_rst_n) begin
+    if (!rst_b_status_n) begin
       status_idle <= 1'b0;
       error_set   <= '0;
     end else begin

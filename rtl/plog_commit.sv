@@ -29,6 +29,10 @@ module plog_commit
   output logic                           commit_ack_valid,
   output logic [ID_W-1:0]                commit_ack_id,
 
+  // Region 4 lines for accepted Ends
+  input  logic                           end_reserve,
+  output logic                           end_room,
+
   // Log port 4
   output logic                           lg_valid,
   output logic [LINE_W-1:0]              lg_data,
@@ -144,6 +148,7 @@ module plog_commit
   logic [6:0]                         ring_filled;
   logic [6:0]                         ring_read;
   logic [6:0]                         ring_count;
+  logic [6:0]                         lines_used;
 
   logic [FLIGHT-1:0]                  flight_valid;
   logic [FLIGHT-1:0]                  flight_head;
@@ -186,9 +191,9 @@ module plog_commit
   assign flight_full = &flight_valid;
   assign can_issue   = (credit_count != '0) && !flight_full;
 
-  // A head record always finds a ring slot, because commit records leave one
-  assign commit_pick = can_issue && (|pending) && (ring_count < 7'd63);
-  assign head_pick   = can_issue && !commit_pick && head_wanted && (ring_count < 7'd64);
+  // A released transaction already holds a reserved line
+  assign commit_pick = can_issue && (|pending) && (ring_count < 7'd64);
+  assign head_pick   = can_issue && !commit_pick && head_wanted && (lines_used < 7'd64);
   assign issue       = commit_pick || head_pick;
 
   always_comb begin
@@ -553,6 +558,30 @@ module plog_commit
     end else if (retire) begin
       ring_read <= ring_read + 7'd1;
       head      <= (head >= region_last) ? '0 : head + 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Region 4 reservations
+  // ---------------------------------------------------------------------------
+
+  // Every accepted End reserves a line, which its commit record takes over
+  // when issued. Ends may take all lines but one, and the last is left for a
+  // head record. Without it, commit records waiting on the heads could fill
+  // the ring, and no head record could be written to retire them.
+  logic [6:0] reserved;
+  logic [6:0] lines_next;
+
+  assign lines_used = ring_count + reserved;
+  assign lines_next = lines_used + 7'(end_reserve) + 7'(head_pick) - 7'(retire);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= '0;
+      end_room <= 1'b0;
+    end else begin
+      reserved <= reserved + 7'(end_reserve) - 7'(commit_pick);
+      end_room <= (lines_next < 7'd63);
     end
   end
 

@@ -19,6 +19,9 @@ module plog_txn_channel
   input  logic            free_valid,
   input  logic [N_ID-1:0] free_mask,
 
+  // A region 4 line is free for another End
+  input  logic            end_room,
+
   // Accepted commands
   output logic            cmd_begin,
   output logic            cmd_end,
@@ -72,10 +75,13 @@ module plog_txn_channel
   // The offer seen while tx_ready is high is the one being transferred
   assign decide = offer_valid && !tx_ready && enable_q;
 
-  // A Begin for an ID that has ended and is not yet free waits here
-  assign accept    = decide && (offer_end || offer_free || offer_open);
+  // A Begin for an ID that has ended and is not yet free waits here, and so
+  // does an End for an open ID until region 4 has a line for its record.
+  // end_room shows an accepted End two cycles after the decision, and the
+  // next decision comes three cycles after it at the earliest.
+  assign accept    = decide && (offer_end ? (!offer_open || end_room) : (offer_free || offer_open));
   assign begin_new = decide && !offer_end && offer_free;
-  assign end_open  = decide && offer_end && offer_open;
+  assign end_open  = decide && offer_end && offer_open && end_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
