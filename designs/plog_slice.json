@@ -34,6 +34,7 @@
   "bench": {
     "top": "plog_tb",
     "files": [
+      "rtl/plog_txn_channel.sv",
       "rtl/plog_txn_tracker.sv",
       "rtl/plog_txn_table.sv",
       "rtl/plog_commit.sv",
@@ -44,13 +45,25 @@
       "models/fakeram7_64x256.sv",
       "models/fakeregfile_128x64.sv",
       "models/fakeregfile_64x64.sv",
+      "tb/plog_model.sv",
       "tb/plog_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bist",
+      "+test=bist_fault +macro_fault=u_slice2.u_log_buffer.g_bank[1].u_data_hi.u_macro",
+      "+test=bist_fault +macro_fault=u_slice0.u_log_buffer.g_bank[3].u_header.g_128x64.u_macro",
+      "+test=bist_fault +macro_fault=u_slice3.u_coalescer.g_way[2].u_way_file.g_64x64.u_macro",
+      "+test=bist_fault +macro_fault=u_txn_table.g_file[1].u_file.g_64x64.u_macro",
+      "+test=resets",
+      "+test=errors",
+      "+test=capacity",
+      "+test=review",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

@@ -168,7 +168,7 @@ Port               Dir   Width Description
 ================== ===== ===== ======================================================
 
 Every access crosses into the core clock domain and back, so ``apb_pready``
-rises between 4 and 12 ``apb_clk`` cycles after the access phase starts,
+rises between 4 and 13 ``apb_clk`` cycles after the access phase starts,
 depending on the phase of the two clocks.
 
 3 Normal operation
@@ -477,7 +477,8 @@ Bits      Field   Content
 151:128   HEAD2   Region 2
 183:160   HEAD3   Region 3
 215:192   HEAD4   Region 4
-479:216   --      Zero, like bits 63:32, 95:88, 127:120, 159:152 and 191:184
+479:216   --      Zero, like bits 23:22, 63:32, 95:88, 127:120, 159:152 and
+                  191:184
 511:480   CRC     CRC-32C of bytes 0 to 59 of the record
 ========= ======= =========================================================
 
@@ -515,9 +516,12 @@ Reset         Minimum length   Reason
 ============= ================ ==================================================
 
 A core reset (``rst_n``) clears every transaction, entry, table way, credit,
-tag, region position, register and BIST result. While it is asserted, and until
-every register has left reset, every ready and valid output is low and the
-inputs without a ready (credits, acknowledges and writeback done) are ignored.
+tag, region position, register and BIST result. The reset reaches the
+registers through four synchronous stages, so from the fourth rising edge of
+``clk`` after ``rst_n`` falls, and until every register has left reset, every
+ready and valid output is low and the inputs without a ready (credits,
+acknowledges and writeback done) are ignored. Before that edge the outputs
+keep their previous values.
 An APB access during a core reset completes with ``apb_pslverr`` and has no
 effect. The logger's partners must reset their log-port, credit, acknowledge
 and writeback-done state together with ``rst_n``, because the logger forgets
@@ -547,7 +551,7 @@ the run's length in core cycles (at most 20,000), and the logger's state is as
 after a core reset, except that the registers keep their values and every log
 port keeps its credits. The memory controller is not reset around a BIST run,
 so credits that it has returned stay valid. ``STATUS.IDLE`` reads 0 during the
-run.
+run, and ``NEXT_SEQ`` reads 0 after it.
 
 10 Test modes
 =============
