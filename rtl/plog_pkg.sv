@@ -58,4 +58,11 @@ package plog_pkg;
   // CRC-32C, reflected, as in iSCSI
   localparam logic [31:0] CRC32C_POLY_REFLECTED = 32'h82F63B78;
 
+  // Slice queues and buffers
+  localparam int IN_DEPTH  = 8;
+  localparam int IN_PTR_W  = 4;
+  localparam int LB_SLOTS  = 4;
+  localparam int N_RECORD  = 32;
+  localparam int RECORD_W  = 5;
+
 endpackage
