@@ -201,8 +201,11 @@ ci-flow:
 	$(MAKE) plog-synth $(foreach stage,$(call stages_of,plog),plog-$(stage))
 	$(MAKE) equiv
 
-ci: check ci-flow
-	$(MAKE) early
+ci:
+	bash scripts/ci_run.sh
+
+print-stages:
+	@echo $(call stages_of,$(LEVEL))
 
 # The whole sign-off from a clean build, slice first, outside CI
 signoff:

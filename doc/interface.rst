@@ -351,6 +351,12 @@ and the coherence agent must keep to these rules.
   transaction's stores has been accepted on its store channel. The logger can
   only see stores that it has accepted.
 
+- The set and slice limits above hold at the moment each store is accepted,
+  counting the stores accepted before it.
+- A cache slice offers the first store of a transaction no earlier than 8
+  ``clk`` cycles after the Begin has been accepted on the transaction
+  channel, so that the Begin has reached every slice.
+
 With these rules, a waiting store waits only for ended transactions, which
 complete without further input from the channels.
 

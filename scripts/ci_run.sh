@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# ci_run.sh: every continuous-integration step, with a closing count
+# -----------------------------------------------------------------------------
+# Each step runs even when an earlier one failed, so that one run shows every
+# fault. A step that cannot run fails.
+
+set -uo pipefail
+
+THREADS="${THREADS:-4}"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "=== ci step: $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ci step passed: $name"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== ci step FAILED: $name"
+  fi
+}
+
+# Sources against the lock, the design description and the testbench
+for level in plog_slice plog; do
+  step "signoff lock, design, bench: $level" \
+    signoff run "signoff/$level.toml" --only lock,design,bench --out "build/signoff_${level}_check"
+done
+
+# Flow at full size, slice first, as far as each level has stage scripts
+for level in plog_slice plog; do
+  stages=$(make -s --no-print-directory print-stages LEVEL="$level")
+  step "synthesis: $level" make "THREADS=$THREADS" "$level-synth"
+  for stage in $stages; do
+    step "$stage: $level" make "THREADS=$THREADS" "$level-$stage"
+    # The floorplan is judged by the floorplan check, the later stages by the gate
+    if [ "$stage" != floorplan ]; then
+      step "$stage gate: $level" \
+        python3 scripts/flow_gate.py --level "$level" --stage "$stage" --reports "build/$level/reports"
+    fi
+  done
+  if [ "$level" = plog_slice ]; then
+    step "views: plog_slice" make "THREADS=$THREADS" plog_slice-views
+    step "floorplan check: plog_slice" \
+      python3 scripts/check_floorplan.py --level plog_slice --def "build/plog_slice/$(echo $stages | awk '{print $NF}').def"
+  else
+    step "floorplan check: plog" \
+      python3 scripts/check_floorplan.py --level plog --def "build/plog/$(echo $stages | awk '{print $NF}').def" \
+        --lef build/plog_slice/views/plog_slice.lef
+  fi
+  step "equivalence: $level" make "THREADS=$THREADS" "equiv-$level"
+  step "early sign-off: $level" make "early-$level"
+done
+
+# Own checks seen to fail on a bad input
+step "flow gate on a bad report" bash -c '! python3 scripts/flow_gate.py --level plog_slice --stage place --reports tests/cases/flow_gate_bad --pending /dev/null > /dev/null'
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
