@@ -20,3 +20,14 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/plog_interfaces.sdc
+
+# -----------------------------------------------------------------------------
+# Scan enable
+# -----------------------------------------------------------------------------
+
+# scan_en switches only in shift mode, where clk runs at 10 ns, and the shift
+# mode's constraints time it at that period. Layout gives it ten core cycles
+# for setup, so its buffer tree is built without upsizing every register's
+# path, and keeps its hold check.
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold  9  -from [get_ports scan_en]

@@ -11,12 +11,12 @@ Matola-PLOG logger: integration notes
 
 ``plog`` is placed as one hard block between the four memory-side cache slices
 to its north and the routes to the memory controller on its south side. Its
-outline is a rectangle of 3:1, about 802 um by 267 um (estimate, Logger
-specification, section 8). The four slice partitions are placed in orientation
-R0 in a row along the north edge, and slice K lies directly under the pins of
-cache slice K. The cache slices must therefore be placed so that each one's
-store, release and writeback-done pins lie above its slice of the logger, and
-the wires between them run straight down.
+outline is 917.1 um by 308.6 um (Logger specification, section 8). The four
+slice partitions are placed in orientation R0 in a row along the north edge,
+and slice K lies directly under the pins of cache slice K. The cache slices
+must therefore be placed so that each one's store, release and writeback-done
+pins lie above its slice of the logger, and the wires between them run
+straight down.
 
 The block's edges carry the ports listed in this table.
 
@@ -34,8 +34,9 @@ Southwest corner  ``clk``                                       Expander clock s
 
 The log ports and their acknowledges leave on the south edge, because the
 memory controller lies across the die, and their budget allows for that route.
-The block's signals use M1 to M7, and its grid uses M8 and M9 with power pins
-on M9 straps. The port budgets that the chip must meet are given in the Logger
+The block's signals use M2 to M7. Its grid has M7 straps over the whole
+block and M8 and M9 straps of 1.6 um at 21.6 um pitch, with power pins on the
+M9 straps. The port budgets that the chip must meet are given in the Logger
 specification, section 10.4.
 
 2 Clocks and resets
@@ -113,8 +114,10 @@ with ``test_mode`` at 0. A run is made over APB in these steps:
 
 During the run all ready and valid outputs are low, and the partners see no
 traffic. After it the logger's state is as after a core reset, while the
-registers keep their values, and the region positions restart at 0. The BIST
-record in the hand-off holds these values from the testbench's BIST run.
+registers keep their values, and the region positions restart at 0. Every log
+port keeps its credits, so the memory controller must not be reset around a
+run. The BIST record in the hand-off holds these values from the testbench's
+BIST run.
 
 5 Scan
 ======
@@ -127,9 +130,10 @@ test, and ``scan_en`` is 1 to shift and 0 to capture.
 
 In ``test_mode`` the ``apb_clk`` domain is clocked from ``clk``, the reset
 synchronizers are bypassed and each macro's read data comes from a bypass
-register. Every chain then lies in the ``clk`` domain. The chain lengths of
-both levels, with the ratio of a top chain to a slice chain, are handed back
-with the views.
+register. Every chain then lies in the ``clk`` domain. A slice chain holds
+1,397 or 1,398 flops and a top chain 1,252 or 1,253, so a shift takes 1,398
+cycles. The chain lengths of both levels, with the ratio of a top chain to a
+slice chain (0.90), are handed back with the views.
 
 6 Hand-off views
 ================

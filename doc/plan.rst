@@ -14,9 +14,10 @@ expander. It sits between the four memory-side cache slices and the memory
 controller, and is built in ASAP7 for a 1.35 GHz core clock (740 ps). The block
 contains four identical hardened partitions of ``plog_slice`` (instances
 ``u_slice0`` to ``u_slice3`` from west to east), one for each cache slice, and
-a strip of top logic along the south edge. It holds 66 SRAM macros and about
-290,000 cells (estimate). Its ports, protocols, log format and registers are
-given in the Logger interface specification.
+a strip of top logic along the south edge. It holds 66 SRAM macros. After
+synthesis a slice has 91,782 cells and the top 36,234, about 403,000 cells in
+all. Its ports, protocols, log format and registers are given in the Logger
+interface specification.
 
 1.1 Slice units
 ---------------
@@ -26,15 +27,17 @@ Each slice contains the units listed in this table.
 ====================  ========================================================
 Unit                  Function
 ====================  ========================================================
-``plog_intake``       North-edge input registers, skid buffer with a
-                      registered ``st_ready``, pairing of each prior value
-                      with its store
-``plog_coalescer``    Way table lookup, allocation, same-set forwarding, byte
-                      merge and the merge line buffer
+``plog_intake``       Eight-entry store queue whose entries are the north-edge
+                      input registers, registered ``st_ready``, pairing of
+                      each prior value with its store
+``plog_coalescer``    Way table lookup, allocation, replay, forwarding, byte
+                      merge and the four-slot merge line buffer
 ``plog_log_buffer``   Four banks of two 64x256 data macros and one 128x64
-                      header file each, per-bank arbitration and free lists
-``plog_drain``        Group selection, CRC-32C, header packing, credits, tags,
-                      region tail and reservation, acknowledge matching
+                      header file each, per-bank arbitration, free and ready
+                      entry lists
+``plog_drain``        Group selection, CRC-32C, header packing, credits, 32
+                      group records, region tail, reservation and head,
+                      acknowledge matching
 ``plog_txn_state``    Per-ID state of the slice (unmerged store counts, entry
                       counts, End queue, done and truncation events)
 ``plog_slice_bist``   March C- over the slice's 16 macros
@@ -44,17 +47,21 @@ Unit                  Function
 -------------
 
 The strip contains the units listed in this table. It also holds the boundary
-registers of the five log ports, the reset synchronizers and the register stage
-of the transaction channel.
+registers of the five log ports, the registers of the release path and the
+reset synchronizers.
 
 ====================  ========================================================
 Unit                  Function
 ====================  ========================================================
+``plog_txn_channel``  Offer register at the ``tx_*`` pins, ID check and
+                      registered ``tx_ready``
 ``plog_txn_tracker``  States of the 64 transaction IDs, Begin and End, done
                       masks, release and truncation
-``plog_txn_table``    Two 64x64 files holding each transaction's record
-                      (sequence number, region positions)
-``plog_commit``       Commit and head records on log port 4
+``plog_txn_table``    Two 64x64 files holding a ring of 64 region-4 records
+                      (write counts of the four slice regions, ID generation,
+                      ID, record type)
+``plog_commit``       Commit and head records on log port 4, region-4
+                      reservation and record retirement
 ``plog_apb``          APB slave on ``apb_clk`` with one request and
                       acknowledge handshake into ``clk``
 ``plog_regs``         Register bank in the ``clk`` domain
@@ -94,29 +101,30 @@ prior value merged with the enabled bytes as the redo entry. Later stores of
 the transaction to that line merge into the redo line, which is held in the
 merge line buffer while it is in use.
 
-An End accepted by the tracker is sent to all four slices. Each slice queues it
-and applies it once all stores of the ID that the slice has accepted have been
-merged. Applying the End writes the lines of the ID out of the merge line
-buffer into the data macros, reserves region space for its entries and makes
-its undo and redo entries ready together. The drain writes ready entries in
-groups of up to four, as their data lines followed by one header line, through
-the log port of the slice. An entry is persistent when its data line and its
-group's header line are both acknowledged. When all entries of the ID in the
-slice are persistent, the slice reports the ID in its done mask.
+An End accepted on the transaction channel is sent to all four slices. Each
+slice queues it and applies it once all stores of the ID that the slice has
+accepted have been merged. Applying the End writes the lines of the ID out of
+the merge line buffer into the data macros, reserves region space for its
+entries and makes its undo and redo entries ready together. The drain writes
+ready entries in groups of up to four, as their data lines followed by one
+header line, through the log port of the slice. The drain computes each
+entry's CRC as it reads the entry. An entry is persistent when its data line
+and its group's header line are both acknowledged. When all entries of the ID
+in the slice are persistent, the slice reports the ID in its done mask.
 
 When all four slices have reported an ended ID, the tracker sends the release
-mask through each slice's north-edge register to its cache slice, and the
-commit port writes the commit record on log port 4. Once the record is
-acknowledged and all four cache slices have reported writeback done, the
-tracker sends the truncation mask. Each slice frees the ways and entries of the
-ID and reports its truncation done. The ID is free when all four slices have
-reported.
+mask through a strip register and each slice's north-edge register to its
+cache slice, and the commit port writes the commit record on log port 4. Once
+the record is acknowledged and all four cache slices have reported writeback
+done, the tracker sends the truncation mask. Each slice frees the ways and
+entries of the ID and reports its truncation done. The ID is free when all
+four slices have reported.
 
 2 Pipelines
 ===========
 
-The tables give the planned register stages in ``clk`` cycles, one row for each
-stage, counted from the register that takes the transfer.
+The tables give the register stages in ``clk`` cycles, one row for each stage,
+counted from the register that takes the transfer.
 
 2.1 Slice store path
 --------------------
@@ -126,25 +134,38 @@ A store passes the stages listed in this table.
 =====  ==========  ==========================================================
 Stage  Unit        Work
 =====  ==========  ==========================================================
-S1     intake      North-edge input registers take ``st_*``
-S2     intake      Skid buffer with registered ``st_ready``, prior value
-                   paired with its store
-S3     coalescer   Way files read with the set index (line bits 5:0), valid
-                   bits and owners taken from registers
-S4     coalescer   34-bit tag and 6-bit owner compared in all four ways and
-                   against stores in flight to the set, hit vector registered
-S5     coalescer   Way and entry pair allocated, or the redo line found in
-                   the merge line buffer
-S6     coalescer   Byte merge into the merge line buffer
-S7     log buffer  Undo line and header words written
+S1     intake      ``st_*`` taken into a queue entry at the north edge
+S2     intake      Oldest transfer issued, prior value paired with its store
+S3     coalescer   Lookup. Way files read with the set index (line bits 5:0)
+S4     coalescer   Compare. 34-bit tags compared in all four ways, with
+                   forwarded ways, hit vector registered
+S5     coalescer   Decide. Way and entry pair allocated, redo line found in
+                   the merge line buffer, or the store replayed
+S6     coalescer   Access. Way file written, undo line written, redo line
+                   fetched from its macro or a buffer slot evicted
+S7     coalescer   Merge. Byte merge into the merge line buffer, header words
+                   written
 =====  ==========  ==========================================================
 
 S3 and S4 form the known critical path, with a BIST mux ahead of the way file
-address and a test mux behind its read data. A store behind another one to the
-same set finds the line allocated by the store ahead before the way file has
-been written, and the way taken by the store ahead is removed from its free
-ways. The single-port data macros see one read when a line that has left the
-merge line buffer is touched again, and one write when a redo line leaves the
+address and a test mux behind its read data. Valid bits and owners of the ways
+are held in registers and read in S4. A store that cannot proceed in S5 goes
+back to S3, and the two younger stores behind it are dropped and issued again
+from the queue, so a waiting store retries every 3 cycles. A store behind
+another one to the same set finds the line allocated by the store ahead before
+the way file has been written, and the way taken by the store ahead is removed
+from its free ways.
+
+A way file read in the cycle of a write to the same address returns the old
+word. The way written by S6 in the cycle of a lookup is therefore forwarded to
+S4. The same-set check, the tag compare against the written tag and the
+written redo entry are registered beside the lookup, and S4 takes them in place
+of the file's read data for that way. A way allocated by S5 in the lookup cycle
+is forwarded the same way, and one allocated in the compare cycle is taken
+directly.
+
+The single-port data macros see one read when a line that has left the merge
+line buffer is touched again, and one write when a redo line leaves the
 buffer.
 
 2.2 Slice End
@@ -163,9 +184,12 @@ E3     coalescer   Lines of the ID written from the merge line buffer into
                    the data macros
 E4     drain       Two region lines reserved for each entry, in End order,
                    waiting until the space is free
-E5     drain       ``trk_ended`` sent with its bound, entries of the ID
-                   marked ready
+E5     log buffer  Entries of the ID marked ready
 =====  ==========  ==========================================================
+
+Ends are applied at least six cycles apart, and the free line count that E4
+checks follows a reservation by three cycles. An End with no entry in the
+slice is reported done two cycles after it is applied.
 
 2.3 Slice drain
 ---------------
@@ -175,20 +199,33 @@ A group passes the stages listed in this table.
 =====  ====================================================================
 Stage  Work
 =====  ====================================================================
-D1     Up to four ready entries selected, oldest applied End first, credits
-       and tags checked
-D2     Data macros and header files read
-D3     CRC-32C of each data line, in a register stage of its own
-D4     Header line packed from the four headers and their CRCs
-D5     ``lg_*`` output register at the south edge
+D1     One data or header line selected into a two-entry request queue,
+       oldest applied End first, with its credit, tag and position fixed
+D2     Data macro and header file of the entry's bank addressed, unless
+       the coalescer's access stage holds that bank
+D3     Data line and header word 0 read
+D4     Line registered, CRC-32C of each 256-bit half formed
+D5     ``lg_*`` output register at the south edge. A header line is packed
+       from the four header words and their CRCs
 =====  ====================================================================
 
 A group of four entries leaves as four data lines and its header line in five
 consecutive cycles when credits allow. A group is closed early when no further
 entry is ready, so that an ended transaction does not wait for other traffic.
 The CRC is computed when an entry is read because merges change the redo data
-until the End. Acknowledges may return in any order and are matched by tag. The
-acknowledge stages are part of the release path of section 10.2.
+until the End. Each half of the line has its own CRC tree, and the halves are
+combined with the CRC of a zero line when the header line is formed.
+
+Each group in flight holds one of 32 group records, which is freed when every
+line of the group has been acknowledged. A tag is {record, 0, slot} for a data
+line and {record, 100} for a header line. Acknowledges may return in any order
+and are matched by tag. The acknowledge stages are part of the release path of
+section 10.2.
+
+The region head is the start of the group that holds the first entry of the
+oldest transaction not yet truncated. The drain keeps each transaction's start
+position and finds the head by a scan over the 64 IDs, which takes 73 cycles.
+The head moves at most once in each scan.
 
 2.4 Top transaction channel
 ---------------------------
@@ -199,21 +236,51 @@ A Begin or End passes the stages listed in this table.
 Stage  Place       Work
 =====  ==========  ==========================================================
 T1     west end    Offered Begin or End registered
-T2     west end    Offer checked against the state of its ID, ``tx_ready``
-                   raised for one cycle when it can be taken
-T3     tracker     ID state updated, sequence number assigned to a Begin
-T4     strip       ``trk_begin`` or ``trk_end`` sent to all four slices
+T2     west end    Offer checked against the state of its ID and, for an
+                   End, against the region-4 lines. ``tx_ready`` registered
+T3     west end    ``tx_ready`` high for one cycle, command sent to the
+                   tracker
+T4     tracker     ID state updated, sequence number assigned to a Begin,
+                   ``trk_begin`` or ``trk_end`` sent to all four slices
 =====  ==========  ==========================================================
 
-2.5 Top release, commit and truncation
---------------------------------------
+A transfer takes three cycles, because the offer after a transfer is
+registered again in T1.
+
+2.5 Top release and truncation
+------------------------------
 
 The release decision is taken in the tracker in the cycle after the last done
 mask arrives (section 10.2). In that cycle the release mask is sent towards the
-slices and the commit record is formed for log port 4. Truncation starts when
-the acknowledge of the record and the writeback done of all four cache slices
-have arrived. A slice may free one ID in each cycle, and the ID becomes free
-once all four slices have reported it on ``trk_trunc_done``.
+slices and the ID is handed to the commit port for its record. Truncation
+starts when the acknowledge of the record and the writeback done of all four
+cache slices have arrived. A slice may free one ID in each cycle, and the ID
+becomes free once all four slices have reported it on ``trk_trunc_done``.
+
+2.6 Commit and head records
+---------------------------
+
+Every record written to region 4 takes one slot of a ring of 64 in the
+transaction table, in ring order, and keeps it until it retires. The slot holds
+the record's type, ID and ID generation, and for each slice the count of lines
+written on its log port up to the record. The lines are counted at the strip's
+boundary register. A commit record retires once a persistent record carries
+heads that have passed those counts in every slice region and its transaction
+has been truncated. A head record retires once it is persistent. Region 4's
+head advances past retired records in ring order.
+
+When only the heads hold the oldest commit record, no record is in flight and
+three cycles have passed without an acknowledge, the commit port writes a head
+record. At most 8 records are in flight on log port 4, and a record's tag is
+the number of its flight slot.
+
+An End is accepted only when region 4 has a line for its commit record besides
+one line kept for a head record. The line is reserved when the End is accepted,
+and the commit record takes it over when it is written. The lines are counted
+against the ring, so commit records and reservations hold at most 63 lines and
+the 64th is left for a head record. Without the kept line, commit records
+waiting on the heads can fill region 4, and no head record could then be
+written to retire them.
 
 3 Memories
 ==========
@@ -232,9 +299,9 @@ fakeram7_64x256     ``plog_sram_64x256``  33.25 x 46.80  8      0    Log data. B
                                                                      511:256 in macro 2b+1
 fakeregfile_128x64  ``plog_regfile``      8.36 x 33.60   4      0    Header files, one for each
                                                                      bank
-fakeregfile_64x64   ``plog_regfile``      8.36 x 28.00   4      2    Coalescer ways (34-bit tag,
-                                                                     undo and redo entry
-                                                                     numbers), transaction table
+fakeregfile_64x64   ``plog_regfile``      8.36 x 28.00   4      2    Coalescer ways (34-bit tag
+                                                                     and redo entry number),
+                                                                     region-4 record ring
 ==================  ====================  =============  =====  ===  ============================
 
 Both clocks of each two-clock file are tied to ``clk``. The valid bit and owner
@@ -249,23 +316,17 @@ or power are estimates.
 3.2 Header word placement
 -------------------------
 
-A header is two 64-bit words. Word 0 (bits 63:0) of an entry in bank b is held
-in header file b at address {0, index}. Word 1 (bits 127:64) is held in file b
-XOR 1 at address {1, index}. The undo and redo entries of a line are always
-allocated in different banks.
+A header is two 64-bit words. Only word 0 (bits 63:0) is stored. Word 0 of an
+entry in bank b is held in header file b at address {0, index}. Word 1 holds
+only the CRC, which the drain computes as it reads the entry. The upper half
+of each header file is used only by BIST.
 
-File f holds word 0 of the entries of bank f and word 1 of the entries of bank
-f XOR 1. A group with n(b) entries in bank b therefore reads n(f) + n(f XOR 1)
-words from file f, which is at most the group size of four. The four data
-cycles of the group give the read port of each file four cycles, and the header
-line is ready for the fifth. If both words of a header were held in one file,
-four entries of one bank would need eight reads of that file.
-
-An opening store writes the header words of its undo entry (bank u) and its
-redo entry (bank r, with r not equal to u) into files u, u XOR 1, r and r XOR
-1. A file can be at most one of u and r, and at most one of u XOR 1 and r XOR
-1. No file receives more than two words, and the two transfers of the opening
-store give the write port of each file two cycles.
+File f then holds only entries of bank f. A group reads n(f) words from file f,
+at most the group size of four, each in the cycle in which it reads the entry's
+data line. An opening store writes one word into the file of its undo bank and
+one into the file of its redo bank, which differ. The placement planned with
+word 1 in file b XOR 1 read n(f) + n(f XOR 1) words and wrote two words into a
+file, so its proof holds as an upper bound.
 
 4 Partition ports
 =================
@@ -296,11 +357,6 @@ Port                            Dir      Width          Description
                                                         number). The slice keeps the sequence
                                                         number for its headers
 ``trk_end_*``                   in       1, 6           End accepted for an open ID (valid, ID)
-``trk_ended_*``                 out      1, 6, 24       End applied (valid, ID, bound). All
-                                                        entries of the ID in the slice are
-                                                        written before position bound, which is
-                                                        the tail plus all reserved lines after
-                                                        this reservation, modulo the region size
 ``trk_done_*``                  out      1, 64          IDs whose End is applied and whose
                                                         entries in the slice are all persistent,
                                                         each reported once for each transaction.
@@ -338,9 +394,15 @@ Port                            Dir      Width          Description
                                                         (section 6)
 ==============================  =======  =============  ========================================
 
+The slice reports no End or region position to the top. The commit port
+counts each slice's lines at the strip's log port register instead (section
+2.6).
+
 While ``bist_busy`` is high all ready and valid outputs of the slice are low,
-and after the run the slice is in its reset state. The slice resets itself for
-this with its reset or the end-of-run pulse, synchronously.
+and after the run the slice is in its reset state, because its last reset
+stage holds the units in reset while BIST runs (section 6). Log port credits
+are not reset by BIST, because the memory controller keeps the buffers that
+they stand for.
 
 5 Clocks
 ========
@@ -378,30 +440,34 @@ the same trunk, and their insertion is matched to the mean arrival at the
 slices' registers. The route lengths follow from the floorplan of section 8, as
 this table shows.
 
-==================================  ==========================  ============
-Quantity                            Arithmetic                  Value
-==================================  ==========================  ============
-East slice clock pin, x             3 x (193 + 10) + 193 / 2    705.5 um
-Slice clock pins, y                 strip height                74.3 um
-Shortest route to the east slice    705.5 + 74.3                779.8 um
-H route to any slice                401 + 203 + 101.5 + 74.3    779.8 um
-Trunk segments                      779.8 / 160                 about 5
-Delay of a segment                  310 / 5                     about 62 ps
-==================================  ==========================  ============
+==================================  ==============================  ============
+Quantity                            Arithmetic                      Value
+==================================  ==============================  ============
+East slice clock pin, x             694.7 + 221.1 / 2               805.2 um
+Slice clock pins, y                 slice origin                    86.4 um
+Shortest route to the east slice    805.2 + 86.4                    891.6 um
+H route to any slice                458.6 + 231.1 + 115.6 + 86.4    891.6 um
+Trunk segments                      891.6 / 160                     about 6
+==================================  ==============================  ============
 
-In the H route, 401 um runs from the corner to the centre of the strip, 203 um
-from there to the midpoint of a pair of slices and 101.5 um on to a slice's
-pin. The insertion budget is built up as this table shows.
+In the H route, 458.6 um runs from the corner to the centre of the strip,
+231.1 um from there to the midpoint of a pair of slices and 115.6 um on to a
+slice's pin. The tree has not been built yet. The insertion budget is
+estimated as this table shows, with the trunk scaled from 310 ps for the
+779.8 um route of the first floorplan.
 
-==============================================  ============  ==========
-Part                                            Arithmetic    Value
-==============================================  ============  ==========
-Trunk to a slice clock pin                                    310 ps
-Slice tree, with M5 wire values for clock nets                280 ps
-Insertion at a slice register                   310 + 280     590 ps
-Limit                                                         650 ps
-Margin                                          650 - 590     60 ps
-==============================================  ============  ==========
+==============================================  ====================  ==========
+Part                                            Arithmetic            Value
+==============================================  ====================  ==========
+Trunk to a slice clock pin                      310 x 891.6 / 779.8   354 ps
+Slice tree, with M5 wire values for clock nets                        280 ps
+Insertion at a slice register                   354 + 280             634 ps
+Limit                                                                 650 ps
+Margin                                          650 - 634             16 ps
+==============================================  ====================  ==========
+
+The slice tree figure was estimated for 65,000 cells and has not been set
+again for the synthesized slice, so the margin is open until the tree is built.
 
 The four slices are identical hardened copies with alike trees, so their
 register arrivals differ only by the arrivals at their clock pins. The skew
@@ -420,37 +486,43 @@ Margin                                120 - 100                             20 p
 ====================================  ====================================  ==============
 
 Paths between a slice and the strip share their clock path only up to the
-centre of the strip, which is about 401 of the 780 um or 160 ps of the trunk.
-The remaining 150 ps of trunk on each side costs 2 x 5% x 150 = 15 ps under
-OCV. This and the 20 ps offset of a slice's mean arrival are carried by the
-slice port budgets of section 10.4. The figures in this section are estimates
+centre of the strip, which is 458.6 of the 891.6 um of the trunk. The remaining
+433 um (about 172 ps) on each side costs 2 x 5% x 172 = 17 ps under OCV. This
+and the offset of a slice's mean arrival are checked by flat timing of both
+levels with extracted parasitics. The figures in this section are estimates
 until the flat design has been extracted.
 
 6 Resets
 ========
 
-``rst_n`` reaches all registers of the block through the same number of
-register stages, so that the whole block leaves reset on the fourth rising edge
-of ``clk`` after ``rst_n`` rises. The stages are listed in this table.
+``rst_n`` reaches all registers of the block through four register stages, so
+that the whole block leaves reset on the fourth rising edge of ``clk`` after
+``rst_n`` rises. The last stage is replicated, because a single register cannot
+reach a whole level in one cycle. The stages are listed in this table.
 
 ======  ================  ======================================================
 Stage   Place             Register
 ======  ================  ======================================================
 1, 2    strip, west end   ``plog_reset_sync`` (asynchronous assertion,
                           synchronous release)
-3       strip             One register for each destination, driving the
-                          ``rst_n`` port of each slice and the top's stage 4
-4       each slice, top   Registered copy that resets the registers of its
-                          level, replicated for fanout where needed
+3       strip             One register for each slice, driving its ``rst_n``
+                          port, and one for the strip
+4       strip             Fifteen registers, one for each unit or group of
+                          boundary registers, each driving a local tree
+4       each slice        Seven registers, one for the BIST controller and the
+                          log port credits and one for each of six unit groups
 ======  ================  ======================================================
 
-``apb_rst_n`` has a separate two-stage ``plog_reset_sync`` in the ``apb_clk``
-domain. All other registers use a synchronous reset, because the kit has no
-scan flop with an asynchronous reset, and ``test_mode`` bypasses the
-synchronizers. The ``rst_n`` port of a slice is therefore a synchronous reset.
-Each port holds its ready or valid low while the logic behind it is in reset,
-and credits, acknowledges and writeback done are ignored then. The minimum
-length of each reset is given in the Logger interface specification, section 8.
+While BIST runs, the fourth stage holds the unit logic of both levels in
+reset, but not the APB interface, the register bank, the BIST controllers,
+the log port boundary registers or the credits. ``apb_rst_n`` has a separate two-stage
+``plog_reset_sync`` in the ``apb_clk`` domain. All other registers use a
+synchronous reset, because the kit has no scan flop with an asynchronous reset,
+and ``test_mode`` bypasses the synchronizers. The ``rst_n`` port of a slice is
+therefore a synchronous reset. Each port holds its ready or valid low while the
+logic behind it is in reset, and credits, acknowledges and writeback done are
+ignored then. The minimum length of each reset is given in the Logger interface
+specification, section 8.
 
 7 Memory BIST and scan
 ======================
@@ -485,25 +557,23 @@ ahead of the test mux, and the test mux is then not on the compare path.
 7.2 Scan
 --------
 
-Mux-D scan flops are swapped in after the floorplan, and the chains are
-stitched by location after the first global placement. The chains are listed in
-this table.
+Mux-D scan flops are swapped in before the core is sized, and the chains are
+stitched by location after the first global placement. The chains measured on
+the placed databases are listed in this table.
 
-==================  ======  ========================  ============================
-Level               Chains  Length                    Block ports
-==================  ======  ========================  ============================
-``plog_slice`` k    16      within 5% of each other   ``scan_in`` and ``scan_out``
-                                                      bits 8 + 16k to 23 + 16k
-``plog`` strip      8       within 5% of each other   ``scan_in`` and ``scan_out``
-                                                      bits 0 to 7
-==================  ======  ========================  ============================
+==================  ======  =================  =========  ============================
+Level               Chains  Length (flops)     Spread     Block ports
+==================  ======  =================  =========  ============================
+``plog_slice`` k    16      1,397 to 1,398     0.07%      ``scan_in`` and ``scan_out``
+                                                          bits 8 + 16k to 23 + 16k
+``plog`` strip      8       1,252 to 1,253     0.08%      ``scan_in`` and ``scan_out``
+                                                          bits 0 to 7
+==================  ======  =================  =========  ============================
 
-The tester shifts all 72 chains together, and the shift length is that of the
-longest chain. The ratio of the chain lengths of the two levels is reported
-beside them, and no logic is added to even it out. If both levels have the same
-share of registers, chain length goes with the cells for each chain, which are
-30,000 / 8 = 3,750 at the top and 65,000 / 16 = 4,060 in a slice. The ratio is
-then about 0.92 (estimate).
+The chains of each level must lie within 5% of each other. The tester shifts
+all 72 chains together, and the shift length is that of the longest chain. A
+top chain is 0.90 of a slice chain. The ratio is reported beside the chains,
+and no logic is added to even it out.
 
 The timing modes are set by case analysis as this table lists.
 
@@ -521,11 +591,11 @@ paths, for setup at the slow corner and for hold at the fast corner.
 8 Floorplan
 ===========
 
-The block is a rectangle of 3:1. The four slices sit in a row against the north
-edge in orientation R0, separated by plain channels of 10 um. The strip below
-them holds the top logic. Each slice lies directly under the block pins of its
-cache slice, and its log port pins lie directly above the block pins of its log
-port.
+The block is a rectangle of about 3:1. The four slices sit in a row against the
+north edge in orientation R0, separated by plain channels of 10 um. The strip
+below them holds the top logic. Each slice lies directly under the block pins
+of its cache slice, and its log port pins lie directly above the block pins of
+its log port.
 
 Inside a slice the eight data macros stand in two columns of four against the
 west and east edges, with bank b in row b. Their pins lie on one edge on M4,
@@ -534,56 +604,69 @@ the centre. The low half of each 512-bit path runs in the west half of the
 slice and the high half in the east half, from the store pins on the north edge
 to the log port pins on the south edge. The way files sit near the north centre
 beside the intake, and the header files near the south centre beside the drain.
-Each macro keeps a channel free of cells on its pin side for hold buffers.
+Each macro has a halo of 1.08 um without rows and a soft channel on its pin
+side for hold buffers, 5.4 um wide on a data macro and 3.24 um on a register
+file.
 
 In the strip, the log port boundary registers sit under each slice next to its
 pins. The tracker, the commit port and the transaction table files sit at the
 centre, because the release path runs from any slice to the tracker and back.
-The APB block, the synchronizers, the register stage of the transaction channel
-and the BIST controller of the top sit at the west end.
+The APB block, the synchronizers, the transaction channel and the BIST
+controller of the top sit at the west end.
 
-The sizes follow from the macros' LEF views and the cell estimates, as this
-table shows. They rest on abstract macro views and estimated cell areas, and
-are set again from the first synthesis.
+The sizes were set again from the first synthesis, as this table shows. The
+cell area is taken after the swap to scan flops.
 
-====================  ====================================  ============
-Quantity              Arithmetic                            Value
-====================  ====================================  ============
-Data macro            33.25 x 46.80 um                      1,556 um2
-Header file           8.36 x 33.60 um                       281 um2
-Way file              8.36 x 28.00 um                       234 um2
-Macros of a slice     8 x 1,556 + 4 x 281 + 4 x 234         14,509 um2
-Cells of a slice      65,000 cells (estimate)               8,500 um2
-Slice area at 62%     (14,509 + 8,500) / 0.62               37,111 um2
-Slice side            sqrt(37,111) = 192.6, rounded         193 um
-Data macro column     4 x 46.8                              187.2 um
-Block width           4 x 193 + 3 x 10                      802 um
-Block height          802 / 3                               267.3 um
-Strip height          267.3 - 193                           74.3 um
-Strip utilization     (3,920 + 2 x 234) / (802 x 74.3)      7%
-Slice pins, north     697 on 193 um                         3.6 per um
-Slice pins, south     1,049 on 193 um                       5.4 per um
-Block pins, north     2,788 on 802 um                       3.5 per um
-Block pins, south     2,855 on 802 um                       3.6 per um
-====================  ====================================  ============
+====================  ============================================  ============
+Quantity              Arithmetic                                    Value
+====================  ============================================  ============
+Data macro            33.25 x 46.80 um                              1,556 um2
+Header file           8.36 x 33.60 um                               281 um2
+Way file              8.36 x 28.00 um                               234 um2
+Macros of a slice     8 x 1,556 + 4 x 281 + 4 x 234                 14,509 um2
+Cells of a slice      91,782 cells, 22,468 of them registers        15,178 um2
+Slice core at 62%     (15,178 + 14,509) / 0.62                      47,882 um2
+Slice core side       sqrt(47,882) = 218.8, up to the 0.27 um row   219.0 um
+Slice die side        219.0 + 2 x 1.08                              221.1 um
+Data macro column     4 x 46.8 + 2 x 1.08                           189.4 um
+Block width           4 x 221.1 + 3 x 10 + 2 x 1.08, on 0.432 um    917.1 um
+Slice origin, y       917.1 / 3 - 1.08 - 221.1, up to 4.32 um       86.4 um
+Block height          86.4 + 221.1 + 1.08                           308.6 um
+Strip height          86.4 - 1.08 - 1.08                            84.2 um
+====================  ============================================  ============
 
-The strip's 30,000 cells are taken at the slice's mean cell area (30,000 x
-8,500 / 65,000 = 3,920 um2). The south edge of a slice is the densest, with one
-pin in every 3.8 tracks of M5 (48 nm pitch). Slices route on M1 to M6 and the
-top on M1 to M7.
+The top has 36,234 cells. Slice origins are kept on a 0.432 um grid common to
+rows, sites and the pin layers' tracks. The pin counts are listed in this
+table.
+
+====================  ============  =============================================
+Edge                  Pins          Note
+====================  ============  =============================================
+Slice, north          697
+Slice, south          1,018         97.7 um of edge at the 0.096 um pin pitch
+Block, north          2,788
+Block, south          2,855
+====================  ============  =============================================
+
+Signals route on M2 to M6 in a slice and on M2 to M7 at the top.
 
 9 Power
 =======
 
 Each level has a grid of its own, as this table lists.
 
-==============  ====================  ========================================  ==========
-Level           Rails                 Straps                                    Power pins
-==============  ====================  ========================================  ==========
-``plog_slice``  M1, M2                M5, M6                                    M6 straps
-``plog``        M1, M2 in the strip   M5, M6 in the strip, M7 over the whole    M9 straps
-                                      block to the slices' M6 pins, M8, M9
-==============  ====================  ========================================  ==========
+==============  ==============================================  ==========
+Level           Straps                                          Power pins
+==============  ==============================================  ==========
+``plog_slice``  M5 0.12 um at 4.32 um pitch, M6 0.288 um at     M6
+                8.64 um
+``plog``        M5 and M6 in the strip as in a slice, M7 0.544   M9
+                um at 10.8 um, M8 and M9 1.6 um at 21.6 um
+==============  ==============================================  ==========
+
+Both levels have rails on M1 and M2, and each memory has its own M5 straps at
+2.16 um pitch. The top's M7 straps run over the whole block and reach the
+slices' M6 pins.
 
 The IR drops of the two levels add, so the 3% static IR drop limit is shared
 between them. Each share is measured from the level's pins, as this table
@@ -625,28 +708,30 @@ cells, with the typical macro view.
 
 A release must leave within 10 cycles of the last persist acknowledge (Logger
 interface specification, section 3.4). From the east slice, the path has the
-planned registers listed in this table.
+registers listed in this table.
 
 =====  ==========================================  ====================
 Cycle  Register                                    Place
 =====  ==========================================  ====================
 1      Acknowledge boundary register               strip under the
                                                    slice
-2      Tag lookup                                  slice
-3      Group persistent, entry counts decremented  slice
+2      Acknowledge edge register, with the state   slice
+       of its group record
+3      Persist register                            slice
 4      ``trk_done`` register                       slice, south edge
-5      Register towards the centre                 strip
+5      Done register                               strip under the
+                                                   slice
 6      Tracker done masks and release decision     strip centre
-7      Register towards the slices                 strip
+7      Release register                            strip under the
+                                                   slice
 8      ``rl`` register, on the output              slice, north edge
 =====  ==========================================  ====================
 
 The release leaves in cycle 8, two cycles inside the limit. Inside the slice
-this allows three cycles from ``ak_*`` to the ``trk_done`` register and one
-cycle from ``trk_release`` to the ``rl`` register, across the 193 um of the
-slice. The east slice's pins lie about 305 um from the centre of the strip.
-Done events and releases are ID masks, and transactions that finish in the same
-cycle leave in the same cycle.
+``trk_release`` crosses the 219 um core to the ``rl`` register in one cycle.
+The east slice's pins lie about 345 um from the tracker at the centre of the
+strip. Done events and releases are ID masks, and transactions that finish in
+the same cycle leave in the same cycle.
 
 10.3 Throughput
 ---------------
@@ -686,47 +771,43 @@ Ports                               Edge                            Budget
 ``scan_*``, ``test_mode``           west                            3 ns in shift
 ==================================  ==============================  ==============
 
-A slice's budget adds to the block's budget what the top spends between the
-block pin or strip register and the slice pin, and an allowance of 35 ps for
-the clock. The allowance covers the 20 ps by which a slice's mean arrival can
-differ from the block's and the 15 ps of OCV on the trunk (section 5.2). All
-four slices are placed alike, with their north pins directly under the block
-pins and their south pins directly above the strip registers, and one set of
-budgets holds in all four placements. The proposed slice budgets are derived in
-this table, where the last column is what the slice keeps of the period after
-the setup uncertainty.
+A slice budget is the time that the top spends outside the slice, between the
+slice pin and the block pin or strip register at the other end. The
+derivation assumes, at SS, a register clock-to-output of about 60 ps, 15 to
+20 ps for a port buffer and about 35 ps for each 100 um of repeated wire. The
+slice budgets are listed in this table. All four slices are placed alike, and
+one set of budgets holds in all four placements.
 
-========================  =======  ======  ====  =====  ======  ========
-Slice ports               Dir      Block   Top   Clock  Slice   In slice
-========================  =======  ======  ====  =====  ======  ========
-``st_*``, ``st_ready``    in, out  330     10    35     375     343
-``wb_*``, ``rl_*``        in, out  300     10    35     345     373
-South outputs             out      none    365   35     400     318
-South inputs              in       none    215   35     250     468
-Scan in shift             in, out  3,000   965   35     4,000   5,978
-========================  =======  ======  ====  =====  ======  ========
+===================================  =======  ========  =================================
+Slice ports                          Dir      Budget    Derivation
+===================================  =======  ========  =================================
+``st_*``, ``st_ready``               in, out  350 ps    Block's 330 ps and 20 ps for a
+                                                        buffer and the drop to pins
+                                                        directly under the block's
+``rl_*``, ``wb_*``                   out, in  320 ps    Block's 300 ps and 20 ps
+``lg_*``                             out      250 ps    Wire up to 75 um, buffer and
+                                                        setup (about 60 ps) to the strip
+                                                        register
+``lg_credit``, ``ak_*``              in       150 ps    Strip register below (60 + 15
+                                                        + 25, about 100 ps)
+``trk_*`` inputs                     in       300 ps    Up to 345 um to the tracker,
+                                                        about 200 ps
+``trk_*`` outputs                    out      350 ps    Up to 345 um to the tracker,
+                                                        about 160 ps
+``rst_n``, ``cfg_*``, ``bist_*``     in, out  400 ps    Up to 750 um from the west end
+``sts_*``, scan ports                in, out  400 ps    Up to 750 um from the west end
+Every port in shift mode             in, out  3,500 ps
+===================================  =======  ========  =================================
 
-The south outputs are ``lg_*``, the ``trk_*`` outputs, ``sts_*``,
-``bist_busy``, ``bist_done`` and ``bist_fail``. The south inputs are ``ak_*``,
-``lg_credit``, the ``trk_*`` inputs, ``cfg_*``, ``bist_start`` and ``rst_n``.
-The scan ports are ``scan_in``, ``scan_out`` and ``scan_en``.
-
-All figures are in ps, and the slice keeps 740 ps (10,000 ps in shift) minus
-the slice budget minus 22 ps. On the north edge the top spends only the 10 ps
-of the route across the block's edge. The south outputs leave registers at the
-slice's edge, and 318 ps covers their clock-to-output and route to the pin,
-while the top keeps 365 ps to reach a strip register. The south inputs leave
-468 ps in the slice because ``trk_release`` crosses the slice to the ``rl``
-register in one cycle and ``ak_*`` feeds the tag lookup. The minimum delay is 0
-ps at all slice ports. Hold across the boundary is checked by flat timing of
-both levels with extracted parasitics.
+The minimum delay is 0 ps at all slice ports. Hold across the boundary is
+checked by flat timing of both levels with extracted parasitics.
 
 11 Sizing parameter
 ===================
 
-``BEAT_W`` is the internal beat width. It is planned at 512 and accepted from
-128 to 512, and a line then takes 512 / ``BEAT_W`` cycles. The rates fall by
-that factor, as this table shows.
+``BEAT_W`` is the internal beat width. The specification accepts it from 128 to
+512, and a line then takes 512 / ``BEAT_W`` cycles. The rates fall by that
+factor, as this table shows.
 
 ==========  =============  ======  =============  ===========
 ``BEAT_W``  Cycles a line  Store   Opening store  Drain group
@@ -736,10 +817,11 @@ that factor, as this table shows.
 128         4              4       8              20
 ==========  =============  ======  =============  ===========
 
-The locked throughput goals hold the figures at 512. Sign-off runs up to about
-110,000 synthesized cells in one level on ASAP7, and the slice estimate of
-65,000 cells fits at 512. If trial synthesis of a level gives more, ``BEAT_W``
-may be lowered.
+The locked throughput goals hold the figures at 512. The RTL is built for 512
+only. The slice has 91,782 cells against the 65,000 planned (41% more), which
+is within sign-off's bar of 1.5 x 130,000 cells for one level. Narrower beats,
+which would bring the slice nearer its planned size, are not built yet, and
+this point is open.
 
 12 Recovery
 ===========
@@ -765,7 +847,7 @@ all its lines. A commit record outlives all entries that recovery can read
 (Logger interface specification, section 7.3).
 
 The log format carries no lap count, and sequence numbers restart at 0 after a
-core reset. Groups and records left from an earlier lap of a region, or from a
-run before the last reset, can therefore pass the CRC check beyond a region's
-tail. Recovery must not apply them, and the format does not yet tell them from
-live ones. This point of the log format is open.
+core reset. Groups and records from an earlier lap of a region, or from a run
+before the last reset, can therefore pass the CRC check beyond a region's tail.
+Recovery must not apply them, and the format cannot yet tell them from live
+ones. This is an open point of the specification.
