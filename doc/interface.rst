@@ -498,7 +498,10 @@ that recovery could still read.
 
 Region 4 cannot fill with records that wait for each other. Each End takes a
 line of region 4 for its commit record when it is accepted, in the order of
-acceptance, and one line is always kept free for a head record. Without the
+acceptance, and one line is always kept free for a head record. The logger
+keeps at most 64 records of region 4 at once (its transaction table), so an
+End is also held while the records kept plus the lines reserved would exceed
+63, even where region 4 has more lines. Without the
 reservation, commit records of later transactions could fill region 4 while
 an earlier transaction's commit record waits for a line, and that
 transaction's entries would hold every slice's head.

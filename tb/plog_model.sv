@@ -208,7 +208,6 @@ package plog_model_pkg;
     logic [7:0]  error_flags;
     logic [7:0]  error_maybe;
     int          next_seq;
-    bit          seq_uncertain;
 
     // Transactions and line tables
     model_txn    txn[IDS];
@@ -275,7 +274,6 @@ package plog_model_pkg;
       records.delete();
       newest_acked = null;
       next_seq = 0;
-      seq_uncertain = 1'b0;
       for (int k = 0; k < SLICES; k++) begin
         prior_waiting[k] = 1'b0;
         pending_data[k].delete();
@@ -302,20 +300,12 @@ package plog_model_pkg;
       end
     endfunction
 
-    // Registers and log port credits are kept over a BIST run. NEXT_SEQ is
-    // not settled by the specification, so the bench reads it back and calls
-    // resolve_seq.
+    // Registers and log port credits are kept over a BIST run
     function void bist_end();
       longint kept_credits[PORTS];
       for (int p = 0; p < PORTS; p++) kept_credits[p] = credits[p] - writes[p];
       clear_state();
       for (int p = 0; p < PORTS; p++) credits[p] = kept_credits[p];
-      seq_uncertain = 1'b1;
-    endfunction
-
-    function void resolve_seq(int value);
-      next_seq = value;
-      seq_uncertain = 1'b0;
     endfunction
 
     function void write_region(int r, int field, logic [31:0] value);
@@ -345,9 +335,6 @@ package plog_model_pkg;
           fail($sformatf("Begin for ID %0d accepted while the ID is %s, not free", id, t.state.name()));
           return;
         end
-        if (seq_uncertain) begin
-          fail($sformatf("Begin for ID %0d accepted while the model's next sequence number is unsettled", id));
-        end
         txn[id] = new(id, next_seq, now);
         next_seq = (next_seq + 1) & 16'hFFFF;
         return;
@@ -355,6 +342,10 @@ package plog_model_pkg;
       if (t == null || t.state != ID_OPEN) begin
         set_error(ERR_END_NOT_OPEN);
         return;
+      end
+      if (!record_line_free()) begin
+        fail($sformatf("End for ID %0d accepted with %0d of %0d region 4 lines live and %0d reserved, so no line is left for its commit record",
+                       id, region_lines_live(4), region_size[4], commits_reserved()));
       end
       t.state = ID_ENDED;
       t.end_cycle = now;
@@ -365,6 +356,35 @@ package plog_model_pkg;
         t.complete = 1'b1;
         t.complete_cycle = -1;
       end
+    endfunction
+
+    // Lines of a region from the first live position to the tail. Freed
+    // lines at the head count as passed at once, so the logger can only
+    // hold more.
+    function longint region_lines_live(int p);
+      longint first;
+      if (region_size[p] == 0) return 0;
+      first = tail[p] > region_size[p] ? tail[p] - region_size[p] : 0;
+      for (longint q = first; q < tail[p]; q++) begin
+        if (!position_free(p, q)) return tail[p] - q;
+      end
+      return 0;
+    endfunction
+
+    function int commits_reserved();
+      int count;
+      count = 0;
+      foreach (txn[i]) begin
+        if (txn[i] != null && (txn[i].state == ID_ENDED || txn[i].state == ID_RELEASED) && !txn[i].commit_written) count++;
+      end
+      return count;
+    endfunction
+
+    // An End needs a line for its commit record beside the line that is kept
+    // for a head record
+    function bit record_line_free();
+      if (region_size[4] == 0) return 1'b1;
+      return region_lines_live(4) + longint'(commits_reserved()) + 2 <= region_size[4];
     endfunction
 
     function longint entry_key(int slice, int id, logic [39:0] line, int kind);
@@ -617,7 +637,7 @@ package plog_model_pkg;
       if (d[511:480] !== crc32c(d, 60)) begin
         fail($sformatf("log port 4: record CRC %h, expected %h", d[511:480], crc32c(d, 60)));
       end
-      if (d[63:32] != 0 || d[95:88] != 0 || d[127:120] != 0 || d[159:152] != 0 || d[191:184] != 0 || d[479:216] != 0) begin
+      if (d[23:22] != 0 || d[63:32] != 0 || d[95:88] != 0 || d[127:120] != 0 || d[159:152] != 0 || d[191:184] != 0 || d[479:216] != 0) begin
         fail("log port 4: a reserved field of a record is not zero");
       end
       kind = d[31:24];

@@ -269,6 +269,7 @@ module plog_tb;
   // Cache slices
   wb_op_t       wb_queue [SLICES][$];
   bit           wb_hold [SLICES];
+  bit           wb_hold_id [IDS];
   int           wb_delay_max;
   int           wb_inject [SLICES][$];
   line_data_t   cache_value [longint];
@@ -286,6 +287,7 @@ module plog_tb;
   int           mc_buffers [PORTS];
   bit           credit_enable [PORTS];
   bit           ack_hold [PORTS];
+  bit           ack_hold_header [PORTS];
   int           ack_delay_min;
   int           ack_delay_max;
   int           ack_force [PORT_SLOTS][$];
@@ -456,14 +458,17 @@ module plog_tb;
     if (count > release_group_size) release_group_size = count;
   endfunction
 
+  function automatic bit is_header(int p, int tag);
+    return model.outstanding[p].exists(tag) && model.outstanding[p][tag].kind == WRITE_HEADER;
+  endfunction
+
   always @(posedge clk) begin
     cycle++;
     if (model != null) begin
       model.now = cycle;
 
-      // Reset window. The outputs are judged from the fourth edge of a core
-      // reset, because the reset reaches the port registers through the
-      // synchronizer and its distribution stages.
+      // Reset window. The fourth edge of a core reset clears the outputs,
+      // and this process sees that edge's results one edge later.
       if (!rst_n) begin
         live_count = 0;
         if (reset_edges < 8) reset_edges++;
@@ -472,7 +477,7 @@ module plog_tb;
         if (live_count < 8) live_count++;
       end
       core_live = rst_n && live_count >= 5;
-      if (!core_live && (!rst_n ? reset_edges >= 4 : 1'b1) && !outputs_low()) begin
+      if (!core_live && (!rst_n ? reset_edges >= 5 : 1'b1) && !outputs_low()) begin
         bench_fail($sformatf("a ready or valid output is high in a core reset (%0d edges into it, %0d after it)",
                              reset_edges, live_count));
       end
@@ -594,7 +599,7 @@ module plog_tb;
         end else if (core_live && !wb_hold[k]) begin
           chosen = -1;
           for (int i = 0; i < wb_queue[k].size(); i++) begin
-            if (chosen < 0 && wb_queue[k][i].due <= cycle) chosen = i;
+            if (chosen < 0 && wb_queue[k][i].due <= cycle && !wb_hold_id[wb_queue[k][i].id]) chosen = i;
           end
           if (chosen >= 0) begin
             stray_id = wb_queue[k][chosen].id;
@@ -627,8 +632,10 @@ module plog_tb;
         end else if (core_live && !ack_hold[p] && mc_pending[p].size() > 0) begin
           start = rand_range(0, mc_pending[p].size() - 1);
           for (int n = 0; n < mc_pending[p].size(); n++) begin
-            if (chosen < 0 && mc_pending[p][(start + n) % mc_pending[p].size()].due <= cycle) begin
-              chosen = (start + n) % mc_pending[p].size();
+            int index;
+            index = (start + n) % mc_pending[p].size();
+            if (chosen < 0 && mc_pending[p][index].due <= cycle && !(ack_hold_header[p] && is_header(p, mc_pending[p][index].tag))) begin
+              chosen = index;
             end
           end
         end
@@ -804,233 +811,6 @@ module plog_tb;
     end
   end
 
-  task automatic apb_request(input apb_request_t request, output apb_result_t result);
-    longint ticket;
-    ticket = apb_issued;
-    apb_issued++;
-    apb_requests.push_back(request);
-    while (apb_served <= ticket) @(posedge apb_clk);
-    result = apb_results[ticket];
-    apb_results.delete(ticket);
-  endtask
-
-  task automatic apb_access(input bit write, input int address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit slverr, output bit completed);
-    apb_result_t result;
-    apb_request(bench_pack::make_request(write, address, wdata, 1'b0, '0, '0, 1'b0, 1'b0, ""), result);
-    rdata = result.rdata;
-    slverr = result.slverr;
-    completed = result.completed;
-  endtask
-
-  // The specification counts 4 to 12 cycles from the start of the access
-  // phase to the rise of pready. Sampled, that is 4 to 13 access cycles.
-  task automatic check_apb_wait();
-    if (apb_wait_min < 4) bench_fail($sformatf("an APB access completed after %0d access cycles, fewer than 4", apb_wait_min));
-    if (apb_wait_max > 13) bench_fail($sformatf("an APB access completed after %0d access cycles, more than 13", apb_wait_max));
-  endtask
-
-  task automatic reg_write(int address, logic [31:0] data, bit expect_error = 1'b0);
-    apb_result_t result;
-    apb_request(bench_pack::make_request(1'b1, address, data, 1'b0, '0, '0, expect_error, 1'b1, ""), result);
-  endtask
-
-  task automatic reg_read(int address, output logic [31:0] data, input bit expect_error = 1'b0);
-    apb_result_t result;
-    apb_request(bench_pack::make_request(1'b0, address, '0, 1'b0, '0, '0, expect_error, 1'b1, ""), result);
-    data = result.rdata;
-  endtask
-
-  task automatic reg_check(int address, logic [31:0] expected, logic [31:0] care = 32'hFFFF_FFFF, string name = "");
-    apb_result_t result;
-    apb_request(bench_pack::make_request(1'b0, address, '0, 1'b1, expected, care, 1'b0, 1'b1, name), result);
-  endtask
-
-  task automatic check_error_register();
-    reg_check(ADDR_ERROR, {24'h0, model.error_flags}, 32'hFFFF_FFFF, "ERROR");
-  endtask
-
-  task automatic clear_errors();
-    reg_write(ADDR_ERROR, 32'hFF);
-    check_error_register();
-  endtask
-
-  task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
-  endtask
-
-  // ===========================================================================
-  // Set-up and traffic
-  // ===========================================================================
-
-  task automatic program_regions(int size0, int size1, int size2, int size3, int size4);
-    int sizes[PORTS];
-    logic [39:0] base;
-    sizes = '{size0, size1, size2, size3, size4};
-    for (int r = 0; r < PORTS; r++) begin
-      base = {8'(rand_range(0, 255)), 16'(rand32()), 16'h0} + 40'(r) * 40'h10_0000;
-      reg_write(ADDR_REGION + 16*r,     base[31:0]);
-      reg_write(ADDR_REGION + 16*r + 4, {24'h0, base[39:32]});
-      reg_write(ADDR_REGION + 16*r + 8, sizes[r]);
-      reg_check(ADDR_REGION + 16*r,     base[31:0], 32'hFFFF_FFFF, "REGION_BASE");
-      reg_check(ADDR_REGION + 16*r + 4, {24'h0, base[39:32]}, 32'h0000_00FF, "REGION_BASEHI");
-      reg_check(ADDR_REGION + 16*r + 8, sizes[r], 32'h00FF_FFFF, "REGION_SIZE");
-    end
-  endtask
-
-  task automatic enable_logger();
-    reg_write(ADDR_CTRL, 32'h1);
-    reg_check(ADDR_CTRL, 32'h1, 32'h1, "CTRL");
-  endtask
-
-  task automatic setup(int size0 = 1024, int size1 = 1024, int size2 = 1024, int size3 = 1024, int size4 = 256);
-    program_regions(size0, size1, size2, size3, size4);
-    enable_logger();
-  endtask
-
-  task automatic tx_send(bit is_end, int id);
-    longint ticket;
-    int my_epoch;
-    tx_op_t op;
-    my_epoch = epoch;
-    ticket = tx_pushed;
-    tx_pushed++;
-    op.is_end = is_end;
-    op.id = id;
-    tx_queue.push_back(op);
-    while (tx_done <= ticket && epoch == my_epoch) @(posedge clk);
-  endtask
-
-  function automatic logic [39:0] pool_line(int k, int index);
-    return pool_base[k] + 40'(index);
-  endfunction
-
-  function automatic longint line_key(int k, logic [39:0] line);
-    return (longint'(k) << 40) | longint'(line);
-  endfunction
-
-  function automatic bit line_usable(int k, logic [39:0] line);
-    longint key;
-    key = line_key(k, line);
-    if (line_owner.exists(key)) return 1'b0;
-    if (set_open[k*64 + int'(line[5:0])] >= 4) return 1'b0;
-    return slice_open[k] < 128;
-  endfunction
-
-  function automatic void claim_line(int k, int id, logic [39:0] line);
-    longint key;
-    key = line_key(k, line);
-    line_owner[key] = id;
-    txn_keys[id].push_back(key);
-    set_open[k*64 + int'(line[5:0])]++;
-    slice_open[k]++;
-    if (!cache_value.exists(key)) cache_value[key] = rand_line();
-  endfunction
-
-  function automatic int pick_line(int k, int id, int pool);
-    logic [39:0] line;
-    for (int attempt = 0; attempt < 64; attempt++) begin
-      line = pool_line(k, rand_range(0, pool - 1));
-      if (line_usable(k, line)) begin
-        claim_line(k, id, line);
-        return int'(line - pool_base[k]);
-      end
-    end
-    return -1;
-  endfunction
-
-  function automatic void push_store(int k, int id, logic [39:0] line, bit opens, int measure);
-    longint key;
-    line_data_t data;
-    logic [63:0] mask;
-    key = line_key(k, line);
-    if (opens) begin
-      store_queue[k].push_back(bench_pack::make_store(1'b1, cache_value[key], '0, line, id, measure));
-      ops_pending[id]++;
-    end
-    data = rand_line();
-    mask = rand_mask();
-    cache_value[key] = merge_bytes(cache_value[key], data, mask);
-    store_queue[k].push_back(bench_pack::make_store(1'b0, data, mask, line, id, measure));
-    ops_pending[id]++;
-  endfunction
-
-  function automatic int pick_id();
-    int candidates[$];
-    int truncating[$];
-    for (int id = 0; id < IDS; id++) begin
-      if (id_claimed[id]) continue;
-      if (model.txn[id] == null || model.txn[id].state == ID_FREE) candidates.push_back(id);
-      else if (model.txn[id].state == ID_TRUNCATING) truncating.push_back(id);
-    end
-    if (candidates.size() > 0) return candidates[rand_range(0, candidates.size() - 1)];
-    if (truncating.size() > 0) return truncating[rand_range(0, truncating.size() - 1)];
-    return -1;
-  endfunction
-
-  task automatic wait_ops(int id);
-    int my_epoch;
-    my_epoch = epoch;
-    while (ops_pending[id] > 0 && epoch == my_epoch) @(posedge clk);
-  endtask
-
-  // One transaction: Begin, a few lines in each slice, End once every store
-  // transfer has been accepted.
-  task automatic run_txn(int id, int lines_max, int stores_max, int pool, int boost_slice);
-    int my_epoch;
-    logic [39:0] lines[SLICES][$];
-    int index;
-    my_epoch = epoch;
-    tx_send(1'b0, id);
-    if (epoch != my_epoch) return;
-    for (int k = 0; k < SLICES; k++) begin
-      int count;
-      count = k == boost_slice ? rand_range(2, 3 * lines_max) : rand_range(0, lines_max);
-      for (int n = 0; n < count; n++) begin
-        index = pick_line(k, id, pool);
-        if (index < 0) break;
-        lines[k].push_back(pool_line(k, index));
-        push_store(k, id, pool_line(k, index), 1'b1, 0);
-        repeat (rand_range(0, stores_max - 1)) begin
-          push_store(k, id, lines[k][rand_range(0, lines[k].size() - 1)], 1'b0, 0);
-        end
-      end
-    end
-    wait_ops(id);
-    if (epoch != my_epoch) return;
-    repeat (rand_range(0, 3)) @(posedge clk);
-    tx_send(1'b1, id);
-    if (epoch == my_epoch) begin
-      id_claimed[id] = 1'b0;
-      active_txns--;
-    end
-  endtask
-
-  task automatic start_txn(int my_epoch, int lines_max, int stores_max, int pool, int boost_slice);
-    int id;
-    id = pick_id();
-    while (id < 0 && epoch == my_epoch) begin
-      @(posedge clk);
-      id = pick_id();
-    end
-    if (epoch != my_epoch) return;
-    id_claimed[id] = 1'b1;
-    active_txns++;
-    fork
-      run_txn(id, lines_max, stores_max, pool, boost_slice);
-    join_none
-  endtask
-
-  task automatic random_traffic(int count, int concurrency, int lines_max, int stores_max, int pool, int boost_slice = -1);
-    int my_epoch;
-    my_epoch = epoch;
-    for (int n = 0; n < count && epoch == my_epoch; n++) begin
-      while (active_txns >= concurrency && epoch == my_epoch) @(posedge clk);
-      start_txn(my_epoch, lines_max, stores_max, pool, boost_slice);
-      repeat (rand_range(0, 4)) @(posedge clk);
-    end
-  endtask
-
   function automatic bit bench_quiet();
     for (int k = 0; k < SLICES; k++) begin
       if (store_queue[k].size() != 0 || store_busy[k] || wb_queue[k].size() != 0) return 1'b0;
@@ -1038,1022 +818,1427 @@ module plog_tb;
     return active_txns == 0 && tx_queue.size() == 0 && !tx_busy && model.quiet();
   endfunction
 
-  task automatic wait_quiet(int limit = 60000);
-    longint start;
-    start = cycle;
-    while (!(bench_quiet() && cycle - last_write_cycle > 150)) begin
-      @(posedge clk);
-      if (cycle - start > limit) begin
-        bench_fail($sformatf("traffic did not finish within %0d cycles (%0d IDs open, %0d ended, %0d released, %0d writes outstanding)",
-                             limit, model.count_state(ID_OPEN), model.count_state(ID_ENDED),
-                             model.count_state(ID_RELEASED), model.writes_outstanding()));
-        return;
+  // ===========================================================================
+  // Sequences
+  // ===========================================================================
+
+  // Tasks that wait are methods of one class, which Verilator builds out of
+  // line. Module tasks with timing controls are inlined into every caller.
+  class bench_sequences;
+
+    task apb_request(input apb_request_t request, output apb_result_t result);
+      longint ticket;
+      ticket = apb_issued;
+      apb_issued++;
+      apb_requests.push_back(request);
+      while (apb_served <= ticket) @(posedge apb_clk);
+      result = apb_results[ticket];
+      apb_results.delete(ticket);
+    endtask
+
+    task apb_access(input bit write, input int address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit slverr, output bit completed);
+      apb_result_t result;
+      apb_request(bench_pack::make_request(write, address, wdata, 1'b0, '0, '0, 1'b0, 1'b0, ""), result);
+      rdata = result.rdata;
+      slverr = result.slverr;
+      completed = result.completed;
+    endtask
+
+    // The specification counts 4 to 12 cycles from the start of the access
+    // phase to the rise of pready. Sampled, that is 4 to 13 access cycles.
+    task check_apb_wait();
+      if (apb_wait_min < 4) bench_fail($sformatf("an APB access completed after %0d access cycles, fewer than 4", apb_wait_min));
+      if (apb_wait_max > 13) bench_fail($sformatf("an APB access completed after %0d access cycles, more than 13", apb_wait_max));
+    endtask
+
+    task reg_write(int address, logic [31:0] data, bit expect_error = 1'b0);
+      apb_result_t result;
+      apb_request(bench_pack::make_request(1'b1, address, data, 1'b0, '0, '0, expect_error, 1'b1, ""), result);
+    endtask
+
+    task reg_read(int address, output logic [31:0] data, input bit expect_error = 1'b0);
+      apb_result_t result;
+      apb_request(bench_pack::make_request(1'b0, address, '0, 1'b0, '0, '0, expect_error, 1'b1, ""), result);
+      data = result.rdata;
+    endtask
+
+    task reg_check(int address, logic [31:0] expected, logic [31:0] care = 32'hFFFF_FFFF, string name = "");
+      apb_result_t result;
+      apb_request(bench_pack::make_request(1'b0, address, '0, 1'b1, expected, care, 1'b0, 1'b1, name), result);
+    endtask
+
+    task check_error_register();
+      reg_check(ADDR_ERROR, {24'h0, model.error_flags}, 32'hFFFF_FFFF, "ERROR");
+    endtask
+
+    task clear_errors();
+      reg_write(ADDR_ERROR, 32'hFF);
+      check_error_register();
+    endtask
+
+    task wait_cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    // ===========================================================================
+    // Set-up and traffic
+    // ===========================================================================
+
+    task program_regions(int size0, int size1, int size2, int size3, int size4);
+      int sizes[PORTS];
+      logic [39:0] base;
+      sizes = '{size0, size1, size2, size3, size4};
+      for (int r = 0; r < PORTS; r++) begin
+        base = {8'(rand_range(0, 255)), 16'(rand32()), 16'h0} + 40'(r) * 40'h10_0000;
+        reg_write(ADDR_REGION + 16*r,     base[31:0]);
+        reg_write(ADDR_REGION + 16*r + 4, {24'h0, base[39:32]});
+        reg_write(ADDR_REGION + 16*r + 8, sizes[r]);
+        reg_check(ADDR_REGION + 16*r,     base[31:0], 32'hFFFF_FFFF, "REGION_BASE");
+        reg_check(ADDR_REGION + 16*r + 4, {24'h0, base[39:32]}, 32'h0000_00FF, "REGION_BASEHI");
+        reg_check(ADDR_REGION + 16*r + 8, sizes[r], 32'h00FF_FFFF, "REGION_SIZE");
       end
-    end
-  endtask
+    endtask
 
-  // Checks once traffic has stopped: registers, heads, idle
-  task automatic quiet_checks();
-    logic [31:0] data;
-    logic [23:0] heads[PORTS];
-    wait_quiet();
-    check_error_register();
-    reg_check(ADDR_STATUS, 32'h1, 32'h3, "STATUS");
-    reg_check(ADDR_OPEN_IDS, 32'h0, 32'h7F, "OPEN_IDS");
-    if (!model.seq_uncertain) reg_check(ADDR_NEXT_SEQ, model.next_seq, 32'hFFFF, "NEXT_SEQ");
-    for (int r = 0; r < PORTS; r++) begin
-      reg_read(ADDR_REGION + 16*r + 12, data);
-      heads[r] = data[23:0];
-    end
-    model.quiet_heads_check(heads);
-    if (cycle - last_write_cycle < 100) begin
-      bench_fail("log writes went on after the logger was idle");
-    end
-  endtask
+    task enable_logger();
+      reg_write(ADDR_CTRL, 32'h1);
+      reg_check(ADDR_CTRL, 32'h1, 32'h1, "CTRL");
+    endtask
 
-  task automatic flush_all_holds();
-    for (int p = 0; p < PORTS; p++) begin
-      ack_hold[p] = 1'b0;
-      credit_enable[p] = 1'b1;
-    end
-    for (int k = 0; k < SLICES; k++) wb_hold[k] = 1'b0;
-  endtask
+    task setup(int size0 = 1024, int size1 = 1024, int size2 = 1024, int size3 = 1024, int size4 = 256);
+      program_regions(size0, size1, size2, size3, size4);
+      enable_logger();
+    endtask
 
-  // ===========================================================================
-  // Resets
-  // ===========================================================================
+    task tx_send(bit is_end, int id);
+      longint ticket;
+      int my_epoch;
+      tx_op_t op;
+      my_epoch = epoch;
+      ticket = tx_pushed;
+      tx_pushed++;
+      op.is_end = is_end;
+      op.id = id;
+      tx_queue.push_back(op);
+      while (tx_done <= ticket && epoch == my_epoch) @(posedge clk);
+    endtask
 
-  // Hold the chosen resets for their minimum length in both clocks
-  task automatic pulse_resets(bit core, bit apb);
-    #(real'(rand_range(0, 99)) * 0.01 * period_ns);
-    clk_edges_low = 0;
-    apb_edges_low = 0;
-    if (core) begin
-      rst_n = 1'b0;
-      model.core_reset();
-      clear_core_side();
-    end
-    if (apb) apb_rst_n = 1'b0;
-    while (clk_edges_low < (core ? 16 : 4) || apb_edges_low < 4) #(0.05);
-    #(real'(rand_range(1, 30)) * 0.01);
-    rst_n = 1'b1;
-    apb_rst_n = 1'b1;
-  endtask
+    function logic [39:0] pool_line(int k, int index);
+      return pool_base[k] + 40'(index);
+    endfunction
 
-  // ===========================================================================
-  // Tests
-  // ===========================================================================
+    function longint line_key(int k, logic [39:0] line);
+      return (longint'(k) << 40) | longint'(line);
+    endfunction
 
-  task automatic test_smoke();
-    setup();
-    random_traffic(40, 8, 2, 3, LINE_POOL);
-    quiet_checks();
-  endtask
+    function bit line_usable(int k, logic [39:0] line);
+      longint key;
+      key = line_key(k, line);
+      if (line_owner.exists(key)) return 1'b0;
+      if (set_open[k*64 + int'(line[5:0])] >= 4) return 1'b0;
+      return slice_open[k] < 128;
+    endfunction
 
-  // ---------------------------------------------------------------------------
-  // Workload and figures
-  // ---------------------------------------------------------------------------
+    function void claim_line(int k, int id, logic [39:0] line);
+      longint key;
+      key = line_key(k, line);
+      line_owner[key] = id;
+      txn_keys[id].push_back(key);
+      set_open[k*64 + int'(line[5:0])]++;
+      slice_open[k]++;
+      if (!cache_value.exists(key)) cache_value[key] = rand_line();
+    endfunction
 
-  function automatic void reset_measure();
-    for (int k = 0; k < SLICES; k++) begin
-      for (int m = 0; m < 3; m++) begin
-        measure_first[k][m] = -1;
-        measure_last[k][m] = -1;
-        measure_count[k][m] = 0;
-      end
-    end
-  endfunction
-
-  // Worst slice's cycles for each measured store
-  function automatic real measured_rate(int kind);
-    real worst;
-    real rate;
-    worst = 0.0;
-    for (int k = 0; k < SLICES; k++) begin
-      if (measure_count[k][kind] == 0) continue;
-      rate = real'(measure_last[k][kind] - measure_first[k][kind] + 1) / real'(measure_count[k][kind]);
-      if (rate > worst) worst = rate;
-    end
-    return worst;
-  endfunction
-
-  // Worst port's cycles per group over the longest run of full groups
-  function automatic real drain_rate(output int groups_measured);
-    real worst;
-    int data_count;
-    longint first_cycle;
-    longint run_start;
-    int run_groups;
-    int best_groups;
-    real best_rate;
-    worst = 0.0;
-    groups_measured = 0;
-    for (int p = 0; p < SLICES; p++) begin
-      data_count = 0;
-      run_groups = 0;
-      best_groups = 0;
-      best_rate = 0.0;
-      first_cycle = -1;
-      run_start = -1;
-      for (int i = 0; i < write_log_cycle[p].size(); i++) begin
-        if (!write_log_header[p][i]) begin
-          if (data_count == 0) first_cycle = write_log_cycle[p][i];
-          data_count++;
-          continue;
+    function int pick_line(int k, int id, int pool);
+      logic [39:0] line;
+      for (int attempt = 0; attempt < 64; attempt++) begin
+        line = pool_line(k, rand_range(0, pool - 1));
+        if (line_usable(k, line)) begin
+          claim_line(k, id, line);
+          return int'(line - pool_base[k]);
         end
-        if (data_count == 4) begin
-          if (run_groups == 0) run_start = first_cycle;
-          run_groups++;
-          if (run_groups > best_groups) begin
-            best_groups = run_groups;
-            best_rate = real'(write_log_cycle[p][i] - run_start + 1) / real'(run_groups);
-          end
-        end else begin
-          run_groups = 0;
-        end
-        data_count = 0;
       end
-      if (best_rate > worst) worst = best_rate;
-      if (groups_measured == 0 || best_groups < groups_measured) groups_measured = best_groups;
-    end
-    return worst;
-  endfunction
+      return -1;
+    endfunction
 
-  // Four transactions open sixteen lines in every slice back to back, store
-  // to them back to back, then end together so that every drain has a backlog.
-  task automatic burst_phase(int txns, int lines, int plain_stores);
-    int ids[$];
-    logic [39:0] opened[SLICES][$];
-    int id;
-    reset_measure();
-    store_gap_percent = 0;
-    for (int n = 0; n < txns; n++) begin
-      id = pick_id();
-      id_claimed[id] = 1'b1;
-      ids.push_back(id);
+    function void push_store(int k, int id, logic [39:0] line, bit opens, int measure);
+      longint key;
+      line_data_t data;
+      logic [63:0] mask;
+      key = line_key(k, line);
+      if (opens) begin
+        store_queue[k].push_back(bench_pack::make_store(1'b1, cache_value[key], '0, line, id, measure));
+        ops_pending[id]++;
+      end
+      data = rand_line();
+      mask = rand_mask();
+      cache_value[key] = merge_bytes(cache_value[key], data, mask);
+      store_queue[k].push_back(bench_pack::make_store(1'b0, data, mask, line, id, measure));
+      ops_pending[id]++;
+    endfunction
+
+    function int pick_id();
+      int candidates[$];
+      int truncating[$];
+      for (int id = 0; id < IDS; id++) begin
+        if (id_claimed[id]) continue;
+        if (model.txn[id] == null || model.txn[id].state == ID_FREE) candidates.push_back(id);
+        else if (model.txn[id].state == ID_TRUNCATING) truncating.push_back(id);
+      end
+      if (candidates.size() > 0) return candidates[rand_range(0, candidates.size() - 1)];
+      if (truncating.size() > 0) return truncating[rand_range(0, truncating.size() - 1)];
+      return -1;
+    endfunction
+
+    task wait_ops(int id);
+      int my_epoch;
+      my_epoch = epoch;
+      while (ops_pending[id] > 0 && epoch == my_epoch) @(posedge clk);
+    endtask
+
+    // One transaction: Begin, a few lines in each slice, End once every store
+    // transfer has been accepted.
+    task run_txn(int id, int lines_max, int stores_max, int pool, int boost_slice);
+      int my_epoch;
+      logic [39:0] lines[SLICES][$];
+      int index;
+      my_epoch = epoch;
       tx_send(1'b0, id);
-    end
-    for (int n = 0; n < txns; n++) begin
+      if (epoch != my_epoch) return;
       for (int k = 0; k < SLICES; k++) begin
-        for (int l = 0; l < lines; l++) begin
-          int index;
-          index = pick_line(k, ids[n], LINE_POOL);
-          if (index < 0) begin
-            bench_fail("burst: no free line for a measured store");
+        int count;
+        count = k == boost_slice ? rand_range(2, 3 * lines_max) : rand_range(0, lines_max);
+        for (int n = 0; n < count; n++) begin
+          index = pick_line(k, id, pool);
+          if (index < 0) break;
+          lines[k].push_back(pool_line(k, index));
+          push_store(k, id, pool_line(k, index), 1'b1, 0);
+          repeat (rand_range(0, stores_max - 1)) begin
+            push_store(k, id, lines[k][rand_range(0, lines[k].size() - 1)], 1'b0, 0);
+          end
+        end
+      end
+      wait_ops(id);
+      if (epoch != my_epoch) return;
+      repeat (rand_range(0, 3)) @(posedge clk);
+      tx_send(1'b1, id);
+      if (epoch == my_epoch) begin
+        id_claimed[id] = 1'b0;
+        active_txns--;
+      end
+    endtask
+
+    task start_txn(int my_epoch, int lines_max, int stores_max, int pool, int boost_slice);
+      int id;
+      id = pick_id();
+      while (id < 0 && epoch == my_epoch) begin
+        @(posedge clk);
+        id = pick_id();
+      end
+      if (epoch != my_epoch) return;
+      id_claimed[id] = 1'b1;
+      active_txns++;
+      fork
+        run_txn(id, lines_max, stores_max, pool, boost_slice);
+      join_none
+    endtask
+
+    task random_traffic(int count, int concurrency, int lines_max, int stores_max, int pool, int boost_slice = -1);
+      int my_epoch;
+      my_epoch = epoch;
+      for (int n = 0; n < count && epoch == my_epoch; n++) begin
+        while (active_txns >= concurrency && epoch == my_epoch) @(posedge clk);
+        start_txn(my_epoch, lines_max, stores_max, pool, boost_slice);
+        repeat (rand_range(0, 4)) @(posedge clk);
+      end
+    endtask
+
+
+    task wait_quiet(int limit = 60000);
+      longint start;
+      start = cycle;
+      while (!(bench_quiet() && cycle - last_write_cycle > 150)) begin
+        @(posedge clk);
+        if (cycle - start > limit) begin
+          bench_fail($sformatf("traffic did not finish within %0d cycles (%0d IDs open, %0d ended, %0d released, %0d writes outstanding)",
+                               limit, model.count_state(ID_OPEN), model.count_state(ID_ENDED),
+                               model.count_state(ID_RELEASED), model.writes_outstanding()));
+          return;
+        end
+      end
+    endtask
+
+    // Checks once traffic has stopped: registers, heads, idle
+    task quiet_checks();
+      logic [31:0] data;
+      logic [23:0] heads[PORTS];
+      wait_quiet();
+      check_error_register();
+      reg_check(ADDR_STATUS, 32'h1, 32'h3, "STATUS");
+      reg_check(ADDR_OPEN_IDS, 32'h0, 32'h7F, "OPEN_IDS");
+      reg_check(ADDR_NEXT_SEQ, model.next_seq, 32'hFFFF, "NEXT_SEQ");
+      for (int r = 0; r < PORTS; r++) begin
+        reg_read(ADDR_REGION + 16*r + 12, data);
+        heads[r] = data[23:0];
+      end
+      model.quiet_heads_check(heads);
+      if (cycle - last_write_cycle < 100) begin
+        bench_fail("log writes went on after the logger was idle");
+      end
+    endtask
+
+    task flush_all_holds();
+      for (int p = 0; p < PORTS; p++) begin
+        ack_hold[p] = 1'b0;
+        ack_hold_header[p] = 1'b0;
+        credit_enable[p] = 1'b1;
+      end
+      for (int k = 0; k < SLICES; k++) wb_hold[k] = 1'b0;
+      foreach (wb_hold_id[i]) wb_hold_id[i] = 1'b0;
+    endtask
+
+    // ===========================================================================
+    // Resets
+    // ===========================================================================
+
+    // Hold the chosen resets for their minimum length in both clocks
+    task pulse_resets(bit core, bit apb);
+      #(real'(rand_range(0, 99)) * 0.01 * period_ns);
+      clk_edges_low = 0;
+      apb_edges_low = 0;
+      if (core) begin
+        rst_n = 1'b0;
+        model.core_reset();
+        clear_core_side();
+      end
+      if (apb) apb_rst_n = 1'b0;
+      while (clk_edges_low < (core ? 16 : 4) || apb_edges_low < 4) #(0.05);
+      #(real'(rand_range(1, 30)) * 0.01);
+      rst_n = 1'b1;
+      apb_rst_n = 1'b1;
+    endtask
+
+    // ===========================================================================
+    // Tests
+    // ===========================================================================
+
+    task test_smoke();
+      setup();
+      random_traffic(40, 8, 2, 3, LINE_POOL);
+      quiet_checks();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Workload and figures
+    // ---------------------------------------------------------------------------
+
+    function void reset_measure();
+      for (int k = 0; k < SLICES; k++) begin
+        for (int m = 0; m < 3; m++) begin
+          measure_first[k][m] = -1;
+          measure_last[k][m] = -1;
+          measure_count[k][m] = 0;
+        end
+      end
+    endfunction
+
+    // Worst slice's cycles for each measured store
+    function real measured_rate(int kind);
+      real worst;
+      real rate;
+      worst = 0.0;
+      for (int k = 0; k < SLICES; k++) begin
+        if (measure_count[k][kind] == 0) continue;
+        rate = real'(measure_last[k][kind] - measure_first[k][kind] + 1) / real'(measure_count[k][kind]);
+        if (rate > worst) worst = rate;
+      end
+      return worst;
+    endfunction
+
+    // Worst port's cycles per group over the longest run of full groups
+    function real drain_rate(output int groups_measured);
+      real worst;
+      int data_count;
+      longint first_cycle;
+      longint run_start;
+      int run_groups;
+      int best_groups;
+      real best_rate;
+      worst = 0.0;
+      groups_measured = 0;
+      for (int p = 0; p < SLICES; p++) begin
+        data_count = 0;
+        run_groups = 0;
+        best_groups = 0;
+        best_rate = 0.0;
+        first_cycle = -1;
+        run_start = -1;
+        for (int i = 0; i < write_log_cycle[p].size(); i++) begin
+          if (!write_log_header[p][i]) begin
+            if (data_count == 0) first_cycle = write_log_cycle[p][i];
+            data_count++;
             continue;
           end
-          opened[k].push_back(pool_line(k, index));
-          push_store(k, ids[n], pool_line(k, index), 1'b1, 1);
+          if (data_count == 4) begin
+            if (run_groups == 0) run_start = first_cycle;
+            run_groups++;
+            if (run_groups > best_groups) begin
+              best_groups = run_groups;
+              best_rate = real'(write_log_cycle[p][i] - run_start + 1) / real'(run_groups);
+            end
+          end else begin
+            run_groups = 0;
+          end
+          data_count = 0;
         end
+        if (best_rate > worst) worst = best_rate;
+        if (groups_measured == 0 || best_groups < groups_measured) groups_measured = best_groups;
       end
-    end
-    foreach (ids[n]) wait_ops(ids[n]);
-    for (int n = 0; n < txns; n++) begin
-      for (int k = 0; k < SLICES; k++) begin
-        for (int s = 0; s < plain_stores; s++) begin
-          int line_index;
-          line_index = n * lines + rand_range(0, lines - 1);
-          push_store(k, ids[n], opened[k][line_index], 1'b0, 2);
-        end
-      end
-    end
-    foreach (ids[n]) wait_ops(ids[n]);
-    write_log_enable = 1'b1;
-    foreach (ids[n]) begin
-      tx_send(1'b1, ids[n]);
-      id_claimed[ids[n]] = 1'b0;
-    end
-    store_gap_percent = 10;
-  endtask
+      return worst;
+    endfunction
 
-  task automatic test_workload();
-    int groups;
-    real open_rate;
-    real store_rate;
-    real group_rate;
-    setup(1024, 1024, 1024, 1024, 256);
-    for (int p = 0; p < PORTS; p++) mc_buffers[p] = 250;
-    clear_core_side();
-    ack_delay_min = 4;
-    ack_delay_max = 30;
-
-    // Warm-up traffic
-    random_traffic(24, 12, 2, 3, LINE_POOL);
-    wait_quiet();
-
-    // Measured bursts with ample credits
-    burst_phase(4, 16, 32);
-    open_rate = measured_rate(1);
-    store_rate = measured_rate(2);
-    wait_quiet();
-    write_log_enable = 1'b0;
-    group_rate = drain_rate(groups);
-    if (groups < 8) bench_fail($sformatf("drain backlog gave only %0d full groups in a row", groups));
-
-    // Sustained mixed traffic, longer than region 4
-    random_traffic(300, 20, 3, 4, LINE_POOL);
-    quiet_checks();
-
-    $display("FIGURE drain_cycles_per_group %0.2f", group_rate);
-    $display("FIGURE store_cycles %0.2f", store_rate);
-    $display("FIGURE open_store_cycles %0.2f", open_rate);
-    $display("FIGURE release_latency_max %0d", model.release_latency_max);
-    if (group_rate > 5.0) bench_fail($sformatf("drain takes %0.2f cycles per group, more than 5.0", group_rate));
-    if (store_rate > 1.0) bench_fail($sformatf("stores take %0.2f cycles each, more than 1.0", store_rate));
-    if (open_rate > 2.0) bench_fail($sformatf("opening stores take %0.2f cycles each, more than 2.0", open_rate));
-    if (model.commits <= 256) bench_fail($sformatf("only %0d commit records, region 4 never wrapped", model.commits));
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Memory BIST
-  // ---------------------------------------------------------------------------
-
-  function automatic int find_text(string text, string pattern);
-    for (int i = 0; i + pattern.len() <= text.len(); i++) begin
-      if (text.substr(i, i + pattern.len() - 1) == pattern) return i;
-    end
-    return -1;
-  endfunction
-
-  function automatic int digit_after(string text, string pattern);
-    int at;
-    at = find_text(text, pattern);
-    if (at < 0 || at + pattern.len() >= text.len()) return -1;
-    return text[at + pattern.len()] - "0";
-  endfunction
-
-  // Macro number of a fault path (Logger specification, section 6)
-  function automatic int fault_macro(string path);
-    int slice;
-    int index;
-    if (find_text(path, "u_txn_table") >= 0) return 64 + digit_after(path, "g_file[");
-    slice = digit_after(path, "u_slice");
-    if (slice < 0) return -1;
-    if (find_text(path, "u_coalescer") >= 0) return 16*slice + 12 + digit_after(path, "g_way[");
-    index = digit_after(path, "g_bank[");
-    if (find_text(path, "u_header") >= 0) return 16*slice + 8 + index;
-    if (find_text(path, "u_data_hi") >= 0) return 16*slice + 2*index + 1;
-    if (find_text(path, "u_data_lo") >= 0) return 16*slice + 2*index;
-    return -1;
-  endfunction
-
-  task automatic run_bist(int expected_macro);
-    logic [31:0] data;
-    logic [31:0] fail_words[3];
-    logic [95:0] expected;
-    bit busy_seen;
-    int polls;
-    reg_check(ADDR_STATUS, 32'h1, 32'h3, "STATUS before BIST");
-    bist_window = 1'b1;
-    reg_write(ADDR_BIST_CTRL, 32'h1);
-    busy_seen = 1'b0;
-    polls = 0;
-    forever begin
-      reg_read(ADDR_STATUS, data);
-      if (data[1]) busy_seen = 1'b1;
-      if (data[2] && !data[1]) break;
-      polls++;
-      if (polls > 400) begin
-        bench_fail("BIST never reported done");
-        break;
-      end
-    end
-    bist_window = 1'b0;
-    if (!busy_seen) bench_fail("STATUS.BIST_BUSY was never seen during the run");
-    model.bist_end();
-    clear_core_side(1'b0);
-    reg_read(ADDR_BIST_CYCLES, data);
-    $display("FIGURE mbist_cycles %0d", data);
-    if (data == 0 || data > 20000) bench_fail($sformatf("BIST_CYCLES is %0d", data));
-    expected = '0;
-    if (expected_macro >= 0) expected[expected_macro] = 1'b1;
-    for (int w = 0; w < 3; w++) begin
-      reg_read(ADDR_BIST_FAIL0 + 4*w, fail_words[w]);
-    end
-    if ({fail_words[2][1:0], fail_words[1], fail_words[0]} !== expected[65:0]) begin
-      bench_fail($sformatf("BIST fail bits %h_%h_%h, expected %h", fail_words[2][1:0], fail_words[1], fail_words[0], expected[65:0]));
-    end
-    if (fail_words[2][31:2] !== 0) bench_fail("BIST_FAIL2 has bits set above bit 1");
-    reg_check(ADDR_STATUS, {28'h0, expected_macro < 0, 1'b1, 1'b0, 1'b1}, 32'hF, "STATUS after BIST");
-    reg_read(ADDR_NEXT_SEQ, data);
-    $display("NOTE NEXT_SEQ after BIST reads %0d", data[15:0]);
-    model.resolve_seq(int'(data[15:0]));
-  endtask
-
-  task automatic test_bist();
-    logic [31:0] data;
-    setup();
-    random_traffic(16, 8, 2, 3, LINE_POOL);
-    quiet_checks();
-
-    // Refused while enabled
-    reg_write(ADDR_BIST_CTRL, 32'h1);
-    wait_cycles(40);
-    model.set_error(ERR_BIST_REFUSED);
-    check_error_register();
-    reg_check(ADDR_STATUS, 32'h1, 32'h7, "STATUS after a refused start");
-    clear_errors();
-
-    // Refused while disabled but busy
-    for (int p = 0; p < PORTS; p++) ack_hold[p] = 1'b1;
-    random_traffic(6, 6, 2, 2, LINE_POOL);
-    while (active_txns > 0) @(posedge clk);
-    wait_cycles(100);
-    reg_write(ADDR_CTRL, 32'h0);
-    reg_check(ADDR_STATUS, 32'h0, 32'h1, "STATUS.IDLE while busy");
-    reg_write(ADDR_BIST_CTRL, 32'h1);
-    wait_cycles(40);
-    model.set_error(ERR_BIST_REFUSED);
-    check_error_register();
-    reg_check(ADDR_STATUS, 32'h0, 32'h6, "STATUS after a refused start");
-    clear_errors();
-    flush_all_holds();
-    enable_logger();
-    quiet_checks();
-
-    // Run
-    reg_write(ADDR_CTRL, 32'h0);
-    run_bist(-1);
-    reg_check(ADDR_CTRL, 32'h0, 32'h1, "CTRL after BIST");
-    for (int r = 0; r < PORTS; r++) begin
-      reg_check(ADDR_REGION + 16*r, model.region_base[r][31:0], 32'hFFFF_FFFF, "REGION_BASE after BIST");
-      reg_check(ADDR_REGION + 16*r + 8, model.region_size[r], 32'hFF_FFFF, "REGION_SIZE after BIST");
-      reg_read(ADDR_REGION + 16*r + 12, data);
-      if (data[23:0] != 0) bench_fail($sformatf("REGION%0d_HEAD is %0d after BIST", r, data[23:0]));
-    end
-
-    // Traffic after the run
-    enable_logger();
-    random_traffic(30, 10, 2, 3, LINE_POOL);
-    quiet_checks();
-  endtask
-
-  task automatic test_bist_fault();
-    int macro;
-    macro = fault_macro(fault_path);
-    if (macro < 0) begin
-      bench_fail($sformatf("no macro number for +macro_fault=%s", fault_path));
-      return;
-    end
-    $display("NOTE fault injected in macro %0d (%s)", macro, fault_path);
-    program_regions(1024, 1024, 1024, 1024, 256);
-    run_bist(macro);
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Resets
-  // ---------------------------------------------------------------------------
-
-  // Begin, a store and End offered before the logger opens its channels, so
-  // that each goes through in the first cycle it can
-  task automatic first_cycle_traffic();
-    int id;
-    int my_epoch;
-    logic [39:0] line;
-    my_epoch = epoch;
-    id = pick_id();
-    id_claimed[id] = 1'b1;
-    line = pool_line(0, 5);
-    fork
-      begin
+    // Four transactions open sixteen lines in every slice back to back, store
+    // to them back to back, then end together so that every drain has a backlog.
+    task burst_phase(int txns, int lines, int plain_stores);
+      int ids[$];
+      logic [39:0] opened[SLICES][$];
+      int id;
+      reset_measure();
+      store_gap_percent = 0;
+      for (int n = 0; n < txns; n++) begin
+        id = pick_id();
+        id_claimed[id] = 1'b1;
+        ids.push_back(id);
         tx_send(1'b0, id);
-        claim_line(0, id, line);
-        push_store(0, id, line, 1'b1, 0);
-        claim_line(1, id, pool_line(1, 5));
-        push_store(1, id, pool_line(1, 5), 1'b1, 0);
-        wait_ops(id);
-        tx_send(1'b1, id);
-        id_claimed[id] = 1'b0;
       end
-    join_none
-    program_regions(1024, 1024, 1024, 1024, 256);
-    enable_logger();
-    while (model.txn[id] == null || model.txn[id].state == ID_OPEN) begin
-      @(posedge clk);
-      if (epoch != my_epoch) return;
-    end
-  endtask
+      for (int n = 0; n < txns; n++) begin
+        for (int k = 0; k < SLICES; k++) begin
+          for (int l = 0; l < lines; l++) begin
+            int index;
+            index = pick_line(k, ids[n], LINE_POOL);
+            if (index < 0) begin
+              bench_fail("burst: no free line for a measured store");
+              continue;
+            end
+            opened[k].push_back(pool_line(k, index));
+            push_store(k, ids[n], pool_line(k, index), 1'b1, 1);
+          end
+        end
+      end
+      foreach (ids[n]) wait_ops(ids[n]);
+      for (int n = 0; n < txns; n++) begin
+        for (int k = 0; k < SLICES; k++) begin
+          for (int s = 0; s < plain_stores; s++) begin
+            int line_index;
+            line_index = n * lines + rand_range(0, lines - 1);
+            push_store(k, ids[n], opened[k][line_index], 1'b0, 2);
+          end
+        end
+      end
+      foreach (ids[n]) wait_ops(ids[n]);
+      write_log_enable = 1'b1;
+      foreach (ids[n]) begin
+        tx_send(1'b1, ids[n]);
+        id_claimed[ids[n]] = 1'b0;
+      end
+      store_gap_percent = 10;
+    endtask
 
-  task automatic core_reset_in_traffic(bit also_apb);
-    fork
-      random_traffic(1000, 16, 3, 3, 64);
-    join_none
-    wait_cycles(rand_range(300, 900));
-    pulse_resets(1'b1, also_apb);
+    task test_workload();
+      int groups;
+      real open_rate;
+      real store_rate;
+      real group_rate;
+      setup(1024, 1024, 1024, 1024, 256);
+      for (int p = 0; p < PORTS; p++) mc_buffers[p] = 250;
+      clear_core_side();
+      ack_delay_min = 4;
+      ack_delay_max = 30;
 
-    // An access during the next core reset has no effect
-    fork
-      pulse_resets(1'b1, 1'b0);
+      // Warm-up traffic
+      random_traffic(24, 12, 2, 3, LINE_POOL);
+      wait_quiet();
+
+      // Measured bursts with ample credits. R4 (entries concentrated in one
+      // bank) cannot be forced from the ports, since the logger picks the
+      // banks. The bursts give every drain a backlog of full groups instead.
+      burst_phase(4, 16, 32);
+      open_rate = measured_rate(1);
+      store_rate = measured_rate(2);
+      wait_quiet();
+      write_log_enable = 1'b0;
+      group_rate = drain_rate(groups);
+      if (groups < 8) bench_fail($sformatf("drain backlog gave only %0d full groups in a row", groups));
+
+      // Sustained mixed traffic, longer than region 4
+      random_traffic(300, 20, 3, 4, LINE_POOL);
+      quiet_checks();
+
+      $display("FIGURE drain_cycles_per_group %0.2f", group_rate);
+      $display("FIGURE store_cycles %0.2f", store_rate);
+      $display("FIGURE open_store_cycles %0.2f", open_rate);
+      $display("FIGURE release_latency_max %0d", model.release_latency_max);
+      if (group_rate > 5.0) bench_fail($sformatf("drain takes %0.2f cycles per group, more than 5.0", group_rate));
+      if (store_rate > 1.0) bench_fail($sformatf("stores take %0.2f cycles each, more than 1.0", store_rate));
+      if (open_rate > 2.0) bench_fail($sformatf("opening stores take %0.2f cycles each, more than 2.0", open_rate));
+      if (model.commits <= 256) bench_fail($sformatf("only %0d commit records, region 4 never wrapped", model.commits));
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Memory BIST
+    // ---------------------------------------------------------------------------
+
+    function int find_text(string text, string pattern);
+      for (int i = 0; i + pattern.len() <= text.len(); i++) begin
+        if (text.substr(i, i + pattern.len() - 1) == pattern) return i;
+      end
+      return -1;
+    endfunction
+
+    function int digit_after(string text, string pattern);
+      int at;
+      at = find_text(text, pattern);
+      if (at < 0 || at + pattern.len() >= text.len()) return -1;
+      return text[at + pattern.len()] - "0";
+    endfunction
+
+    // Macro number of a fault path (Logger specification, section 6)
+    function int fault_macro(string path);
+      int slice;
+      int index;
+      if (find_text(path, "u_txn_table") >= 0) return 64 + digit_after(path, "g_file[");
+      slice = digit_after(path, "u_slice");
+      if (slice < 0) return -1;
+      if (find_text(path, "u_coalescer") >= 0) return 16*slice + 12 + digit_after(path, "g_way[");
+      index = digit_after(path, "g_bank[");
+      if (find_text(path, "u_header") >= 0) return 16*slice + 8 + index;
+      if (find_text(path, "u_data_hi") >= 0) return 16*slice + 2*index + 1;
+      if (find_text(path, "u_data_lo") >= 0) return 16*slice + 2*index;
+      return -1;
+    endfunction
+
+    task run_bist(int expected_macro);
+      logic [31:0] data;
+      logic [31:0] fail_words[3];
+      logic [95:0] expected;
+      bit busy_seen;
+      int polls;
+      reg_check(ADDR_STATUS, 32'h1, 32'h3, "STATUS before BIST");
+      bist_window = 1'b1;
+      reg_write(ADDR_BIST_CTRL, 32'h1);
+      busy_seen = 1'b0;
+      polls = 0;
+      forever begin
+        reg_read(ADDR_STATUS, data);
+        if (data[1]) busy_seen = 1'b1;
+        if (data[2] && !data[1]) break;
+        polls++;
+        if (polls > 400) begin
+          bench_fail("BIST never reported done");
+          break;
+        end
+      end
+      bist_window = 1'b0;
+      if (!busy_seen) bench_fail("STATUS.BIST_BUSY was never seen during the run");
+      model.bist_end();
+      clear_core_side(1'b0);
+      reg_read(ADDR_BIST_CYCLES, data);
+      $display("FIGURE mbist_cycles %0d", data);
+      if (data == 0 || data > 20000) bench_fail($sformatf("BIST_CYCLES is %0d", data));
+      expected = '0;
+      if (expected_macro >= 0) expected[expected_macro] = 1'b1;
+      for (int w = 0; w < 3; w++) begin
+        reg_read(ADDR_BIST_FAIL0 + 4*w, fail_words[w]);
+      end
+      if ({fail_words[2][1:0], fail_words[1], fail_words[0]} !== expected[65:0]) begin
+        bench_fail($sformatf("BIST fail bits %h_%h_%h, expected %h", fail_words[2][1:0], fail_words[1], fail_words[0], expected[65:0]));
+      end
+      if (fail_words[2][31:2] !== 0) bench_fail("BIST_FAIL2 has bits set above bit 1");
+      reg_check(ADDR_STATUS, {28'h0, expected_macro < 0, 1'b1, 1'b0, 1'b1}, 32'hF, "STATUS after BIST");
+      reg_check(ADDR_NEXT_SEQ, 32'h0, 32'hFFFF, "NEXT_SEQ after BIST");
+    endtask
+
+    task test_bist();
+      logic [31:0] data;
+      setup();
+      random_traffic(16, 8, 2, 3, LINE_POOL);
+      quiet_checks();
+
+      // Refused while enabled
+      reg_write(ADDR_BIST_CTRL, 32'h1);
+      wait_cycles(40);
+      model.set_error(ERR_BIST_REFUSED);
+      check_error_register();
+      reg_check(ADDR_STATUS, 32'h1, 32'h7, "STATUS after a refused start");
+      clear_errors();
+
+      // Refused while disabled but busy
+      for (int p = 0; p < PORTS; p++) ack_hold[p] = 1'b1;
+      random_traffic(6, 6, 2, 2, LINE_POOL);
+      while (active_txns > 0) @(posedge clk);
+      wait_cycles(100);
+      reg_write(ADDR_CTRL, 32'h0);
+      reg_check(ADDR_STATUS, 32'h0, 32'h1, "STATUS.IDLE while busy");
+      reg_write(ADDR_BIST_CTRL, 32'h1);
+      wait_cycles(40);
+      model.set_error(ERR_BIST_REFUSED);
+      check_error_register();
+      reg_check(ADDR_STATUS, 32'h0, 32'h6, "STATUS after a refused start");
+      clear_errors();
+      flush_all_holds();
+      enable_logger();
+      quiet_checks();
+
+      // Run
+      reg_write(ADDR_CTRL, 32'h0);
+      run_bist(-1);
+      reg_check(ADDR_CTRL, 32'h0, 32'h1, "CTRL after BIST");
+      for (int r = 0; r < PORTS; r++) begin
+        reg_check(ADDR_REGION + 16*r, model.region_base[r][31:0], 32'hFFFF_FFFF, "REGION_BASE after BIST");
+        reg_check(ADDR_REGION + 16*r + 8, model.region_size[r], 32'hFF_FFFF, "REGION_SIZE after BIST");
+        reg_read(ADDR_REGION + 16*r + 12, data);
+        if (data[23:0] != 0) bench_fail($sformatf("REGION%0d_HEAD is %0d after BIST", r, data[23:0]));
+      end
+
+      // Traffic after the run
+      enable_logger();
+      random_traffic(30, 10, 2, 3, LINE_POOL);
+      quiet_checks();
+    endtask
+
+    task test_bist_fault();
+      int macro;
+      macro = fault_macro(fault_path);
+      if (macro < 0) begin
+        bench_fail($sformatf("no macro number for +macro_fault=%s", fault_path));
+        return;
+      end
+      $display("NOTE fault injected in macro %0d (%s)", macro, fault_path);
+      program_regions(1024, 1024, 1024, 1024, 256);
+      run_bist(macro);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Resets
+    // ---------------------------------------------------------------------------
+
+    // R7 and R12. Begin is offered before the logger opens its channels, and
+    // the stores and End follow with no gaps, so that each goes through in
+    // the first cycle it can.
+    task first_cycle_traffic();
+      int id;
+      int my_epoch;
+      int store_gap;
+      int tx_gap;
+      logic [39:0] line;
+      my_epoch = epoch;
+      store_gap = store_gap_percent;
+      tx_gap = tx_gap_percent;
+      store_gap_percent = 0;
+      tx_gap_percent = 0;
+      id = pick_id();
+      id_claimed[id] = 1'b1;
+      line = pool_line(0, 5);
+      fork
+        begin
+          tx_send(1'b0, id);
+          claim_line(0, id, line);
+          push_store(0, id, line, 1'b1, 0);
+          claim_line(1, id, pool_line(1, 5));
+          push_store(1, id, pool_line(1, 5), 1'b1, 0);
+          wait_ops(id);
+          tx_send(1'b1, id);
+          id_claimed[id] = 1'b0;
+        end
+      join_none
+      program_regions(1024, 1024, 1024, 1024, 256);
+      enable_logger();
+      while (model.txn[id] == null || model.txn[id].state == ID_OPEN) begin
+        @(posedge clk);
+        if (epoch != my_epoch) break;
+      end
+      store_gap_percent = store_gap;
+      tx_gap_percent = tx_gap;
+    endtask
+
+    task core_reset_in_traffic(bit also_apb);
+      fork
+        random_traffic(1000, 16, 3, 3, 64);
+      join_none
+      wait_cycles(rand_range(300, 900));
+      pulse_resets(1'b1, also_apb);
+
+      // An access during the next core reset has no effect
+      fork
+        pulse_resets(1'b1, 1'b0);
+        begin
+          logic [31:0] rdata;
+          bit slverr;
+          bit completed;
+          #(2.0);
+          apb_access(1'b1, ADDR_REGION + 4, 32'h5A, rdata, slverr, completed);
+          if (completed && !slverr) bench_fail("APB write during a core reset completed without pslverr");
+        end
+      join
+      wait_cycles(20);
+      reg_check(ADDR_REGION + 4, 32'h0, 32'hFF, "REGION0_BASEHI after a write during reset");
+
+      // Same lines again (R7), with traffic offered in the first cycles
+      first_cycle_traffic();
+      random_traffic(60, 12, 3, 3, 64);
+      quiet_checks();
+    endtask
+
+    task apb_reset_in_traffic();
+      fork
+        random_traffic(80, 16, 2, 3, LINE_POOL);
+      join_none
+      wait_cycles(rand_range(200, 600));
+      pulse_resets(1'b0, 1'b1);
       begin
         logic [31:0] rdata;
         bit slverr;
         bit completed;
-        #(2.0);
-        apb_access(1'b1, ADDR_REGION + 4, 32'h5A, rdata, slverr, completed);
-        if (completed && !slverr) bench_fail("APB write during a core reset completed without pslverr");
+        apb_access(1'b0, ADDR_CTRL, '0, rdata, slverr, completed);
+        if (!completed || slverr || rdata[0] !== 1'b1) begin
+          bench_fail($sformatf("first access after an APB reset: completed %b, pslverr %b, CTRL %h", completed, slverr, rdata));
+        end
       end
-    join
-    wait_cycles(20);
-    reg_check(ADDR_REGION + 4, 32'h0, 32'hFF, "REGION0_BASEHI after a write during reset");
+      for (int r = 0; r < PORTS; r++) begin
+        reg_check(ADDR_REGION + 16*r + 8, model.region_size[r], 32'hFF_FFFF, "REGION_SIZE after an APB reset");
+      end
+      while (active_txns > 0) @(posedge clk);
+      quiet_checks();
+    endtask
 
-    // Same lines again, with traffic offered in the first cycles
-    first_cycle_traffic();
-    random_traffic(60, 12, 3, 3, 64);
-    quiet_checks();
-  endtask
+    // A write cut by each reset in every cycle of its crossing. The logger is
+    // disabled, so REGION1_BASE can be written.
+    task resets_across_transfer();
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] data;
+      bit core;
+      bit apb;
+      for (int kind = 0; kind < 3; kind++) begin
+        core = kind != 1;
+        apb = kind != 0;
+        for (int offset = 0; offset < 14; offset++) begin
+          bit slverr;
+          bit completed;
+          reg_read(ADDR_REGION + 16, old_value);
+          new_value = ~old_value;
+          fork
+            begin
+              logic [31:0] rdata;
+              apb_access(1'b1, ADDR_REGION + 16, new_value, rdata, slverr, completed);
+            end
+            begin
+              @(posedge apb_clk);
+              repeat (offset) @(posedge apb_clk);
+              pulse_resets(core, apb);
+            end
+          join
+          wait_cycles(30);
+          if (!apb_rst_n) @(posedge apb_rst_n);
+          reg_read(ADDR_REGION + 16, data);
+          if (core) begin
+            if (data !== 32'h0 && !(data === new_value && completed && !slverr)) begin
+              bench_fail($sformatf("core reset at APB cycle %0d: REGION1_BASE %h, expected 0", offset, data));
+            end
+            if (data === 32'h0) model.region_base[1][31:0] = '0;
+          end else if (data !== old_value && data !== new_value) begin
+            bench_fail($sformatf("APB reset at APB cycle %0d: REGION1_BASE %h, neither %h nor %h", offset, data, old_value, new_value));
+          end
+          if (completed && !slverr && !core && data !== new_value) begin
+            bench_fail($sformatf("APB reset at cycle %0d: write completed but REGION1_BASE is %h", offset, data));
+          end
+          reg_write(ADDR_REGION + 16, data ^ 32'h0F0F_0F0F);
+          reg_check(ADDR_REGION + 16, data ^ 32'h0F0F_0F0F, 32'hFFFF_FFFF, "REGION1_BASE after a reset");
+        end
+      end
+    endtask
 
-  task automatic apb_reset_in_traffic();
-    fork
-      random_traffic(80, 16, 2, 3, LINE_POOL);
-    join_none
-    wait_cycles(rand_range(200, 600));
-    pulse_resets(1'b0, 1'b1);
-    begin
+    // An access in the first APB cycle after the core reset ends either fails
+    // with no effect or completes
+    task first_access_after_core_reset();
       logic [31:0] rdata;
       bit slverr;
       bit completed;
-      apb_access(1'b0, ADDR_CTRL, '0, rdata, slverr, completed);
-      if (!completed || slverr || rdata[0] !== 1'b1) begin
-        bench_fail($sformatf("first access after an APB reset: completed %b, pslverr %b, CTRL %h", completed, slverr, rdata));
-      end
-    end
-    for (int r = 0; r < PORTS; r++) begin
-      reg_check(ADDR_REGION + 16*r + 8, model.region_size[r], 32'hFF_FFFF, "REGION_SIZE after an APB reset");
-    end
-    while (active_txns > 0) @(posedge clk);
-    quiet_checks();
-  endtask
-
-  // A write cut by each reset in every cycle of its crossing. The logger is
-  // disabled, so REGION1_BASE can be written.
-  task automatic resets_across_transfer();
-    logic [31:0] old_value;
-    logic [31:0] new_value;
-    logic [31:0] data;
-    bit core;
-    bit apb;
-    for (int kind = 0; kind < 3; kind++) begin
-      core = kind != 1;
-      apb = kind != 0;
-      for (int offset = 0; offset < 14; offset++) begin
-        bit slverr;
-        bit completed;
-        reg_read(ADDR_REGION + 16, old_value);
-        new_value = ~old_value;
-        fork
-          begin
-            logic [31:0] rdata;
-            apb_access(1'b1, ADDR_REGION + 16, new_value, rdata, slverr, completed);
-          end
-          begin
-            @(posedge apb_clk);
-            repeat (offset) @(posedge apb_clk);
-            pulse_resets(core, apb);
-          end
-        join
-        wait_cycles(30);
-        if (!apb_rst_n) @(posedge apb_rst_n);
-        reg_read(ADDR_REGION + 16, data);
-        if (core) begin
-          if (data !== 32'h0 && !(data === new_value && completed && !slverr)) begin
-            bench_fail($sformatf("core reset at APB cycle %0d: REGION1_BASE %h, expected 0", offset, data));
-          end
-          if (data === 32'h0) model.region_base[1][31:0] = '0;
-        end else if (data !== old_value && data !== new_value) begin
-          bench_fail($sformatf("APB reset at APB cycle %0d: REGION1_BASE %h, neither %h nor %h", offset, data, old_value, new_value));
-        end
-        if (completed && !slverr && !core && data !== new_value) begin
-          bench_fail($sformatf("APB reset at cycle %0d: write completed but REGION1_BASE is %h", offset, data));
-        end
-        reg_write(ADDR_REGION + 16, data ^ 32'h0F0F_0F0F);
-        reg_check(ADDR_REGION + 16, data ^ 32'h0F0F_0F0F, 32'hFFFF_FFFF, "REGION1_BASE after a reset");
-      end
-    end
-  endtask
-
-  // An access in the first APB cycle after the core reset ends either fails
-  // with no effect or completes
-  task automatic first_access_after_core_reset();
-    logic [31:0] rdata;
-    bit slverr;
-    bit completed;
-    fork
-      pulse_resets(1'b1, 1'b0);
-    join_none
-    @(posedge rst_n);
-    apb_access(1'b1, ADDR_REGION + 32, 32'h1234_5678, rdata, slverr, completed);
-    wait_cycles(40);
-    if (!completed) bench_fail("first access after a core reset never completed");
-    if (slverr) begin
-      reg_check(ADDR_REGION + 32, 32'h0, 32'hFFFF_FFFF, "REGION2_BASE after a failed first access");
-    end else begin
-      reg_check(ADDR_REGION + 32, 32'h1234_5678, 32'hFFFF_FFFF, "REGION2_BASE after the first access");
-    end
-  endtask
-
-  task automatic test_resets();
-    // Both resets at their minimum length from the start state
-    reset_noise = 1'b1;
-    pulse_resets(1'b1, 1'b1);
-    reset_noise = 1'b0;
-    wait_cycles(10);
-    check_error_register();
-    setup(1024, 1024, 1024, 1024, 256);
-    random_traffic(20, 8, 2, 3, 64);
-    quiet_checks();
-
-    // Core reset alone, then both together, in mid-traffic
-    reset_noise = 1'b1;
-    core_reset_in_traffic(1'b0);
-    core_reset_in_traffic(1'b1);
-    reset_noise = 1'b0;
-
-    // APB reset alone in mid-traffic
-    apb_reset_in_traffic();
-
-    // Resets in each cycle of a crossing
-    reg_write(ADDR_CTRL, 32'h0);
-    resets_across_transfer();
-    first_access_after_core_reset();
-    check_error_register();
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Protocol errors
-  // ---------------------------------------------------------------------------
-
-  task automatic open_txn(int id);
-    id_claimed[id] = 1'b1;
-    tx_send(1'b0, id);
-  endtask
-
-  task automatic end_txn(int id);
-    wait_ops(id);
-    tx_send(1'b1, id);
-    id_claimed[id] = 1'b0;
-  endtask
-
-  task automatic open_line(int k, int id, logic [39:0] line);
-    claim_line(k, id, line);
-    push_store(k, id, line, 1'b1, 0);
-  endtask
-
-  task automatic raw_store(int k, int id, bit prior, logic [39:0] line, line_data_t data, logic [63:0] mask);
-    store_queue[k].push_back(bench_pack::make_store(prior, data, mask, line, id, 0));
-    ops_pending[id]++;
-  endtask
-
-  task automatic expect_error_bit(int bit_index, string what);
-    wait_cycles(60);
-    model.set_error(bit_index);
-    check_error_register();
-    reg_write(ADDR_ERROR, 32'h1 << bit_index);
-    check_error_register();
-    $display("NOTE %s: flagged and cleared", what);
-  endtask
-
-  task automatic test_errors();
-    int a;
-    int b;
-    logic [31:0] data;
-    logic [31:0] seq_before;
-    logic [39:0] line;
-    setup();
-
-    // Unlisted addresses and region registers while enabled
-    reg_read(12'h038, data, 1'b1);
-    if (data !== 0) bench_fail("unlisted address 0x038 reads nonzero");
-    reg_read(12'hFFC, data, 1'b1);
-    if (data !== 0) bench_fail("unlisted address 0xFFC reads nonzero");
-    reg_write(12'h0A0, 32'h1, 1'b1);
-    reg_write(ADDR_REGION + 8, 32'h800, 1'b1);
-    reg_check(ADDR_REGION + 8, model.region_size[0], 32'hFF_FFFF, "REGION0_SIZE after a write while enabled");
-
-    // End for a free ID
-    tx_send(1'b1, 17);
-    expect_error_bit(ERR_END_NOT_OPEN, "End for a free ID");
-
-    // Begin for an open ID, which is dropped
-    a = 20;
-    open_txn(a);
-    reg_read(ADDR_NEXT_SEQ, seq_before);
-    tx_send(1'b0, a);
-    wait_cycles(30);
-    reg_check(ADDR_NEXT_SEQ, seq_before, 32'hFFFF, "NEXT_SEQ after a dropped Begin");
-    expect_error_bit(ERR_BEGIN_OPEN, "Begin for an open ID");
-
-    // Store to a line the transaction does not hold
-    line = pool_line(0, 100);
-    raw_store(0, a, 1'b0, line, rand_line(), '1);
-    open_line(0, a, pool_line(0, 101));
-    wait_ops(a);
-    expect_error_bit(ERR_STORE_NO_PRIOR, "store without a prior value");
-
-    // Prior value not followed by its store
-    open_line(1, a, pool_line(1, 103));
-    wait_ops(a);
-    begin
-      line_data_t data_value;
-      logic [63:0] mask;
-      data_value = rand_line();
-      mask = rand_mask();
-      cache_value[line_key(1, pool_line(1, 103))] = merge_bytes(cache_value[line_key(1, pool_line(1, 103))], data_value, mask);
-      raw_store(1, a, 1'b1, pool_line(1, 104), rand_line(), '0);
-      raw_store(1, a, 1'b0, pool_line(1, 103), data_value, mask);
-    end
-    wait_ops(a);
-    expect_error_bit(ERR_PRIOR_UNPAIRED, "prior value without its store");
-
-    // Prior value for a line already held
-    open_line(2, a, pool_line(2, 105));
-    raw_store(2, a, 1'b1, pool_line(2, 105), rand_line(), '0);
-    push_store(2, a, pool_line(2, 105), 1'b0, 0);
-    wait_ops(a);
-    expect_error_bit(ERR_PRIOR_ON_HELD, "prior value for a held line");
-
-    // End for an ended ID, held at its acknowledges
-    for (int p = 0; p < PORTS; p++) ack_hold[p] = 1'b1;
-    end_txn(a);
-    wait_cycles(50);
-    tx_send(1'b1, a);
-    expect_error_bit(ERR_END_NOT_OPEN, "End for an ended ID");
-
-    // End for a released ID, held at writeback done
-    wb_hold[1] = 1'b1;
-    wb_hold[2] = 1'b1;
-    wb_hold[3] = 1'b1;
-    for (int p = 0; p < PORTS; p++) ack_hold[p] = 1'b0;
-    while (model.txn[a].state != ID_RELEASED) @(posedge clk);
-    tx_send(1'b1, a);
-    expect_error_bit(ERR_END_NOT_OPEN, "End for a released ID");
-
-    // Second writeback done from one slice
-    wait_cycles(60);
-    wb_inject[0].push_back(a);
-    expect_error_bit(ERR_WB_UNEXPECTED, "second writeback done");
-
-    // Writeback done for a free ID
-    wb_inject[3].push_back(40);
-    expect_error_bit(ERR_WB_UNEXPECTED, "writeback done for a free ID");
-
-    // Begin for the released ID waits until it is free
-    fork
-      begin
-        id_claimed[a] = 1'b1;
-        tx_send(1'b0, a);
-      end
-    join_none
-    wait_cycles(300);
-    if (model.txn[a].state != ID_RELEASED) bench_fail("released ID changed state with writeback done held back");
-    for (int k = 0; k < SLICES; k++) wb_hold[k] = 1'b0;
-    while (model.txn[a].state != ID_OPEN) @(posedge clk);
-    open_line(3, a, pool_line(3, 106));
-    end_txn(a);
-
-    // Acknowledges with no write outstanding
-    wait_quiet();
-    ack_stray[2].push_back(77);
-    expect_error_bit(ERR_ACK_UNEXPECTED, "acknowledge with nothing outstanding");
-    b = 30;
-    open_txn(b);
-    for (int k = 0; k < SLICES; k++) open_line(k, b, pool_line(k, 200 + k));
-    for (int p = 0; p < PORTS; p++) ack_hold[p] = 1'b1;
-    end_txn(b);
-    while (model.writes_outstanding() < 8) @(posedge clk);
-    for (int t = 0; t < 256; t++) begin
-      if (!model.outstanding[1].exists(t)) begin
-        ack_stray[1].push_back(t);
-        break;
-      end
-    end
-    wait_cycles(40);
-    for (int p = 0; p < PORTS; p++) ack_hold[p] = 1'b0;
-    expect_error_bit(ERR_ACK_UNEXPECTED, "acknowledge of a tag not outstanding");
-
-    // ERROR bits clear only where a 1 is written
-    tx_send(1'b1, 50);
-    wb_inject[1].push_back(51);
-    wait_cycles(60);
-    model.set_error(ERR_END_NOT_OPEN);
-    model.set_error(ERR_WB_UNEXPECTED);
-    reg_write(ADDR_ERROR, 32'h0);
-    check_error_register();
-    reg_write(ADDR_ERROR, 32'h2);
-    check_error_register();
-    clear_errors();
-
-    random_traffic(20, 8, 2, 3, LINE_POOL);
-    quiet_checks();
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Capacity limits
-  // ---------------------------------------------------------------------------
-
-  // Ended transactions that fill one slice, either in one set or spread
-  // over every set
-  task automatic fill_slice(int k, int txns, int lines_each, int same_set, output int ids[$]);
-    int id;
-    for (int n = 0; n < txns; n++) begin
-      id = pick_id();
-      open_txn(id);
-      ids.push_back(id);
-      for (int l = 0; l < lines_each; l++) begin
-        logic [39:0] line;
-        if (same_set >= 0) begin
-          line = pool_line(k, 64 * (n * lines_each + l + 1) + same_set);
-        end else begin
-          line = pool_line(k, 64 * (n / 4 + 1) + 16 * (n % 4) + l);
-        end
-        open_line(k, id, line);
-      end
-      end_txn(id);
-    end
-  endtask
-
-  task automatic read_stalls(int k, output logic [31:0] value);
-    reg_read(ADDR_STALLS0 + 4*k, value);
-  endtask
-
-  // Extra stores behind the waiting one make the wait show at the port even
-  // when the intake has already taken the opening pair
-  task automatic expect_wait(int k, int id, logic [31:0] stalls_before, string what);
-    logic [31:0] stalls_after;
-    wait_cycles(300);
-    if (ops_pending[id] == 0) bench_fail($sformatf("%s: the store did not wait", what));
-    if (model.txn[id].state != ID_OPEN) bench_fail($sformatf("%s: the waiting transaction left Open", what));
-    read_stalls(k, stalls_after);
-    if (stalls_after <= stalls_before) bench_fail($sformatf("%s: STALLS%0d did not count", what, k));
-    $display("NOTE %s: STALLS%0d went from %0d to %0d", what, k, stalls_before, stalls_after);
-  endtask
-
-  task automatic waiting_store(int k, int id, logic [39:0] line);
-    open_line(k, id, line);
-    repeat (8) push_store(k, id, line, 1'b0, 0);
-  endtask
-
-  // Four ended transactions hold every way of a set while their slice gets
-  // no acknowledges. With end_at_once the new transaction's End follows its
-  // last accepted transfer at once.
-  task automatic full_set(int k, bit end_at_once);
-    int ids[$];
-    int x;
-    logic [31:0] stalls_before;
-    ack_hold[k] = 1'b1;
-    fill_slice(k, 4, 1, 9, ids);
-    wait_cycles(50);
-    read_stalls(k, stalls_before);
-    x = pick_id();
-    open_txn(x);
-    if (end_at_once) begin
-      tx_gap_percent = 0;
-      open_line(k, x, pool_line(k, 64 * 40 + 9));
       fork
-        end_txn(x);
+        pulse_resets(1'b1, 1'b0);
+      join_none
+      @(posedge rst_n);
+      apb_access(1'b1, ADDR_REGION + 32, 32'h1234_5678, rdata, slverr, completed);
+      wait_cycles(40);
+      if (!completed) bench_fail("first access after a core reset never completed");
+      if (slverr) begin
+        reg_check(ADDR_REGION + 32, 32'h0, 32'hFFFF_FFFF, "REGION2_BASE after a failed first access");
+      end else begin
+        reg_check(ADDR_REGION + 32, 32'h1234_5678, 32'hFFFF_FFFF, "REGION2_BASE after the first access");
+      end
+    endtask
+
+    task test_resets();
+      // Both resets at their minimum length from the start state
+      reset_noise = 1'b1;
+      pulse_resets(1'b1, 1'b1);
+      reset_noise = 1'b0;
+      wait_cycles(10);
+      check_error_register();
+      setup(1024, 1024, 1024, 1024, 256);
+      random_traffic(20, 8, 2, 3, 64);
+      quiet_checks();
+
+      // Core reset alone, then both together, in mid-traffic
+      reset_noise = 1'b1;
+      core_reset_in_traffic(1'b0);
+      core_reset_in_traffic(1'b1);
+      reset_noise = 1'b0;
+
+      // APB reset alone in mid-traffic
+      apb_reset_in_traffic();
+
+      // Resets in each cycle of a crossing
+      reg_write(ADDR_CTRL, 32'h0);
+      resets_across_transfer();
+      first_access_after_core_reset();
+      check_error_register();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Protocol errors
+    // ---------------------------------------------------------------------------
+
+    task open_txn(int id);
+      id_claimed[id] = 1'b1;
+      tx_send(1'b0, id);
+    endtask
+
+    task end_txn(int id);
+      wait_ops(id);
+      tx_send(1'b1, id);
+      id_claimed[id] = 1'b0;
+    endtask
+
+    task open_line(int k, int id, logic [39:0] line);
+      claim_line(k, id, line);
+      push_store(k, id, line, 1'b1, 0);
+    endtask
+
+    task raw_store(int k, int id, bit prior, logic [39:0] line, line_data_t data, logic [63:0] mask);
+      store_queue[k].push_back(bench_pack::make_store(prior, data, mask, line, id, 0));
+      ops_pending[id]++;
+    endtask
+
+    task expect_error_bit(int bit_index, string what);
+      wait_cycles(60);
+      model.set_error(bit_index);
+      check_error_register();
+      reg_write(ADDR_ERROR, 32'h1 << bit_index);
+      check_error_register();
+      $display("NOTE %s: flagged and cleared", what);
+    endtask
+
+    task test_errors();
+      int a;
+      int b;
+      logic [31:0] data;
+      logic [31:0] seq_before;
+      logic [39:0] line;
+      setup();
+
+      // Unlisted addresses and region registers while enabled
+      reg_read(12'h038, data, 1'b1);
+      if (data !== 0) bench_fail("unlisted address 0x038 reads nonzero");
+      reg_read(12'hFFC, data, 1'b1);
+      if (data !== 0) bench_fail("unlisted address 0xFFC reads nonzero");
+      reg_write(12'h0A0, 32'h1, 1'b1);
+      reg_write(ADDR_REGION + 8, 32'h800, 1'b1);
+      reg_check(ADDR_REGION + 8, model.region_size[0], 32'hFF_FFFF, "REGION0_SIZE after a write while enabled");
+
+      // End for a free ID
+      tx_send(1'b1, 17);
+      expect_error_bit(ERR_END_NOT_OPEN, "End for a free ID");
+
+      // Begin for an open ID, which is dropped
+      a = 20;
+      open_txn(a);
+      reg_read(ADDR_NEXT_SEQ, seq_before);
+      tx_send(1'b0, a);
+      wait_cycles(30);
+      reg_check(ADDR_NEXT_SEQ, seq_before, 32'hFFFF, "NEXT_SEQ after a dropped Begin");
+      expect_error_bit(ERR_BEGIN_OPEN, "Begin for an open ID");
+
+      // Store to a line the transaction does not hold
+      line = pool_line(0, 100);
+      raw_store(0, a, 1'b0, line, rand_line(), '1);
+      open_line(0, a, pool_line(0, 101));
+      wait_ops(a);
+      expect_error_bit(ERR_STORE_NO_PRIOR, "store without a prior value");
+
+      // Prior value not followed by its store
+      open_line(1, a, pool_line(1, 103));
+      wait_ops(a);
+      begin
+        line_data_t data_value;
+        logic [63:0] mask;
+        data_value = rand_line();
+        mask = rand_mask();
+        cache_value[line_key(1, pool_line(1, 103))] = merge_bytes(cache_value[line_key(1, pool_line(1, 103))], data_value, mask);
+        raw_store(1, a, 1'b1, pool_line(1, 104), rand_line(), '0);
+        raw_store(1, a, 1'b0, pool_line(1, 103), data_value, mask);
+      end
+      wait_ops(a);
+      expect_error_bit(ERR_PRIOR_UNPAIRED, "prior value without its store");
+
+      // Prior value for a line already held
+      open_line(2, a, pool_line(2, 105));
+      raw_store(2, a, 1'b1, pool_line(2, 105), rand_line(), '0);
+      push_store(2, a, pool_line(2, 105), 1'b0, 0);
+      wait_ops(a);
+      expect_error_bit(ERR_PRIOR_ON_HELD, "prior value for a held line");
+
+      // End for an ended ID, held at its acknowledges
+      for (int p = 0; p < PORTS; p++) ack_hold[p] = 1'b1;
+      end_txn(a);
+      wait_cycles(50);
+      tx_send(1'b1, a);
+      expect_error_bit(ERR_END_NOT_OPEN, "End for an ended ID");
+
+      // End for a released ID, held at writeback done
+      wb_hold[1] = 1'b1;
+      wb_hold[2] = 1'b1;
+      wb_hold[3] = 1'b1;
+      for (int p = 0; p < PORTS; p++) ack_hold[p] = 1'b0;
+      while (model.txn[a].state != ID_RELEASED) @(posedge clk);
+      tx_send(1'b1, a);
+      expect_error_bit(ERR_END_NOT_OPEN, "End for a released ID");
+
+      // Second writeback done from one slice
+      wait_cycles(60);
+      wb_inject[0].push_back(a);
+      expect_error_bit(ERR_WB_UNEXPECTED, "second writeback done");
+
+      // Writeback done for a free ID
+      wb_inject[3].push_back(40);
+      expect_error_bit(ERR_WB_UNEXPECTED, "writeback done for a free ID");
+
+      // Begin for the released ID waits until it is free
+      fork
+        begin
+          id_claimed[a] = 1'b1;
+          tx_send(1'b0, a);
+        end
       join_none
       wait_cycles(300);
-      if (model.txn[x].complete) bench_fail("full set: the transaction completed while its store waited");
-    end else begin
-      waiting_store(k, x, pool_line(k, 64 * 40 + 9));
-      expect_wait(k, x, stalls_before, "full set");
-    end
-    ack_hold[k] = 1'b0;
-    if (!end_at_once) end_txn(x);
-    wait_quiet();
-    tx_gap_percent = 10;
-  endtask
+      if (model.txn[a].state != ID_RELEASED) bench_fail("released ID changed state with writeback done held back");
+      for (int k = 0; k < SLICES; k++) wb_hold[k] = 1'b0;
+      while (model.txn[a].state != ID_OPEN) @(posedge clk);
+      open_line(3, a, pool_line(3, 106));
+      end_txn(a);
 
-  task automatic test_capacity();
-    int ids[$];
-    int x;
-    logic [31:0] stalls_before;
-    logic [31:0] data;
-    setup(1024, 1024, 520, 1024, 256);
-    clear_core_side();
-
-    // Full set
-    full_set(0, 1'b0);
-
-    // Full log buffer
-    ack_hold[1] = 1'b1;
-    ids.delete();
-    fill_slice(1, 8, 16, -1, ids);
-    wait_cycles(50);
-    read_stalls(1, stalls_before);
-    x = pick_id();
-    open_txn(x);
-    waiting_store(1, x, pool_line(1, 7));
-    expect_wait(1, x, stalls_before, "full log buffer");
-    ack_hold[1] = 1'b0;
-    end_txn(x);
-    wait_quiet();
-
-    // Full region, writeback done held back
-    for (int k = 0; k < SLICES; k++) wb_hold[k] = 1'b1;
-    fork
-      random_traffic(60, 8, 4, 2, LINE_POOL, 2);
-    join_none
-    wait_cycles(3000);
-    for (int k = 0; k < SLICES; k++) wb_hold[k] = 1'b0;
-    while (active_txns > 0) @(posedge clk);
-    wait_quiet();
-    $display("NOTE full region: region 2 written %0d times over %0d lines", model.tail[2], model.region_size[2]);
-    if (model.tail[2] <= model.region_size[2]) bench_fail("full region: region 2 never wrapped");
-
-    // No credits: port 3 uses up what it holds, then stops
-    credit_enable[3] = 1'b0;
-    random_traffic(12, 6, 3, 2, LINE_POOL, 3);
-    while (active_txns > 0) @(posedge clk);
-    wait_cycles(500);
-    if (model.writes[3] != model.credits[3]) bench_fail("no credits: log port 3 did not use the credits it held");
-    if (model.ready.size() == 0) bench_fail("no credits: nothing was left waiting for a credit");
-    credit_enable[3] = 1'b1;
-    wait_quiet();
-
-    // Every tag outstanding
-    mc_buffers[0] = 400;
-    mc_free[0] = 400 - mc_pending[0].size();
-    ack_hold[0] = 1'b1;
-    ids.delete();
-    fill_slice(0, 8, 16, -1, ids);
-    wait_cycles(600);
-    $display("NOTE log port 0 stops at %0d writes outstanding, with %0d entries ready and %0d credits unused",
-             model.outstanding[0].size(), model.ready.size(), model.credits[0] - model.writes[0]);
-    ack_hold[0] = 1'b0;
-    wait_quiet();
-    mc_buffers[0] = 64;
-
-    // 64 open transactions
-    ids.delete();
-    for (int n = 0; n < IDS; n++) begin
-      open_txn(n);
-      open_line(n % SLICES, n, pool_line(n % SLICES, 300 + n));
-    end
-    reg_check(ADDR_OPEN_IDS, 64, 32'h7F, "OPEN_IDS with every ID open");
-    tx_send(1'b0, 12);
-    for (int n = 0; n < IDS; n++) end_txn(n);
-    wait_cycles(30);
-    model.set_error(ERR_BEGIN_OPEN);
-    reg_check(ADDR_NEXT_SEQ, model.next_seq, 32'hFFFF, "NEXT_SEQ after a dropped Begin");
-    clear_errors();
-
-    random_traffic(30, 10, 2, 3, LINE_POOL);
-    quiet_checks();
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Design review cases
-  // ---------------------------------------------------------------------------
-
-  task automatic review_r1();
-    int id;
-    logic [39:0] line;
-    id = 5;
-    line = pool_line(2, 500);
-    open_txn(id);
-    open_line(2, id, line);
-    end_txn(id);
-    while (!(model.txn[id].state == ID_TRUNCATING)) @(posedge clk);
-    open_txn(id);
-    open_line(2, id, line);
-    end_txn(id);
-    wait_quiet();
-  endtask
-
-  task automatic review_r3();
-    int id;
-    id = pick_id();
-    open_txn(id);
-    open_line(3, id, pool_line(3, 600));
-    end_txn(id);
-    wait_quiet();
-  endtask
-
-  // Two transactions on each of two slices end before credits return, and
-  // every header acknowledge of the four ports goes last, in one cycle
-  task automatic review_r5();
-    int ids[4];
-    int last_header[PORTS];
-    for (int p = 0; p < SLICES; p++) begin
-      credit_enable[p] = 1'b0;
-      ack_hold[p] = 1'b1;
-    end
-    for (int n = 0; n < 4; n++) begin
-      ids[n] = pick_id();
-      open_txn(ids[n]);
-      for (int k = 0; k < SLICES; k++) begin
-        if ((k % 2) == (n / 2)) open_line(k, ids[n], pool_line(k, 700 + n));
-      end
-    end
-    for (int n = 0; n < 4; n++) end_txn(ids[n]);
-    wait_cycles(40);
-    for (int p = 0; p < SLICES; p++) credit_enable[p] = 1'b1;
-    while (model.ready.size() != 0 || model.pending_data[0].size() + model.pending_data[1].size() +
-           model.pending_data[2].size() + model.pending_data[3].size() != 0) @(posedge clk);
-    wait_cycles(10);
-    for (int p = 0; p < SLICES; p++) begin
-      last_header[p] = -1;
-      for (int i = 0; i < mc_pending[p].size(); i++) begin
-        int tag;
-        tag = mc_pending[p][i].tag;
-        if (model.outstanding[p][tag].kind == WRITE_HEADER) begin
-          if (last_header[p] >= 0) ack_force[p].push_back(last_header[p]);
-          last_header[p] = tag;
-        end else begin
-          ack_force[p].push_back(tag);
+      // Acknowledges with no write outstanding
+      wait_quiet();
+      ack_stray[2].push_back(77);
+      expect_error_bit(ERR_ACK_UNEXPECTED, "acknowledge with nothing outstanding");
+      b = 30;
+      open_txn(b);
+      for (int k = 0; k < SLICES; k++) open_line(k, b, pool_line(k, 200 + k));
+      for (int p = 0; p < PORTS; p++) ack_hold[p] = 1'b1;
+      end_txn(b);
+      while (model.writes_outstanding() < 8) @(posedge clk);
+      for (int t = 0; t < 256; t++) begin
+        if (!model.outstanding[1].exists(t)) begin
+          ack_stray[1].push_back(t);
+          break;
         end
       end
-    end
-    while (ack_force[0].size() + ack_force[1].size() + ack_force[2].size() + ack_force[3].size() != 0) @(posedge clk);
-    wait_cycles(5);
-    release_group_size = 0;
-    for (int p = 0; p < SLICES; p++) begin
-      if (last_header[p] >= 0) ack_force[p].push_back(last_header[p]);
-      ack_hold[p] = 1'b0;
-    end
-    wait_cycles(20);
-    $display("NOTE R5: %0d transactions released in one cycle", release_group_size);
-    if (release_group_size < 2) bench_fail("R5: transactions that completed together were not released together");
-    wait_quiet();
-  endtask
+      wait_cycles(40);
+      for (int p = 0; p < PORTS; p++) ack_hold[p] = 1'b0;
+      expect_error_bit(ERR_ACK_UNEXPECTED, "acknowledge of a tag not outstanding");
 
-  // Begin for an ended ID that is not free, and a second transaction on a
-  // line still held by the first
-  task automatic review_held_begin();
-    int p;
-    int q;
-    logic [39:0] line;
-    p = pick_id();
-    open_txn(p);
-    q = pick_id();
-    open_txn(q);
-    line = pool_line(1, 800);
-    open_line(1, p, line);
-    wb_hold[3] = 1'b1;
-    end_txn(p);
-    while (model.txn[p].state != ID_RELEASED) @(posedge clk);
-    fork
-      begin
-        id_claimed[p] = 1'b1;
-        tx_send(1'b0, p);
-        id_claimed[p] = 1'b0;
-        end_txn(p);
+      // ERROR bits clear only where a 1 is written
+      tx_send(1'b1, 50);
+      wb_inject[1].push_back(51);
+      wait_cycles(60);
+      model.set_error(ERR_END_NOT_OPEN);
+      model.set_error(ERR_WB_UNEXPECTED);
+      reg_write(ADDR_ERROR, 32'h0);
+      check_error_register();
+      reg_write(ADDR_ERROR, 32'h2);
+      check_error_register();
+      clear_errors();
+
+      random_traffic(20, 8, 2, 3, LINE_POOL);
+      quiet_checks();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Capacity limits
+    // ---------------------------------------------------------------------------
+
+    // Ended transactions that fill one slice, either in one set or spread
+    // over every set
+    task fill_slice(int k, int txns, int lines_each, int same_set, output int ids[$]);
+      int id;
+      for (int n = 0; n < txns; n++) begin
+        id = pick_id();
+        open_txn(id);
+        ids.push_back(id);
+        for (int l = 0; l < lines_each; l++) begin
+          logic [39:0] line;
+          if (same_set >= 0) begin
+            line = pool_line(k, 64 * (n * lines_each + l + 1) + same_set);
+          end else begin
+            line = pool_line(k, 64 * (n / 4 + 1) + 16 * (n % 4) + l);
+          end
+          open_line(k, id, line);
+        end
+        end_txn(id);
       end
-    join_none
-    while (line_owner.exists(line_key(1, line))) @(posedge clk);
-    open_line(1, q, line);
-    wait_cycles(300);
-    if (model.txn[p].state != ID_RELEASED) bench_fail("held Begin: ID left Released with writeback done held back");
-    wb_hold[3] = 1'b0;
-    end_txn(q);
-    wait_quiet();
-  endtask
+    endtask
 
-  task automatic review_r13();
-    int id;
-    id = pick_id();
-    open_txn(id);
-    store_gap_percent = 0;
-    for (int w = 0; w < 4; w++) open_line(0, id, pool_line(0, 64 * (w + 20) + 33));
-    for (int w = 0; w < 4; w++) push_store(0, id, pool_line(0, 64 * (w + 20) + 33), 1'b0, 0);
-    end_txn(id);
-    store_gap_percent = 10;
-    wait_quiet();
-  endtask
+    task read_stalls(int k, output logic [31:0] value);
+      reg_read(ADDR_STALLS0 + 4*k, value);
+    endtask
 
-  task automatic test_review();
-    setup(512, 1024, 520, 1024, 256);
-    clear_core_side();
-    review_r1();
-    full_set(1, 1'b1);
-    review_r3();
-    review_r5();
-    review_held_begin();
-    review_r13();
+    // Extra stores behind the waiting one make the wait show at the port even
+    // when the intake has already taken the opening pair
+    task expect_wait(int k, int id, logic [31:0] stalls_before, string what);
+      logic [31:0] stalls_after;
+      wait_cycles(300);
+      if (ops_pending[id] == 0) bench_fail($sformatf("%s: the store did not wait", what));
+      if (model.txn[id].state != ID_OPEN) bench_fail($sformatf("%s: the waiting transaction left Open", what));
+      read_stalls(k, stalls_after);
+      if (stalls_after <= stalls_before) bench_fail($sformatf("%s: STALLS%0d did not count", what, k));
+      $display("NOTE %s: STALLS%0d went from %0d to %0d", what, k, stalls_before, stalls_after);
+    endtask
 
-    // R6: region 2 just above its minimum with writeback done held back
-    for (int k = 0; k < SLICES; k++) wb_hold[k] = 1'b1;
-    fork
-      random_traffic(50, 8, 4, 2, LINE_POOL, 2);
-    join_none
-    wait_cycles(2500);
-    for (int k = 0; k < SLICES; k++) wb_hold[k] = 1'b0;
-    while (active_txns > 0) @(posedge clk);
-    quiet_checks();
-    if (model.tail[2] <= model.region_size[2]) bench_fail("R6: region 2 never wrapped");
-  endtask
+    task waiting_store(int k, int id, logic [39:0] line);
+      open_line(k, id, line);
+      repeat (8) push_store(k, id, line, 1'b0, 0);
+    endtask
 
-  task automatic test_random();
-    setup(512 + rand_range(0, 64), 512 + rand_range(0, 512), 1024, 512, 256 + rand_range(0, 16));
-    for (int p = 0; p < PORTS; p++) mc_buffers[p] = rand_range(4, 64);
-    clear_core_side();
-    store_gap_percent = rand_range(0, 40);
-    tx_gap_percent = rand_range(0, 40);
-    ack_delay_max = rand_range(2, 80);
-    wb_delay_max = rand_range(1, 60);
-    random_traffic(150, rand_range(4, 40), rand_range(1, 4), rand_range(1, 5), rand_range(16, LINE_POOL));
-    quiet_checks();
-  endtask
+    // Four ended transactions hold every way of a set while their slice gets
+    // no acknowledges. With end_at_once the new transaction's End follows its
+    // last accepted transfer at once.
+    task full_set(int k, bit end_at_once);
+      int ids[$];
+      int x;
+      logic [31:0] stalls_before;
+      ack_hold[k] = 1'b1;
+      fill_slice(k, 4, 1, 9, ids);
+      wait_cycles(50);
+      read_stalls(k, stalls_before);
+      x = pick_id();
+      open_txn(x);
+      if (end_at_once) begin
+        tx_gap_percent = 0;
+        open_line(k, x, pool_line(k, 64 * 40 + 9));
+        fork
+          end_txn(x);
+        join_none
+        wait_cycles(300);
+        if (model.txn[x].complete) bench_fail("full set: the transaction completed while its store waited");
+      end else begin
+        waiting_store(k, x, pool_line(k, 64 * 40 + 9));
+        expect_wait(k, x, stalls_before, "full set");
+      end
+      ack_hold[k] = 1'b0;
+      if (!end_at_once) end_txn(x);
+      wait_quiet();
+      tx_gap_percent = 10;
+    endtask
+
+    task test_capacity();
+      int ids[$];
+      int x;
+      logic [31:0] stalls_before;
+      logic [31:0] data;
+      setup(1024, 1024, 520, 1024, 256);
+      clear_core_side();
+
+      // Full set (C4). The waiting transaction's End follows its last
+      // accepted store transfer.
+      full_set(0, 1'b0);
+
+      // Full log buffer
+      ack_hold[1] = 1'b1;
+      ids.delete();
+      fill_slice(1, 8, 16, -1, ids);
+      wait_cycles(50);
+      read_stalls(1, stalls_before);
+      x = pick_id();
+      open_txn(x);
+      waiting_store(1, x, pool_line(1, 7));
+      expect_wait(1, x, stalls_before, "full log buffer");
+      ack_hold[1] = 1'b0;
+      end_txn(x);
+      wait_quiet();
+
+      // Full region, writeback done held back
+      for (int k = 0; k < SLICES; k++) wb_hold[k] = 1'b1;
+      fork
+        random_traffic(60, 8, 4, 2, LINE_POOL, 2);
+      join_none
+      wait_cycles(3000);
+      for (int k = 0; k < SLICES; k++) wb_hold[k] = 1'b0;
+      while (active_txns > 0) @(posedge clk);
+      wait_quiet();
+      $display("NOTE full region: region 2 written %0d times over %0d lines", model.tail[2], model.region_size[2]);
+      if (model.tail[2] <= model.region_size[2]) bench_fail("full region: region 2 never wrapped");
+
+      // No credits: port 3 uses up what it holds, then stops
+      credit_enable[3] = 1'b0;
+      random_traffic(12, 6, 3, 2, LINE_POOL, 3);
+      while (active_txns > 0) @(posedge clk);
+      wait_cycles(500);
+      if (model.writes[3] != model.credits[3]) bench_fail("no credits: log port 3 did not use the credits it held");
+      if (model.ready.size() == 0) bench_fail("no credits: nothing was left waiting for a credit");
+      credit_enable[3] = 1'b1;
+      wait_quiet();
+
+      // Every tag outstanding cannot be reached from the ports. A port has
+      // 256 tags, and the memory controller may hold at most 255 credits
+      // outstanding. Port 0 is driven as close as the credit ceiling allows.
+      mc_buffers[0] = 400;
+      mc_free[0] = 400 - mc_pending[0].size();
+      ack_hold[0] = 1'b1;
+      ids.delete();
+      fill_slice(0, 8, 16, -1, ids);
+      wait_cycles(600);
+      $display("NOTE log port 0 stops at %0d writes outstanding, with %0d entries ready and %0d credits unused",
+               model.outstanding[0].size(), model.ready.size(), model.credits[0] - model.writes[0]);
+      ack_hold[0] = 1'b0;
+      wait_quiet();
+      mc_buffers[0] = 64;
+
+      // 64 open transactions
+      ids.delete();
+      for (int n = 0; n < IDS; n++) begin
+        open_txn(n);
+        open_line(n % SLICES, n, pool_line(n % SLICES, 300 + n));
+      end
+      reg_check(ADDR_OPEN_IDS, 64, 32'h7F, "OPEN_IDS with every ID open");
+      tx_send(1'b0, 12);
+      for (int n = 0; n < IDS; n++) end_txn(n);
+      wait_cycles(30);
+      model.set_error(ERR_BEGIN_OPEN);
+      reg_check(ADDR_NEXT_SEQ, model.next_seq, 32'hFFFF, "NEXT_SEQ after a dropped Begin");
+      clear_errors();
+
+      random_traffic(30, 10, 2, 3, LINE_POOL);
+      quiet_checks();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Design review cases
+    // ---------------------------------------------------------------------------
+
+    task review_r1();
+      int id;
+      logic [39:0] line;
+      id = 5;
+      line = pool_line(2, 500);
+      open_txn(id);
+      open_line(2, id, line);
+      end_txn(id);
+      while (!(model.txn[id].state == ID_TRUNCATING)) @(posedge clk);
+      open_txn(id);
+      open_line(2, id, line);
+      end_txn(id);
+      wait_quiet();
+    endtask
+
+    task review_r3();
+      int id;
+      id = pick_id();
+      open_txn(id);
+      open_line(3, id, pool_line(3, 600));
+      end_txn(id);
+      wait_quiet();
+    endtask
+
+    // Two transactions on each of two slices end before credits return, and
+    // every header acknowledge of the four ports goes last, in one cycle
+    task review_r5();
+      int ids[4];
+      int last_header[PORTS];
+      for (int p = 0; p < SLICES; p++) begin
+        credit_enable[p] = 1'b0;
+        ack_hold[p] = 1'b1;
+      end
+      for (int n = 0; n < 4; n++) begin
+        ids[n] = pick_id();
+        open_txn(ids[n]);
+        for (int k = 0; k < SLICES; k++) begin
+          if ((k % 2) == (n / 2)) open_line(k, ids[n], pool_line(k, 700 + n));
+        end
+      end
+      for (int n = 0; n < 4; n++) end_txn(ids[n]);
+      wait_cycles(40);
+      for (int p = 0; p < SLICES; p++) credit_enable[p] = 1'b1;
+      while (model.ready.size() != 0 || model.pending_data[0].size() + model.pending_data[1].size() +
+             model.pending_data[2].size() + model.pending_data[3].size() != 0) @(posedge clk);
+      wait_cycles(10);
+      for (int p = 0; p < SLICES; p++) begin
+        last_header[p] = -1;
+        for (int i = 0; i < mc_pending[p].size(); i++) begin
+          int tag;
+          tag = mc_pending[p][i].tag;
+          if (model.outstanding[p][tag].kind == WRITE_HEADER) begin
+            if (last_header[p] >= 0) ack_force[p].push_back(last_header[p]);
+            last_header[p] = tag;
+          end else begin
+            ack_force[p].push_back(tag);
+          end
+        end
+      end
+      while (ack_force[0].size() + ack_force[1].size() + ack_force[2].size() + ack_force[3].size() != 0) @(posedge clk);
+      wait_cycles(5);
+      release_group_size = 0;
+      for (int p = 0; p < SLICES; p++) begin
+        if (last_header[p] >= 0) ack_force[p].push_back(last_header[p]);
+        ack_hold[p] = 1'b0;
+      end
+      wait_cycles(20);
+      $display("NOTE R5: %0d transactions released in one cycle", release_group_size);
+      if (release_group_size < 2) bench_fail("R5: transactions that completed together were not released together");
+      wait_quiet();
+    endtask
+
+    // Begin for an ended ID that is not free, and a second transaction on a
+    // line still held by the first
+    task review_held_begin();
+      int p;
+      int q;
+      logic [39:0] line;
+      p = pick_id();
+      open_txn(p);
+      q = pick_id();
+      open_txn(q);
+      line = pool_line(1, 800);
+      open_line(1, p, line);
+      wb_hold[3] = 1'b1;
+      end_txn(p);
+      while (model.txn[p].state != ID_RELEASED) @(posedge clk);
+      fork
+        begin
+          id_claimed[p] = 1'b1;
+          tx_send(1'b0, p);
+          id_claimed[p] = 1'b0;
+          end_txn(p);
+        end
+      join_none
+      while (line_owner.exists(line_key(1, line))) @(posedge clk);
+      open_line(1, q, line);
+      wait_cycles(300);
+      if (model.txn[p].state != ID_RELEASED) bench_fail("held Begin: ID left Released with writeback done held back");
+      wb_hold[3] = 1'b0;
+      end_txn(q);
+      wait_quiet();
+    endtask
+
+    task review_r13();
+      int id;
+      id = pick_id();
+      open_txn(id);
+      store_gap_percent = 0;
+      for (int w = 0; w < 4; w++) open_line(0, id, pool_line(0, 64 * (w + 20) + 33));
+      for (int w = 0; w < 4; w++) push_store(0, id, pool_line(0, 64 * (w + 20) + 33), 1'b0, 0);
+      end_txn(id);
+      store_gap_percent = 10;
+      wait_quiet();
+    endtask
+
+    // Data acknowledges return while every header acknowledge is held back,
+    // so no entry is persistent and nothing may be released
+    task review_header_acks();
+      int id;
+      int data_outstanding;
+      id = pick_id();
+      open_txn(id);
+      for (int k = 0; k < SLICES; k++) open_line(k, id, pool_line(k, 640 + k));
+      for (int p = 0; p < SLICES; p++) ack_hold_header[p] = 1'b1;
+      end_txn(id);
+      wait_cycles(400);
+      data_outstanding = 0;
+      for (int p = 0; p < SLICES; p++) begin
+        foreach (model.outstanding[p][tag]) begin
+          if (model.outstanding[p][tag].kind == WRITE_DATA) data_outstanding++;
+        end
+      end
+      if (data_outstanding != 0) bench_fail($sformatf("header acknowledges held: %0d data writes still unacknowledged", data_outstanding));
+      if (model.txn[id].state != ID_ENDED) bench_fail("header acknowledges held: the transaction left Ended");
+      for (int p = 0; p < SLICES; p++) ack_hold_header[p] = 1'b0;
+      wait_quiet();
+    endtask
+
+    // Stores to the line that the transfer before opened, in the next cycle,
+    // once on one channel and four times in a row on another
+    task review_same_line();
+      int id;
+      id = pick_id();
+      open_txn(id);
+      store_gap_percent = 0;
+      open_line(0, id, pool_line(0, 650));
+      push_store(0, id, pool_line(0, 650), 1'b0, 0);
+      open_line(1, id, pool_line(1, 651));
+      repeat (4) push_store(1, id, pool_line(1, 651), 1'b0, 0);
+      end_txn(id);
+      store_gap_percent = 10;
+      wait_quiet();
+    endtask
+
+    // A and B open lines 0 and 2 of one slice. A ends and drains with B
+    // still open.
+    task review_two_open();
+      int a;
+      int b;
+      a = pick_id();
+      open_txn(a);
+      b = pick_id();
+      open_txn(b);
+      open_line(2, a, pool_line(2, 0));
+      open_line(2, b, pool_line(2, 2));
+      end_txn(a);
+      while (model.txn[a].state == ID_ENDED) @(posedge clk);
+      if (model.txn[b].state != ID_OPEN) bench_fail("two open: B left Open without its End");
+      end_txn(b);
+      wait_quiet();
+    endtask
+
+    // Writeback done of two ended IDs is held back. Their entries hold the
+    // head of every region, so no later commit record can retire, and
+    // region 4 fills. An End must then wait for a line until the two IDs
+    // are truncated, and must not wait while region 4 has one.
+    task region4_fill(int txns, string what);
+      int held[2];
+      int waiting;
+      int early;
+      int end_id;
+      bit room;
+      longint start;
+      for (int n = 0; n < 2; n++) begin
+        held[n] = pick_id();
+        open_txn(held[n]);
+        for (int k = 0; k < SLICES; k++) open_line(k, held[n], pool_line(k, 900 + n));
+        wb_hold_id[held[n]] = 1'b1;
+        end_txn(held[n]);
+      end
+      fork
+        random_traffic(txns, 8, 1, 1, LINE_POOL);
+      join_none
+
+      // An End offered while region 4 is full
+      start = cycle;
+      waiting = 0;
+      early = 0;
+      end_id = -1;
+      while (waiting < 300) begin
+        @(posedge clk);
+        if (tx_busy && tx_current.is_end && model.txn[tx_current.id] != null && model.txn[tx_current.id].state == ID_OPEN) begin
+          end_id = tx_current.id;
+          room = model.record_line_free();
+          for (int k = 0; k < SLICES; k++) begin
+            if (2 * model.region_lines_live(k) > model.region_size[k]) room = 1'b0;
+          end
+          waiting = room ? 0 : waiting + 1;
+          early = room ? early + 1 : 0;
+        end else begin
+          waiting = 0;
+          early = 0;
+        end
+        if (early >= 3000) begin
+          bench_fail($sformatf("%s: End of ID %0d held for %0d cycles with %0d of %0d region 4 lines live and %0d reserved",
+                               what, end_id, early, model.region_lines_live(4), model.region_size[4], model.commits_reserved()));
+          break;
+        end
+        if (cycle - start > 40000) begin
+          bench_fail($sformatf("%s: no End was held for want of a record line", what));
+          break;
+        end
+      end
+      if (waiting >= 300) begin
+        $display("NOTE %s: End of ID %0d held with %0d lines live and %0d reserved of %0d", what,
+                 end_id, model.region_lines_live(4), model.commits_reserved(), model.region_size[4]);
+      end
+
+      // Writeback done lets the held IDs truncate, and the End goes through
+      for (int n = 0; n < 2; n++) wb_hold_id[held[n]] = 1'b0;
+      start = cycle;
+      while (end_id >= 0 && model.txn[end_id].state == ID_OPEN && cycle - start < 5000) @(posedge clk);
+      if (end_id >= 0 && model.txn[end_id].state == ID_OPEN) begin
+        bench_fail($sformatf("%s: the held End was not taken once lines were free", what));
+      end
+      while (active_txns > 0) @(posedge clk);
+      wait_quiet();
+
+      // The held IDs again
+      for (int n = 0; n < 2; n++) begin
+        open_txn(held[n]);
+        open_line(n, held[n], pool_line(n, 902));
+        end_txn(held[n]);
+      end
+      wait_quiet();
+    endtask
+
+    task test_review();
+      setup(512, 1024, 520, 1024, 256);
+      clear_core_side();
+      review_r1();
+
+      // R2 and C5: End in the cycle after the stalled store's transfer
+      full_set(1, 1'b1);
+
+      review_r3();
+      review_r5();
+      review_held_begin();
+      review_r13();
+      review_header_acks();
+      review_same_line();
+      review_two_open();
+
+      // C1. Region 4 fills only with IDs reused while their earlier commit
+      // records are still held.
+      region4_fill(300, "full region 4");
+
+      // R6: region 2 just above its minimum with writeback done held back
+      for (int k = 0; k < SLICES; k++) wb_hold[k] = 1'b1;
+      fork
+        random_traffic(50, 8, 4, 2, LINE_POOL, 2);
+      join_none
+      wait_cycles(2500);
+      for (int k = 0; k < SLICES; k++) wb_hold[k] = 1'b0;
+      while (active_txns > 0) @(posedge clk);
+      quiet_checks();
+      if (model.tail[2] <= model.region_size[2]) bench_fail("R6: region 2 never wrapped");
+
+      // Region 4 of 24 lines fills with commit records of distinct IDs. The
+      // capacity contract asks for 256 lines, which 64 IDs cannot fill
+      // without reuse.
+      pulse_resets(1'b1, 1'b0);
+      wait_cycles(10);
+      setup(512, 1024, 520, 1024, 24);
+      clear_core_side();
+      region4_fill(40, "small region 4");
+    endtask
+
+    task test_random();
+      setup(512 + rand_range(0, 64), 512 + rand_range(0, 512), 1024, 512, 256 + rand_range(0, 16));
+      for (int p = 0; p < PORTS; p++) mc_buffers[p] = rand_range(4, 64);
+      clear_core_side();
+      store_gap_percent = rand_range(0, 40);
+      tx_gap_percent = rand_range(0, 40);
+      ack_delay_max = rand_range(2, 80);
+      wb_delay_max = rand_range(1, 60);
+      random_traffic(150, rand_range(4, 40), rand_range(1, 4), rand_range(1, 5), rand_range(16, LINE_POOL));
+      quiet_checks();
+    endtask
+
+  endclass
+
+  bench_sequences sequences;
 
   // ===========================================================================
   // Main
@@ -2114,13 +2299,16 @@ module plog_tb;
       mc_buffers[p] = 64;
       credit_enable[p] = 1'b1;
       ack_hold[p] = 1'b0;
+      ack_hold_header[p] = 1'b0;
     end
+    foreach (wb_hold_id[i]) wb_hold_id[i] = 1'b0;
     random = new(seed);
     for (int k = 0; k < SLICES; k++) begin
       pool_base[k] = {4'(k), 20'(rand32()), 16'h0};
     end
     clear_core_side();
-    reset_measure();
+    sequences = new();
+    sequences.reset_measure();
     if (crc32c({{(512 - 72){1'b0}}, "987654321"}, 9) !== 32'hE306_9283) begin
       bench_fail("model CRC-32C fails its check value");
     end
@@ -2131,25 +2319,25 @@ module plog_tb;
 
     if (test_name != "resets") begin
       #(5.0);
-      pulse_resets(1'b1, 1'b1);
-      wait_cycles(10);
+      sequences.pulse_resets(1'b1, 1'b1);
+      sequences.wait_cycles(10);
     end
 
     case (test_name)
-      "smoke":      test_smoke();
-      "workload":   test_workload();
-      "bist":       test_bist();
-      "bist_fault": test_bist_fault();
-      "resets":     test_resets();
-      "errors":     test_errors();
-      "capacity":   test_capacity();
-      "review":     test_review();
-      "random":     test_random();
+      "smoke":      sequences.test_smoke();
+      "workload":   sequences.test_workload();
+      "bist":       sequences.test_bist();
+      "bist_fault": sequences.test_bist_fault();
+      "resets":     sequences.test_resets();
+      "errors":     sequences.test_errors();
+      "capacity":   sequences.test_capacity();
+      "review":     sequences.test_review();
+      "random":     sequences.test_random();
       default:      bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
     model.final_check();
-    check_apb_wait();
+    sequences.check_apb_wait();
     $display("FIGURE cycles %0d", cycle);
     $display("NOTE %0d model checks, %0d releases, %0d entries persistent, %0d commit records, APB access cycles %0d to %0d",
              model.checks, model.releases, model.entries_persistent, model.commits, apb_wait_min, apb_wait_max);
@@ -2165,6 +2353,13 @@ module plog_tb;
   always @(posedge clk) begin
     if (cycle > cycle_limit || (model != null && !bench_quiet() && cycle - last_progress_cycle > 20000)) begin
       $display("MISMATCH cycle %0d: watchdog, %s", cycle, cycle > cycle_limit ? "the run passed its cycle limit" : "no transfer for 20000 cycles");
+      $display("NOTE watchdog: %s of ID %0d %s, %0d IDs open, %0d ended, %0d released, %0d writes outstanding, %0d entries ready",
+               tx_current.is_end ? "End" : "Begin", tx_current.id, tx_busy ? "offered" : "not offered",
+               model.count_state(ID_OPEN), model.count_state(ID_ENDED), model.count_state(ID_RELEASED),
+               model.writes_outstanding(), model.ready.size());
+      $display("NOTE watchdog: stores queued %0d %0d %0d %0d, region 4 %0d lines live and %0d reserved",
+               store_queue[0].size(), store_queue[1].size(), store_queue[2].size(), store_queue[3].size(),
+               model.region_lines_live(4), model.commits_reserved());
       $display("BENCH FAIL");
       $finish;
     end
