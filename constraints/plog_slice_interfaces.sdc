@@ -39,7 +39,7 @@ input_budget  150 [get_ports {lg_credit ak_valid ak_tag*}]
 
 # South: tracker
 input_budget  300 [get_ports {trk_begin_* trk_end_* trk_release_* trk_trunc_valid trk_trunc_mask*}]
-output_budget 350 [get_ports {trk_ended_* trk_done_* trk_wb_* trk_trunc_done_*}]
+output_budget 350 [get_ports {trk_done_* trk_wb_* trk_trunc_done_*}]
 
 # South: reset, configuration, status and BIST
 input_budget  400 [get_ports {rst_n cfg_* bist_start}]

@@ -311,9 +311,6 @@ module plog
     .trk_end_valid       (end_valid),
     .trk_end_id          (end_id),
     /* verilator lint_off PINCONNECTEMPTY */
-    .trk_ended_valid     (),
-    .trk_ended_id        (),
-    .trk_ended_bound     (),
     /* verilator lint_on PINCONNECTEMPTY */
     .trk_done_valid      (slice_done_valid[0]),
     .trk_done_mask       (slice_done_mask[0]),
@@ -369,9 +366,6 @@ module plog
     .trk_end_valid       (end_valid),
     .trk_end_id          (end_id),
     /* verilator lint_off PINCONNECTEMPTY */
-    .trk_ended_valid     (),
-    .trk_ended_id        (),
-    .trk_ended_bound     (),
     /* verilator lint_on PINCONNECTEMPTY */
     .trk_done_valid      (slice_done_valid[1]),
     .trk_done_mask       (slice_done_mask[1]),
@@ -427,9 +421,6 @@ module plog
     .trk_end_valid       (end_valid),
     .trk_end_id          (end_id),
     /* verilator lint_off PINCONNECTEMPTY */
-    .trk_ended_valid     (),
-    .trk_ended_id        (),
-    .trk_ended_bound     (),
     /* verilator lint_on PINCONNECTEMPTY */
     .trk_done_valid      (slice_done_valid[2]),
     .trk_done_mask       (slice_done_mask[2]),
@@ -485,9 +476,6 @@ module plog
     .trk_end_valid       (end_valid),
     .trk_end_id          (end_id),
     /* verilator lint_off PINCONNECTEMPTY */
-    .trk_ended_valid     (),
-    .trk_ended_id        (),
-    .trk_ended_bound     (),
     /* verilator lint_on PINCONNECTEMPTY */
     .trk_done_valid      (slice_done_valid[3]),
     .trk_done_mask       (slice_done_mask[3]),

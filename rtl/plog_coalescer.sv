@@ -59,6 +59,9 @@ module plog_coalescer
   output logic [ENTRY_W-1:0]              header_redo_entry,
   output logic [63:0]                     header_undo_word,
   output logic [63:0]                     header_redo_word,
+  output logic                            park_write,
+  output logic [ENTRY_W-1:0]              park_write_entry,
+  output logic [LINE_W-1:0]               park_write_data,
   output logic [N_BANK-1:0]               access_banks,
   input  logic                            drain_read_valid,
   input  logic [BANK_W-1:0]               drain_read_bank,
@@ -134,6 +137,7 @@ module plog_coalescer
   logic [N_WAY-1:0]              compare_forward;
   logic [N_WAY-1:0]              compare_forward_hit;
   logic [N_WAY-1:0][ENTRY_W-1:0] compare_forward_redo;
+  logic [N_WAY-1:0][ID_W-1:0]    compare_owner;
 
   // Decide: commit or replay
   logic                          decide_valid;
@@ -164,6 +168,8 @@ module plog_coalescer
   logic [ENTRY_W-1:0]            access_evict_entry;
   logic [ID_W-1:0]               access_evict_owner;
   logic                          access_fetch;
+  logic                          access_park;
+  logic                          access_reclaim;
   logic [ENTRY_W-1:0]            access_fetch_entry;
 
   // Merge: byte merge into the line buffer
@@ -172,6 +178,7 @@ module plog_coalescer
   logic                          merge_write_slot;
   logic [SLOT_W-1:0]             merge_slot;
   logic                          merge_fetch;
+  logic                          merge_reclaim;
   logic [BANK_W-1:0]             merge_fetch_bank;
   logic [LINE_W-1:0]             merge_data;
   logic [MASK_W-1:0]             merge_mask;
@@ -219,10 +226,11 @@ module plog_coalescer
   // the decision, so that the decide stage only checks them. A plan goes
   // stale in two ways, both seen from the access stage: the slot that the
   // last commit took, and the entries of an allocation in the last cycle.
-  logic [N_BANK-1:0]               victim_first_found;
-  logic [N_BANK-1:0][SLOT_W-1:0]   victim_first_slot;
-  logic [N_BANK-1:0]               victim_second_found;
-  logic [N_BANK-1:0][SLOT_W-1:0]   victim_second_slot;
+  logic [N_BANK:0]                 victim_first_found;
+  logic [N_BANK:0][SLOT_W-1:0]     victim_first_slot;
+  logic [N_BANK:0]                 victim_second_found;
+  logic [N_BANK:0][SLOT_W-1:0]     victim_second_slot;
+  logic [BANK_W-1:0]               redo_turn;
   logic                            plan_ok;
   logic                            plan_swap_ok;
   logic                            plan_pair_exists;
@@ -244,9 +252,16 @@ module plog_coalescer
       plan_redo_bank      <= '0;
       plan_undo_index     <= '0;
       plan_redo_index     <= '0;
+      redo_turn           <= '0;
     end else begin
-      // Empty slots first, then slots of other banks from the pointer on
-      for (int bank = 0; bank < N_BANK; bank++) begin
+      if (alloc_commit) begin
+        redo_turn <= redo_bank + 1'b1;
+      end
+
+      // Empty slots first, then slots of other banks from the pointer on.
+      // The last row takes a slot of any bank, for an eviction that goes
+      // through the parking register or that shares no cycle with a read.
+      for (int bank = 0; bank <= N_BANK; bank++) begin
         logic [LB_SLOTS-1:0]   eligible;
         logic [LB_SLOTS-1:0]   turned;
         logic [2*LB_SLOTS-1:0] order;
@@ -256,8 +271,8 @@ module plog_coalescer
         logic [SLOT_W-1:0]     second_choice;
 
         for (int slot = 0; slot < LB_SLOTS; slot++) begin
-          eligible[slot] = slot_valid[slot] && (slot_bank[slot] != BANK_W'(bank))
-                           && !bank_block[slot_bank[slot]];
+          eligible[slot] = slot_valid[slot] && !bank_block[slot_bank[slot]]
+                           && ((bank == N_BANK) || (slot_bank[slot] != BANK_W'(bank)));
         end
         for (int step = 0; step < LB_SLOTS; step++) begin
           turned[step] = eligible[SLOT_W'(victim_pointer + SLOT_W'(step))];
@@ -285,26 +300,29 @@ module plog_coalescer
         victim_second_slot[bank]  <= second_choice;
       end
 
-      // Pair from the two banks with most free entries. The undo entry is
-      // written at once, so it takes the bank whose victim can be evicted.
+      // Redo entries take the banks in turn, so that the fetches of later
+      // stores spread over all four. The undo entry takes the preferred bank
+      // of the others, and it is written at once, so its bank must be free.
       begin
-        int  banks_free;
-        logic first_usable;
-        logic second_usable;
+        int                banks_free;
+        logic              turn_free;
+        logic [BANK_W-1:0] redo_choice;
+        logic [BANK_W-1:0] undo_choice;
         banks_free = 0;
         for (int bank = 0; bank < N_BANK; bank++) begin
           banks_free = banks_free + int'(free_valid[bank]);
         end
-        first_usable  = !bank_block[prefer_first];
-        second_usable = !bank_block[prefer_second];
+        turn_free   = free_valid[redo_turn];
+        redo_choice = turn_free ? redo_turn : prefer_second;
+        undo_choice = (turn_free && (prefer_first == redo_turn)) ? prefer_second : prefer_first;
         plan_pair_exists <= (banks_free >= 2);
-        plan_ok          <= free_valid[prefer_first] && free_valid[prefer_second]
-                            && (first_usable || second_usable);
-        plan_swap_ok     <= first_usable && second_usable;
-        plan_undo_bank   <= first_usable ? prefer_first : prefer_second;
-        plan_redo_bank   <= first_usable ? prefer_second : prefer_first;
-        plan_undo_index  <= first_usable ? free_index[prefer_first] : free_index[prefer_second];
-        plan_redo_index  <= first_usable ? free_index[prefer_second] : free_index[prefer_first];
+        plan_ok          <= free_valid[undo_choice] && free_valid[redo_choice]
+                            && !bank_block[undo_choice];
+        plan_swap_ok     <= !bank_block[redo_choice];
+        plan_undo_bank   <= undo_choice;
+        plan_redo_bank   <= redo_choice;
+        plan_undo_index  <= free_index[undo_choice];
+        plan_redo_index  <= free_index[redo_choice];
       end
     end
   end
@@ -368,23 +386,54 @@ module plog_coalescer
   assign any_buffered = |buffered;
 
   // Victims, checked against the slot that the last commit took
+  logic [N_BANK:0]               row_found;
+  logic [N_BANK:0][SLOT_W-1:0]   row_slot;
   logic [N_BANK-1:0]             victim_found;
   logic [N_BANK-1:0][SLOT_W-1:0] victim_slot;
+  logic                          victim_any_found;
+  logic [SLOT_W-1:0]             victim_any_slot;
 
   always_comb begin
-    for (int bank = 0; bank < N_BANK; bank++) begin
-      if (victim_first_found[bank]
-          && !(access_valid && access_write_slot && (access_slot == victim_first_slot[bank]))) begin
-        victim_found[bank] = 1'b1;
-        victim_slot[bank]  = victim_first_slot[bank];
+    for (int row = 0; row <= N_BANK; row++) begin
+      if (victim_first_found[row]
+          && !(access_valid && access_write_slot && (access_slot == victim_first_slot[row]))) begin
+        row_found[row] = 1'b1;
+        row_slot[row]  = victim_first_slot[row];
       end else begin
-        victim_found[bank] = victim_second_found[bank];
-        victim_slot[bank]  = victim_second_slot[bank];
+        row_found[row] = victim_second_found[row];
+        row_slot[row]  = victim_second_slot[row];
       end
     end
   end
 
+  assign victim_found     = row_found[N_BANK-1:0];
+  assign victim_slot      = row_slot[N_BANK-1:0];
+  assign victim_any_found = row_found[N_BANK];
+  assign victim_any_slot  = row_slot[N_BANK];
+
+  // A line evicted through the parking register can be taken back from it
+  // before it reaches its bank. The match looks at the register and at the
+  // line that the access stage moves into it now.
+  logic                 park_valid;
+  logic [ENTRY_W-1:0]   park_entry;
+  logic                 park_busy;
+  logic [N_WAY-1:0]     reclaim_way;
+  logic                 any_reclaim;
+
+  assign park_busy = park_valid || (access_valid && access_park);
+
+  always_comb begin
+    for (int way = 0; way < N_WAY; way++) begin
+      reclaim_way[way] = hit[way]
+                         && ((park_valid && (decide_redo[way] == park_entry))
+                             || (access_valid && access_park && (decide_redo[way] == access_evict_entry)));
+    end
+  end
+
+  assign any_reclaim = |reclaim_way;
+
   logic                 flush_block;
+  logic                 alloc_park;
   logic                 swap;
   logic [BANK_W-1:0]    undo_bank;
   logic [BANK_W-1:0]    redo_bank;
@@ -392,19 +441,28 @@ module plog_coalescer
   logic [INDEX_W-1:0]   redo_index;
   logic                 alloc_ok;
   logic [BANK_W-1:0]    fetch_bank;
+  logic                 fetch_direct;
+  logic                 fetch_park;
   logic                 fetch_ok;
+  logic                 reclaim_ok;
 
-  // The undo entry moves to the other bank when no victim avoids the first.
+  // When every victim sits in the bank that the access stage writes or
+  // reads, the victim goes to the parking register instead. The undo entry
+  // moves to the other bank only when the parking register is taken.
   // An allocation directly behind another would reuse its free entries.
-  assign swap       = !victim_found[plan_undo_bank] && plan_swap_ok;
-  assign undo_bank  = swap ? plan_redo_bank : plan_undo_bank;
-  assign redo_bank  = swap ? plan_undo_bank : plan_redo_bank;
-  assign undo_index = swap ? plan_redo_index : plan_undo_index;
-  assign redo_index = swap ? plan_undo_index : plan_redo_index;
-  assign alloc_ok   = plan_ok && victim_found[undo_bank] && !flush_block
-                      && !(access_valid && access_fill);
-  assign fetch_bank = hit_redo[ENTRY_W-1:INDEX_W];
-  assign fetch_ok   = !bank_block[fetch_bank] && victim_found[fetch_bank] && !flush_block;
+  assign alloc_park   = !victim_found[plan_undo_bank] && !park_busy && victim_any_found;
+  assign swap         = !victim_found[plan_undo_bank] && !alloc_park && plan_swap_ok;
+  assign undo_bank    = swap ? plan_redo_bank : plan_undo_bank;
+  assign redo_bank    = swap ? plan_undo_bank : plan_redo_bank;
+  assign undo_index   = swap ? plan_redo_index : plan_undo_index;
+  assign redo_index   = swap ? plan_undo_index : plan_redo_index;
+  assign alloc_ok     = plan_ok && (victim_found[undo_bank] || alloc_park) && !flush_block
+                        && !(access_valid && access_fill);
+  assign fetch_bank   = hit_redo[ENTRY_W-1:INDEX_W];
+  assign fetch_direct = victim_found[fetch_bank];
+  assign fetch_park   = !victim_found[fetch_bank] && !park_busy && victim_any_found;
+  assign fetch_ok     = !bank_block[fetch_bank] && (fetch_direct || fetch_park) && !flush_block;
+  assign reclaim_ok   = victim_any_found && !flush_block;
 
   // Outcome
   logic proceed;
@@ -412,6 +470,7 @@ module plog_coalescer
   logic do_alloc;
   logic do_merge_buffered;
   logic do_fetch;
+  logic do_reclaim;
   logic drop_unpaired;
   logic drop_on_held;
   logic drop_no_prior;
@@ -423,6 +482,7 @@ module plog_coalescer
     do_alloc          = 1'b0;
     do_merge_buffered = 1'b0;
     do_fetch          = 1'b0;
+    do_reclaim        = 1'b0;
     drop_unpaired     = 1'b0;
     drop_on_held      = 1'b0;
     drop_no_prior     = 1'b0;
@@ -445,11 +505,18 @@ module plog_coalescer
       if (any_hit && any_buffered) begin
         proceed           = 1'b1;
         do_merge_buffered = 1'b1;
+      end else if (any_hit && any_reclaim) begin
+        if (reclaim_ok) begin
+          proceed    = 1'b1;
+          do_reclaim = 1'b1;
+        end else begin
+          spill_needed = 1'b1;
+        end
       end else if (any_hit) begin
         if (fetch_ok) begin
           proceed  = 1'b1;
           do_fetch = 1'b1;
-        end else if (!victim_found[fetch_bank]) begin
+        end else if (!fetch_direct && !fetch_park) begin
           spill_needed = 1'b1;
         end
       end else if (any_held) begin
@@ -468,12 +535,17 @@ module plog_coalescer
   logic [SLOT_W-1:0]  new_slot;
   logic [ENTRY_W-1:0] new_entry;
   logic               new_evicts;
+  logic               use_any;
+  logic               to_park;
 
   assign commit       = decide_valid && proceed;
   assign replay       = decide_valid && !proceed;
   assign alloc_commit = commit && do_alloc;
-  assign retag        = commit && (do_alloc || do_fetch);
-  assign new_slot     = do_alloc ? victim_slot[undo_bank] : victim_slot[fetch_bank];
+  assign retag        = commit && (do_alloc || do_fetch || do_reclaim);
+  assign use_any      = (do_alloc && alloc_park) || (do_fetch && fetch_park) || do_reclaim;
+  assign to_park      = (do_alloc && alloc_park) || (do_fetch && fetch_park);
+  assign new_slot     = use_any  ? victim_any_slot
+                      : do_alloc ? victim_slot[undo_bank] : victim_slot[fetch_bank];
   assign new_entry    = do_alloc ? alloc_redo : hit_redo;
   assign new_evicts   = slot_valid[new_slot];
 
@@ -560,6 +632,14 @@ module plog_coalescer
     for (int way = 0; way < N_WAY; way++) begin
       if (alloc_commit && (free_way_index == WAY_W'(way))
           && (decide_line[SET_W-1:0] == lookup_line[SET_W-1:0])) begin
+        compare_owner[way] <= decide_id;
+      end else begin
+        compare_owner[way] <= way_owner[lookup_line[SET_W-1:0]][way];
+      end
+    end
+    for (int way = 0; way < N_WAY; way++) begin
+      if (alloc_commit && (free_way_index == WAY_W'(way))
+          && (decide_line[SET_W-1:0] == lookup_line[SET_W-1:0])) begin
         compare_forward[way]      <= 1'b1;
         compare_forward_hit[way]  <= (decide_tag == lookup_tag);
         compare_forward_redo[way] <= alloc_redo;
@@ -643,7 +723,7 @@ module plog_coalescer
     for (int way = 0; way < N_WAY; way++) begin
       decide_way_valid[way] <= concurrent[way] || way_valid[compare_set][way];
       decide_own[way]       <= concurrent[way] ? (decide_id == compare_id)
-                                               : (way_owner[compare_set][way] == compare_id);
+                                               : (compare_owner[way] == compare_id);
     end
   end
 
@@ -711,12 +791,16 @@ module plog_coalescer
       access_write_slot <= 1'b0;
       access_evict      <= 1'b0;
       access_fetch      <= 1'b0;
+      access_park       <= 1'b0;
+      access_reclaim    <= 1'b0;
     end else begin
       access_valid      <= commit;
       access_fill       <= alloc_commit;
-      access_write_slot <= commit && (do_alloc || do_fetch || do_merge_buffered);
+      access_write_slot <= commit && (do_alloc || do_fetch || do_merge_buffered || do_reclaim);
       access_evict      <= retag && new_evicts;
       access_fetch      <= commit && do_fetch;
+      access_park       <= retag && new_evicts && to_park;
+      access_reclaim    <= commit && do_reclaim;
     end
   end
 
@@ -741,7 +825,7 @@ module plog_coalescer
   // The engine writes a slot out through the eviction port when the access
   // stage and the drain leave it free. It serves the flush of an ended
   // transaction, and a spill when a fetch finds every other slot in its own
-  // bank. Its slot is picked a cycle ahead and checked again when it is
+  // bank while the parking register is taken. Its slot is picked a cycle ahead and checked again when it is
   // written. A spilled slot that the decide stage merges into in the same
   // cycle stays valid, and the early copy is written again when it leaves.
   logic                 spill_wanted;
@@ -784,7 +868,8 @@ module plog_coalescer
   assign writeback_grant = writeback_planned && writeback_still
                            && !(access_valid && access_evict)
                            && !access_banks[writeback_bank]
-                           && !(drain_read_valid && (drain_read_bank == writeback_bank));
+                           && !(drain_read_valid && (drain_read_bank == writeback_bank))
+                           && !(park_write && (park_bank == writeback_bank));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -844,7 +929,8 @@ module plog_coalescer
 
       flush_block <= flush_pending && !writeback_grant;
       flush_done  <= flush_wanted && flush_request && !(|flush_match)
-                     && !(access_valid && access_evict && (access_evict_owner == flush_owner));
+                     && !(access_valid && access_evict && (access_evict_owner == flush_owner))
+                     && !(park_valid && (park_owner == flush_owner));
     end
   end
 
@@ -865,7 +951,7 @@ module plog_coalescer
   assign undo_entry  = access_undo;
   assign undo_data   = read_data;
 
-  assign evict_valid = evict_from_access || writeback_grant;
+  assign evict_valid = (evict_from_access && !access_park) || writeback_grant;
   assign evict_entry = evict_from_access ? access_evict_entry : writeback_entry;
   assign evict_data  = slot_data[evict_slot];
 
@@ -911,8 +997,62 @@ module plog_coalescer
       access_banks[bank] = access_valid
                            && ((access_fill && (access_undo[ENTRY_W-1:INDEX_W] == BANK_W'(bank)))
                                || (access_fetch && (access_fetch_entry[ENTRY_W-1:INDEX_W] == BANK_W'(bank)))
-                               || (access_evict && (access_evict_entry[ENTRY_W-1:INDEX_W] == BANK_W'(bank))));
+                               || (access_evict && !access_park
+                                   && (access_evict_entry[ENTRY_W-1:INDEX_W] == BANK_W'(bank))));
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Parking register
+  // ---------------------------------------------------------------------------
+
+  // Holds one evicted line until its bank is free of the access stage and
+  // the drain. A store that takes the line back cancels the write, because
+  // a later eviction of the same line may reach the bank first.
+  logic               park_clk;
+  logic [ID_W-1:0]    park_owner;
+  logic [BANK_W-1:0]  park_bank;
+  logic [LINE_W-1:0]  park_data;
+  logic               park_load;
+  logic               park_taken;
+
+  assign park_bank  = park_entry[ENTRY_W-1:INDEX_W];
+  assign park_load  = access_valid && access_park;
+  assign park_taken = commit && do_reclaim;
+  assign park_write = park_valid && !access_banks[park_bank]
+                      && !(drain_read_valid && (drain_read_bank == park_bank));
+
+  assign park_write_entry = park_entry;
+  assign park_write_data  = park_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_valid <= 1'b0;
+    end else if (park_load) begin
+      park_valid <= !park_taken;
+    end else if (park_write || park_taken) begin
+      park_valid <= 1'b0;
+    end else if (truncate && (park_owner == idop_id)) begin
+      park_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_load) begin
+      park_entry <= access_evict_entry;
+      park_owner <= access_evict_owner;
+    end
+  end
+
+  plog_clock_gate u_park_gate (
+    .clk      (clk),
+    .enable   (park_load),
+    .scan_en  (scan_en),
+    .gated_clk(park_clk)
+  );
+
+  always_ff @(posedge park_clk) begin
+    park_data <= evict_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -924,10 +1064,12 @@ module plog_coalescer
       merge_valid      <= 1'b0;
       merge_write_slot <= 1'b0;
       merge_fetch      <= 1'b0;
+      merge_reclaim    <= 1'b0;
     end else begin
       merge_valid      <= access_valid;
       merge_write_slot <= access_valid && access_write_slot;
       merge_fetch      <= access_valid && access_fetch;
+      merge_reclaim    <= access_valid && access_reclaim;
     end
   end
 
@@ -947,7 +1089,8 @@ module plog_coalescer
   logic [LINE_W-1:0] merge_base;
   logic [LINE_W-1:0] merged;
 
-  assign merge_base = merge_fetch ? bank_rdata[merge_fetch_bank] : slot_data[merge_slot];
+  assign merge_base = merge_fetch   ? bank_rdata[merge_fetch_bank]
+                    : merge_reclaim ? park_data : slot_data[merge_slot];
 
   always_comb begin
     for (int byte_index = 0; byte_index < MASK_W; byte_index++) begin
@@ -994,6 +1137,7 @@ module plog_coalescer
     end
   end
 
-  assign busy = lookup_valid || compare_valid || decide_valid || access_valid || merge_valid;
+  assign busy = lookup_valid || compare_valid || decide_valid || access_valid || merge_valid
+                || park_valid;
 
 endmodule

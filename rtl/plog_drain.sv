@@ -29,8 +29,7 @@ module plog_drain
   input  logic                            current_pending,
   output logic                            drain_read_valid,
   output logic [ENTRY_W-1:0]              drain_read_entry,
-  output logic [ENTRY_W-1:0]              owner_entry,
-  input  logic [ID_W-1:0]                 owner_id,
+  input  logic [N_BANK-1:0][ID_W-1:0]     ready_owner,
   input  logic [N_BANK-1:0][LINE_W-1:0]   bank_rdata,
   input  logic [N_BANK-1:0][63:0]         header_rdata,
 
@@ -43,45 +42,81 @@ module plog_drain
   input  logic [ID_W-1:0]                 reserve_id,
   input  logic [9:0]                      reserve_lines,
   output logic [POS_W:0]                  free_lines,
-  output logic                            persist_valid,
   output logic [3:0]                      persist_mask,
-  output logic [3:0][ID_W-1:0]            persist_id,
+  output logic [3:0][N_ID-1:0]            persist_hit,
   output logic                            zero_done_valid,
   output logic [ID_W-1:0]                 zero_done_id,
   input  logic                            idop_valid,
   input  logic                            idop_truncate,
   input  logic [ID_W-1:0]                 idop_id,
 
-  // Tracker and status
-  output logic                            trk_ended_valid,
-  output logic [ID_W-1:0]                 trk_ended_id,
-  output logic [POS_W-1:0]                trk_ended_bound,
+  // Status
   output logic [POS_W-1:0]                sts_head,
   output logic                            error_ack_unexpected,
   output logic                            busy
 );
 
+  // Reserved lines never exceed two for each of the 256 entries
+  localparam int RESERVE_W = 11;
+
   // ---------------------------------------------------------------------------
   // Edge registers
   // ---------------------------------------------------------------------------
 
-  // The acknowledge arrives from a register in the strip, so its record is
-  // decoded ahead of the edge register to shorten the matching cycle
-  logic                 credit_in;
-  logic                 ack_in;
-  logic [2:0]           ack_in_tag;
-  logic [N_RECORD-1:0]  ack_here;
+  // The acknowledge arrives early from a register in the strip, so its
+  // record is looked up ahead of the edge register. The lookup takes the
+  // record state that this edge writes, which covers the acknowledge ahead.
+  logic                          credit_in;
+  logic                          ack_in;
+  logic                          ack_in_header;
+  logic [1:0]                    ack_in_slot;
+  logic [N_RECORD-1:0]           ack_here;
+  logic                          ack_busy;
+  logic [3:0]                    ack_slot_valid;
+  logic [3:0]                    ack_data_acked;
+  logic                          ack_header_sent;
+  logic                          ack_header_acked;
+  logic [3:0][ID_W-1:0]          ack_ids;
+  logic [RECORD_W-1:0]           ak_record;
+
+  logic [N_RECORD-1:0]                busy_next;
+  logic [N_RECORD-1:0][3:0]           slot_valid_next;
+  logic [N_RECORD-1:0][3:0]           data_acked_next;
+  logic [N_RECORD-1:0]                header_sent_next;
+  logic [N_RECORD-1:0]                header_acked_next;
+
+  assign ak_record = ak_tag[TAG_W-1:3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack_in     <= 1'b0;
-      ack_in_tag <= '0;
-      ack_here   <= '0;
+      ack_in           <= 1'b0;
+      ack_in_header    <= 1'b0;
+      ack_in_slot      <= '0;
+      ack_here         <= '0;
+      ack_busy         <= 1'b0;
+      ack_slot_valid   <= '0;
+      ack_data_acked   <= '0;
+      ack_header_sent  <= 1'b0;
+      ack_header_acked <= 1'b0;
     end else begin
-      ack_in     <= ak_valid;
-      ack_in_tag <= ak_tag[2:0];
-      ack_here   <= ak_valid ? (N_RECORD'(1) << ak_tag[TAG_W-1:3]) : '0;
+      ack_in           <= ak_valid;
+      ack_in_header    <= ak_tag[2];
+      ack_in_slot      <= ak_tag[1:0];
+      ack_here         <= ak_valid ? (N_RECORD'(1) << ak_record) : '0;
+      ack_busy         <= busy_next[ak_record];
+      ack_slot_valid   <= slot_valid_next[ak_record];
+      ack_data_acked   <= data_acked_next[ak_record];
+      ack_header_sent  <= header_sent_next[ak_record];
+      ack_header_acked <= header_acked_next[ak_record];
     end
+  end
+
+  // Slot owners are written two cycles after selection, long before the
+  // write is sent, so they need no forwarding
+  logic [N_RECORD-1:0][3:0][ID_W-1:0] record_slot_id;
+
+  always_ff @(posedge clk) begin
+    ack_ids <= record_slot_id[ak_record];
   end
 
   // Credits belong to the memory controller, which a BIST run does not
@@ -113,7 +148,6 @@ module plog_drain
   // A tag is {record, 0, slot} for a data line and {record, 100} for a header.
   logic [N_RECORD-1:0]                record_busy;
   logic [N_RECORD-1:0][3:0]           record_slot_valid;
-  logic [N_RECORD-1:0][3:0][ID_W-1:0] record_slot_id;
   logic [N_RECORD-1:0][3:0]           record_data_acked;
   logic [N_RECORD-1:0]                record_header_sent;
   logic [N_RECORD-1:0]                record_header_acked;
@@ -126,7 +160,8 @@ module plog_drain
   logic [POS_W-1:0]       tail_next;
   logic [POS_W-1:0]       head;
   logic [POS_W:0]         used;
-  logic [POS_W:0]         reserved;
+  logic [RESERVE_W-1:0]   reserved;
+  logic [POS_W:0]         occupied;
 
   // Transactions started in the region, for the head
   logic [N_ID-1:0]              started;
@@ -150,6 +185,7 @@ module plog_drain
     logic [POS_W-1:0]   position;
     logic [TAG_W-1:0]   tag;
     logic [POS_W-1:0]   start;
+    logic [ID_W-1:0]    owner;
   } request_t;
 
   logic                   request_valid;
@@ -232,6 +268,7 @@ module plog_drain
   assign selected.position = tail;
   assign selected.tag      = select_data ? {select_record, 1'b0, select_slot} : {group_record, 3'b100};
   assign selected.start    = select_start;
+  assign selected.owner    = ready_owner[select_bank];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -263,8 +300,7 @@ module plog_drain
   // The owner of the requested entry marks where a transaction starts
   logic request_starts;
 
-  assign owner_entry    = {request.bank, request.index};
-  assign request_starts = !current_valid || (current_id != owner_id);
+  assign request_starts = !current_valid || (current_id != request.owner);
 
   // A bank that a waiting read is refused is kept free of new coalescer
   // accesses until the read goes through
@@ -321,7 +357,7 @@ module plog_drain
 
       if (request_done && !request_header && request_starts) begin
         current_valid <= 1'b1;
-        current_id    <= owner_id;
+        current_id    <= request.owner;
       end else if (idop_valid && idop_truncate && (idop_id == current_id)) begin
         current_valid <= 1'b0;
       end
@@ -360,7 +396,7 @@ module plog_drain
     read_slot     <= request_slot;
     read_position <= request_position;
     read_tag      <= request_tag;
-    read_owner    <= owner_id;
+    read_owner    <= request.owner;
     read_start    <= request_start;
   end
 
@@ -391,25 +427,46 @@ module plog_drain
     check_tag     <= read_tag;
   end
 
-  logic [31:0] check_crc;
+  // The CRC is linear, so each half of the line gets its own tree and the
+  // halves are combined only when the header line is formed. The zero-data
+  // CRC cancels the offset that both halves carry.
+  logic [31:0] check_crc_low;
+  logic [31:0] check_crc_high;
+  logic [31:0] crc_offset;
 
   plog_crc32c #(
     .BYTES(64)
-  ) u_crc (
-    .data(check_data),
-    .crc (check_crc)
+  ) u_crc_low (
+    .data({256'd0, check_data[255:0]}),
+    .crc (check_crc_low)
+  );
+
+  plog_crc32c #(
+    .BYTES(64)
+  ) u_crc_high (
+    .data({check_data[511:256], 256'd0}),
+    .crc (check_crc_high)
+  );
+
+  plog_crc32c #(
+    .BYTES(64)
+  ) u_crc_zero (
+    .data(512'd0),
+    .crc (crc_offset)
   );
 
   // Header line of the group: slot s in bits 128s+127 to 128s
   logic [3:0]             slot_filled;
   logic [3:0][63:0]       slot_word;
-  logic [3:0][31:0]       slot_crc;
+  logic [3:0][31:0]       slot_crc_low;
+  logic [3:0][31:0]       slot_crc_high;
   logic [LINE_W-1:0]      header_line;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      header_line[128*slot +: 128] = slot_filled[slot] ? {slot_crc[slot], 32'd0, slot_word[slot]}
-                                                       : 128'd0;
+      logic [31:0] crc;
+      crc = slot_crc_low[slot] ^ slot_crc_high[slot] ^ crc_offset;
+      header_line[128*slot +: 128] = slot_filled[slot] ? {crc, 32'd0, slot_word[slot]} : 128'd0;
     end
   end
 
@@ -425,8 +482,9 @@ module plog_drain
 
   always_ff @(posedge clk) begin
     if (check_valid && !check_header) begin
-      slot_word[check_slot] <= check_word;
-      slot_crc[check_slot]  <= check_crc;
+      slot_word[check_slot]     <= check_word;
+      slot_crc_low[check_slot]  <= check_crc_low;
+      slot_crc_high[check_slot] <= check_crc_high;
     end
   end
 
@@ -450,65 +508,84 @@ module plog_drain
   // Acknowledge matching
   // ---------------------------------------------------------------------------
 
-  // Each record checks the acknowledge against its own state, so only the
-  // persist outputs need a select over the records
-  logic                     ack_header;
-  logic [3:0]               ack_slot_bit;
-  logic [N_RECORD-1:0]      record_expects;
-  logic [N_RECORD-1:0][3:0] record_persists;
-  logic [N_RECORD-1:0]      record_completes;
-  logic                     ack_expected;
-  logic [3:0]               ack_persists;
-  logic [3:0][ID_W-1:0]     ack_ids;
+  // The record state came with the acknowledge, so the match is local
+  logic       ack_expected;
+  logic [3:0] ack_persists;
+  logic       ack_completes;
+  logic [3:0] ack_slot_bit;
+  logic [3:0] acked_after;
+  logic       header_after;
 
-  assign ack_header   = ack_in_tag[2];
-  assign ack_slot_bit = 4'b0001 << ack_in_tag[1:0];
+  assign ack_slot_bit = 4'b0001 << ack_in_slot;
 
   always_comb begin
-    ack_expected = 1'b0;
-    ack_persists = '0;
-    ack_ids      = '0;
-    for (int record = 0; record < N_RECORD; record++) begin
-      logic [3:0] acked_after;
-      logic       header_after;
-      if (ack_header) begin
-        record_expects[record]  = record_busy[record] && (ack_in_tag[1:0] == 2'd0)
-                                  && record_header_sent[record] && !record_header_acked[record];
-        record_persists[record] = record_slot_valid[record] & record_data_acked[record];
-        acked_after             = record_data_acked[record];
-        header_after            = 1'b1;
-      end else begin
-        record_expects[record]  = record_busy[record]
-                                  && (|(record_slot_valid[record] & ~record_data_acked[record] & ack_slot_bit));
-        record_persists[record] = record_header_acked[record] ? ack_slot_bit : 4'b0000;
-        acked_after             = record_data_acked[record] | ack_slot_bit;
-        header_after            = record_header_acked[record];
-      end
-      record_completes[record] = header_after
-                                 && ((acked_after & record_slot_valid[record]) == record_slot_valid[record]);
-      if (ack_here[record] && record_expects[record]) begin
-        ack_expected = 1'b1;
-        ack_persists = record_persists[record];
-        ack_ids      = record_slot_id[record];
-      end
+    if (ack_in_header) begin
+      ack_expected = ack_busy && (ack_in_slot == 2'd0) && ack_header_sent && !ack_header_acked;
+      ack_persists = ack_slot_valid & ack_data_acked;
+      acked_after  = ack_data_acked;
+      header_after = 1'b1;
+    end else begin
+      ack_expected = ack_busy && (|(ack_slot_valid & ~ack_data_acked & ack_slot_bit));
+      ack_persists = ack_header_acked ? ack_slot_bit : 4'b0000;
+      acked_after  = ack_data_acked | ack_slot_bit;
+      header_after = ack_header_acked;
     end
+    ack_completes = header_after && ((acked_after & ack_slot_valid) == ack_slot_valid);
   end
 
+  // Owners leave decoded, so the transaction state counts without comparators
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      persist_valid        <= 1'b0;
       persist_mask         <= '0;
-      persist_id           <= '0;
+      persist_hit          <= '0;
       error_ack_unexpected <= 1'b0;
     end else begin
-      persist_valid        <= ack_expected && (|ack_persists);
-      persist_mask         <= ack_persists;
-      persist_id           <= ack_ids;
+      persist_mask         <= (ack_in && ack_expected) ? ack_persists : 4'b0000;
+      for (int slot = 0; slot < 4; slot++) begin
+        persist_hit[slot] <= N_ID'(1) << ack_ids[slot];
+      end
       error_ack_unexpected <= ack_in && !ack_expected;
     end
   end
 
   // Record updates from selection and acknowledge may touch one record
+  always_comb begin
+    for (int record = 0; record < N_RECORD; record++) begin
+      logic accept;
+      accept = ack_here[record] && ack_expected;
+
+      busy_next[record]         = record_busy[record];
+      slot_valid_next[record]   = record_slot_valid[record];
+      data_acked_next[record]   = record_data_acked[record];
+      header_sent_next[record]  = record_header_sent[record];
+      header_acked_next[record] = record_header_acked[record];
+
+      if (select_data && !group_open && (select_record == RECORD_W'(record))) begin
+        busy_next[record]         = 1'b1;
+        slot_valid_next[record]   = 4'b0001;
+        data_acked_next[record]   = 4'b0000;
+        header_sent_next[record]  = 1'b0;
+        header_acked_next[record] = 1'b0;
+      end else begin
+        if (select_data && (select_record == RECORD_W'(record))) begin
+          slot_valid_next[record] = record_slot_valid[record] | (4'b0001 << select_slot);
+        end
+        if (select_header && (group_record == RECORD_W'(record))) begin
+          header_sent_next[record] = 1'b1;
+        end
+        if (accept && ack_in_header) begin
+          header_acked_next[record] = 1'b1;
+        end
+        if (accept && !ack_in_header) begin
+          data_acked_next[record] = record_data_acked[record] | ack_slot_bit;
+        end
+        if (accept && ack_completes) begin
+          busy_next[record] = 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_busy         <= '0;
@@ -517,34 +594,11 @@ module plog_drain
       record_header_sent  <= '0;
       record_header_acked <= '0;
     end else begin
-      for (int record = 0; record < N_RECORD; record++) begin
-        logic accept;
-        accept = ack_here[record] && record_expects[record];
-
-        if (select_data && !group_open && (select_record == RECORD_W'(record))) begin
-          record_busy[record]         <= 1'b1;
-          record_slot_valid[record]   <= 4'b0001;
-          record_data_acked[record]   <= 4'b0000;
-          record_header_sent[record]  <= 1'b0;
-          record_header_acked[record] <= 1'b0;
-        end else begin
-          if (select_data && (select_record == RECORD_W'(record))) begin
-            record_slot_valid[record] <= record_slot_valid[record] | (4'b0001 << select_slot);
-          end
-          if (select_header && (group_record == RECORD_W'(record))) begin
-            record_header_sent[record] <= 1'b1;
-          end
-          if (accept && ack_header) begin
-            record_header_acked[record] <= 1'b1;
-          end
-          if (accept && !ack_header) begin
-            record_data_acked[record] <= record_data_acked[record] | ack_slot_bit;
-          end
-          if (accept && record_completes[record]) begin
-            record_busy[record] <= 1'b0;
-          end
-        end
-      end
+      record_busy         <= busy_next;
+      record_slot_valid   <= slot_valid_next;
+      record_data_acked   <= data_acked_next;
+      record_header_sent  <= header_sent_next;
+      record_header_acked <= header_acked_next;
     end
   end
 
@@ -578,18 +632,19 @@ module plog_drain
   end
 
   // ---------------------------------------------------------------------------
-  // Region tail, reservations and End reports
+  // Region tail and reservations
   // ---------------------------------------------------------------------------
 
   // Each applied entry reserves two lines. A data line uses one, and the
   // header line together with the group's unused lines returns the rest.
-  logic [POS_W:0] reserve_add;
-  logic [POS_W:0] reserve_sub;
-  logic [POS_W:0] head_release;
+  logic [RESERVE_W-1:0] reserve_add;
+  logic [RESERVE_W-1:0] reserve_sub;
+  logic                 release_now;
+  logic [POS_W:0]       release_negative;
 
-  assign reserve_add = reserve_valid ? (POS_W+1)'(reserve_lines) : '0;
-  assign reserve_sub = counted_data   ? (POS_W+1)'(1)
-                     : counted_header ? (POS_W+1)'(counted_group) : '0;
+  assign reserve_add = reserve_valid ? RESERVE_W'(reserve_lines) : '0;
+  assign reserve_sub = counted_data   ? RESERVE_W'(1)
+                     : counted_header ? RESERVE_W'(counted_group) : '0;
 
   // The size is static while the slice is enabled
   always_ff @(posedge clk) begin
@@ -600,12 +655,15 @@ module plog_drain
     end
   end
 
+  // Free lines follow a reservation by three cycles. Ends are applied at
+  // least six cycles apart, so the next End always sees it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail       <= '0;
       tail_next  <= 24'd1;
       used       <= '0;
       reserved   <= '0;
+      occupied   <= '0;
       free_lines <= '0;
     end else begin
       // The next position is kept ready, so a selection only moves it
@@ -613,51 +671,34 @@ module plog_drain
         tail      <= tail_next;
         tail_next <= (tail_next == size_last) ? '0 : tail_next + 1'b1;
       end
-      used       <= used + (POS_W+1)'(counted_data || counted_header) - head_release;
+      used       <= used + (release_now ? release_negative : '0)
+                    + (POS_W+1)'(counted_data || counted_header);
       reserved   <= reserved + reserve_add - reserve_sub;
-      free_lines <= (POS_W+1)'(cfg_size) - used - reserved;
+      occupied   <= used + (POS_W+1)'(reserved);
+      free_lines <= (POS_W+1)'(cfg_size) - occupied;
     end
   end
 
-  // Bound: tail plus every reserved line, modulo the size
-  logic               ended_valid;
-  logic [ID_W-1:0]    ended_id;
-  logic               ended_zero;
-  logic               bound_valid;
-  logic [ID_W-1:0]    bound_id;
-  logic               bound_zero;
-  logic [POS_W:0]     bound_sum;
+  // An End with no entry here is done two cycles after it is applied
+  logic            ended_valid;
+  logic [ID_W-1:0] ended_id;
+  logic            ended_zero;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ended_valid     <= 1'b0;
       ended_id        <= '0;
       ended_zero      <= 1'b0;
-      bound_valid     <= 1'b0;
-      bound_id        <= '0;
-      bound_zero      <= 1'b0;
-      bound_sum       <= '0;
-      trk_ended_valid <= 1'b0;
-      trk_ended_id    <= '0;
-      trk_ended_bound <= '0;
+      zero_done_valid <= 1'b0;
+      zero_done_id    <= '0;
     end else begin
       ended_valid     <= reserve_valid;
       ended_id        <= reserve_id;
       ended_zero      <= (reserve_lines == '0);
-      bound_valid     <= ended_valid;
-      bound_id        <= ended_id;
-      bound_zero      <= ended_zero;
-      bound_sum       <= (POS_W+1)'(tail) + reserved;
-      trk_ended_valid <= bound_valid;
-      trk_ended_id    <= bound_id;
-      trk_ended_bound <= (bound_sum >= (POS_W+1)'(cfg_size)) ? POS_W'(bound_sum - (POS_W+1)'(cfg_size))
-                                                             : POS_W'(bound_sum);
+      zero_done_valid <= ended_valid && ended_zero;
+      zero_done_id    <= ended_id;
     end
   end
-
-  // An End with no entry here is done as it is reported
-  assign zero_done_valid = bound_valid && bound_zero;
-  assign zero_done_id    = bound_id;
 
   // ---------------------------------------------------------------------------
   // Region head
@@ -665,65 +706,69 @@ module plog_drain
 
   // Groups are written in End order, so the head is the start of the group
   // holding the first entry of the oldest transaction not yet truncated. A
-  // scan over the 64 IDs finds it, and the head moves once a scan.
+  // scan over the 64 IDs finds it, and the head moves once a scan. Each
+  // distance from the head takes two steps: a difference, then the wrap.
+  localparam int SCAN_LAST = 72;
+
   logic [6:0]         scan_step;
   logic               scan_read_valid;
-  logic               scan_read_started;
   logic [POS_W-1:0]   scan_read_position;
+  logic               scan_difference_valid;
+  logic [POS_W:0]     scan_difference;
   logic               scan_distance_valid;
   logic [POS_W-1:0]   scan_distance;
   logic [POS_W-1:0]   scan_minimum;
   logic [POS_W:0]     head_sum;
-  logic [POS_W-1:0]   reference;
+  logic [POS_W:0]     head_over;
+  logic [POS_W:0]     reference_difference;
   logic [POS_W-1:0]   reference_distance;
 
-  // Both differences are formed at once and the sign picks one
-  function automatic logic [POS_W-1:0] distance_from_head(input logic [POS_W-1:0] position,
-                                                          input logic [POS_W-1:0] from,
-                                                          input logic [POS_W-1:0] size);
-    logic [POS_W:0]   plain;
-    logic [POS_W-1:0] wrapped;
-    plain   = {1'b0, position} - {1'b0, from};
-    wrapped = position + size - from;
-    return plain[POS_W] ? wrapped : plain[POS_W-1:0];
+  function automatic logic [POS_W-1:0] wrap_distance(input logic [POS_W:0]   difference,
+                                                     input logic [POS_W-1:0] region_size);
+    return difference[POS_W] ? difference[POS_W-1:0] + region_size : difference[POS_W-1:0];
   endfunction
 
-  // The start of the open group, or the tail, taken before the scan begins
+  // The start of the open group, or the tail, taken once the head has moved
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reference          <= '0;
-      reference_distance <= '0;
+      reference_difference <= '0;
+      reference_distance   <= '0;
     end else begin
-      if (scan_step == 7'd70) begin
-        reference <= group_open ? group_start : tail;
+      if (scan_step == 7'(SCAN_LAST - 1)) begin
+        reference_difference <= {1'b0, group_open ? group_start : tail} - {1'b0, head};
       end
-      if (scan_step == 7'd71) begin
-        reference_distance <= distance_from_head(reference, head, cfg_size);
+      if (scan_step == 7'(SCAN_LAST)) begin
+        reference_distance <= wrap_distance(reference_difference, cfg_size);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scan_step           <= '0;
-      scan_read_valid     <= 1'b0;
-      scan_read_started   <= 1'b0;
-      scan_read_position  <= '0;
-      scan_distance_valid <= 1'b0;
-      scan_distance       <= '0;
-      scan_minimum        <= '0;
-      head_sum            <= '0;
-      head                <= '0;
-      head_release        <= '0;
+      scan_step             <= '0;
+      scan_read_valid       <= 1'b0;
+      scan_read_position    <= '0;
+      scan_difference_valid <= 1'b0;
+      scan_difference       <= '0;
+      scan_distance_valid   <= 1'b0;
+      scan_distance         <= '0;
+      scan_minimum          <= '0;
+      head_sum              <= '0;
+      head_over             <= '0;
+      head                  <= '0;
+      release_now           <= 1'b0;
+      release_negative      <= '0;
     end else begin
-      scan_step <= (scan_step == 7'd71) ? 7'd0 : scan_step + 1'b1;
+      scan_step <= (scan_step == 7'(SCAN_LAST)) ? 7'd0 : scan_step + 1'b1;
 
       scan_read_valid    <= (scan_step < 7'd64) && started[scan_step[5:0]];
-      scan_read_started  <= started[scan_step[5:0]];
       scan_read_position <= start_position[scan_step[5:0]];
 
-      scan_distance_valid <= scan_read_valid && scan_read_started;
-      scan_distance       <= distance_from_head(scan_read_position, head, cfg_size);
+      scan_difference_valid <= scan_read_valid;
+      scan_difference       <= {1'b0, scan_read_position} - {1'b0, head};
+
+      scan_distance_valid <= scan_difference_valid;
+      scan_distance       <= wrap_distance(scan_difference, cfg_size);
 
       if (scan_step == 7'd0) begin
         scan_minimum <= reference_distance;
@@ -731,14 +776,17 @@ module plog_drain
         scan_minimum <= scan_distance;
       end
 
-      head_release <= '0;
+      // Last distance is in by step 67
       if (scan_step == 7'd68) begin
-        head_sum <= (POS_W+1)'(head) + (POS_W+1)'(scan_minimum);
+        head_sum         <= (POS_W+1)'(head) + (POS_W+1)'(scan_minimum);
+        release_negative <= '0 - (POS_W+1)'(scan_minimum);
       end
       if (scan_step == 7'd69) begin
-        head         <= (head_sum >= (POS_W+1)'(cfg_size)) ? POS_W'(head_sum - (POS_W+1)'(cfg_size))
-                                                           : POS_W'(head_sum);
-        head_release <= (POS_W+1)'(scan_minimum);
+        head_over <= head_sum - (POS_W+1)'(cfg_size);
+      end
+      release_now <= (scan_step == 7'd69);
+      if (scan_step == 7'd70) begin
+        head <= head_over[POS_W] ? POS_W'(head_sum) : POS_W'(head_over);
       end
     end
   end

@@ -150,23 +150,61 @@ module plog_intake
   // ---------------------------------------------------------------------------
 
   // A prior value waits at the head until the next transfer has arrived,
-  // because only that transfer tells whether the prior is paired.
+  // because only that transfer tells whether the prior is paired. The two
+  // newest transfers are copied aside and compared in the cycle after the
+  // second arrives, so the head never compares two queue entries.
+  logic [LINE_A_W-1:0]   newest_line;
+  logic [ID_W-1:0]       newest_id;
+  logic                  newest_prior;
+  logic [INDEX_BITS-1:0] newest_index;
+  logic [LINE_A_W-1:0]   older_line;
+  logic [ID_W-1:0]       older_id;
+  logic [INDEX_BITS-1:0] older_index;
+  logic                  pair_check;
+  logic [IN_DEPTH-1:0]   paired;
+  logic [IN_PTR_W-1:0]   settled_pointer;
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      newest_line  <= st_line;
+      newest_id    <= st_id;
+      newest_prior <= st_prior;
+      older_line   <= newest_line;
+      older_id     <= newest_id;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      newest_index    <= '0;
+      older_index     <= '0;
+      pair_check      <= 1'b0;
+      paired          <= '0;
+      settled_pointer <= '0;
+    end else begin
+      if (transfer) begin
+        newest_index <= write_pointer[INDEX_BITS-1:0];
+        older_index  <= newest_index;
+      end
+      pair_check <= transfer;
+      if (pair_check) begin
+        paired[older_index] <= !newest_prior && (newest_line == older_line) && (newest_id == older_id);
+      end
+      settled_pointer <= write_pointer;
+    end
+  end
+
   logic [IN_PTR_W-1:0]   waiting;
+  logic [IN_PTR_W-1:0]   settled;
   logic [INDEX_BITS-1:0] head_index;
-  logic [INDEX_BITS-1:0] next_index;
-  logic                  next_matches;
 
   assign waiting    = write_pointer - issue_pointer;
+  assign settled    = settled_pointer - issue_pointer;
   assign head_index = issue_pointer[INDEX_BITS-1:0];
-  assign next_index = head_index + 1'b1;
-
-  assign next_matches = !queue_prior[next_index]
-                        && (queue_line[next_index] == queue_line[head_index])
-                        && (queue_id[next_index] == queue_id[head_index]);
 
   assign head_prior    = queue_prior[head_index];
-  assign head_valid    = (waiting != '0) && (!head_prior || (waiting > IN_PTR_W'(1)));
-  assign head_unpaired = head_prior && !next_matches;
+  assign head_valid    = (waiting != '0) && (!head_prior || (settled > IN_PTR_W'(1)));
+  assign head_unpaired = head_prior && !paired[head_index];
   assign head_line     = queue_line[head_index];
   assign head_id       = queue_id[head_index];
   assign head_pointer  = issue_pointer;

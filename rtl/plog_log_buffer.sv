@@ -40,6 +40,9 @@ module plog_log_buffer
   input  logic [LINE_W-1:0]               evict_data,
   input  logic                            fetch_valid,
   input  logic [ENTRY_W-1:0]              fetch_entry,
+  input  logic                            park_valid,
+  input  logic [ENTRY_W-1:0]              park_entry,
+  input  logic [LINE_W-1:0]               park_data,
   input  logic                            header_valid,
   input  logic [ENTRY_W-1:0]              header_undo_entry,
   input  logic [ENTRY_W-1:0]              header_redo_entry,
@@ -67,9 +70,8 @@ module plog_log_buffer
   output logic                            current_pending,
   output logic                            next_pending,
 
-  // Owner of an entry, for the drain's group records
-  input  logic [ENTRY_W-1:0]              owner_entry,
-  output logic [ID_W-1:0]                 owner_id,
+  // Owner of each bank's ready entry, for the drain's group records
+  output logic [N_BANK-1:0][ID_W-1:0]     ready_owner,
 
   output logic                            entries_held
 );
@@ -79,11 +81,13 @@ module plog_log_buffer
   // ---------------------------------------------------------------------------
 
   // Requesters never meet on a bank: the coalescer's access stage picks
-  // distinct banks, and the drain takes only banks that it leaves free.
+  // distinct banks, and the drain and the parking register take only banks
+  // that it leaves free. The parking register also yields to the drain.
   for (genvar bank = 0; bank < N_BANK; bank++) begin : g_bank
     logic                undo_here;
     logic                evict_here;
     logic                fetch_here;
+    logic                park_here;
     logic                drain_here;
     logic                ce;
     logic                we;
@@ -93,16 +97,18 @@ module plog_log_buffer
     assign undo_here  = undo_valid && (undo_entry[ENTRY_W-1:INDEX_W] == bank);
     assign evict_here = evict_valid && (evict_entry[ENTRY_W-1:INDEX_W] == bank);
     assign fetch_here = fetch_valid && (fetch_entry[ENTRY_W-1:INDEX_W] == bank);
+    assign park_here  = park_valid && (park_entry[ENTRY_W-1:INDEX_W] == bank);
     assign drain_here = drain_read_valid && (drain_read_entry[ENTRY_W-1:INDEX_W] == bank);
 
     // At most one requester is here, so the selection is a plain AND-OR
-    assign ce    = undo_here || evict_here || fetch_here || drain_here;
-    assign we    = undo_here || evict_here;
+    assign ce    = undo_here || evict_here || fetch_here || park_here || drain_here;
+    assign we    = undo_here || evict_here || park_here;
     assign addr  = ({INDEX_W{undo_here}}  & undo_entry[INDEX_W-1:0])
                  | ({INDEX_W{evict_here}} & evict_entry[INDEX_W-1:0])
                  | ({INDEX_W{fetch_here}} & fetch_entry[INDEX_W-1:0])
+                 | ({INDEX_W{park_here}}  & park_entry[INDEX_W-1:0])
                  | ({INDEX_W{drain_here}} & drain_read_entry[INDEX_W-1:0]);
-    assign wdata = undo_here ? undo_data : evict_data;
+    assign wdata = undo_here ? undo_data : park_here ? park_data : evict_data;
 
     plog_sram_64x256 u_data_lo (
       .clk          (clk),
@@ -215,7 +221,11 @@ module plog_log_buffer
     end
   end
 
-  assign owner_id = entry_owner[owner_entry];
+  always_comb begin
+    for (int bank = 0; bank < N_BANK; bank++) begin
+      ready_owner[bank] = entry_owner[{BANK_W'(bank), ready_index[bank]}];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -241,100 +251,8 @@ module plog_log_buffer
   assign entries_held = |entry_valid;
 
   // ---------------------------------------------------------------------------
-  // Free entry candidates
+  // Set bit searches
   // ---------------------------------------------------------------------------
-
-  // A bank offers its lowest free entry. The valid bit of a taken entry is
-  // set only at the same edge, so in that cycle the offer skips the entry
-  // that was allocated, taking the highest free one if need be.
-  logic [N_BANK-1:0][6:0] free_count;
-
-  for (genvar bank = 0; bank < N_BANK; bank++) begin : g_free
-    logic [BANK_D-1:0]   free_entries;
-    logic                taken;
-    logic [INDEX_W-1:0]  taken_index;
-    logic                any_free;
-    logic [INDEX_W-1:0]  lowest;
-    logic [INDEX_W-1:0]  highest;
-    logic [6:0]          count;
-
-    assign free_entries = ~entry_valid[bank*BANK_D +: BANK_D];
-    assign any_free     = |free_entries;
-    assign taken        = alloc_valid && ((alloc_undo[ENTRY_W-1:INDEX_W] == BANK_W'(bank))
-                                          || (alloc_redo[ENTRY_W-1:INDEX_W] == BANK_W'(bank)));
-    assign taken_index  = (alloc_undo[ENTRY_W-1:INDEX_W] == BANK_W'(bank)) ? alloc_undo[INDEX_W-1:0]
-                                                                        : alloc_redo[INDEX_W-1:0];
-
-    always_comb begin
-      lowest  = '0;
-      highest = '0;
-      count   = '0;
-      for (int index = BANK_D - 1; index >= 0; index--) begin
-        count = count + 7'(free_entries[index]);
-        if (free_entries[index]) begin
-          lowest = INDEX_W'(index);
-        end
-      end
-      for (int index = 0; index < BANK_D; index++) begin
-        if (free_entries[index]) begin
-          highest = INDEX_W'(index);
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        free_valid[bank] <= 1'b0;
-        free_index[bank] <= '0;
-        free_count[bank] <= '0;
-      end else begin
-        if (taken) begin
-          free_valid[bank] <= any_free && ((lowest != taken_index) || (highest != taken_index));
-          free_index[bank] <= (lowest != taken_index) ? lowest : highest;
-        end else begin
-          free_valid[bank] <= any_free;
-          free_index[bank] <= lowest;
-        end
-        free_count[bank] <= count;
-      end
-    end
-  end
-
-  // Bank preference for the next pair: the two banks with most free entries
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      prefer_first  <= 2'd0;
-      prefer_second <= 2'd1;
-    end else begin
-      for (int bank = 0; bank < N_BANK; bank++) begin
-        int beaten_by;
-        beaten_by = 0;
-        for (int other = 0; other < N_BANK; other++) begin
-          if ((free_count[other] > free_count[bank])
-              || ((free_count[other] == free_count[bank]) && (other < bank))) begin
-            beaten_by = beaten_by + 1;
-          end
-        end
-        if (beaten_by == 0) begin
-          prefer_first <= bank[BANK_W-1:0];
-        end
-        if (beaten_by == 1) begin
-          prefer_second <= bank[BANK_W-1:0];
-        end
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Ready entry candidates
-  // ---------------------------------------------------------------------------
-
-  // A bank offers one ready entry, of the current transaction if it has
-  // one. The ready bit of an offered entry is cleared a cycle later, so the
-  // late take from the drain only steers the offer register. The entry
-  // offered in the last cycle is masked from the next choice meanwhile.
-  logic [N_BANK-1:0] bank_now;
-  logic [N_BANK-1:0] bank_next;
 
   // Lowest set bit of 64 in two levels of eight
   function automatic logic [INDEX_W-1:0] first_index(input logic [BANK_D-1:0] bits);
@@ -383,6 +301,114 @@ module plog_log_buffer
     end
     return result;
   endfunction
+
+  // Bit order reversed, for the highest set bit
+  function automatic logic [BANK_D-1:0] reverse(input logic [BANK_D-1:0] bits);
+    logic [BANK_D-1:0] result;
+    for (int index = 0; index < BANK_D; index++) begin
+      result[index] = bits[BANK_D-1-index];
+    end
+    return result;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Free entry candidates
+  // ---------------------------------------------------------------------------
+
+  // A bank offers its lowest free entry. The valid bit of a taken entry is
+  // set only at the same edge, so in that cycle the offer skips the entry
+  // that was allocated, taking the highest free one if need be.
+  logic [N_BANK-1:0][6:0] free_count;
+
+  for (genvar bank = 0; bank < N_BANK; bank++) begin : g_free
+    logic [BANK_D-1:0]   free_entries;
+    logic                taken;
+    logic [INDEX_W-1:0]  taken_index;
+    logic                any_free;
+    logic [INDEX_W-1:0]  lowest;
+    logic [INDEX_W-1:0]  highest;
+    logic [7:0][3:0]     group_count;
+
+    assign free_entries = ~entry_valid[bank*BANK_D +: BANK_D];
+    assign any_free     = |free_entries;
+    assign taken        = alloc_valid && ((alloc_undo[ENTRY_W-1:INDEX_W] == BANK_W'(bank))
+                                          || (alloc_redo[ENTRY_W-1:INDEX_W] == BANK_W'(bank)));
+    assign taken_index  = (alloc_undo[ENTRY_W-1:INDEX_W] == BANK_W'(bank)) ? alloc_undo[INDEX_W-1:0]
+                                                                        : alloc_redo[INDEX_W-1:0];
+    assign lowest       = first_index(free_entries);
+    assign highest      = ~first_index(reverse(free_entries));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        free_valid[bank] <= 1'b0;
+        free_index[bank] <= '0;
+      end else begin
+        if (taken) begin
+          free_valid[bank] <= any_free && ((lowest != taken_index) || (highest != taken_index));
+          free_index[bank] <= (lowest != taken_index) ? lowest : highest;
+        end else begin
+          free_valid[bank] <= any_free;
+          free_index[bank] <= lowest;
+        end
+      end
+    end
+
+    // The count only steers the bank preference, so it may run two cycles late
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        group_count      <= '0;
+        free_count[bank] <= '0;
+      end else begin
+        for (int group = 0; group < 8; group++) begin
+          logic [3:0] ones;
+          ones = '0;
+          for (int index = 0; index < 8; index++) begin
+            ones = ones + 4'(free_entries[8*group+index]);
+          end
+          group_count[group] <= ones;
+        end
+        free_count[bank] <= 7'(group_count[0]) + 7'(group_count[1]) + 7'(group_count[2])
+                            + 7'(group_count[3]) + 7'(group_count[4]) + 7'(group_count[5])
+                            + 7'(group_count[6]) + 7'(group_count[7]);
+      end
+    end
+  end
+
+  // Bank preference for the next pair: the two banks with most free entries
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefer_first  <= 2'd0;
+      prefer_second <= 2'd1;
+    end else begin
+      for (int bank = 0; bank < N_BANK; bank++) begin
+        int beaten_by;
+        beaten_by = 0;
+        for (int other = 0; other < N_BANK; other++) begin
+          if ((free_count[other] > free_count[bank])
+              || ((free_count[other] == free_count[bank]) && (other < bank))) begin
+            beaten_by = beaten_by + 1;
+          end
+        end
+        if (beaten_by == 0) begin
+          prefer_first <= bank[BANK_W-1:0];
+        end
+        if (beaten_by == 1) begin
+          prefer_second <= bank[BANK_W-1:0];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Ready entry candidates
+  // ---------------------------------------------------------------------------
+
+  // A bank offers one ready entry, of the current transaction if it has
+  // one. The ready bit of an offered entry is cleared a cycle later, so the
+  // late take from the drain only steers the offer register. The entry
+  // offered in the last cycle is masked from the next choice meanwhile.
+  logic [N_BANK-1:0] bank_now;
+  logic [N_BANK-1:0] bank_next;
 
   for (genvar bank = 0; bank < N_BANK; bank++) begin : g_ready
     logic [BANK_D-1:0]   offered;

@@ -46,9 +46,6 @@ module plog_slice
   input  logic [SEQ_W-1:0]     trk_begin_seq,
   input  logic                 trk_end_valid,
   input  logic [ID_W-1:0]      trk_end_id,
-  output logic                 trk_ended_valid,
-  output logic [ID_W-1:0]      trk_ended_id,
-  output logic [POS_W-1:0]     trk_ended_bound,
   output logic                 trk_done_valid,
   output logic [N_ID-1:0]      trk_done_mask,
   input  logic                 trk_release_valid,
@@ -283,6 +280,9 @@ module plog_slice
   logic [LINE_W-1:0]               evict_data;
   logic                            fetch_valid;
   logic [ENTRY_W-1:0]              fetch_entry;
+  logic                            park_write;
+  logic [ENTRY_W-1:0]              park_write_entry;
+  logic [LINE_W-1:0]               park_write_data;
   logic                            header_valid;
   logic [ENTRY_W-1:0]              header_undo_entry;
   logic [ENTRY_W-1:0]              header_redo_entry;
@@ -358,6 +358,9 @@ module plog_slice
     .header_redo_entry(header_redo_entry),
     .header_undo_word (header_undo_word),
     .header_redo_word (header_redo_word),
+    .park_write       (park_write),
+    .park_write_entry (park_write_entry),
+    .park_write_data  (park_write_data),
     .access_banks     (access_banks),
     .drain_read_valid (drain_read_valid),
     .drain_read_bank  (drain_read_entry[ENTRY_W-1:INDEX_W]),
@@ -391,8 +394,7 @@ module plog_slice
   logic [N_BANK-1:0]               ready_valid;
   logic [N_BANK-1:0][INDEX_W-1:0]  ready_index;
   logic [N_BANK-1:0]               ready_current;
-  logic [ENTRY_W-1:0]              owner_entry;
-  logic [ID_W-1:0]                 owner_id;
+  logic [N_BANK-1:0][ID_W-1:0]     ready_owner;
   logic [N_BANK-1:0]               ready_take;
   logic                            current_pending;
   logic                            entries_held;
@@ -427,6 +429,9 @@ module plog_slice
     .evict_data       (evict_data),
     .fetch_valid      (fetch_valid),
     .fetch_entry      (fetch_entry),
+    .park_valid       (park_write),
+    .park_entry       (park_write_entry),
+    .park_data        (park_write_data),
     .header_valid     (header_valid),
     .header_undo_entry(header_undo_entry),
     .header_redo_entry(header_redo_entry),
@@ -447,8 +452,7 @@ module plog_slice
     .drain_flip       (drain_flip),
     .current_pending  (current_pending),
     .next_pending     (next_pending),
-    .owner_entry      (owner_entry),
-    .owner_id         (owner_id),
+    .ready_owner      (ready_owner),
     .entries_held     (entries_held)
   );
 
@@ -460,9 +464,8 @@ module plog_slice
   logic [ID_W-1:0]                 reserve_id;
   logic [9:0]                      reserve_lines;
   logic [POS_W:0]                  free_lines;
-  logic                            persist_valid;
   logic [3:0]                      persist_mask;
-  logic [3:0][ID_W-1:0]            persist_id;
+  logic [3:0][N_ID-1:0]            persist_hit;
   logic                            zero_done_valid;
   logic [ID_W-1:0]                 zero_done_id;
   logic                            error_ack;
@@ -489,8 +492,7 @@ module plog_slice
     .current_pending     (current_pending),
     .drain_read_valid    (drain_read_valid),
     .drain_read_entry    (drain_read_entry),
-    .owner_entry         (owner_entry),
-    .owner_id            (owner_id),
+    .ready_owner         (ready_owner),
     .bank_rdata          (bank_rdata),
     .header_rdata        (header_rdata),
     .access_banks        (access_banks),
@@ -499,17 +501,13 @@ module plog_slice
     .reserve_id          (reserve_id),
     .reserve_lines       (reserve_lines),
     .free_lines          (free_lines),
-    .persist_valid       (persist_valid),
     .persist_mask        (persist_mask),
-    .persist_id          (persist_id),
+    .persist_hit         (persist_hit),
     .zero_done_valid     (zero_done_valid),
     .zero_done_id        (zero_done_id),
     .idop_valid          (idop_valid),
     .idop_truncate       (idop_truncate),
     .idop_id             (idop_id),
-    .trk_ended_valid     (trk_ended_valid),
-    .trk_ended_id        (trk_ended_id),
-    .trk_ended_bound     (trk_ended_bound),
     .sts_head            (sts_head),
     .error_ack_unexpected(error_ack),
     .busy                (drain_busy)
@@ -551,9 +549,8 @@ module plog_slice
     .reserve_lines       (reserve_lines),
     .free_lines          (free_lines),
     .next_pending        (next_pending),
-    .persist_valid       (persist_valid),
     .persist_mask        (persist_mask),
-    .persist_id          (persist_id),
+    .persist_hit         (persist_hit),
     .zero_done_valid     (zero_done_valid),
     .zero_done_id        (zero_done_id),
     .trk_done_valid      (trk_done_valid),

@@ -46,9 +46,8 @@ module plog_txn_state
   output logic [9:0]                  reserve_lines,
   input  logic [POS_W:0]              free_lines,
   input  logic                        next_pending,
-  input  logic                        persist_valid,
   input  logic [3:0]                  persist_mask,
-  input  logic [3:0][ID_W-1:0]        persist_id,
+  input  logic [3:0][N_ID-1:0]        persist_hit,
   input  logic                        zero_done_valid,
   input  logic [ID_W-1:0]             zero_done_id,
 
@@ -109,8 +108,7 @@ module plog_txn_state
     for (int id = 0; id < N_ID; id++) begin
       persisted[id] = '0;
       for (int slot = 0; slot < 4; slot++) begin
-        persisted[id] = persisted[id] + 3'(persist_valid && persist_mask[slot]
-                                           && (persist_id[slot] == ID_W'(id)));
+        persisted[id] = persisted[id] + 3'(persist_mask[slot] && persist_hit[slot][id]);
       end
       persist_done[id] = applied[id] && (persisted[id] != '0)
                          && (pending[id] == 9'(persisted[id]));
@@ -281,8 +279,13 @@ module plog_txn_state
           pending[id] <= '0;
           applied[id] <= 1'b0;
         end else begin
-          pending[id] <= pending[id] + {7'd0, entries_valid && (entries_id == ID_W'(id)), 1'b0}
-                                     - 9'(persisted[id]);
+          // Entries are counted before the End and persist only after it,
+          // so the two never meet on one ID
+          if (entries_valid && (entries_id == ID_W'(id))) begin
+            pending[id] <= pending[id] + 9'd2;
+          end else begin
+            pending[id] <= pending[id] - 9'(persisted[id]);
+          end
           if (idop_valid && !idop_truncate && (idop_id == ID_W'(id)) && (pending[id] != '0)) begin
             applied[id] <= 1'b1;
           end else if (persist_done[id]) begin
