@@ -10,6 +10,7 @@ package plog_model_pkg;
   localparam int PORTS         = 5;
   localparam int IDS           = 64;
   localparam int RELEASE_LIMIT = 10;
+  localparam int RECORDS_KEPT  = 64;
 
   // Arrays of queues and associative arrays are given a power-of-two number
   // of slots, because Verilator mixes up the elements of such an array with
@@ -344,8 +345,8 @@ package plog_model_pkg;
         return;
       end
       if (!record_line_free()) begin
-        fail($sformatf("End for ID %0d accepted with %0d of %0d region 4 lines live and %0d reserved, so no line is left for its commit record",
-                       id, region_lines_live(4), region_size[4], commits_reserved()));
+        fail($sformatf("End for ID %0d accepted with %0d region 4 records kept and %0d reserved, so no line is left for its commit record (region 4 of %0d lines, at most %0d records)",
+                       id, region_lines_live(4), commits_reserved(), region_size[4], RECORDS_KEPT));
       end
       t.state = ID_ENDED;
       t.end_cycle = now;
@@ -381,10 +382,13 @@ package plog_model_pkg;
     endfunction
 
     // An End needs a line for its commit record beside the line that is kept
-    // for a head record
+    // for a head record. The logger keeps at most 64 records, so a region 4
+    // larger than that counts as 64 lines.
     function bit record_line_free();
+      longint lines;
       if (region_size[4] == 0) return 1'b1;
-      return region_lines_live(4) + longint'(commits_reserved()) + 2 <= region_size[4];
+      lines = region_size[4] < RECORDS_KEPT ? region_size[4] : RECORDS_KEPT;
+      return region_lines_live(4) + longint'(commits_reserved()) + 2 <= lines;
     endfunction
 
     function longint entry_key(int slice, int id, logic [39:0] line, int kind);

@@ -210,6 +210,7 @@ module plog_tb;
 
   localparam int CREDIT_CEILING   = 240;
   localparam int LINE_POOL        = 1024;
+  localparam int BEGIN_TO_STORE   = 8;
 
   typedef struct {
     bit          prior;
@@ -235,6 +236,21 @@ module plog_tb;
     longint due;
   } ack_op_t;
 
+  typedef enum int {
+    TRAFFIC_BEGIN,
+    TRAFFIC_STORES,
+    TRAFFIC_DELAY,
+    TRAFFIC_END
+  } traffic_step_e;
+
+  typedef struct {
+    int            id;
+    traffic_step_e step;
+    longint        ticket;
+    int            delay;
+  } traffic_txn_t;
+
+  typedef class bench_sequences;
 
   plog_model    model;
   wb_op_t       wb_op;
@@ -280,6 +296,17 @@ module plog_tb;
   bit           id_claimed [IDS];
   int           active_txns;
   logic [39:0]  pool_base [SLICES];
+
+  // Random traffic
+  bench_sequences sequences;
+  traffic_txn_t traffic_txns[$];
+  int           traffic_remaining;
+  int           traffic_gap;
+  int           traffic_concurrency;
+  int           traffic_lines_max;
+  int           traffic_stores_max;
+  int           traffic_pool;
+  int           traffic_boost;
 
   // Memory controller
   ack_op_t      mc_pending [PORT_SLOTS][$];
@@ -352,8 +379,12 @@ module plog_tb;
       logic [63:0] value;
       choice = range(0, 9);
       if (choice < 3) return '1;
-      value = {next(), next()};
-      if (choice < 6) value = value & {next(), next()};
+      value[63:32] = next();
+      value[31:0] = next();
+      if (choice < 6) begin
+        value[63:32] = value[63:32] & next();
+        value[31:0] = value[31:0] & next();
+      end
       if (value == 0) value[range(0, 63)] = 1'b1;
       return value;
     endfunction
@@ -424,6 +455,9 @@ module plog_tb;
     tx_pushed = 0;
     tx_done = 0;
     active_txns = 0;
+    traffic_txns.delete();
+    traffic_remaining = 0;
+    traffic_gap = 0;
   endfunction
 
   function automatic void txn_ended(int id);
@@ -456,6 +490,27 @@ module plog_tb;
       end
     end
     if (count > release_group_size) release_group_size = count;
+  endfunction
+
+  // The first store of a transaction may be offered 8 cycles after its Begin
+  function automatic bit store_allowed(int id);
+    if (model.txn[id] == null || model.txn[id].state != ID_OPEN) return 1'b1;
+    return cycle + 1 >= model.txn[id].begin_cycle + BEGIN_TO_STORE;
+  endfunction
+
+  function automatic void watchdog();
+    if (cycle > cycle_limit || (!bench_quiet() && cycle - last_progress_cycle > 20000)) begin
+      $display("MISMATCH cycle %0d: watchdog, %s", cycle, cycle > cycle_limit ? "the run passed its cycle limit" : "no transfer for 20000 cycles");
+      $display("NOTE watchdog: %s of ID %0d %s, %0d IDs open, %0d ended, %0d released, %0d writes outstanding, %0d entries ready",
+               tx_current.is_end ? "End" : "Begin", tx_current.id, tx_busy ? "offered" : "not offered",
+               model.count_state(ID_OPEN), model.count_state(ID_ENDED), model.count_state(ID_RELEASED),
+               model.writes_outstanding(), model.ready.size());
+      $display("NOTE watchdog: stores queued %0d %0d %0d %0d, region 4 %0d lines live and %0d reserved",
+               store_queue[0].size(), store_queue[1].size(), store_queue[2].size(), store_queue[3].size(),
+               model.region_lines_live(4), model.commits_reserved());
+      $display("BENCH FAIL");
+      $finish;
+    end
   endfunction
 
   function automatic bit is_header(int p, int tag);
@@ -559,9 +614,13 @@ module plog_tb;
         model.cycle_check();
       end
 
+      // Random traffic
+      if (sequences != null) sequences.traffic_step();
+
       // Store channel drivers
       for (int k = 0; k < SLICES; k++) begin
-        if (!store_busy[k] && store_queue[k].size() > 0 && rand_range(0, 99) >= store_gap_percent) begin
+        if (!store_busy[k] && store_queue[k].size() > 0 && store_allowed(store_queue[k][0].id) &&
+            rand_range(0, 99) >= store_gap_percent) begin
           store_current[k] = store_queue[k].pop_front();
           store_busy[k] = 1'b1;
           if (store_current[k].measure != 0 && measure_first[k][store_current[k].measure] < 0) begin
@@ -661,6 +720,8 @@ module plog_tb;
         ak_tag[p] <= next_ak_tag[p];
         lg_credit[p] <= next_credit[p];
       end
+
+      watchdog();
     end
   end
 
@@ -679,8 +740,8 @@ module plog_tb;
 
   // An APB reset drops the master's select at once, as a reset master would
   always @(negedge apb_rst_n) begin
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
   end
 
   // One process makes every access and checks its outcome, so that the
@@ -805,7 +866,6 @@ module plog_tb;
           apb_penable <= 1'b0;
         end
       end
-      apb_outcome(request, result);
       apb_results[apb_served] = result;
       apb_served++;
     end
@@ -815,7 +875,7 @@ module plog_tb;
     for (int k = 0; k < SLICES; k++) begin
       if (store_queue[k].size() != 0 || store_busy[k] || wb_queue[k].size() != 0) return 1'b0;
     end
-    return active_txns == 0 && tx_queue.size() == 0 && !tx_busy && model.quiet();
+    return active_txns == 0 && traffic_remaining == 0 && tx_queue.size() == 0 && !tx_busy && model.quiet();
   endfunction
 
   // ===========================================================================
@@ -826,14 +886,23 @@ module plog_tb;
   // line. Module tasks with timing controls are inlined into every caller.
   class bench_sequences;
 
+    // Sequences run 3 ps after each rising clk edge, when the clock process
+    // has sampled and driven. Clock edges lie on a 10 ps grid and reset
+    // edges 5 ps off it, so no two of these share a time step.
+    task tick();
+      @(posedge clk);
+      #(0.003);
+    endtask
+
     task apb_request(input apb_request_t request, output apb_result_t result);
       longint ticket;
       ticket = apb_issued;
       apb_issued++;
       apb_requests.push_back(request);
-      while (apb_served <= ticket) @(posedge apb_clk);
+      while (apb_served <= ticket) tick();
       result = apb_results[ticket];
       apb_results.delete(ticket);
+      apb_outcome(request, result);
     endtask
 
     task apb_access(input bit write, input int address, input logic [31:0] wdata,
@@ -878,7 +947,7 @@ module plog_tb;
     endtask
 
     task wait_cycles(int count);
-      repeat (count) @(posedge clk);
+      repeat (count) tick();
     endtask
 
     // ===========================================================================
@@ -890,7 +959,10 @@ module plog_tb;
       logic [39:0] base;
       sizes = '{size0, size1, size2, size3, size4};
       for (int r = 0; r < PORTS; r++) begin
-        base = {8'(rand_range(0, 255)), 16'(rand32()), 16'h0} + 40'(r) * 40'h10_0000;
+        base[39:32] = 8'(rand_range(0, 255));
+        base[31:16] = 16'(rand32());
+        base[15:0] = 16'h0;
+        base = base + 40'(r) * 40'h10_0000;
         reg_write(ADDR_REGION + 16*r,     base[31:0]);
         reg_write(ADDR_REGION + 16*r + 4, {24'h0, base[39:32]});
         reg_write(ADDR_REGION + 16*r + 8, sizes[r]);
@@ -910,17 +982,21 @@ module plog_tb;
       enable_logger();
     endtask
 
-    task tx_send(bit is_end, int id);
-      longint ticket;
-      int my_epoch;
+    function longint tx_push(bit is_end, int id);
       tx_op_t op;
-      my_epoch = epoch;
-      ticket = tx_pushed;
-      tx_pushed++;
       op.is_end = is_end;
       op.id = id;
       tx_queue.push_back(op);
-      while (tx_done <= ticket && epoch == my_epoch) @(posedge clk);
+      tx_pushed++;
+      return tx_pushed - 1;
+    endfunction
+
+    task tx_send(bit is_end, int id);
+      longint ticket;
+      int my_epoch;
+      my_epoch = epoch;
+      ticket = tx_push(is_end, id);
+      while (tx_done <= ticket && epoch == my_epoch) tick();
     endtask
 
     function logic [39:0] pool_line(int k, int index);
@@ -993,72 +1069,123 @@ module plog_tb;
     task wait_ops(int id);
       int my_epoch;
       my_epoch = epoch;
-      while (ops_pending[id] > 0 && epoch == my_epoch) @(posedge clk);
+      while (ops_pending[id] > 0 && epoch == my_epoch) tick();
     endtask
 
-    // One transaction: Begin, a few lines in each slice, End once every store
-    // transfer has been accepted.
-    task run_txn(int id, int lines_max, int stores_max, int pool, int boost_slice);
-      int my_epoch;
+    // ===========================================================================
+    // Random traffic
+    // ===========================================================================
+
+    // The clock process steps every transaction of the random traffic once a
+    // cycle, in order of start. Forked threads would resume in an order that
+    // differs between simulators and builds.
+    function void start_traffic(int count, int concurrency, int lines_max, int stores_max, int pool, int boost_slice = -1);
+      traffic_remaining = count;
+      traffic_concurrency = concurrency;
+      traffic_lines_max = lines_max;
+      traffic_stores_max = stores_max;
+      traffic_pool = pool;
+      traffic_boost = boost_slice;
+      traffic_gap = 0;
+    endfunction
+
+    // A few lines in each slice, opened and stored to in random order
+    function void traffic_stores(int id);
       logic [39:0] lines[SLICES][$];
+      int count;
       int index;
-      my_epoch = epoch;
-      tx_send(1'b0, id);
-      if (epoch != my_epoch) return;
       for (int k = 0; k < SLICES; k++) begin
-        int count;
-        count = k == boost_slice ? rand_range(2, 3 * lines_max) : rand_range(0, lines_max);
+        count = k == traffic_boost ? rand_range(2, 3 * traffic_lines_max) : rand_range(0, traffic_lines_max);
         for (int n = 0; n < count; n++) begin
-          index = pick_line(k, id, pool);
+          index = pick_line(k, id, traffic_pool);
           if (index < 0) break;
           lines[k].push_back(pool_line(k, index));
           push_store(k, id, pool_line(k, index), 1'b1, 0);
-          repeat (rand_range(0, stores_max - 1)) begin
+          repeat (rand_range(0, traffic_stores_max - 1)) begin
             push_store(k, id, lines[k][rand_range(0, lines[k].size() - 1)], 1'b0, 0);
           end
         end
       end
-      wait_ops(id);
-      if (epoch != my_epoch) return;
-      repeat (rand_range(0, 3)) @(posedge clk);
-      tx_send(1'b1, id);
-      if (epoch == my_epoch) begin
-        id_claimed[id] = 1'b0;
-        active_txns--;
-      end
-    endtask
+    endfunction
 
-    task start_txn(int my_epoch, int lines_max, int stores_max, int pool, int boost_slice);
-      int id;
-      id = pick_id();
-      while (id < 0 && epoch == my_epoch) begin
-        @(posedge clk);
-        id = pick_id();
+    // Begin, stores, End once every store transfer has been accepted
+    function bit traffic_advance(int i);
+      forever begin
+        case (traffic_txns[i].step)
+          TRAFFIC_BEGIN: begin
+            if (tx_done <= traffic_txns[i].ticket) return 1'b0;
+            traffic_stores(traffic_txns[i].id);
+            traffic_txns[i].step = TRAFFIC_STORES;
+          end
+          TRAFFIC_STORES: begin
+            if (ops_pending[traffic_txns[i].id] > 0) return 1'b0;
+            traffic_txns[i].delay = rand_range(0, 3);
+            traffic_txns[i].step = TRAFFIC_DELAY;
+          end
+          TRAFFIC_DELAY: begin
+            if (traffic_txns[i].delay > 0) begin
+              traffic_txns[i].delay--;
+              return 1'b0;
+            end
+            traffic_txns[i].ticket = tx_push(1'b1, traffic_txns[i].id);
+            traffic_txns[i].step = TRAFFIC_END;
+          end
+          default: begin
+            if (tx_done <= traffic_txns[i].ticket) return 1'b0;
+            id_claimed[traffic_txns[i].id] = 1'b0;
+            active_txns--;
+            return 1'b1;
+          end
+        endcase
       end
-      if (epoch != my_epoch) return;
-      id_claimed[id] = 1'b1;
-      active_txns++;
-      fork
-        run_txn(id, lines_max, stores_max, pool, boost_slice);
-      join_none
-    endtask
+    endfunction
 
+    function void traffic_step();
+      traffic_txn_t txn;
+      int i;
+      i = 0;
+      while (i < traffic_txns.size()) begin
+        if (traffic_advance(i)) traffic_txns.delete(i);
+        else i++;
+      end
+      if (traffic_gap > 0) begin
+        traffic_gap--;
+        return;
+      end
+      while (traffic_remaining > 0 && active_txns < traffic_concurrency) begin
+        txn.id = pick_id();
+        if (txn.id < 0) return;
+        id_claimed[txn.id] = 1'b1;
+        active_txns++;
+        traffic_remaining--;
+        txn.step = TRAFFIC_BEGIN;
+        txn.ticket = tx_push(1'b0, txn.id);
+        txn.delay = 0;
+        traffic_txns.push_back(txn);
+        traffic_gap = rand_range(0, 4);
+        if (traffic_gap > 0) return;
+      end
+    endfunction
+
+    // Returns once the last transaction has started
     task random_traffic(int count, int concurrency, int lines_max, int stores_max, int pool, int boost_slice = -1);
       int my_epoch;
       my_epoch = epoch;
-      for (int n = 0; n < count && epoch == my_epoch; n++) begin
-        while (active_txns >= concurrency && epoch == my_epoch) @(posedge clk);
-        start_txn(my_epoch, lines_max, stores_max, pool, boost_slice);
-        repeat (rand_range(0, 4)) @(posedge clk);
-      end
+      start_traffic(count, concurrency, lines_max, stores_max, pool, boost_slice);
+      while (traffic_remaining > 0 && epoch == my_epoch) tick();
     endtask
 
+    task wait_traffic();
+      int my_epoch;
+      my_epoch = epoch;
+      while ((traffic_remaining > 0 || active_txns > 0) && epoch == my_epoch) tick();
+    endtask
 
     task wait_quiet(int limit = 60000);
       longint start;
       start = cycle;
       while (!(bench_quiet() && cycle - last_write_cycle > 150)) begin
-        @(posedge clk);
+        tick();
         if (cycle - start > limit) begin
           bench_fail($sformatf("traffic did not finish within %0d cycles (%0d IDs open, %0d ended, %0d released, %0d writes outstanding)",
                                limit, model.count_state(ID_OPEN), model.count_state(ID_ENDED),
@@ -1101,21 +1228,29 @@ module plog_tb;
     // Resets
     // ===========================================================================
 
+    // Wait about delay_ns, to a time 5 ps off the clocks' 10 ps grid
+    task reset_delay(real delay_ns);
+      longint target;
+      target = longint'(($realtime + delay_ns) * 1000.0);
+      target += (15 - target % 10) % 10;
+      #(real'(target) / 1000.0 - $realtime);
+    endtask
+
     // Hold the chosen resets for their minimum length in both clocks
     task pulse_resets(bit core, bit apb);
-      #(real'(rand_range(0, 99)) * 0.01 * period_ns);
+      reset_delay(real'(rand_range(0, 99)) * 0.01 * period_ns);
       clk_edges_low = 0;
       apb_edges_low = 0;
       if (core) begin
-        rst_n = 1'b0;
+        rst_n <= 1'b0;
         model.core_reset();
         clear_core_side();
       end
-      if (apb) apb_rst_n = 1'b0;
+      if (apb) apb_rst_n <= 1'b0;
       while (clk_edges_low < (core ? 16 : 4) || apb_edges_low < 4) #(0.05);
-      #(real'(rand_range(1, 30)) * 0.01);
-      rst_n = 1'b1;
-      apb_rst_n = 1'b1;
+      reset_delay(real'(rand_range(1, 30)) * 0.01);
+      rst_n <= 1'b1;
+      apb_rst_n <= 1'b1;
     endtask
 
     // ===========================================================================
@@ -1375,7 +1510,7 @@ module plog_tb;
       // Refused while disabled but busy
       for (int p = 0; p < PORTS; p++) ack_hold[p] = 1'b1;
       random_traffic(6, 6, 2, 2, LINE_POOL);
-      while (active_txns > 0) @(posedge clk);
+      wait_traffic();
       wait_cycles(100);
       reg_write(ADDR_CTRL, 32'h0);
       reg_check(ADDR_STATUS, 32'h0, 32'h1, "STATUS.IDLE while busy");
@@ -1423,8 +1558,8 @@ module plog_tb;
     // ---------------------------------------------------------------------------
 
     // R7 and R12. Begin is offered before the logger opens its channels, and
-    // the stores and End follow with no gaps, so that each goes through in
-    // the first cycle it can.
+    // the stores and End follow with no gaps. The stores go out in the first
+    // cycle they may, 8 cycles after the Begin.
     task first_cycle_traffic();
       int id;
       int my_epoch;
@@ -1454,7 +1589,7 @@ module plog_tb;
       program_regions(1024, 1024, 1024, 1024, 256);
       enable_logger();
       while (model.txn[id] == null || model.txn[id].state == ID_OPEN) begin
-        @(posedge clk);
+        tick();
         if (epoch != my_epoch) break;
       end
       store_gap_percent = store_gap;
@@ -1462,9 +1597,7 @@ module plog_tb;
     endtask
 
     task core_reset_in_traffic(bit also_apb);
-      fork
-        random_traffic(1000, 16, 3, 3, 64);
-      join_none
+      start_traffic(1000, 16, 3, 3, 64);
       wait_cycles(rand_range(300, 900));
       pulse_resets(1'b1, also_apb);
 
@@ -1490,9 +1623,7 @@ module plog_tb;
     endtask
 
     task apb_reset_in_traffic();
-      fork
-        random_traffic(80, 16, 2, 3, LINE_POOL);
-      join_none
+      start_traffic(80, 16, 2, 3, LINE_POOL);
       wait_cycles(rand_range(200, 600));
       pulse_resets(1'b0, 1'b1);
       begin
@@ -1507,7 +1638,7 @@ module plog_tb;
       for (int r = 0; r < PORTS; r++) begin
         reg_check(ADDR_REGION + 16*r + 8, model.region_size[r], 32'hFF_FFFF, "REGION_SIZE after an APB reset");
       end
-      while (active_txns > 0) @(posedge clk);
+      wait_traffic();
       quiet_checks();
     endtask
 
@@ -1710,7 +1841,7 @@ module plog_tb;
       wb_hold[2] = 1'b1;
       wb_hold[3] = 1'b1;
       for (int p = 0; p < PORTS; p++) ack_hold[p] = 1'b0;
-      while (model.txn[a].state != ID_RELEASED) @(posedge clk);
+      while (model.txn[a].state != ID_RELEASED) tick();
       tx_send(1'b1, a);
       expect_error_bit(ERR_END_NOT_OPEN, "End for a released ID");
 
@@ -1733,7 +1864,7 @@ module plog_tb;
       wait_cycles(300);
       if (model.txn[a].state != ID_RELEASED) bench_fail("released ID changed state with writeback done held back");
       for (int k = 0; k < SLICES; k++) wb_hold[k] = 1'b0;
-      while (model.txn[a].state != ID_OPEN) @(posedge clk);
+      while (model.txn[a].state != ID_OPEN) tick();
       open_line(3, a, pool_line(3, 106));
       end_txn(a);
 
@@ -1746,7 +1877,7 @@ module plog_tb;
       for (int k = 0; k < SLICES; k++) open_line(k, b, pool_line(k, 200 + k));
       for (int p = 0; p < PORTS; p++) ack_hold[p] = 1'b1;
       end_txn(b);
-      while (model.writes_outstanding() < 8) @(posedge clk);
+      while (model.writes_outstanding() < 8) tick();
       for (int t = 0; t < 256; t++) begin
         if (!model.outstanding[1].exists(t)) begin
           ack_stray[1].push_back(t);
@@ -1853,6 +1984,8 @@ module plog_tb;
     task test_capacity();
       int ids[$];
       int x;
+      int held;
+      longint start;
       logic [31:0] stalls_before;
       logic [31:0] data;
       setup(1024, 1024, 520, 1024, 256);
@@ -1878,23 +2011,31 @@ module plog_tb;
 
       // Full region, writeback done held back
       for (int k = 0; k < SLICES; k++) wb_hold[k] = 1'b1;
-      fork
-        random_traffic(60, 8, 4, 2, LINE_POOL, 2);
-      join_none
+      start_traffic(60, 8, 4, 2, LINE_POOL, 2);
       wait_cycles(3000);
       for (int k = 0; k < SLICES; k++) wb_hold[k] = 1'b0;
-      while (active_txns > 0) @(posedge clk);
+      wait_traffic();
       wait_quiet();
       $display("NOTE full region: region 2 written %0d times over %0d lines", model.tail[2], model.region_size[2]);
       if (model.tail[2] <= model.region_size[2]) bench_fail("full region: region 2 never wrapped");
 
-      // No credits: port 3 uses up what it holds, then stops
+      // No credits. Port 3 gets more entries than the credits it holds, so it
+      // must use them all and then stop until credits return.
       credit_enable[3] = 1'b0;
-      random_traffic(12, 6, 3, 2, LINE_POOL, 3);
-      while (active_txns > 0) @(posedge clk);
-      wait_cycles(500);
+      wait_cycles(4);
+      held = int'(model.credits[3] - model.writes[3]);
+      x = pick_id();
+      open_txn(x);
+      for (int l = 0; l < held / 2 + 8; l++) open_line(3, x, pool_line(3, 3000 + l));
+      end_txn(x);
+      start = cycle;
+      while (model.writes[3] < model.credits[3] && cycle - start < 4000) tick();
+      wait_cycles(200);
+      $display("NOTE no credits: log port 3 stopped after %0d of %0d credits with %0d entries of ID %0d unwritten",
+               model.writes[3], model.credits[3], model.count_ready(model.txn[x]), x);
       if (model.writes[3] != model.credits[3]) bench_fail("no credits: log port 3 did not use the credits it held");
-      if (model.ready.size() == 0) bench_fail("no credits: nothing was left waiting for a credit");
+      if (model.count_ready(model.txn[x]) == 0) bench_fail("no credits: nothing was left waiting for a credit");
+      if (model.txn[x].state != ID_ENDED) bench_fail("no credits: the transaction left Ended without its writes");
       credit_enable[3] = 1'b1;
       wait_quiet();
 
@@ -1943,7 +2084,7 @@ module plog_tb;
       open_txn(id);
       open_line(2, id, line);
       end_txn(id);
-      while (!(model.txn[id].state == ID_TRUNCATING)) @(posedge clk);
+      while (!(model.txn[id].state == ID_TRUNCATING)) tick();
       open_txn(id);
       open_line(2, id, line);
       end_txn(id);
@@ -1979,7 +2120,7 @@ module plog_tb;
       wait_cycles(40);
       for (int p = 0; p < SLICES; p++) credit_enable[p] = 1'b1;
       while (model.ready.size() != 0 || model.pending_data[0].size() + model.pending_data[1].size() +
-             model.pending_data[2].size() + model.pending_data[3].size() != 0) @(posedge clk);
+             model.pending_data[2].size() + model.pending_data[3].size() != 0) tick();
       wait_cycles(10);
       for (int p = 0; p < SLICES; p++) begin
         last_header[p] = -1;
@@ -1994,7 +2135,7 @@ module plog_tb;
           end
         end
       end
-      while (ack_force[0].size() + ack_force[1].size() + ack_force[2].size() + ack_force[3].size() != 0) @(posedge clk);
+      while (ack_force[0].size() + ack_force[1].size() + ack_force[2].size() + ack_force[3].size() != 0) tick();
       wait_cycles(5);
       release_group_size = 0;
       for (int p = 0; p < SLICES; p++) begin
@@ -2021,7 +2162,7 @@ module plog_tb;
       open_line(1, p, line);
       wb_hold[3] = 1'b1;
       end_txn(p);
-      while (model.txn[p].state != ID_RELEASED) @(posedge clk);
+      while (model.txn[p].state != ID_RELEASED) tick();
       fork
         begin
           id_claimed[p] = 1'b1;
@@ -2030,7 +2171,7 @@ module plog_tb;
           end_txn(p);
         end
       join_none
-      while (line_owner.exists(line_key(1, line))) @(posedge clk);
+      while (line_owner.exists(line_key(1, line))) tick();
       open_line(1, q, line);
       wait_cycles(300);
       if (model.txn[p].state != ID_RELEASED) bench_fail("held Begin: ID left Released with writeback done held back");
@@ -2102,16 +2243,17 @@ module plog_tb;
       open_line(2, a, pool_line(2, 0));
       open_line(2, b, pool_line(2, 2));
       end_txn(a);
-      while (model.txn[a].state == ID_ENDED) @(posedge clk);
+      while (model.txn[a].state == ID_ENDED) tick();
       if (model.txn[b].state != ID_OPEN) bench_fail("two open: B left Open without its End");
       end_txn(b);
       wait_quiet();
     endtask
 
     // Writeback done of two ended IDs is held back. Their entries hold the
-    // head of every region, so no later commit record can retire, and
-    // region 4 fills. An End must then wait for a line until the two IDs
-    // are truncated, and must not wait while region 4 has one.
+    // head of every region, so no later commit record can retire, and the
+    // records kept reach the limit of 64 well before 256 lines of region 4
+    // are used. An End must then wait until the two IDs are truncated, and
+    // must not wait while there is room.
     task region4_fill(int txns, string what);
       int held[2];
       int waiting;
@@ -2126,9 +2268,7 @@ module plog_tb;
         wb_hold_id[held[n]] = 1'b1;
         end_txn(held[n]);
       end
-      fork
-        random_traffic(txns, 8, 1, 1, LINE_POOL);
-      join_none
+      start_traffic(txns, 8, 1, 1, LINE_POOL);
 
       // An End offered while region 4 is full
       start = cycle;
@@ -2136,7 +2276,7 @@ module plog_tb;
       early = 0;
       end_id = -1;
       while (waiting < 300) begin
-        @(posedge clk);
+        tick();
         if (tx_busy && tx_current.is_end && model.txn[tx_current.id] != null && model.txn[tx_current.id].state == ID_OPEN) begin
           end_id = tx_current.id;
           room = model.record_line_free();
@@ -2150,8 +2290,8 @@ module plog_tb;
           early = 0;
         end
         if (early >= 3000) begin
-          bench_fail($sformatf("%s: End of ID %0d held for %0d cycles with %0d of %0d region 4 lines live and %0d reserved",
-                               what, end_id, early, model.region_lines_live(4), model.region_size[4], model.commits_reserved()));
+          bench_fail($sformatf("%s: End of ID %0d held for %0d cycles with %0d region 4 records kept and %0d reserved",
+                               what, end_id, early, model.region_lines_live(4), model.commits_reserved()));
           break;
         end
         if (cycle - start > 40000) begin
@@ -2160,18 +2300,18 @@ module plog_tb;
         end
       end
       if (waiting >= 300) begin
-        $display("NOTE %s: End of ID %0d held with %0d lines live and %0d reserved of %0d", what,
+        $display("NOTE %s: End of ID %0d held with %0d records kept and %0d reserved, region 4 of %0d lines", what,
                  end_id, model.region_lines_live(4), model.commits_reserved(), model.region_size[4]);
       end
 
       // Writeback done lets the held IDs truncate, and the End goes through
       for (int n = 0; n < 2; n++) wb_hold_id[held[n]] = 1'b0;
       start = cycle;
-      while (end_id >= 0 && model.txn[end_id].state == ID_OPEN && cycle - start < 5000) @(posedge clk);
+      while (end_id >= 0 && model.txn[end_id].state == ID_OPEN && cycle - start < 5000) tick();
       if (end_id >= 0 && model.txn[end_id].state == ID_OPEN) begin
         bench_fail($sformatf("%s: the held End was not taken once lines were free", what));
       end
-      while (active_txns > 0) @(posedge clk);
+      wait_traffic();
       wait_quiet();
 
       // The held IDs again
@@ -2199,46 +2339,48 @@ module plog_tb;
       review_same_line();
       review_two_open();
 
-      // C1. Region 4 fills only with IDs reused while their earlier commit
-      // records are still held.
-      region4_fill(300, "full region 4");
+      // C1
+      region4_fill(120, "full region 4");
 
       // R6: region 2 just above its minimum with writeback done held back
       for (int k = 0; k < SLICES; k++) wb_hold[k] = 1'b1;
-      fork
-        random_traffic(50, 8, 4, 2, LINE_POOL, 2);
-      join_none
+      start_traffic(50, 8, 4, 2, LINE_POOL, 2);
       wait_cycles(2500);
       for (int k = 0; k < SLICES; k++) wb_hold[k] = 1'b0;
-      while (active_txns > 0) @(posedge clk);
+      wait_traffic();
       quiet_checks();
       if (model.tail[2] <= model.region_size[2]) bench_fail("R6: region 2 never wrapped");
-
-      // Region 4 of 24 lines fills with commit records of distinct IDs. The
-      // capacity contract asks for 256 lines, which 64 IDs cannot fill
-      // without reuse.
-      pulse_resets(1'b1, 1'b0);
-      wait_cycles(10);
-      setup(512, 1024, 520, 1024, 24);
-      clear_core_side();
-      region4_fill(40, "small region 4");
     endtask
 
+    // Every draw is a statement of its own, because simulators evaluate the
+    // arguments of a call in different orders
     task test_random();
-      setup(512 + rand_range(0, 64), 512 + rand_range(0, 512), 1024, 512, 256 + rand_range(0, 16));
+      int size0;
+      int size1;
+      int size4;
+      int concurrency;
+      int lines_max;
+      int stores_max;
+      int pool;
+      size0 = 512 + rand_range(0, 64);
+      size1 = 512 + rand_range(0, 512);
+      size4 = 256 + rand_range(0, 16);
+      setup(size0, size1, 1024, 512, size4);
       for (int p = 0; p < PORTS; p++) mc_buffers[p] = rand_range(4, 64);
       clear_core_side();
       store_gap_percent = rand_range(0, 40);
       tx_gap_percent = rand_range(0, 40);
       ack_delay_max = rand_range(2, 80);
       wb_delay_max = rand_range(1, 60);
-      random_traffic(150, rand_range(4, 40), rand_range(1, 4), rand_range(1, 5), rand_range(16, LINE_POOL));
+      concurrency = rand_range(4, 40);
+      lines_max = rand_range(1, 4);
+      stores_max = rand_range(1, 5);
+      pool = rand_range(16, LINE_POOL);
+      random_traffic(150, concurrency, lines_max, stores_max, pool);
       quiet_checks();
     endtask
 
   endclass
-
-  bench_sequences sequences;
 
   // ===========================================================================
   // Main
@@ -2347,22 +2489,6 @@ module plog_tb;
       $display("BENCH FAIL");
     end
     $finish;
-  end
-
-  // Watchdog
-  always @(posedge clk) begin
-    if (cycle > cycle_limit || (model != null && !bench_quiet() && cycle - last_progress_cycle > 20000)) begin
-      $display("MISMATCH cycle %0d: watchdog, %s", cycle, cycle > cycle_limit ? "the run passed its cycle limit" : "no transfer for 20000 cycles");
-      $display("NOTE watchdog: %s of ID %0d %s, %0d IDs open, %0d ended, %0d released, %0d writes outstanding, %0d entries ready",
-               tx_current.is_end ? "End" : "Begin", tx_current.id, tx_busy ? "offered" : "not offered",
-               model.count_state(ID_OPEN), model.count_state(ID_ENDED), model.count_state(ID_RELEASED),
-               model.writes_outstanding(), model.ready.size());
-      $display("NOTE watchdog: stores queued %0d %0d %0d %0d, region 4 %0d lines live and %0d reserved",
-               store_queue[0].size(), store_queue[1].size(), store_queue[2].size(), store_queue[3].size(),
-               model.region_lines_live(4), model.commits_reserved());
-      $display("BENCH FAIL");
-      $finish;
-    end
   end
 
 endmodule
