@@ -27,4 +27,5 @@ read_def $def_file
 
 # Outside the GUI only one display option can be given: the layers are hidden
 # so that cells and macros show through the supply straps
-save_image -width 1200 -display_option {Layers/* false} $png_file
+set width [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 600}]
+save_image -width $width -display_option {Layers/* false} $png_file

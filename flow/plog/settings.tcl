@@ -24,8 +24,8 @@ set macro_halo             1.08
 set file_macro_channel     3.24
 set west_group_width       120.0
 set centre_group_width     240.0
-set west_group_pattern     {^u_(apb|regs|txn_channel|bist|reset_sync|apb_reset_sync)[./]}
-set centre_group_pattern   {^u_(txn_tracker|commit|txn_table)[./]}
+set west_group_pattern     {^u_(apb|regs|txn_channel|reset_sync|apb_reset_sync)[./]}
+set centre_group_pattern   {^u_(txn_tracker|commit|txn_table|bist)[./]}
 
 # -----------------------------------------------------------------------------
 # Pins
