@@ -44,7 +44,11 @@ file copy $synth/stages $folder/in/stages
 # -----------------------------------------------------------------------------
 
 set channel [open $synth/libs.txt]
-set libraries [split [string trim [read $channel]] "\n"]
+set libraries {}
+foreach library [split [string trim [read $channel]] "\n"] {
+  # The proof runs in its own folder, and refuses paths through links
+  lappend libraries [exec realpath $library]
+}
 close $channel
 
 # An x, an undriven net or a case pragma of the RTL leaves the netlist free
