@@ -18,11 +18,14 @@ module fakeregfile_64x64 (
 
   // Fault injection for BIST tests
   // A run given +macro_fault=PATH makes bit 0 of this instance stuck at 1
-  // when the instance's hierarchical name ends with PATH. Escapes and
-  // spaces of netlist names are dropped before the comparison.
+  // when the instance's hierarchical name ends with PATH. PATH may list
+  // several instances separated by commas. Escapes and spaces of netlist
+  // names are dropped before the comparison.
   string fault_path;
   string own_path;
   string clean_path;
+  string entry;
+  int    entry_start;
   logic  stuck;
 
   initial begin
@@ -35,8 +38,18 @@ module fakeregfile_64x64 (
           clean_path = {clean_path, own_path.substr(index, index)};
         end
       end
-      if (clean_path.len() >= fault_path.len()) begin
-        stuck = (clean_path.substr(clean_path.len() - fault_path.len(), clean_path.len() - 1) == fault_path);
+      fault_path = {fault_path, ","};
+      entry_start = 0;
+      for (int index = 0; index < fault_path.len(); index++) begin
+        if (fault_path[index] == ",") begin
+          entry = fault_path.substr(entry_start, index - 1);
+          if (entry.len() > 0 && clean_path.len() >= entry.len()) begin
+            if (clean_path.substr(clean_path.len() - entry.len(), clean_path.len() - 1) == entry) begin
+              stuck = 1'b1;
+            end
+          end
+          entry_start = index + 1;
+        end
       end
     end
   end

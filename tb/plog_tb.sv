@@ -22,6 +22,9 @@ module plog_tb;
   logic   apb_clk;
   logic   rst_n;
   logic   apb_rst_n;
+  bit     apb_clock_stopped;
+  bit     apb_from_core;
+  bit     apb_chain;
 
   initial begin
     period_ns = 0.74;
@@ -45,7 +48,7 @@ module plog_tb;
   initial begin
     apb_clk = 1'b0;
     #(0.3 + 0.37 * (seed % 7));
-    forever #(apb_period_ns / 2.0) apb_clk = ~apb_clk;
+    forever #(apb_period_ns / 2.0) apb_clk = apb_clock_stopped ? 1'b0 : ~apb_clk;
   end
 
   // ===========================================================================
@@ -822,14 +825,23 @@ module plog_tb;
     end
   endfunction
 
+  // In test mode the APB domain runs on clk
+  task automatic apb_edge();
+    if (apb_from_core) @(posedge clk);
+    else @(posedge apb_clk);
+  endtask
+
   initial begin
     apb_request_t request;
     apb_result_t result;
     int waits;
+    bit chained;
+    chained = 1'b0;
     apb_issued = 0;
     apb_served = 0;
     forever begin
-      @(posedge apb_clk);
+      if (!chained) apb_edge();
+      chained = 1'b0;
       if (apb_requests.size() == 0) continue;
       request = apb_requests.pop_front();
       result.rdata = '0;
@@ -841,20 +853,20 @@ module plog_tb;
         apb_pwrite <= request.write;
         apb_paddr <= request.address[11:0];
         apb_pwdata <= request.wdata;
-        @(posedge apb_clk);
+        apb_edge();
         if (apb_rst_n) begin
           apb_penable <= 1'b1;
           waits = 0;
           forever begin
-            @(posedge apb_clk);
+            apb_edge();
             if (!apb_rst_n || !apb_psel) break;
             waits++;
             if (apb_pready === 1'b1) begin
               result.rdata = apb_prdata;
               result.slverr = apb_pslverr;
               result.completed = 1'b1;
-              if (waits < apb_wait_min) apb_wait_min = waits;
-              if (waits > apb_wait_max) apb_wait_max = waits;
+              if (!apb_from_core && waits < apb_wait_min) apb_wait_min = waits;
+              if (!apb_from_core && waits > apb_wait_max) apb_wait_max = waits;
               break;
             end
             if (waits > 400) begin
@@ -862,8 +874,13 @@ module plog_tb;
               break;
             end
           end
-          apb_psel <= 1'b0;
-          apb_penable <= 1'b0;
+          // A chained access goes from access to setup phase with psel held
+          if (apb_chain && result.completed && apb_requests.size() > 0) begin
+            chained = 1'b1;
+          end else begin
+            apb_psel <= 1'b0;
+            apb_penable <= 1'b0;
+          end
         end
       end
       apb_results[apb_served] = result;
@@ -1452,10 +1469,9 @@ module plog_tb;
       return -1;
     endfunction
 
-    task run_bist(int expected_macro);
+    task run_bist(logic [95:0] expected);
       logic [31:0] data;
       logic [31:0] fail_words[3];
-      logic [95:0] expected;
       bit busy_seen;
       int polls;
       reg_check(ADDR_STATUS, 32'h1, 32'h3, "STATUS before BIST");
@@ -1480,8 +1496,6 @@ module plog_tb;
       reg_read(ADDR_BIST_CYCLES, data);
       $display("FIGURE mbist_cycles %0d", data);
       if (data == 0 || data > 20000) bench_fail($sformatf("BIST_CYCLES is %0d", data));
-      expected = '0;
-      if (expected_macro >= 0) expected[expected_macro] = 1'b1;
       for (int w = 0; w < 3; w++) begin
         reg_read(ADDR_BIST_FAIL0 + 4*w, fail_words[w]);
       end
@@ -1489,7 +1503,7 @@ module plog_tb;
         bench_fail($sformatf("BIST fail bits %h_%h_%h, expected %h", fail_words[2][1:0], fail_words[1], fail_words[0], expected[65:0]));
       end
       if (fail_words[2][31:2] !== 0) bench_fail("BIST_FAIL2 has bits set above bit 1");
-      reg_check(ADDR_STATUS, {28'h0, expected_macro < 0, 1'b1, 1'b0, 1'b1}, 32'hF, "STATUS after BIST");
+      reg_check(ADDR_STATUS, {28'h0, expected == 0, 1'b1, 1'b0, 1'b1}, 32'hF, "STATUS after BIST");
       reg_check(ADDR_NEXT_SEQ, 32'h0, 32'hFFFF, "NEXT_SEQ after BIST");
     endtask
 
@@ -1526,7 +1540,7 @@ module plog_tb;
 
       // Run
       reg_write(ADDR_CTRL, 32'h0);
-      run_bist(-1);
+      run_bist('0);
       reg_check(ADDR_CTRL, 32'h0, 32'h1, "CTRL after BIST");
       for (int r = 0; r < PORTS; r++) begin
         reg_check(ADDR_REGION + 16*r, model.region_base[r][31:0], 32'hFFFF_FFFF, "REGION_BASE after BIST");
@@ -1542,15 +1556,33 @@ module plog_tb;
     endtask
 
     task test_bist_fault();
+      logic [95:0] expected;
+      string paths;
+      string path;
+      int start;
       int macro;
-      macro = fault_macro(fault_path);
-      if (macro < 0) begin
-        bench_fail($sformatf("no macro number for +macro_fault=%s", fault_path));
+      expected = '0;
+      paths = {fault_path, ","};
+      start = 0;
+      for (int index = 0; index < paths.len(); index++) begin
+        if (paths[index] != ",") continue;
+        path = paths.substr(start, index - 1);
+        start = index + 1;
+        if (path.len() == 0) continue;
+        macro = fault_macro(path);
+        if (macro < 0) begin
+          bench_fail($sformatf("no macro number for +macro_fault entry %s", path));
+          return;
+        end
+        expected[macro] = 1'b1;
+      end
+      if (expected == 0) begin
+        bench_fail("+macro_fault names no macro");
         return;
       end
-      $display("NOTE fault injected in macro %0d (%s)", macro, fault_path);
+      $display("NOTE %0d faulty macros, fail bits %h", $countones(expected), expected[65:0]);
       program_regions(1024, 1024, 1024, 1024, 256);
-      run_bist(macro);
+      run_bist(expected);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1734,6 +1766,61 @@ module plog_tb;
       resets_across_transfer();
       first_access_after_core_reset();
       check_error_register();
+
+      apb_back_to_back();
+      apb_in_test_mode();
+    endtask
+
+    // Accesses with psel held from one access phase into the next setup phase
+    task apb_back_to_back();
+      apb_request_t requests[$];
+      apb_result_t result;
+      longint first;
+      requests.push_back(bench_pack::make_request(1'b1, ADDR_REGION + 32, 32'hA5C3_0F01, 1'b0, '0, '0, 1'b0, 1'b1, ""));
+      requests.push_back(bench_pack::make_request(1'b1, ADDR_REGION + 40, 32'h0000_0640, 1'b0, '0, '0, 1'b0, 1'b1, ""));
+      requests.push_back(bench_pack::make_request(1'b0, ADDR_REGION + 32, '0, 1'b1, 32'hA5C3_0F01, 32'hFFFF_FFFF, 1'b0, 1'b1, "REGION2_BASE"));
+      requests.push_back(bench_pack::make_request(1'b1, ADDR_REGION + 48, 32'h1E2D_3C4B, 1'b0, '0, '0, 1'b0, 1'b1, ""));
+      requests.push_back(bench_pack::make_request(1'b0, ADDR_REGION + 40, '0, 1'b1, 32'h0000_0640, 32'h00FF_FFFF, 1'b0, 1'b1, "REGION2_SIZE"));
+      requests.push_back(bench_pack::make_request(1'b0, ADDR_REGION + 48, '0, 1'b1, 32'h1E2D_3C4B, 32'hFFFF_FFFF, 1'b0, 1'b1, "REGION3_BASE"));
+      requests.push_back(bench_pack::make_request(1'b0, 12'h038, '0, 1'b1, 32'h0, 32'hFFFF_FFFF, 1'b1, 1'b1, "unlisted 0x038"));
+      requests.push_back(bench_pack::make_request(1'b0, ADDR_REGION + 32, '0, 1'b1, 32'hA5C3_0F01, 32'hFFFF_FFFF, 1'b0, 1'b1, "REGION2_BASE"));
+
+      // Queue them together so that each completion finds the next waiting
+      apb_chain = 1'b1;
+      first = apb_issued;
+      foreach (requests[n]) begin
+        apb_requests.push_back(requests[n]);
+        apb_issued++;
+      end
+      while (apb_served < apb_issued) tick();
+      apb_chain = 1'b0;
+      foreach (requests[n]) begin
+        result = apb_results[first + n];
+        apb_results.delete(first + n);
+        apb_outcome(requests[n], result);
+      end
+    endtask
+
+    // With test_mode = 1 and scan_en = 0 the APB domain runs on clk, so an
+    // access must complete with apb_clk stopped. The master moves to clk
+    // before apb_clk stops, because an idle master waits on its own clock.
+    task apb_in_test_mode();
+      apb_from_core = 1'b1;
+      wait_cycles(40);
+      test_mode <= 1'b1;
+      wait_cycles(4);
+      apb_clock_stopped = 1'b1;
+      wait_cycles(40);
+      reg_check(ADDR_REGION + 32, 32'hA5C3_0F01, 32'hFFFF_FFFF, "REGION2_BASE in test mode");
+      reg_write(ADDR_REGION + 48, 32'h0BAD_F00D);
+      reg_check(ADDR_REGION + 48, 32'h0BAD_F00D, 32'hFFFF_FFFF, "REGION3_BASE in test mode");
+      apb_clock_stopped = 1'b0;
+      wait_cycles(40);
+      test_mode <= 1'b0;
+      wait_cycles(4);
+      apb_from_core = 1'b0;
+      wait_cycles(40);
+      reg_check(ADDR_REGION + 48, 32'h0BAD_F00D, 32'hFFFF_FFFF, "REGION3_BASE after test mode");
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1807,20 +1894,22 @@ module plog_tb;
       wait_ops(a);
       expect_error_bit(ERR_STORE_NO_PRIOR, "store without a prior value");
 
-      // Prior value not followed by its store
-      open_line(1, a, pool_line(1, 103));
-      wait_ops(a);
-      begin
+      // Prior value not followed by its store, on every channel
+      for (int k = 0; k < SLICES; k++) begin
         line_data_t data_value;
         logic [63:0] mask;
+        logic [39:0] held_line;
+        held_line = pool_line(k, 103 + 4*k);
+        open_line(k, a, held_line);
+        wait_ops(a);
         data_value = rand_line();
         mask = rand_mask();
-        cache_value[line_key(1, pool_line(1, 103))] = merge_bytes(cache_value[line_key(1, pool_line(1, 103))], data_value, mask);
-        raw_store(1, a, 1'b1, pool_line(1, 104), rand_line(), '0);
-        raw_store(1, a, 1'b0, pool_line(1, 103), data_value, mask);
+        cache_value[line_key(k, held_line)] = merge_bytes(cache_value[line_key(k, held_line)], data_value, mask);
+        raw_store(k, a, 1'b1, pool_line(k, 104 + 4*k), rand_line(), '0);
+        raw_store(k, a, 1'b0, held_line, data_value, mask);
+        wait_ops(a);
+        expect_error_bit(ERR_PRIOR_UNPAIRED, $sformatf("prior value without its store on channel %0d", k));
       end
-      wait_ops(a);
-      expect_error_bit(ERR_PRIOR_UNPAIRED, "prior value without its store");
 
       // Prior value for a line already held
       open_line(2, a, pool_line(2, 105));
@@ -1887,6 +1976,23 @@ module plog_tb;
       wait_cycles(40);
       for (int p = 0; p < PORTS; p++) ack_hold[p] = 1'b0;
       expect_error_bit(ERR_ACK_UNEXPECTED, "acknowledge of a tag not outstanding");
+
+      // Second writeback done of a released ID, from each slice in turn
+      for (int id = 0; id < 16; id++) begin
+        int k;
+        k = id % SLICES;
+        for (int j = 0; j < SLICES; j++) wb_hold[j] = (j != k);
+        open_txn(id);
+        open_line(k, id, pool_line(k, 400 + id));
+        end_txn(id);
+        while (model.txn[id].state != ID_RELEASED) tick();
+        wait_cycles(30);
+        wb_inject[k].push_back(id);
+        expect_error_bit(ERR_WB_UNEXPECTED, $sformatf("second writeback done of ID %0d from slice %0d", id, k));
+        for (int j = 0; j < SLICES; j++) wb_hold[j] = 1'b0;
+        while (!model.txn[id].truncated()) tick();
+        wait_cycles(20);
+      end
 
       // ERROR bits clear only where a 1 is written
       tx_send(1'b1, 50);
