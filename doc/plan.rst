@@ -609,10 +609,13 @@ side for hold buffers, 5.4 um wide on a data macro and 3.24 um on a register
 file.
 
 In the strip, the log port boundary registers sit under each slice next to its
-pins. The tracker, the commit port and the transaction table files sit at the
-centre, because the release path runs from any slice to the tracker and back.
-The APB block, the synchronizers, the transaction channel and the BIST
-controller of the top sit at the west end.
+pins. The tracker, the commit port, the transaction table files and the top's BIST
+controller sit at the centre, because the release path runs from any slice to
+the tracker and back, and because the BIST controller's broadcast to the table
+files and their compare results would otherwise cross 450 um each way. The
+APB block, the synchronizers and the transaction channel sit at the west end.
+The channels between the slices hold no cells: a soft placement blockage
+covers the core above the strip.
 
 The sizes were set again from the first synthesis, as this table shows. The
 cell area is taken after the swap to scan flops.

@@ -48,6 +48,16 @@ for {set index 0} {$index < 4} {incr index} {
 }
 set strip_top [expr {$slice_y - $macro_halo}]
 
+# Plain channels
+# The channels between the slices carry wires only. Without this blockage the
+# placer filled their rows with 5,800 cells, far from what they drive.
+# The blockage is soft, because the rows' end and tap cells stay there.
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set channel_blockage [odb::dbBlockage_create [ord::get_db_block] \
+  [expr {round($core_left * $units)}] [expr {round($strip_top * $units)}] \
+  [expr {round($core_right * $units)}] [expr {round($core_top * $units)}]]
+$channel_blockage setSoft
+
 lassign [netlist_areas] cell_area macro_area
 set strip_area [expr {($core_right - $core_left) * ($strip_top - $core_bottom)}]
 puts [format "Floorplan: die %.2f x %.2f um, slices at y %.2f, strip %.1f um high, strip cells %.0f um2 (%.1f%%)" \
@@ -75,8 +85,8 @@ pin_side_channel [lindex $table_files 1] [pin_side R0] $macro_halo $file_macro_c
 # Strip groups
 # -----------------------------------------------------------------------------
 
-# APB, synchronizers, the transaction channel and the top BIST stay at the
-# west end, the tracker and commit port at the centre. Boundary registers
+# APB, synchronizers and the transaction channel stay at the west end, the
+# tracker, commit port and top BIST at the centre beside the table files. Boundary registers
 # follow their pins under each slice.
 group_cells west_end $west_group_pattern \
   [list $core_left $core_bottom [expr {$core_left + $west_group_width}] $strip_top]
