@@ -33,8 +33,14 @@ sdc_plog       := constraints/plog_layout.sdc constraints/plog_interfaces.sdc
 
 flow_lib := $(wildcard flow/lib/*.tcl)
 
+# LAST_STAGE ends the flow early, as continuous integration does after
+# placement. The routed stages and the whole sign-off run outside it.
+LAST_STAGE ?= finish
+stage_count := $(words $(shell echo '$(STAGES)' | sed -E 's/(.*\b$(LAST_STAGE)\b).*/\1/'))
+RUN_STAGES  := $(wordlist 1,$(stage_count),$(STAGES))
+
 # Stage scripts that exist so far, and the settings that every stage reads
-stages_of   = $(foreach stage,$(STAGES),$(if $(wildcard flow/$1/$(stage).tcl),$(stage)))
+stages_of   = $(foreach stage,$(RUN_STAGES),$(if $(wildcard flow/$1/$(stage).tcl),$(stage)))
 settings_of = $(filter-out $(STAGES:%=flow/$1/%.tcl) flow/$1/views.tcl,$(wildcard flow/$1/*))
 last_stage  = $(lastword $(call stages_of,$1))
 
@@ -114,7 +120,7 @@ build/plog_slice/views.sha: build/plog_slice/$(call last_stage,plog_slice).odb F
 # One session for each corner, so that no view takes another corner's delays
 $(SLICE_VIEWS) &: build/plog_slice/views.sha
 	for corner in slow typical fast; do \
-	  CORNER=$$corner $(call lay_out,plog_slice,views) > build/plog_slice/views_$$corner.log 2>&1 \
+	  CORNER=$$corner STAGE=$(call last_stage,plog_slice) $(call lay_out,plog_slice,views) > build/plog_slice/views_$$corner.log 2>&1 \
 	    || { tail -20 build/plog_slice/views_$$corner.log; exit 1; }; \
 	done
 

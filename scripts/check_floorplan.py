@@ -36,6 +36,7 @@ TARGETS = {
         "max_routing_layer": "M7",
         "power_pin_layer": "M9",
         "max_channel": 12.0,
+        "max_north_gap": 4.0,
     },
 }
 
@@ -305,7 +306,7 @@ def check_top_macros(report, macros, die, centre_x):
     for index, (_, name, box) in enumerate(slices):
         if not re.search(r"u_slice%d$" % index, plain(name)):
             bad.append("%s in place %d" % (plain(name), index))
-        if die[3] - box[3] > 2.5:
+        if die[3] - box[3] > TARGETS["plog"]["max_north_gap"]:
             bad.append("%s not at the north edge" % plain(name))
     channels = [slices[index + 1][2][0] - slices[index][2][2] for index in range(len(slices) - 1)]
     if channels and max(channels) > TARGETS["plog"]["max_channel"]:

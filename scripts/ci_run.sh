@@ -8,6 +8,10 @@
 set -uo pipefail
 
 THREADS="${THREADS:-4}"
+
+# The flow runs to placement here. Clock tree, routing and the whole
+# sign-off take hours and run outside continuous integration.
+export LAST_STAGE=place
 passed=0
 failed=0
 failures=()

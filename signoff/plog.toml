@@ -5,10 +5,14 @@
 include = "signoff/plog.limits.toml"
 design  = "designs/plog.json"
 
+# Build folder, which a trial run may point elsewhere with -D build=DIR
+[vars]
+build = "build"
+
 [files]
-synth = "build/plog/synth/synth.v"
-def   = "build/plog/finish.def"
-gds   = "build/plog/finish.gds"
+synth = "$build/plog/synth/synth.v"
+def   = "$build/plog/finish.def"
+gds   = "$build/plog/finish.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -45,9 +49,9 @@ model = ["models/fakeregfile_64x64.sv"]
 # The hardened slice, placed four times
 [[macro]]
 name = "plog_slice"
-lef  = "build/plog_slice/views/plog_slice.lef"
-gds  = "build/plog_slice/finish.gds"
-lib  = { slow = "build/plog_slice/views/plog_slice_slow.lib", typical = "build/plog_slice/views/plog_slice_typical.lib", fast = "build/plog_slice/views/plog_slice_fast.lib" }
+lef  = "$build/plog_slice/views/plog_slice.lef"
+gds  = "$build/plog_slice/finish.gds"
+lib  = { slow = "$build/plog_slice/views/plog_slice_slow.lib", typical = "$build/plog_slice/views/plog_slice_typical.lib", fast = "$build/plog_slice/views/plog_slice_fast.lib" }
 
 # -----------------------------------------------------------------------------
 # Port budgets

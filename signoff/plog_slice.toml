@@ -5,10 +5,14 @@
 include = "signoff/plog_slice.limits.toml"
 design  = "designs/plog_slice.json"
 
+# Build folder, which a trial run may point elsewhere with -D build=DIR
+[vars]
+build = "build"
+
 [files]
-synth = "build/plog_slice/synth/synth.v"
-def   = "build/plog_slice/finish.def"
-gds   = "build/plog_slice/finish.gds"
+synth = "$build/plog_slice/synth/synth.v"
+def   = "$build/plog_slice/finish.def"
+gds   = "$build/plog_slice/finish.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

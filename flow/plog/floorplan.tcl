@@ -14,7 +14,8 @@ swap_scan_flops
 # -----------------------------------------------------------------------------
 
 # The outline follows from four slices and three channels in a row, at the
-# 3:1 aspect ratio. The strip along the south edge takes what is left.
+# 3:1 aspect ratio. A channel of rows above the slices holds the buffers of
+# the north ports, and the strip along the south edge takes what is left.
 set slices {}
 for {set index 0} {$index < 4} {incr index} {
   lappend slices [find_macro "^u_slice$index\$"]
@@ -28,8 +29,8 @@ for {set index 0} {$index < 4} {incr index} {
   lappend slice_x [snap_up [expr {$core_margin + $index * ($slice_width + $slice_channel)}] $slice_grid_x]
 }
 set die_width [snap_up [expr {[lindex $slice_x 3] + $slice_width + $core_margin}] $slice_grid_x]
-set slice_y [snap_up [expr {$die_width / $block_aspect - $core_margin - $slice_height}] $slice_grid_y]
-set die_height [snap_up [expr {$slice_y + $slice_height + $core_margin}] $row_height]
+set slice_y [snap_up [expr {$die_width / $block_aspect - $core_margin - $north_port_channel - $slice_height}] $slice_grid_y]
+set die_height [snap_up [expr {$slice_y + $slice_height + $north_port_channel + $core_margin}] $row_height]
 set core_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 lassign $core_box core_left core_bottom core_right core_top
 
@@ -51,11 +52,12 @@ set strip_top [expr {$slice_y - $macro_halo}]
 # Plain channels
 # The channels between the slices carry wires only. Without this blockage the
 # placer filled their rows with 5,800 cells, far from what they drive.
-# The blockage is soft, because the rows' end and tap cells stay there.
+# The blockage is soft, because the rows' end and tap cells stay there. It
+# ends at the slices' north edge, which leaves the port buffer rows free.
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set channel_blockage [odb::dbBlockage_create [ord::get_db_block] \
   [expr {round($core_left * $units)}] [expr {round($strip_top * $units)}] \
-  [expr {round($core_right * $units)}] [expr {round($core_top * $units)}]]
+  [expr {round($core_right * $units)}] [expr {round(($slice_y + $slice_height) * $units)}]]
 $channel_blockage setSoft
 
 lassign [netlist_areas] cell_area macro_area
@@ -85,13 +87,13 @@ pin_side_channel [lindex $table_files 1] [pin_side R0] $macro_halo $file_macro_c
 # Strip groups
 # -----------------------------------------------------------------------------
 
-# APB, synchronizers and the transaction channel stay at the west end, the
-# tracker, commit port and top BIST at the centre beside the table files. Boundary registers
-# follow their pins under each slice.
+# The transaction channel is held at the west end, beside its pins, whose
+# 370 ps budget leaves no time to cross the strip. The rest of the strip is
+# placed by timing alone. A centre group for the tracker and commit port, and
+# a west group for APB, left their registers on the groups' edges and cost
+# 900 ps, because the logic between them was free to spread.
 group_cells west_end $west_group_pattern \
   [list $core_left $core_bottom [expr {$core_left + $west_group_width}] $strip_top]
-group_cells centre $centre_group_pattern \
-  [list [expr {$centre - $centre_group_width / 2}] $core_bottom [expr {$centre + $centre_group_width / 2}] $strip_top]
 
 # -----------------------------------------------------------------------------
 # Pins

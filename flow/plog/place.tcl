@@ -37,6 +37,7 @@ estimate_parasitics -placement
 # Repair leaves a net under case analysis unbuffered, so test_mode is freed
 # while the design is repaired, to get its buffer tree to every wrapper
 unset_case_analysis [get_ports test_mode]
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin

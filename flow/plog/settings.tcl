@@ -22,10 +22,9 @@ set site_width             0.054
 
 set macro_halo             1.08
 set file_macro_channel     3.24
-set west_group_width       120.0
-set centre_group_width     240.0
-set west_group_pattern     {^u_(apb|regs|txn_channel|reset_sync|apb_reset_sync)[./]}
-set centre_group_pattern   {^u_(txn_tracker|commit|txn_table|bist)[./]}
+set west_group_width       60.0
+set west_group_pattern     {^u_txn_channel[./]}
+set north_port_channel     2.16
 
 # -----------------------------------------------------------------------------
 # Pins
