@@ -71,18 +71,19 @@ R8    Mode shift held ``scan_en`` at 1,   serious   Mode shift holds ``test_mode
       through the test clock mux and the            shift and capture are both timed    levels)
       macro bypass registers, were timed            at 10 ns.
       in no mode.
-R9    ``tx_ready`` came from the tracker  serious   A register at the west end of the   Not yet run (sign-off port
-      at the centre of the strip, about             strip drives ``tx_ready`` (section  budgets of ``tx_`` ports
-      400 um from its pin, which needs              2.5).                               at both corners)
-      360 to 515 ps against 348 ps
-      available.
+R9    ``tx_ready`` came from the tracker  serious   A register at the west end of the   Placement run 7: ``tx_``
+      at the centre of the strip, about             strip drives ``tx_ready`` (section  inputs +108.3 ps,
+      400 um from its pin, which needs              2.5).                               ``tx_ready`` +141.2 ps at
+      360 to 515 ps against 348 ps                                                      the slow corner. Sign-off
+      available.                                                                        port check at both
+                                                                                        corners not yet run
 R10   The east slice's clock pin is 779   serious   Trunk on M6 and M7 with double      Not yet run (clock tree
       um from the corner, not 735 um,               width and spacing and LVT or SLVT   not built yet)
       and a slice tree of 65,000 cells              BUFx16f-class buffers about every
       needs about 280 ps. The stock                 160 um, with the slice tree at 280
       trunk then misses 650 ps.                     ps. On the present floorplan the
-                                                    route is 891.6 um and the trunk is
-                                                    estimated at 354 ps (Logger
+                                                    route is 906.7 um and the trunk is
+                                                    estimated at 360 ps (Logger
                                                     specification, section 5.2).
 R11   A BIST start written while          serious   A start is accepted only while the  Testbench runs bist
       transactions are open takes the               logger is disabled and idle. Ready  (refused starts, traffic
@@ -206,5 +207,5 @@ ps of 740 ps at the slow corner in RVT cells, estimate), the byte merge and the
 CRC-32C with its own register stage, the release wires, the other port budgets
 with boundary registers, macro power, the BIST length of 1,280 cycles for the
 longest macro and the IR split. The cell estimates fitted the capacity of
-sign-off. After synthesis the slice has 91,782 cells, 41% above its estimate
+sign-off. After synthesis the slice has 98,893 cells, 52% above its estimate
 and still within that capacity (Logger specification, section 11).

@@ -567,15 +567,15 @@ run, and ``NEXT_SEQ`` reads 0 after it.
 
 The three modes are listed in this table.
 
-========== ============= ========== ========================================
+========== ============= =========== ========================================
 Mode       ``test_mode`` ``scan_en`` Behaviour
-========== ============= ========== ========================================
-func       0             0          Normal operation
-mbist      0             0          BIST running, started over APB
-shift      1             0 or 1     Scan. ``apb_clk`` domain clocked from
-                                    ``clk``, reset synchronizers bypassed,
-                                    macro read data from bypass registers
-========== ============= ========== ========================================
+========== ============= =========== ========================================
+func       0             0           Normal operation
+mbist      0             0           BIST running, started over APB
+shift      1             0 or 1      Scan. ``apb_clk`` domain clocked from
+                                     ``clk``, reset synchronizers bypassed,
+                                     macro read data from bypass registers
+========== ============= =========== ========================================
 
 With ``scan_en`` = 1 every scan chain shifts by one register on each ``clk``
 edge, from ``scan_in`` to ``scan_out``.

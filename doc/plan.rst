@@ -15,7 +15,7 @@ controller, and is built in ASAP7 for a 1.35 GHz core clock (740 ps). The block
 contains four identical hardened partitions of ``plog_slice`` (instances
 ``u_slice0`` to ``u_slice3`` from west to east), one for each cache slice, and
 a strip of top logic along the south edge. It holds 66 SRAM macros. After
-synthesis a slice has 91,782 cells and the top 36,234, about 403,000 cells in
+synthesis a slice has 98,893 cells and the top 36,096, about 432,000 cells in
 all. Its ports, protocols, log format and registers are given in the Logger
 interface specification.
 
@@ -443,15 +443,15 @@ this table shows.
 ==================================  ==============================  ============
 Quantity                            Arithmetic                      Value
 ==================================  ==============================  ============
-East slice clock pin, x             694.7 + 221.1 / 2               805.2 um
+East slice clock pin, x             707.6 + 225.5 / 2               820.3 um
 Slice clock pins, y                 slice origin                    86.4 um
-Shortest route to the east slice    805.2 + 86.4                    891.6 um
-H route to any slice                458.6 + 231.1 + 115.6 + 86.4    891.6 um
-Trunk segments                      891.6 / 160                     about 6
+Shortest route to the east slice    820.3 + 86.4                    906.7 um
+H route to any slice                467.2 + 235.4 + 117.7 + 86.4    906.7 um
+Trunk segments                      906.7 / 160                     about 6
 ==================================  ==============================  ============
 
-In the H route, 458.6 um runs from the corner to the centre of the strip,
-231.1 um from there to the midpoint of a pair of slices and 115.6 um on to a
+In the H route, 467.2 um runs from the corner to the centre of the strip,
+235.4 um from there to the midpoint of a pair of slices and 117.7 um on to a
 slice's pin. The tree has not been built yet. The insertion budget is
 estimated as this table shows, with the trunk scaled from 310 ps for the
 779.8 um route of the first floorplan.
@@ -459,11 +459,11 @@ estimated as this table shows, with the trunk scaled from 310 ps for the
 ==============================================  ====================  ==========
 Part                                            Arithmetic            Value
 ==============================================  ====================  ==========
-Trunk to a slice clock pin                      310 x 891.6 / 779.8   354 ps
+Trunk to a slice clock pin                      310 x 906.7 / 779.8   360 ps
 Slice tree, with M5 wire values for clock nets                        280 ps
-Insertion at a slice register                   354 + 280             634 ps
+Insertion at a slice register                   360 + 280             640 ps
 Limit                                                                 650 ps
-Margin                                          650 - 634             16 ps
+Margin                                          650 - 640             10 ps
 ==============================================  ====================  ==========
 
 The slice tree figure was estimated for 65,000 cells and has not been set
@@ -609,13 +609,17 @@ side for hold buffers, 5.4 um wide on a data macro and 3.24 um on a register
 file.
 
 In the strip, the log port boundary registers sit under each slice next to its
-pins. The tracker, the commit port, the transaction table files and the top's BIST
-controller sit at the centre, because the release path runs from any slice to
-the tracker and back, and because the BIST controller's broadcast to the table
-files and their compare results would otherwise cross 450 um each way. The
-APB block, the synchronizers and the transaction channel sit at the west end.
-The channels between the slices hold no cells: a soft placement blockage
-covers the core above the strip.
+pins, and the transaction table files at the centre. The transaction channel
+is held at the west end by a placement group, because its 370 ps port budget
+leaves no time to cross the strip. The tracker, the commit port, APB and the
+top's BIST controller are placed by timing alone, and come to lie near the
+centre, because the release path runs from any slice to the tracker and
+back. Groups that held them at the centre and at the west end cost 900 ps,
+since only their registers keep their names after synthesis and the logic
+between them spread. The channels between the slices hold no cells: a soft
+placement blockage covers the core above the strip up to the slices' north
+edge. A channel of eight rows (2.16 um) above the slices holds the buffers of
+the north ports.
 
 The sizes were set again from the first synthesis, as this table shows. The
 cell area is taken after the swap to scan flops.
@@ -627,18 +631,19 @@ Data macro            33.25 x 46.80 um                              1,556 um2
 Header file           8.36 x 33.60 um                               281 um2
 Way file              8.36 x 28.00 um                               234 um2
 Macros of a slice     8 x 1,556 + 4 x 281 + 4 x 234                 14,509 um2
-Cells of a slice      91,782 cells, 22,468 of them registers        15,178 um2
-Slice core at 62%     (15,178 + 14,509) / 0.62                      47,882 um2
-Slice core side       sqrt(47,882) = 218.8, up to the 0.27 um row   219.0 um
-Slice die side        219.0 + 2 x 1.08                              221.1 um
+Cells of a slice      98,893 cells, 24,268 of them registers        16,348 um2
+Slice core at 62%     (16,348 + 14,509) / 0.62                      49,769 um2
+Slice core side       sqrt(49,769) = 223.1, up to the 0.27 um row   223.3 um
+Slice die side        223.3 + 2 x 1.08                              225.5 um
 Data macro column     4 x 46.8 + 2 x 1.08                           189.4 um
-Block width           4 x 221.1 + 3 x 10 + 2 x 1.08, on 0.432 um    917.1 um
-Slice origin, y       917.1 / 3 - 1.08 - 221.1, up to 4.32 um       86.4 um
-Block height          86.4 + 221.1 + 1.08                           308.6 um
+Block width           4 x 225.5 + 3 x 10 + 2 x 1.08, on 0.432 um    934.4 um
+Slice origin, y       934.4 / 3 - 1.08 - 2.16 - 225.5, up to 4.32   86.4 um
+Block height          86.4 + 225.5 + 2.16 + 1.08                    315.1 um
+Block area            934.4 x 315.1                                 0.294 mm2
 Strip height          86.4 - 1.08 - 1.08                            84.2 um
 ====================  ============================================  ============
 
-The top has 36,234 cells. Slice origins are kept on a 0.432 um grid common to
+The top has 36,096 cells. Slice origins are kept on a 0.432 um grid common to
 rows, sites and the pin layers' tracks. The pin counts are listed in this
 table.
 
@@ -820,11 +825,14 @@ factor, as this table shows.
 128         4              4       8              20
 ==========  =============  ======  =============  ===========
 
-The locked throughput goals hold the figures at 512. The RTL is built for 512
-only. The slice has 91,782 cells against the 65,000 planned (41% more), which
-is within sign-off's bar of 1.5 x 130,000 cells for one level. Narrower beats,
-which would bring the slice nearer its planned size, are not built yet, and
-this point is open.
+``BEAT_W`` is set to 512. The specification's throughput (one store each
+cycle, a group of four entries and its header in five cycles) and the
+sign-off goals that hold it are met only at 512, and every narrower width
+misses them by the factor in the table. The slice then has 98,893 cells
+against the 65,000 planned (52% more) and the top 36,096 against 30,000, both
+within sign-off's bar of 1.5 times the specification's cell counts. The RTL
+is built for 512 only: its datapath does not take a narrower beat, so no
+other width has been synthesized or counted.
 
 12 Recovery
 ===========

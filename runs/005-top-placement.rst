@@ -36,7 +36,7 @@ Legalization, largest move     296 um       121 um
 Legalization, wire growth      51%          3%
 Placed instances               64,913       62,019
 SLVT share of cells            15.6%        25.6%
-Scan chains                    8 of 1,204 to 1,205 flops
+Scan chains, flops             1,204-1,205  1,204-1,205
 ============================== ============ ============
 
 With the wires under control the worst path is now the commit port's

@@ -10,13 +10,13 @@ Sign-off's mutant check ran once the testbench passed, with ``signoff run
 signoff/LEVEL.toml --only lock,design,bench,mutants``. The results are listed
 in this table.
 
-=========== ========= ================== ===================== =========
+=========== ========= ================== ====================== =========
 Level       Testbench All (bar 26 of 30) Control (bar 14 of 20) Time
-=========== ========= ================== ===================== =========
-plog        5fc5db8   20 of 30           passed                815 s
-plog        0fb139d   22 of 30           passed                736 s
-plog_slice  0fb139d   passed             passed                277 s
-=========== ========= ================== ===================== =========
+=========== ========= ================== ====================== =========
+plog        5fc5db8   20 of 30           passed                 815 s
+plog        0fb139d   22 of 30           passed                 736 s
+plog_slice  0fb139d   passed             passed                 277 s
+=========== ========= ================== ====================== =========
 
 Most survivors at the top sat in slices 2 and 3, or in error paths that the
 testbench drove on one channel only. Commit 0fb139d ran the prior-value error

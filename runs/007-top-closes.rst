@@ -37,18 +37,18 @@ die grows by 2.16 um in height.
 
 The results are listed in this table.
 
-============================== ============ ====================
-Figure                         c60a359      this commit
-============================== ============ ====================
-Worst setup slack              -878.6 ps    +32.0 ps
-Total negative slack           -247.8 ns    0
-Failing endpoints              1,463        0
-Placed instances               62,019       60,063
-SLVT share of cells            25.6%        7.8%
-Port buffers                   none         every port
-Die                            934.4 x 312.9 934.4 x 315.1
-Scan chains                    1,204 to 1,205 flops, unchanged
-============================== ============ ====================
+============================== ============== ==============
+Figure                         c60a359        22fec7f
+============================== ============== ==============
+Worst setup slack              -878.6 ps      +32.0 ps
+Total negative slack           -247.8 ns      0
+Failing endpoints              1,463          0
+Placed instances               62,019         60,063
+SLVT share of cells            25.6%          7.8%
+Port buffers                   none           every port
+Die (um)                       934.4 x 312.9  934.4 x 315.1
+Scan chains, flops             1,204-1,205    1,204-1,205
+============================== ============== ==============
 
 The worst slack of each port group at placement is listed in this table,
 against the budgets of the specification.

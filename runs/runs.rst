@@ -23,6 +23,7 @@ Run Level      Commit    Stage      WNS (ps)    TNS (ns)   Hold Overflow DRC Are
 4   plog_slice 57b015c   placement  +3.5        0          --   --       --  core 219.0 x 219.0
 5   plog       57b015c   placement  -487.5      -195.1     --   --       --  die 917.1 x 308.6
 5   plog       c60a359   placement  -878.6      -247.8     --   --       --  die 917.1 x 308.6
+7   plog       22fec7f   placement  +32.0       0          --   --       --  die 934.4 x 315.1
 === ========== ========= ========== =========== ========== ==== ======== === =================
 
 Run 2 placed the working copy that became commit 3938ca2, so its commit is
