@@ -8,6 +8,7 @@ LEVELS  := plog_slice plog
 STAGES  := floorplan place cts route finish
 
 include tools/flow.mk
+include scripts/checks.mk
 -include model/model.mk
 
 .PHONY: all synth floorplan place cts route finish sim lint model equiv \

@@ -61,7 +61,11 @@ for level in plog_slice plog; do
   step "early sign-off: $level" make "early-$level"
 done
 
+# Own checks of the placed layouts, scan shift and unknowns after reset
+step "own checks: SLVT, utilization, chains, scan shift, reset" make "check-own"
+
 # Own checks seen to fail on a bad input
+step "own checks on bad inputs" make "check-bad"
 step "flow gate on a bad report" bash -c '! python3 scripts/flow_gate.py --level plog_slice --stage place --reports tests/cases/flow_gate_bad --pending /dev/null > /dev/null'
 
 echo

@@ -144,6 +144,7 @@ class Design:
         self.nets = {}
         self.net_layers = {}
         self.special_layers = {}
+        self.declared = {}
 
 
 def statements(lines):
@@ -191,6 +192,9 @@ def read_def(path):
                 if stripped.startswith(name + " "):
                     section = name
                     start = number + 1
+                    count = re.match(r"\w+\s+(\d+)", stripped)
+                    if count:
+                        design.declared[name] = int(count.group(1))
             if stripped.startswith("DIEAREA"):
                 values = [int(value) for value in re.findall(r"-?\d+", stripped)]
                 design.die = values[:4]

@@ -13,6 +13,7 @@ SCAN_FLOP = re.compile(r"^SDFHx[1-4]_ASAP7_75t_")
 PASS_THROUGH = re.compile(r"^(BUF|HB[1-4]|INV|CKINV)")
 INVERTER = re.compile(r"^(CK)?INV")
 SYNC_FIRST_STAGE = re.compile(r"sync[^.]*\.stage1")
+BLOCK_SCAN_IN = re.compile(r"^scan_in\[(\d+)\]$")
 
 
 class ChainError(Exception):
@@ -29,9 +30,17 @@ def connections_by_instance(design):
     return pins
 
 
-def next_stage(design, instance_pins, net, end_port):
+def block_pin_net(pins, name):
+    for pin, net in pins.items():
+        if plain(pin) == name:
+            return net
+    return None
+
+
+def next_stage(design, instance_pins, net, end_port, blocks=None):
     """What a chain net reaches through buffers and inverters: a scan flop's
-    SI pin or the chain's scan output, with the inverters passed."""
+    SI pin, a hardened block's scan input or the chain's scan output, with
+    the inverters passed."""
     targets = []
     pending = [(net, 0)]
     visited = set()
@@ -46,8 +55,11 @@ def next_stage(design, instance_pins, net, end_port):
                     targets.append((None, inversions))
                 continue
             master = design.components[instance].master
+            block_input = BLOCK_SCAN_IN.match(plain(pin))
             if SCAN_FLOP.match(master) and pin == "SI":
                 targets.append((instance, inversions))
+            elif blocks and master in blocks and block_input:
+                targets.append(((instance, int(block_input.group(1))), inversions))
             elif PASS_THROUGH.match(master) and pin == "A":
                 output = instance_pins[instance].get("Y")
                 if output is not None:
@@ -55,10 +67,13 @@ def next_stage(design, instance_pins, net, end_port):
     return targets
 
 
-def trace_chains(design, chain_count=None):
+def trace_chains(design, chain_count=None, blocks=None):
     """Each chain of this level as a list of scan flops and its count of
     inversions, keyed by chain number. Chains from chain_count on belong to
-    hardened blocks and are left out."""
+    hardened blocks and are left out. With blocks, which maps a block's
+    master to its own traced chains, a chain that enters a block goes on
+    from the block's scan output, and the block's flops are listed as
+    INSTANCE/FLOP."""
     instance_pins = connections_by_instance(design)
 
     chains = {}
@@ -74,7 +89,7 @@ def trace_chains(design, chain_count=None):
         inversions = 0
         net = pin.net
         while True:
-            targets = next_stage(design, instance_pins, net, end_port)
+            targets = next_stage(design, instance_pins, net, end_port, blocks)
             if len(targets) != 1:
                 raise ChainError("chain %d reaches %d scan inputs from net %s after %d flops"
                                  % (chain, len(targets), net, len(flops)))
@@ -82,6 +97,19 @@ def trace_chains(design, chain_count=None):
             inversions += passed
             if flop is None:
                 break
+            if isinstance(flop, tuple):
+                instance, inner = flop
+                inner_chains = blocks[design.components[instance].master]
+                if inner not in inner_chains:
+                    raise ChainError("chain %d enters %s at scan_in[%d], which the block does not trace"
+                                     % (chain, plain(instance), inner))
+                inner_flops, inner_inversions = inner_chains[inner]
+                flops.extend("%s/%s" % (plain(instance), plain(name)) for name in inner_flops)
+                inversions += inner_inversions
+                net = block_pin_net(instance_pins[instance], "scan_out[%d]" % inner)
+                if net is None:
+                    raise ChainError("chain %d: scan_out[%d] of %s is not connected" % (chain, inner, plain(instance)))
+                continue
             if flop in flops:
                 raise ChainError("chain %d loops at %s" % (chain, plain(flop)))
             flops.append(flop)

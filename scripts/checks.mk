@@ -1,0 +1,155 @@
+# -----------------------------------------------------------------------------
+# checks.mk: own layout checks and gate-level test simulations
+# -----------------------------------------------------------------------------
+
+include tools/checks.mk
+
+CHECK_THREADS := 2
+CHECK_STAGE   ?= place
+CHK           := build/chk
+CHECK_LEVELS  := $(or $(LEVEL),plog_slice plog)
+
+.PHONY: check-own check-slvt check-utilization check-chains check-clock check-clock-slice \
+        sim-scan sim-scan-slice sim-scan-top sim-x sim-x-gate check-bad
+
+check-own: check-slvt check-utilization check-chains sim-scan sim-x
+
+# Inputs of the stage under check, the placed files now and the routed ones later
+check_def     = build/$1/$(CHECK_STAGE).def
+check_netlist = build/$1/$(CHECK_STAGE).v
+SLICE_LEF     := build/plog_slice/views/plog_slice.lef
+
+# Kit cell models of every flavour, and the project's macro models
+CHECK_CELLS  := $(CHK)/cells/asap7_cells.v
+CHECK_MODELS := $(addprefix -v ,$(CHECK_CELLS) models/fakeram7_64x256.sv models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv)
+
+$(CHECK_CELLS): scripts/kit_cells.py
+	mkdir -p $(@D)
+	python3 scripts/kit_cells.py $@
+
+# -----------------------------------------------------------------------------
+# SLVT share and utilization
+# -----------------------------------------------------------------------------
+
+check-slvt:
+	for level in $(CHECK_LEVELS); do \
+	  echo "== SLVT share: $$level, $(call check_netlist,$$level)"; \
+	  python3 scripts/check_slvt.py $(call check_netlist,$$level) || exit 1; \
+	done
+
+check-utilization:
+	for level in $(CHECK_LEVELS); do \
+	  echo "== utilization: $$level, $(call check_def,$$level)"; \
+	  python3 scripts/check_utilization.py $(call check_def,$$level) --level $$level --stage $(CHECK_STAGE) \
+	    $$([ $$level = plog ] && echo --lef $(SLICE_LEF)) || exit 1; \
+	done
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+check-chains:
+	python3 scripts/check_chains.py --slice $(call check_def,plog_slice) --top $(call check_def,plog)
+
+$(CHK)/plog_slice/scan_chain_table.sv: FORCE
+	mkdir -p $(@D)
+	python3 scripts/scan_table.py $(call check_def,plog_slice) $@ --chains 16
+
+$(CHK)/plog/scan_chain_table.sv: FORCE
+	mkdir -p $(@D)
+	python3 scripts/scan_table.py $(call check_def,plog) $@ --chains 72 \
+	  --block plog_slice=$(call check_def,plog_slice)
+
+# $(call run_bench,FOLDER,TOP,FILES,PASS_LINE)
+define run_bench
+	printf '%s\n' $(CHECK_MODELS) $3 > $1/$2.f
+	$(call check_simulate,$1/$2.f,$2,$1/$2.log); status=$$?; \
+	  grep -v "^chain" $1/$2.log | tail -4; \
+	  [ $$status -eq 0 ] && grep -q "^$4" $1/$2.log
+endef
+
+sim-scan: sim-scan-slice sim-scan-top
+
+sim-scan-slice: $(CHECK_CELLS) $(CHK)/plog_slice/scan_chain_table.sv
+	$(call run_bench,$(CHK)/plog_slice,scan_slice_tb,$(call check_netlist,plog_slice) \
+	  $(CHK)/plog_slice/scan_chain_table.sv tb/gate/scan_checker.sv tb/gate/scan_slice_tb.sv,SCAN PASS)
+
+sim-scan-top: $(CHECK_CELLS) $(CHK)/plog/scan_chain_table.sv
+	$(call run_bench,$(CHK)/plog,scan_top_tb,$(call check_netlist,plog_slice) $(call check_netlist,plog) \
+	  $(CHK)/plog/scan_chain_table.sv tb/gate/scan_checker.sv tb/gate/scan_top_tb.sv,SCAN PASS)
+
+# -----------------------------------------------------------------------------
+# Unknown control outputs after reset
+# -----------------------------------------------------------------------------
+
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$1.json'))['files']))")
+
+sim-x: $(CHECK_CELLS)
+	mkdir -p $(CHK)/plog_slice $(CHK)/plog
+	$(call run_bench,$(CHK)/plog_slice,x_reset_slice_tb,$(call design_files,plog_slice) \
+	  tb/gate/x_reset_slice_tb.sv,X RESET PASS)
+	$(call run_bench,$(CHK)/plog,x_reset_top_tb,$(call design_files,plog) tb/gate/x_reset_top_tb.sv,X RESET PASS)
+
+sim-x-gate: $(CHECK_CELLS)
+	mkdir -p $(CHK)/gate_slice $(CHK)/gate_top
+	$(call run_bench,$(CHK)/gate_slice,x_reset_slice_tb,rtl/plog_pkg.sv $(call check_netlist,plog_slice) \
+	  tb/gate/x_reset_slice_tb.sv,X RESET PASS)
+	$(call run_bench,$(CHK)/gate_top,x_reset_top_tb,rtl/plog_pkg.sv $(call check_netlist,plog_slice) \
+	  $(call check_netlist,plog) tb/gate/x_reset_top_tb.sv,X RESET PASS)
+
+# -----------------------------------------------------------------------------
+# Clock insertion and skew
+# -----------------------------------------------------------------------------
+
+# Flat, with each level's extracted parasitics and the slice's at every copy
+CLOCK_TOP_SPEF   ?= build/plog/$(CHECK_STAGE).spef
+CLOCK_SLICE_SPEF ?= build/plog_slice/$(CHECK_STAGE).spef
+
+check-clock:
+	mkdir -p $(CHK)/plog
+	CLOCK_TOP=plog LEVEL=plog \
+	CLOCK_NETLISTS="$(call check_netlist,plog) $(call check_netlist,plog_slice)" \
+	CLOCK_SPEF=$(CLOCK_TOP_SPEF) \
+	CLOCK_BLOCK_SPEFS="$(foreach index,0 1 2 3,u_slice$(index)=$(CLOCK_SLICE_SPEF))" \
+	CLOCK_REPORT=$(CHK)/plog/clock_arrival.txt \
+	  $(call check_openroad,scripts/clock_arrival.tcl,$(CHK)/plog/clock.log); status=$$?; \
+	  grep -E "^(Design|Registers|PASS|FAIL|[0-9]+ passed)" $(CHK)/plog/clock.log; exit $$status
+
+# The slice alone, with parasitics estimated from its DEF
+check-clock-slice:
+	mkdir -p $(CHK)/plog_slice
+	CLOCK_TOP=plog_slice LEVEL=plog_slice CLOCK_DEF=$(call check_def,plog_slice) \
+	CLOCK_REPORT=$(CHK)/plog_slice/clock_arrival.txt \
+	  $(call check_openroad,scripts/clock_arrival.tcl,$(CHK)/plog_slice/clock.log); status=$$?; \
+	  grep -E "^(Design|Registers|PASS|FAIL|[0-9]+ passed)" $(CHK)/plog_slice/clock.log; exit $$status
+
+# -----------------------------------------------------------------------------
+# Each check on its stored bad input
+# -----------------------------------------------------------------------------
+
+# Every check must fail here, and for the planted fault alone
+check-bad: $(CHECK_CELLS)
+	mkdir -p $(CHK)/bad
+	python3 scripts/check_slvt.py tests/cases/slvt_over_cap/netlist.v --expect-failure
+	python3 scripts/check_utilization.py tests/cases/utilization_off_start/floorplan.def \
+	  --level plog_slice --stage floorplan --expect-failure
+	python3 scripts/check_chains.py --slice tests/cases/chains_unbalanced/place.def \
+	  --expect-failure plog_slice.spread
+	CLOCK_TOP=plog_slice LEVEL=plog_slice CLOCK_NETLISTS=tests/cases/clock_skew_bad/netlist.v \
+	CLOCK_SPEF=tests/cases/clock_skew_bad/parasitics.spef CLOCK_REPORT=$(CHK)/bad/clock_arrival.txt \
+	CLOCK_EXPECT_FAILURE=clock.slice_skew \
+	  $(call check_openroad,scripts/clock_arrival.tcl,$(CHK)/bad/clock.log); status=$$?; \
+	  grep -E "^(PASS|FAIL)" $(CHK)/bad/clock.log; exit $$status
+	python3 scripts/scan_table.py tests/cases/scan_enable_stuck/place.def $(CHK)/bad/scan_chain_table.sv --chains 16
+	printf '%s\n' $(CHECK_MODELS) tests/cases/scan_enable_stuck/place.v $(CHK)/bad/scan_chain_table.sv \
+	  tb/gate/scan_checker.sv tb/gate/scan_slice_tb.sv > $(CHK)/bad/scan.f
+	! $(call check_simulate,$(CHK)/bad/scan.f,scan_slice_tb,$(CHK)/bad/scan.log)
+	grep "SCAN FAIL" $(CHK)/bad/scan.log
+	grep -q "SCAN MISMATCH chain 9 " $(CHK)/bad/scan.log
+	! grep -q "SCAN MISMATCH chain \([0-8]\|1[0-5]\) " $(CHK)/bad/scan.log
+	printf '%s\n' rtl/plog_pkg.sv tests/cases/x_after_reset/plog_slice.sv tb/gate/x_reset_slice_tb.sv > $(CHK)/bad/x.f
+	! $(call check_simulate,$(CHK)/bad/x.f,x_reset_slice_tb,$(CHK)/bad/x.log)
+	grep "X RESET FAIL" $(CHK)/bad/x.log
+	grep -q "X RESET: st_ready unknown" $(CHK)/bad/x.log
+	! grep "X RESET: " $(CHK)/bad/x.log | grep -qv "st_ready"
+	@echo "check-bad: every check failed on its bad input"
