@@ -20,7 +20,8 @@ module fakeregfile_64x64 (
   // A run given +macro_fault=PATH makes bit 0 of this instance stuck at 1
   // when the instance's hierarchical name ends with PATH. PATH may list
   // several instances separated by commas. Escapes and spaces of netlist
-  // names are dropped before the comparison.
+  // names are dropped before the comparison, and so is the u_ that
+  // sign-off's gate-level simulation puts in front of instance names.
   string fault_path;
   string own_path;
   string clean_path;
@@ -34,7 +35,9 @@ module fakeregfile_64x64 (
       own_path = $sformatf("%m");
       clean_path = "";
       for (int index = 0; index < own_path.len(); index++) begin
-        if (own_path[index] != "\\" && own_path[index] != " ") begin
+        if (own_path.substr(index, index + 3) == "u_u_") begin
+          index++;
+        end else if (own_path[index] != "\\" && own_path[index] != " ") begin
           clean_path = {clean_path, own_path.substr(index, index)};
         end
       end

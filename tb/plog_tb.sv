@@ -316,8 +316,11 @@ module plog_tb;
   int           mc_free [PORTS];
   int           mc_buffers [PORTS];
   bit           credit_enable [PORTS];
+  int           credit_gap [PORTS];
+  longint       credit_last [PORTS];
   bit           ack_hold [PORTS];
   bit           ack_hold_header [PORTS];
+  int           ack_hold_record;
   int           ack_delay_min;
   int           ack_delay_max;
   int           ack_force [PORT_SLOTS][$];
@@ -501,8 +504,10 @@ module plog_tb;
     return cycle + 1 >= model.txn[id].begin_cycle + BEGIN_TO_STORE;
   endfunction
 
+  // Only time with work pending counts towards the watchdog
   function automatic void watchdog();
-    if (cycle > cycle_limit || (!bench_quiet() && cycle - last_progress_cycle > 20000)) begin
+    if (bench_quiet()) last_progress_cycle = cycle;
+    if (cycle > cycle_limit || cycle - last_progress_cycle > 20000) begin
       $display("MISMATCH cycle %0d: watchdog, %s", cycle, cycle > cycle_limit ? "the run passed its cycle limit" : "no transfer for 20000 cycles");
       $display("NOTE watchdog: %s of ID %0d %s, %0d IDs open, %0d ended, %0d released, %0d writes outstanding, %0d entries ready",
                tx_current.is_end ? "End" : "Begin", tx_current.id, tx_busy ? "offered" : "not offered",
@@ -518,6 +523,16 @@ module plog_tb;
 
   function automatic bit is_header(int p, int tag);
     return model.outstanding[p].exists(tag) && model.outstanding[p][tag].kind == WRITE_HEADER;
+  endfunction
+
+  // Acknowledges held back: header lines of a port, or the commit record of
+  // one transaction
+  function automatic bit ack_withheld(int p, int tag);
+    model_write w;
+    if (ack_hold_header[p] && is_header(p, tag)) return 1'b1;
+    if (p != 4 || ack_hold_record < 0 || !model.outstanding[p].exists(tag)) return 1'b0;
+    w = model.outstanding[p][tag];
+    return w.record != null && w.record.txn != null && w.record.txn.id == ack_hold_record;
   endfunction
 
   always @(posedge clk) begin
@@ -696,7 +711,7 @@ module plog_tb;
           for (int n = 0; n < mc_pending[p].size(); n++) begin
             int index;
             index = (start + n) % mc_pending[p].size();
-            if (chosen < 0 && mc_pending[p][index].due <= cycle && !(ack_hold_header[p] && is_header(p, mc_pending[p][index].tag))) begin
+            if (chosen < 0 && mc_pending[p][index].due <= cycle && !ack_withheld(p, mc_pending[p][index].tag)) begin
               chosen = index;
             end
           end
@@ -708,9 +723,11 @@ module plog_tb;
           next_ak_tag[p] = stray_tag[7:0];
           mc_free[p]++;
         end
-        if (core_live && credit_enable[p] && mc_free[p] > 0 && model.credits[p] - model.writes[p] < CREDIT_CEILING) begin
+        if (core_live && credit_enable[p] && mc_free[p] > 0 && model.credits[p] - model.writes[p] < CREDIT_CEILING &&
+            cycle - credit_last[p] > credit_gap[p]) begin
           next_credit[p] = 1'b1;
           mc_free[p]--;
+          credit_last[p] = cycle;
         end
       end
 
@@ -1580,6 +1597,9 @@ module plog_tb;
         bench_fail("+macro_fault names no macro");
         return;
       end
+      // The macro models inject stuck-at faults, which ascending and
+      // descending March elements find alike, so the direction of the
+      // descending elements is not seen at the ports
       $display("NOTE %0d faulty macros, fail bits %h", $countones(expected), expected[65:0]);
       program_regions(1024, 1024, 1024, 1024, 256);
       run_bist(expected);
@@ -1592,8 +1612,7 @@ module plog_tb;
     // R7 and R12. Begin is offered before the logger opens its channels, and
     // the stores and End follow with no gaps. The stores go out in the first
     // cycle they may, 8 cycles after the Begin.
-    task first_cycle_traffic();
-      int id;
+    task first_cycle_traffic(int id);
       int my_epoch;
       int store_gap;
       int tx_gap;
@@ -1603,7 +1622,6 @@ module plog_tb;
       tx_gap = tx_gap_percent;
       store_gap_percent = 0;
       tx_gap_percent = 0;
-      id = pick_id();
       id_claimed[id] = 1'b1;
       line = pool_line(0, 5);
       fork
@@ -1648,8 +1666,9 @@ module plog_tb;
       wait_cycles(20);
       reg_check(ADDR_REGION + 4, 32'h0, 32'hFF, "REGION0_BASEHI after a write during reset");
 
-      // Same lines again (R7), with traffic offered in the first cycles
-      first_cycle_traffic();
+      // Same lines again (R7), with traffic offered in the first cycles, for
+      // ID 1 after a core reset and ID 0 after both
+      first_cycle_traffic(also_apb ? 0 : 1);
       random_traffic(60, 12, 3, 3, 64);
       quiet_checks();
     endtask
@@ -1784,6 +1803,11 @@ module plog_tb;
       requests.push_back(bench_pack::make_request(1'b0, ADDR_REGION + 48, '0, 1'b1, 32'h1E2D_3C4B, 32'hFFFF_FFFF, 1'b0, 1'b1, "REGION3_BASE"));
       requests.push_back(bench_pack::make_request(1'b0, 12'h038, '0, 1'b1, 32'h0, 32'hFFFF_FFFF, 1'b1, 1'b1, "unlisted 0x038"));
       requests.push_back(bench_pack::make_request(1'b0, ADDR_REGION + 32, '0, 1'b1, 32'hA5C3_0F01, 32'hFFFF_FFFF, 1'b0, 1'b1, "REGION2_BASE"));
+      requests.push_back(bench_pack::make_request(1'b1, 12'h0A0, 32'h0000_0001, 1'b0, '0, '0, 1'b1, 1'b1, ""));
+      requests.push_back(bench_pack::make_request(1'b0, ADDR_REGION + 48, '0, 1'b1, 32'h1E2D_3C4B, 32'hFFFF_FFFF, 1'b0, 1'b1, "REGION3_BASE"));
+      requests.push_back(bench_pack::make_request(1'b1, ADDR_REGION + 36, 32'h0000_0077, 1'b0, '0, '0, 1'b0, 1'b1, ""));
+      requests.push_back(bench_pack::make_request(1'b0, 12'hFFC, '0, 1'b1, 32'h0, 32'hFFFF_FFFF, 1'b1, 1'b1, "unlisted 0xFFC"));
+      requests.push_back(bench_pack::make_request(1'b0, ADDR_REGION + 36, '0, 1'b1, 32'h0000_0077, 32'h0000_00FF, 1'b0, 1'b1, "REGION2_BASEHI"));
 
       // Queue them together so that each completion finds the next waiting
       apb_chain = 1'b1;
@@ -1855,6 +1879,58 @@ module plog_tb;
       reg_write(ADDR_ERROR, 32'h1 << bit_index);
       check_error_register();
       $display("NOTE %s: flagged and cleared", what);
+    endtask
+
+    // Writeback done of every ID on every slice while all IDs are free,
+    // each flagged on its own
+    task wb_unexpected_sweep();
+      logic [31:0] data;
+      for (int k = 0; k < SLICES; k++) begin
+        for (int id = 0; id < IDS; id++) begin
+          wb_inject[k].push_back(id);
+          wait_cycles(10);
+          reg_read(ADDR_ERROR, data);
+          if (data[7:0] !== model.error_flags) begin
+            bench_fail($sformatf("writeback done of free ID %0d from slice %0d: ERROR reads %h, expected %h",
+                                 id, k, data[7:0], model.error_flags));
+          end
+          reg_write(ADDR_ERROR, 32'h1 << ERR_WB_UNEXPECTED);
+        end
+      end
+      check_error_register();
+      $display("NOTE writeback done of each free ID from each slice: flagged");
+    endtask
+
+    // Prior value without its store while every way of its set is held by
+    // ended transactions, which keep their ways while their slice gets no
+    // acknowledges. The prior value is dropped, so nothing may wait for a
+    // way, and the acknowledges stay held until every transfer is accepted.
+    task unpaired_on_full_set();
+      int holders[$];
+      int x;
+      line_data_t data_value;
+      logic [63:0] mask;
+      logic [39:0] held_line;
+      for (int k = 0; k < SLICES; k++) begin
+        holders.delete();
+        ack_hold[k] = 1'b1;
+        fill_slice(k, 4, 1, 45, holders);
+        x = pick_id();
+        open_txn(x);
+        held_line = pool_line(k, 64 * 50 + 3);
+        open_line(k, x, held_line);
+        wait_ops(x);
+        data_value = rand_line();
+        mask = rand_mask();
+        cache_value[line_key(k, held_line)] = merge_bytes(cache_value[line_key(k, held_line)], data_value, mask);
+        raw_store(k, x, 1'b1, pool_line(k, 64 * 51 + 45), rand_line(), '0);
+        raw_store(k, x, 1'b0, held_line, data_value, mask);
+        wait_ops(x);
+        expect_error_bit(ERR_PRIOR_UNPAIRED, $sformatf("prior value without its store on a full set of channel %0d", k));
+        ack_hold[k] = 1'b0;
+        end_txn(x);
+        wait_quiet();
+      end
     endtask
 
     task test_errors();
@@ -1977,10 +2053,13 @@ module plog_tb;
       for (int p = 0; p < PORTS; p++) ack_hold[p] = 1'b0;
       expect_error_bit(ERR_ACK_UNEXPECTED, "acknowledge of a tag not outstanding");
 
-      // Second writeback done of a released ID, from each slice in turn
-      for (int id = 0; id < 16; id++) begin
+      // Second writeback done of a released ID, from each slice in turn,
+      // with IDs from the whole range on every slice
+      for (int n = 0; n < 16; n++) begin
         int k;
-        k = id % SLICES;
+        int id;
+        k = n % SLICES;
+        id = 4 * n + k;
         for (int j = 0; j < SLICES; j++) wb_hold[j] = (j != k);
         open_txn(id);
         open_line(k, id, pool_line(k, 400 + id));
@@ -1993,6 +2072,9 @@ module plog_tb;
         while (!model.txn[id].truncated()) tick();
         wait_cycles(20);
       end
+
+      wb_unexpected_sweep();
+      unpaired_on_full_set();
 
       // ERROR bits clear only where a 1 is written
       tx_send(1'b1, 50);
@@ -2087,33 +2169,98 @@ module plog_tb;
       tx_gap_percent = 10;
     endtask
 
+    // Thirty-two ended transactions with four lines in every slice take all
+    // 256 entries of every log buffer. The slices get no acknowledges, so no
+    // entry is freed, and one more store in every slice must then wait. The
+    // held acknowledges then return in a burst while the drains resume.
+    task fill_every_slice();
+      int id;
+      int x;
+      logic [31:0] stalls_before[SLICES];
+      logic [31:0] stalls_after;
+      for (int p = 0; p < SLICES; p++) ack_hold[p] = 1'b1;
+      for (int n = 0; n < 32; n++) begin
+        id = pick_id();
+        open_txn(id);
+        for (int k = 0; k < SLICES; k++) begin
+          for (int l = 0; l < 4; l++) open_line(k, id, pool_line(k, 2048 + 4 * n + l));
+        end
+        end_txn(id);
+      end
+      wait_cycles(50);
+      for (int k = 0; k < SLICES; k++) read_stalls(k, stalls_before[k]);
+      x = pick_id();
+      open_txn(x);
+      for (int k = 0; k < SLICES; k++) waiting_store(k, x, pool_line(k, 2200 + k));
+
+      // STALLS saturates at 0xFFFFFFFF, which no run of this length reaches
+      wait_cycles(300);
+      for (int k = 0; k < SLICES; k++) begin
+        read_stalls(k, stalls_after);
+        if (store_queue[k].size() == 0 && !store_busy[k]) bench_fail($sformatf("full log buffers: the store of slice %0d did not wait", k));
+        if (stalls_after <= stalls_before[k]) bench_fail($sformatf("full log buffers: STALLS%0d did not count", k));
+      end
+      for (int p = 0; p < SLICES; p++) ack_hold[p] = 1'b0;
+      end_txn(x);
+      wait_quiet();
+    endtask
+
+    // The ports first use up the credits they hold. Credits then come back
+    // one at a time and a few cycles apart, so that lines of a group, header
+    // lines too, wait for their credit. Transactions of one to six lines in
+    // every slice give groups of every size.
+    task credit_trickle();
+      int ids[$];
+      int id;
+      int lines;
+      longint start;
+      for (int p = 0; p < SLICES; p++) credit_enable[p] = 1'b0;
+      wait_cycles(4);
+      id = pick_id();
+      open_txn(id);
+      ids.push_back(id);
+      for (int k = 0; k < SLICES; k++) begin
+        lines = int'(model.credits[k] - model.writes[k]) / 2 + 4;
+        for (int l = 0; l < lines; l++) open_line(k, id, pool_line(k, 2400 + l));
+      end
+      end_txn(id);
+      start = cycle;
+      for (int p = 0; p < SLICES; p++) begin
+        while (model.writes[p] < model.credits[p] && cycle - start < 4000) tick();
+      end
+      for (int n = 1; n <= 6; n++) begin
+        id = pick_id();
+        open_txn(id);
+        ids.push_back(id);
+        for (int k = 0; k < SLICES; k++) begin
+          for (int l = 0; l < n; l++) open_line(k, id, pool_line(k, 2500 + 8 * n + l));
+        end
+        end_txn(id);
+      end
+      for (int p = 0; p < SLICES; p++) begin
+        credit_gap[p] = 6;
+        credit_enable[p] = 1'b1;
+      end
+      foreach (ids[n]) begin
+        while (model.txn[ids[n]].state == ID_ENDED) tick();
+      end
+      for (int p = 0; p < SLICES; p++) credit_gap[p] = 0;
+      wait_quiet();
+    endtask
+
     task test_capacity();
       int ids[$];
       int x;
       int held;
       longint start;
-      logic [31:0] stalls_before;
-      logic [31:0] data;
       setup(1024, 1024, 520, 1024, 256);
       clear_core_side();
 
-      // Full set (C4). The waiting transaction's End follows its last
-      // accepted store transfer.
-      full_set(0, 1'b0);
+      // Full set (C4) in every slice. The waiting transaction's End follows
+      // its last accepted store transfer.
+      for (int k = 0; k < SLICES; k++) full_set(k, 1'b0);
 
-      // Full log buffer
-      ack_hold[1] = 1'b1;
-      ids.delete();
-      fill_slice(1, 8, 16, -1, ids);
-      wait_cycles(50);
-      read_stalls(1, stalls_before);
-      x = pick_id();
-      open_txn(x);
-      waiting_store(1, x, pool_line(1, 7));
-      expect_wait(1, x, stalls_before, "full log buffer");
-      ack_hold[1] = 1'b0;
-      end_txn(x);
-      wait_quiet();
+      fill_every_slice();
 
       // Full region, writeback done held back
       for (int k = 0; k < SLICES; k++) wb_hold[k] = 1'b1;
@@ -2144,6 +2291,8 @@ module plog_tb;
       if (model.txn[x].state != ID_ENDED) bench_fail("no credits: the transaction left Ended without its writes");
       credit_enable[3] = 1'b1;
       wait_quiet();
+
+      credit_trickle();
 
       // Every tag outstanding cannot be reached from the ports. A port has
       // 256 tags, and the memory controller may hold at most 255 credits
@@ -2286,6 +2435,82 @@ module plog_tb;
       wait_quiet();
     endtask
 
+    // Transaction P holds a line in way w of one set in each slice, with
+    // ways below w taken first by transaction R, which is then truncated.
+    // The acknowledge of P's commit record is held back, so P stays released
+    // after every slice has reported writeback done. Transaction Q may then
+    // offer a store to P's line, which must wait until P is truncated, while
+    // the set has free ways.
+    task review_held_line(int way);
+      int p;
+      int q;
+      int r;
+      logic [39:0] lines[SLICES];
+      r = -1;
+      if (way > 0) begin
+        r = pick_id();
+        open_txn(r);
+        for (int k = 0; k < SLICES; k++) begin
+          for (int w = 0; w < way; w++) open_line(k, r, pool_line(k, 64 * (13 + w) + 17 + k));
+        end
+      end
+      p = pick_id();
+      open_txn(p);
+      for (int k = 0; k < SLICES; k++) begin
+        lines[k] = pool_line(k, 64 * (13 + way) + 17 + k);
+        open_line(k, p, lines[k]);
+      end
+      ack_hold_record = p;
+      if (r >= 0) end_txn(r);
+      end_txn(p);
+      if (r >= 0) begin
+        while (!model.txn[r].truncated()) tick();
+      end
+      for (int k = 0; k < SLICES; k++) begin
+        while (line_owner.exists(line_key(k, lines[k]))) tick();
+      end
+      q = pick_id();
+      open_txn(q);
+      for (int k = 0; k < SLICES; k++) waiting_store(k, q, lines[k]);
+      wait_cycles(300);
+      if (model.txn[p].truncated()) bench_fail("held line: the holder was truncated with its commit record unacknowledged");
+      for (int k = 0; k < SLICES; k++) begin
+        if (store_queue[k].size() == 0 && !store_busy[k]) begin
+          bench_fail($sformatf("held line: a store to the line of ID %0d in way %0d of slice %0d did not wait", p, way, k));
+        end
+      end
+      ack_hold_record = -1;
+      end_txn(q);
+      wait_quiet();
+    endtask
+
+    // Transaction A ends with 24 lines in every slice while B, which has
+    // opened 24 lines of its own, stores to them back to back. More lines
+    // than the line buffer holds are stored to, so the coalescer fetches and
+    // evicts in every bank while the drain reads A's entries.
+    task review_store_drain();
+      int a;
+      int b;
+      a = pick_id();
+      open_txn(a);
+      b = pick_id();
+      open_txn(b);
+      store_gap_percent = 0;
+      for (int k = 0; k < SLICES; k++) begin
+        for (int l = 0; l < 24; l++) open_line(k, a, pool_line(k, 1100 + l));
+        for (int l = 0; l < 24; l++) open_line(k, b, pool_line(k, 1200 + l));
+      end
+      wait_ops(a);
+      wait_ops(b);
+      for (int k = 0; k < SLICES; k++) begin
+        for (int n = 0; n < 96; n++) push_store(k, b, pool_line(k, 1200 + rand_range(0, 23)), 1'b0, 0);
+      end
+      end_txn(a);
+      end_txn(b);
+      store_gap_percent = 10;
+      wait_quiet();
+    endtask
+
     task review_r13();
       int id;
       id = pick_id();
@@ -2374,6 +2599,14 @@ module plog_tb;
         wb_hold_id[held[n]] = 1'b1;
         end_txn(held[n]);
       end
+
+      // Traffic starts once both are released, so that their commit records
+      // come first in region 4. The logger keeps the commit record of a
+      // transaction without entries until the heads have passed every line
+      // written before its release, while the model lets it go at truncation.
+      for (int n = 0; n < 2; n++) begin
+        while (model.txn[held[n]].state != ID_RELEASED) tick();
+      end
       start_traffic(txns, 8, 1, 1, LINE_POOL);
 
       // An End offered while region 4 is full
@@ -2440,6 +2673,8 @@ module plog_tb;
       review_r3();
       review_r5();
       review_held_begin();
+      for (int way = 0; way < 4; way++) review_held_line(way);
+      review_store_drain();
       review_r13();
       review_header_acks();
       review_same_line();
@@ -2546,10 +2781,13 @@ module plog_tb;
       ak_tag[p] = '0;
       mc_buffers[p] = 64;
       credit_enable[p] = 1'b1;
+      credit_gap[p] = 0;
+      credit_last[p] = 0;
       ack_hold[p] = 1'b0;
       ack_hold_header[p] = 1'b0;
     end
     foreach (wb_hold_id[i]) wb_hold_id[i] = 1'b0;
+    ack_hold_record = -1;
     random = new(seed);
     for (int k = 0; k < SLICES; k++) begin
       pool_base[k] = {4'(k), 20'(rand32()), 16'h0};
