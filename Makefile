@@ -42,7 +42,7 @@ RUN_STAGES  := $(wordlist 1,$(stage_count),$(STAGES))
 
 # Stage scripts that exist so far, and the settings that every stage reads
 stages_of   = $(foreach stage,$(RUN_STAGES),$(if $(wildcard flow/$1/$(stage).tcl),$(stage)))
-settings_of = $(filter-out $(STAGES:%=flow/$1/%.tcl) flow/$1/views.tcl,$(wildcard flow/$1/*))
+settings_of = $(filter-out $(STAGES:%=flow/$1/%.tcl) flow/$1/views.tcl flow/$1/eco.tcl,$(wildcard flow/$1/*))
 last_stage  = $(lastword $(call stages_of,$1))
 
 # The slice's abstract and timing views, which the top reads as a macro
@@ -126,6 +126,11 @@ $(SLICE_VIEWS) &: build/plog_slice/views.sha
 	done
 
 plog_slice-views: $(SLICE_VIEWS)
+
+# A scripted repair of the routed slice, run by hand when its final timing
+# misses; it writes eco.* only when a repair was needed
+plog_slice-eco: build/plog_slice/finish.odb
+	$(call lay_out,plog_slice,eco) > build/plog_slice/eco.log 2>&1 || { tail -20 build/plog_slice/eco.log; exit 1; }
 
 synth floorplan place cts route finish: %: plog_slice-% plog-%
 

@@ -32,8 +32,8 @@ step() {
 
 # Sources against the lock, the design description and the testbench
 for level in plog_slice plog; do
-  step "signoff lock, design, bench, mutants: $level" \
-    signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "build/signoff_${level}_check"
+  step "signoff lock, design, bench, mutants, coverage: $level" \
+    signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage --out "build/signoff_${level}_check"
 done
 
 # Flow at full size, slice first, as far as each level has stage scripts

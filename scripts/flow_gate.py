@@ -13,6 +13,11 @@ from pathlib import Path
 
 CHECK_LINE = re.compile(r"^Warning: There (?:is|are) (\d+) (.+?)\.?$")
 GATE_LINE = re.compile(r"^(\w+) (-?[0-9.eE+-]+)$")
+LAYOUT_COUNTS = {
+    "route_overflow": "gcell edges over capacity after global route",
+    "router_violations": "router violations after detailed route",
+    "antenna_violations": "antenna violations",
+}
 
 
 def pending_keys(path):
@@ -49,6 +54,13 @@ def main():
         sys.exit(f"flow gate: no setup_slack_ps in {gate_file}")
     if figures["setup_slack_ps"] < 0:
         faults.append(("setup_slack", f"worst setup slack {figures['setup_slack_ps']:.1f} ps"))
+
+    # Figures that the stages after placement add
+    if figures.get("hold_slack_ps", 0.0) < 0:
+        faults.append(("hold_slack", f"worst hold slack {figures['hold_slack_ps']:.1f} ps"))
+    for key, text in LAYOUT_COUNTS.items():
+        if figures.get(key, 0) > 0:
+            faults.append((key, f"{figures[key]:.0f} {text}"))
 
     # Constraint checks: unconstrained endpoints, missing delays, unmatched names
     for line in checks_file.read_text().splitlines():

@@ -129,5 +129,30 @@ proc report_stage {stage} {
   set gate [open $build/reports/$stage.gate w]
   puts $gate "setup_slack_ps [sta::worst_slack -max]"
   puts $gate "setup_tns_ps [sta::total_negative_slack -max]"
+
+  # Hold and the tree once it stands, and whatever the stage measured itself
+  if {$stage != "place"} {
+    tee -file $report -append {report_worst_slack -min -digits 1}
+    tee -file $report -append {report_tns -min -digits 1}
+    set slow_scene [expr {"slow" in [lmap scene [sta::scenes] {$scene name}] ? {-scenes slow} : {}}]
+    tee -variable latency "report_clock_latency $slow_scene -digits 1"
+    set file [open $report a]
+    puts $file $latency
+    close $file
+    tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1}
+    puts $gate "hold_slack_ps [sta::worst_slack -min]"
+    puts $gate "hold_tns_ps [sta::total_negative_slack -min]"
+    # The spread runs from the earliest early to the latest late arrival,
+    # derates included, so it reads well above the skew between registers
+    if {[regexp {([0-9.]+)\s+([0-9.]+)\s+latency\s+([0-9.]+)\s+skew} $latency -> early late spread]} {
+      puts $gate "clock_latency_ps $late"
+      puts $gate "clock_spread_ps $spread"
+    }
+  }
+  if {[info exists ::stage_figures]} {
+    dict for {key value} $::stage_figures {
+      puts $gate "$key $value"
+    }
+  }
   close $gate
 }

@@ -47,13 +47,16 @@ set_stage_rules
 # edge, mirrored so that their pins face the centre, and the high halves
 # against the east edge.
 # Macro origins stay on the M4 pitch, so that the M4 pins land on tracks.
+# Abutting banks left six M4 spacing faults between their supply bars, so
+# the banks stand one M4 pitch pair apart.
 set m4_pitch 0.048
-set column_bottom [snap_down [expr {$core_min + ($side - 4 * $data_height) / 2}] $m4_pitch]
+set bank_pitch [expr {$data_height + $data_macro_gap}]
+set column_bottom [snap_down [expr {$core_min + ($side - 4 * $bank_pitch) / 2}] $m4_pitch]
 set west_x $core_min
 set east_x [snap_down [expr {$core_max - $data_width}] $site_width]
 
 for {set bank 0} {$bank < 4} {incr bank} {
-  set y [expr {$column_bottom + $bank * $data_height}]
+  set y [expr {$column_bottom + $bank * $bank_pitch}]
   set low [find_macro [format {g_bank\[%d\][./]u_data_lo[./]} $bank]]
   set high [find_macro [format {g_bank\[%d\][./]u_data_hi[./]} $bank]]
   put_macro $low $west_x $y MY
@@ -71,7 +74,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
 # Header word 1 of bank b lives in file b xor 1, so each header pair is one
 # such couple.
 proc place_file_row {patterns y} {
-  global die_side macro_halo file_macro_channel file_pair_gap site_width
+  global die_side macro_halo file_macro_channel file_pair_gap site_width header_file_shift
   set first [find_macro [lindex $patterns 0]]
   lassign [macro_size $first] width height
   set facing_gap [expr {2 * ($macro_halo + $file_macro_channel)}]
@@ -81,7 +84,14 @@ proc place_file_row {patterns y} {
   foreach pattern $patterns {
     set inst [find_macro $pattern]
     set orientation [expr {$index % 2 == 0 ? "MY" : "R0"}]
-    put_macro $inst $x $y $orientation
+    # The 128x64 files in R0 have their pins where the router cannot reach
+    # them clear of the file's own M4 supply bars (over 500 faults). Moved
+    # 24 nm west, off the site grid, they route clean.
+    set place_x $x
+    if {$orientation == "R0" && [[$inst getMaster] getName] == "fakeregfile_128x64"} {
+      set place_x [expr {$x + $header_file_shift}]
+    }
+    put_macro $inst $place_x $y $orientation
     pin_side_channel $inst [pin_side $orientation] $macro_halo $file_macro_channel
     if {$index % 2 == 0} {
       set x [snap_up [expr {$x + $width + $facing_gap}] $site_width]

@@ -24,6 +24,8 @@ set file_macro_channel     3.24
 set way_files_from_north   10.8
 set header_files_from_south 10.8
 set file_pair_gap          16.2
+set data_macro_gap         0.096
+set header_file_shift      -0.024
 
 # -----------------------------------------------------------------------------
 # Pins
@@ -77,3 +79,47 @@ set scan_balance           0.05
 set place_density          0.70
 set setup_margin           0
 set dont_use_cells         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
+
+# -----------------------------------------------------------------------------
+# Sign-off margins
+# -----------------------------------------------------------------------------
+
+set derate                 0.05
+set macro_derate           0.10
+set hold_margin            12
+set cts_setup_margin       5
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+set clock_buffer           BUFx12f_ASAP7_75t_SL
+set clock_root_buffer      BUFx16f_ASAP7_75t_SL
+set clock_max_skew         20
+set clock_rule             CLOCK_DOUBLE
+
+# -----------------------------------------------------------------------------
+# Global and detailed routing
+# -----------------------------------------------------------------------------
+
+set route_adjustment       {M2 0.25 M3 0.15 M4 0.10 M5 0.10 M6 0.0}
+set route_setup_margin     0
+set route_hold_margin      25
+set route_setup_floor      -10
+set route_end_iteration    64
+set port_buffer            BUFx4_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Finish
+# -----------------------------------------------------------------------------
+
+set filler_cells           {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set empty_layouts          {fake(ram|regfile).*}
+
+# -----------------------------------------------------------------------------
+# Engineering change
+# -----------------------------------------------------------------------------
+
+set eco_hold_trigger       0
+set eco_setup_trigger      0
+set eco_hold_margin        8

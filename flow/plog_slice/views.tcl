@@ -9,10 +9,14 @@ source flow/lib/setup.tcl
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set kit_corner [dict get {slow SS fast FF typical TT} $corner]
 
-# The latest stage that has been written
-foreach stage {finish route cts place} {
-  if {[file exists $build/$stage.odb]} {
-    break
+# The stage that make names, else the latest that has been written
+if {[info exists ::env(STAGE)] && $::env(STAGE) ne ""} {
+  set stage $::env(STAGE)
+} else {
+  foreach stage {eco finish route cts place} {
+    if {[file exists $build/$stage.odb]} {
+      break
+    }
   }
 }
 puts "Views: $level $corner corner from $stage"
@@ -45,11 +49,15 @@ set_wire_values
 # Parasitics
 # -----------------------------------------------------------------------------
 
-if {$stage in {cts route finish}} {
+if {$stage in {cts route finish eco}} {
   set_propagated_clock [all_clocks]
 }
-if {$stage in {route finish}} {
+# The kit has one set of extraction rules, so each corner's SPEF holds the
+# same values, and the timer sees them only once they are read back
+if {$stage in {route finish eco}} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views/${level}_$corner.spef
+  read_spef $views/${level}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
@@ -63,4 +71,5 @@ if {$corner == "slow"} {
   # Layers M1 to M6 are closed over the whole slice, and the top routes over
   # it on M7 and above
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  write_verilog $views/$level.v
 }

@@ -1,0 +1,72 @@
+# -----------------------------------------------------------------------------
+# route.tcl: slice global and detailed routing
+# -----------------------------------------------------------------------------
+
+source flow/lib/setup.tcl
+source flow/lib/route.tcl
+
+load_stage cts
+define_stage_scenes
+read_built_constraints
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The router writes its congestion report only when there is congestion
+close [open $build/reports/congestion.rpt w]
+global_route -congestion_report_file $build/reports/congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# -----------------------------------------------------------------------------
+# Repair on global routes
+# -----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+buffer_bare_inputs $port_buffer
+detailed_placement
+check_placement
+
+close [open $build/reports/congestion.rpt w]
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build/reports/congestion.rpt
+estimate_parasitics -global_routing
+
+# The router starts only on a route without overflow and with setup nearly met
+set overflow [report_entries $build/reports/congestion.rpt]
+add_stage_figure route_overflow $overflow
+if {$overflow > 0} {
+  error "global route overflows on $overflow gcell edges"
+}
+set setup_slack [sta::worst_slack -max]
+if {$setup_slack < $route_setup_floor} {
+  error "setup slack $setup_slack ps on global routes, under $route_setup_floor ps"
+}
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+check_antennas -report_file $build/reports/antenna_global.rpt
+close [open $build/reports/route_drc.rpt w]
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter $route_end_iteration
+add_stage_figure router_violations [report_entries $build/reports/route_drc.rpt]
+add_stage_figure antenna_violations [check_antennas -report_file $build/reports/antenna.rpt]
+
+# -----------------------------------------------------------------------------
+# Save
+# -----------------------------------------------------------------------------
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches
+save_stage route
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing -allow_connection_faults
+report_stage route
