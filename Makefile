@@ -127,6 +127,13 @@ $(SLICE_VIEWS) &: build/plog_slice/views.sha
 
 plog_slice-views: $(SLICE_VIEWS)
 
+# The top's hand-off views, one session for each corner
+plog-views: build/plog/finish.odb
+	for corner in slow typical fast; do \
+	  CORNER=$$corner $(call lay_out,plog,views) > build/plog/views_$$corner.log 2>&1 \
+	    || { tail -20 build/plog/views_$$corner.log; exit 1; }; \
+	done
+
 # A scripted repair of the routed slice, run by hand when its final timing
 # misses; it writes eco.* only when a repair was needed
 plog_slice-eco: build/plog_slice/finish.odb

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# stream_gds.py: merge a routed DEF with the cell layouts
+# stream_gds.py: merge a routed DEF with cell and block layouts
 # -----------------------------------------------------------------------------
-"""Read a routed DEF with its LEFs through KLayout, fill every cell with its
-layout from the cell GDS files and write the top cell's tree as one GDS.
-Exit 1 when a cell has no layout and its name is not allowed to be empty."""
+"""Read a routed DEF with its LEFs through KLayout, fill the standard cells
+from the kit's layouts and each hardened block from its own GDS, and write the
+top cell's tree as one GDS. A block's GDS carries its own copies of the kit
+cells and vias. They replace the cells of the same name instead of adding
+their shapes a second time. Exit 1 when a cell has no layout and its name is
+not allowed to be empty."""
 
 import argparse
 import re
@@ -19,12 +22,13 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech", required=True, help="KLayout technology file (.lyt)")
     parser.add_argument("--lef", action="append", default=[])
-    parser.add_argument("--gds", action="append", default=[])
+    parser.add_argument("--gds", action="append", default=[], help="layouts of the kit's cells")
+    parser.add_argument("--block", action="append", default=[], help="GDS of a hardened block")
     parser.add_argument("--allow-empty", default="", help="regular expression of cells without a layout")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    for path in [args.def_file, args.tech, *args.lef, *args.gds]:
+    for path in [args.def_file, args.tech, *args.lef, *args.gds, *args.block]:
         if not Path(path).is_file():
             sys.exit(f"stream_gds: {path} is missing")
 
@@ -51,6 +55,12 @@ def main():
             placeholders.add(cell.name)
     for gds in args.gds:
         layout.read(gds)
+    block_options = db.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    for gds in args.block:
+        layout.read(gds, block_options)
+    if layout.cell(top.name) is None or len(layout.top_cells()) < 1:
+        sys.exit(f"stream_gds: top cell {top.name} lost in the merge")
 
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
     empty = []

@@ -84,3 +84,52 @@ set scan_balance           0.05
 set place_density          0.60
 set setup_margin           0
 set dont_use_cells         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
+
+# -----------------------------------------------------------------------------
+# Sign-off margins
+# -----------------------------------------------------------------------------
+
+set derate                 0.05
+set macro_derate           0.10
+set hold_margin            5
+set hold_cells             {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set cts_setup_margin       5
+
+# -----------------------------------------------------------------------------
+# Clock trunk
+# -----------------------------------------------------------------------------
+
+set trunk_buffer           BUFx16f_ASAP7_75t_SL
+set trunk_spacing          100.0
+set trunk_depth            4.0
+set trunk_layers           M6-M7
+set clock_rule             CLOCK_DOUBLE
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+set clock_buffer           BUFx12f_ASAP7_75t_SL
+set clock_root_buffer      BUFx16f_ASAP7_75t_SL
+set clock_max_skew         20
+set clock_pad_buffer       BUFx4f_ASAP7_75t_R
+set clock_top_lag          0
+set clock_pad_least        5
+set clock_pad_trims        {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L
+                            BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+
+# -----------------------------------------------------------------------------
+# Global and detailed routing
+# -----------------------------------------------------------------------------
+
+set stub_clearance         0.1
+set route_adjustment       {}
+set route_setup_margin     0
+set route_end_iteration    64
+
+# -----------------------------------------------------------------------------
+# Fill and GDS
+# -----------------------------------------------------------------------------
+
+set filler_cells           {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set empty_layouts          {fake(ram|regfile).*}

@@ -1,0 +1,60 @@
+# -----------------------------------------------------------------------------
+# finish.tcl: top fill, final timing and merged GDS
+# -----------------------------------------------------------------------------
+
+source flow/lib/setup.tcl
+source flow/lib/route.tcl
+source flow/lib/trunk.tcl
+
+load_stage route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_layers
+define_top_scenes
+read_built_constraints
+
+# Shift paths and scan enable, as after the tree
+set_multicycle_path -setup 10 -to [get_pins */SI]
+set_multicycle_path -hold  9  -to [get_pins */SI]
+set_false_path -from [get_ports scan_en] -to [get_clocks apb_clk]
+
+# -----------------------------------------------------------------------------
+# Fill and supplies
+# -----------------------------------------------------------------------------
+
+filler_placement $filler_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+
+# -----------------------------------------------------------------------------
+# Final timing
+# -----------------------------------------------------------------------------
+
+# The database and DEF go out ahead of extraction, which drops the router's
+# patches, so nothing is saved after it
+save_stage finish
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/finish.spef
+read_spef $build/finish.spef
+report_stage finish
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+
+# Each slice comes from its own GDS, beside its views
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+set stream [list $python scripts/stream_gds.py --def $build/finish.def \
+  --tech $platform/KLayout/asap7.lyt --allow-empty $empty_layouts --out $build/finish.gds]
+lappend stream --lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor $threshold_flavors {
+  lappend stream --lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  lappend stream --gds $platform/gds/asap7sc7p5t_28_${flavor}_220121a.gds
+}
+foreach master $macro_masters {
+  lappend stream --lef $platform/lef/$master.lef
+}
+foreach {block folder} [array get block_views] {
+  lappend stream --lef $folder/$block.lef --block [file dirname $folder]/finish.gds
+}
+puts [exec {*}$stream 2>@1]
