@@ -9,7 +9,7 @@ CHECK_STAGE   ?= place
 CHK           := build/chk
 CHECK_LEVELS  := $(or $(LEVEL),plog_slice plog)
 
-.PHONY: check-own check-slvt check-utilization check-chains check-clock check-clock-slice \
+.PHONY: check-own check-slvt check-utilization check-chains check-clock check-clock-slice flat-timing \
         sim-scan sim-scan-slice sim-scan-top sim-x sim-x-gate check-bad
 
 check-own: check-slvt check-utilization check-chains sim-scan sim-x
@@ -152,4 +152,29 @@ check-bad: $(CHECK_CELLS)
 	grep "X RESET FAIL" $(CHK)/bad/x.log
 	grep -q "X RESET: st_ready unknown" $(CHK)/bad/x.log
 	! grep "X RESET: " $(CHK)/bad/x.log | grep -qv "st_ready"
+	! FLAT_MODE=func FLAT_CORNER=slow FLAT_TOP_NETLIST=tests/cases/flat_missing/plog.v \
+	  FLAT_SLICE_NETLIST=tests/cases/flat_missing/plog_slice.v FLAT_REPORT=$(CHK)/bad/flat.rpt \
+	  $(call check_openroad,scripts/flat_timing.tcl,$(CHK)/bad/flat.log)
+	grep -q "flat timing: cannot read tests/cases/flat_missing/plog.v" $(CHK)/bad/flat.log
 	@echo "check-bad: every check failed on its bad input"
+
+# -----------------------------------------------------------------------------
+# Flat timing across the slice boundary
+# -----------------------------------------------------------------------------
+
+# Both levels' routed netlists, each slice's parasitics read at its instance,
+# in every mode at the slow and fast corners
+FLAT_MODES   := func mbist shift
+FLAT_CORNERS := slow fast
+
+flat-timing:
+	mkdir -p $(CHK)/flat
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	  FLAT_TOP_NETLIST=build/plog/finish.v FLAT_SLICE_NETLIST=build/plog_slice/finish.v \
+	  FLAT_TOP_SPEF=build/plog/finish.spef FLAT_SLICE_SPEF=build/plog_slice/views/plog_slice_$$corner.spef \
+	  FLAT_REPORT=$(CHK)/flat/$${mode}_$$corner.rpt \
+	    $(call check_openroad,scripts/flat_timing.tcl,$(CHK)/flat/$${mode}_$$corner.log) \
+	    || { tail -5 $(CHK)/flat/$${mode}_$$corner.log; exit 1; }; \
+	  tail -3 $(CHK)/flat/$${mode}_$$corner.rpt; \
+	done; done

@@ -25,7 +25,12 @@ foreach lef $block_lefs {
 }
 read_def $def_file
 
-# Outside the GUI only one display option can be given: the layers are hidden
-# so that cells and macros show through the supply straps
+# Outside the GUI only one display option can be given. A placed layout is
+# drawn with the layers hidden, so that cells and macros show through the
+# supply straps, and a routed one (LAYOUT_WIRES=1) with its wires.
 set width [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 600}]
-save_image -width $width -display_option {Layers/* false} $png_file
+if {[info exists ::env(LAYOUT_WIRES)] && $::env(LAYOUT_WIRES)} {
+  save_image -width $width $png_file
+} else {
+  save_image -width $width -display_option {Layers/* false} $png_file
+}
