@@ -46,6 +46,11 @@ repair_timing -setup -setup_margin $setup_margin
 # Legalize and save
 # -----------------------------------------------------------------------------
 
+# Legalization can leave a long strip net on a small driver, so repair runs
+# once more on the legal placement
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement
