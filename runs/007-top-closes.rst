@@ -68,3 +68,9 @@ The figures come from ``make plog-place`` with four threads, and the port
 slacks from the placed database with placement parasitics and the layout
 constraints. Hold is not judged before the clock tree. The floorplan and scan
 check passes (21 of 21).
+
+A later build of commit 2011e91, on the slice's new floorplan, placed the
+top at -354.2 ps. Legalization had left a 300 um net from the transaction
+channel to the tracker on an INVx2 (314 ps on one stage). Commit bb34893
+repairs once more on the legal placement, and the same build then reaches
++20.9 ps with TNS 0.
