@@ -38,3 +38,22 @@ top, each with the test that it calls for:
 - 90: the descending March elements, which no fault of the models exposes.
 - 93, 96, 106: groups of one to four entries and stores colliding with the
   drain on every slice.
+
+Commit 5f40ef3 runs the error, capacity and review cases on every slice:
+every ID's duplicate writeback done on every cache slice, an unpaired prior
+value on every channel, all four log buffers filled, credits returned one at
+a time, a line held in each way while another ID waits, and longer
+back-to-back APB chains. The top then catches 27 of 30 in the whole draw
+(bar 26) and 17 of 20 in control logic (bar 14), in about 37 minutes at two
+jobs. The survivors left are taken to be out of reach at the ports, for the
+reasons listed here, and none was proved so.
+
+- 3: it delays a head record's retirement while a later record is in
+  flight, which changes timing and not content.
+- 7: it differs only if the APB address changes in mid-access, which APB
+  forbids.
+- 8: the offered ID's reset value is overwritten before any decision.
+- 90: the macro models inject stuck-at faults only, which March elements
+  find in either direction.
+- 96, 106: the drain already refuses a bank that the coalescer is using, so
+  only timing changes.
