@@ -5,13 +5,13 @@
 SHELL   := bash
 THREADS ?= 4
 LEVELS  := plog_slice plog
-STAGES  := floorplan place cts route finish
+STAGES  := floorplan place cts route finish eco
 
 include tools/flow.mk
 include scripts/checks.mk
 -include model/model.mk
 
-.PHONY: all synth floorplan place cts route finish sim lint model equiv \
+.PHONY: all synth floorplan place cts route finish eco sim lint model equiv \
         check early ci ci-flow signoff versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -34,19 +34,20 @@ sdc_plog       := constraints/plog_layout.sdc constraints/plog_interfaces.sdc
 
 flow_lib := $(wildcard flow/lib/*.tcl)
 
-# LAST_STAGE ends the flow early, as continuous integration does after
-# placement. The routed stages and the whole sign-off run outside it.
-LAST_STAGE ?= finish
+# LAST_STAGE ends the flow early, at any stage. Continuous integration and
+# the whole sign-off take every stage that a level has a script for (the
+# slice ends with its repair stage eco, the top with finish).
+LAST_STAGE ?= $(lastword $(STAGES))
 stage_count := $(words $(shell echo '$(STAGES)' | sed -E 's/(.*\b$(LAST_STAGE)\b).*/\1/'))
 RUN_STAGES  := $(wordlist 1,$(stage_count),$(STAGES))
 
 # Stage scripts that exist so far, and the settings that every stage reads
 stages_of   = $(foreach stage,$(RUN_STAGES),$(if $(wildcard flow/$1/$(stage).tcl),$(stage)))
-settings_of = $(filter-out $(STAGES:%=flow/$1/%.tcl) flow/$1/views.tcl flow/$1/eco.tcl,$(wildcard flow/$1/*))
+settings_of = $(filter-out $(STAGES:%=flow/$1/%.tcl) flow/$1/views.tcl,$(wildcard flow/$1/*))
 last_stage  = $(lastword $(call stages_of,$1))
 
 # The slice's abstract and timing views, which the top reads as a macro
-SLICE_VIEWS := build/plog_slice/views/plog_slice.lef \
+SLICE_VIEWS := build/plog_slice/views/plog_slice.lef build/plog_slice/views/plog_slice.gds \
                $(foreach corner,slow typical fast,build/plog_slice/views/plog_slice_$(corner).lib)
 SLICE_LIB   := $(wildcard build/plog_slice/views/plog_slice_slow.lib)
 
@@ -111,6 +112,7 @@ previous_place     := floorplan.odb
 previous_cts       := place.odb
 previous_route     := cts.odb
 previous_finish    := route.odb
+previous_eco       := finish.odb
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage),$(previous_$(stage)),$(if $(filter plog,$(level)),$(SLICE_VIEWS))))))
 
@@ -134,12 +136,8 @@ plog-views: build/plog/finish.odb
 	    || { tail -20 build/plog/views_$$corner.log; exit 1; }; \
 	done
 
-# A scripted repair of the routed slice, run by hand when its final timing
-# misses; it writes eco.* only when a repair was needed
-plog_slice-eco: build/plog_slice/finish.odb
-	$(call lay_out,plog_slice,eco) > build/plog_slice/eco.log 2>&1 || { tail -20 build/plog_slice/eco.log; exit 1; }
-
 synth floorplan place cts route finish: %: plog_slice-% plog-%
+eco: plog_slice-eco
 
 # -----------------------------------------------------------------------------
 # Simulation and lint
@@ -206,7 +204,7 @@ check: | build
 	done
 
 # Constraints of each level against its placed layout, else its netlist
-early_input = $(if $(call last_stage,$1),build/$1/$(call last_stage,$1).def,build/$1/synth/synth.v)
+early_input = $(if $(wildcard flow/$1/place.tcl),build/$1/place.def,build/$1/synth/synth.v)
 
 early-%: FORCE
 	signoff run signoff/$*.toml --early $(call early_input,$*)
@@ -229,10 +227,10 @@ print-stages:
 # The whole sign-off from a clean build, slice first, outside CI
 signoff:
 	rm -rf build/plog_slice build/plog
-	$(MAKE) plog_slice-finish plog_slice-views
-	signoff run signoff/plog_slice.toml
-	$(MAKE) plog-finish
-	signoff run signoff/plog.toml
+	$(MAKE) plog_slice-$(call last_stage,plog_slice) plog_slice-views
+	signoff run signoff/plog_slice.toml --record
+	$(MAKE) plog-$(call last_stage,plog)
+	signoff run signoff/plog.toml --record
 
 versions:
 	@$(TOOL_VERSIONS)

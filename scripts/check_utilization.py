@@ -12,7 +12,7 @@ from layout_files import platform_masters, read_def
 # The slice's core is sized for this share of cells and macros
 START_UTILIZATION = {"plog_slice": 0.62}
 START_TOLERANCE = 0.01
-STAGES = ["floorplan", "place", "cts", "route", "finish"]
+STAGES = ["floorplan", "place", "cts", "route", "finish", "eco"]
 
 
 def main():

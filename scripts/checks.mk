@@ -5,7 +5,8 @@
 include tools/checks.mk
 
 CHECK_THREADS := 2
-CHECK_STAGE   ?= place
+# The stage under check: each level's last stage unless CHECK_STAGE names one
+check_stage   = $(or $(CHECK_STAGE),$(call last_stage,$1))
 CHK           := build/chk
 CHECK_LEVELS  := $(or $(LEVEL),plog_slice plog)
 
@@ -14,9 +15,9 @@ CHECK_LEVELS  := $(or $(LEVEL),plog_slice plog)
 
 check-own: check-slvt check-utilization check-chains sim-scan sim-x
 
-# Inputs of the stage under check, the placed files now and the routed ones later
-check_def     = build/$1/$(CHECK_STAGE).def
-check_netlist = build/$1/$(CHECK_STAGE).v
+# Inputs of the stage under check
+check_def     = build/$1/$(call check_stage,$1).def
+check_netlist = build/$1/$(call check_stage,$1).v
 SLICE_LEF     := build/plog_slice/views/plog_slice.lef
 
 # Kit cell models of every flavour, and the project's macro models
@@ -32,17 +33,13 @@ $(CHECK_CELLS): scripts/kit_cells.py
 # -----------------------------------------------------------------------------
 
 check-slvt:
-	for level in $(CHECK_LEVELS); do \
-	  echo "== SLVT share: $$level, $(call check_netlist,$$level)"; \
-	  python3 scripts/check_slvt.py $(call check_netlist,$$level) || exit 1; \
-	done
+	$(foreach level,$(CHECK_LEVELS),echo "== SLVT share: $(level), $(call check_netlist,$(level))" && \
+	  python3 scripts/check_slvt.py $(call check_netlist,$(level)) && ) true
 
 check-utilization:
-	for level in $(CHECK_LEVELS); do \
-	  echo "== utilization: $$level, $(call check_def,$$level)"; \
-	  python3 scripts/check_utilization.py $(call check_def,$$level) --level $$level --stage $(CHECK_STAGE) \
-	    $$([ $$level = plog ] && echo --lef $(SLICE_LEF)) || exit 1; \
-	done
+	$(foreach level,$(CHECK_LEVELS),echo "== utilization: $(level), $(call check_def,$(level))" && \
+	  python3 scripts/check_utilization.py $(call check_def,$(level)) --level $(level) \
+	    --stage $(call check_stage,$(level)) $(if $(filter plog,$(level)),--lef $(SLICE_LEF)) && ) true
 
 # -----------------------------------------------------------------------------
 # Scan chains
@@ -102,8 +99,8 @@ sim-x-gate: $(CHECK_CELLS)
 # -----------------------------------------------------------------------------
 
 # Flat, with each level's extracted parasitics and the slice's at every copy
-CLOCK_TOP_SPEF   ?= build/plog/$(CHECK_STAGE).spef
-CLOCK_SLICE_SPEF ?= build/plog_slice/$(CHECK_STAGE).spef
+CLOCK_TOP_SPEF   ?= build/plog/$(call check_stage,plog).spef
+CLOCK_SLICE_SPEF ?= build/plog_slice/$(call check_stage,plog_slice).spef
 
 check-clock:
 	mkdir -p $(CHK)/plog
@@ -171,8 +168,8 @@ flat-timing:
 	mkdir -p $(CHK)/flat
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	  FLAT_TOP_NETLIST=build/plog/finish.v FLAT_SLICE_NETLIST=build/plog_slice/finish.v \
-	  FLAT_TOP_SPEF=build/plog/finish.spef FLAT_SLICE_SPEF=build/plog_slice/views/plog_slice_$$corner.spef \
+	  FLAT_TOP_NETLIST=$(call check_netlist,plog) FLAT_SLICE_NETLIST=$(call check_netlist,plog_slice) \
+	  FLAT_TOP_SPEF=build/plog/$(call check_stage,plog).spef FLAT_SLICE_SPEF=build/plog_slice/views/plog_slice_$$corner.spef \
 	  FLAT_REPORT=$(CHK)/flat/$${mode}_$$corner.rpt \
 	    $(call check_openroad,scripts/flat_timing.tcl,$(CHK)/flat/$${mode}_$$corner.log) \
 	    || { tail -5 $(CHK)/flat/$${mode}_$$corner.log; exit 1; }; \

@@ -11,8 +11,8 @@ build = "build"
 
 [files]
 synth = "$build/plog_slice/synth/synth.v"
-def   = "$build/plog_slice/finish.def"
-gds   = "$build/plog_slice/finish.gds"
+def   = "$build/plog_slice/eco.def"
+gds   = "$build/plog_slice/eco.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

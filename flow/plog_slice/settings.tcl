@@ -120,6 +120,6 @@ set empty_layouts          {fake(ram|regfile).*}
 # Engineering change
 # -----------------------------------------------------------------------------
 
-set eco_hold_trigger       0
 set eco_setup_trigger      0
-set eco_hold_margin        8
+set eco_hold_margin        5
+set eco_port_hold_allowance 10

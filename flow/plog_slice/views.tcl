@@ -72,4 +72,6 @@ if {$corner == "slow"} {
   # it on M7 and above
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   write_verilog $views/$level.v
+  # The stage's layout joins the hand-off views, and the top merges it
+  file copy -force $build/$stage.gds $views/$level.gds
 }
