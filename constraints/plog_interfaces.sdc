@@ -13,18 +13,32 @@ set_load 4 [all_outputs]
 # Core clock interfaces
 # -----------------------------------------------------------------------------
 
-# Budgets count from the mean clock arrival at the registers
+# Budgets count from the mean clock arrival at the registers. Sign-off times
+# one corner in each session, where one register serves as the reference for
+# both the late and the early delays. A layout session holds the slow and the
+# fast corner together; it may name, in port_reference(CLOCK,late) and
+# port_reference(CLOCK,early), the register nearest each corner's own mean,
+# so that setup counts from the slow one and hold from the fast one.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
+
+proc port_reference {clock kind} {
+  if {[info exists ::port_reference($clock,$kind)]} {
+    return [list -clock $clock -reference_pin [get_pins $::port_reference($clock,$kind)]]
+  }
+  return [at_mean_arrival $clock]
+}
+
+set core_late  [port_reference clk late]
+set core_early [port_reference clk early]
 
 proc input_budget {ps ports} {
-  set_input_delay {*}$::core -max $ps $ports
-  set_input_delay {*}$::core -min 0 $ports
+  set_input_delay {*}$::core_late -max $ps $ports
+  set_input_delay {*}$::core_early -min 0 $ports
 }
 
 proc output_budget {ps ports} {
-  set_output_delay {*}$::core -max $ps $ports
-  set_output_delay {*}$::core -min 0 $ports
+  set_output_delay {*}$::core_late -max $ps $ports
+  set_output_delay {*}$::core_early -min 0 $ports
 }
 
 # North: store channels
@@ -43,7 +57,10 @@ input_budget  400 [get_ports {lg*_credit ak*_valid ak*_tag*}]
 input_budget  370 [get_ports {tx_valid tx_end tx_id*}]
 output_budget 370 [get_ports tx_ready]
 
-# West: scan ports outside shift mode, where the tester leaves them idle
+# West: scan ports outside shift mode, where the tester leaves them idle.
+# The layout gates the data ports with test_mode at the port, so with
+# test_mode at 0 these budgets bound no path; scan_en is held by case
+# analysis in the functional and BIST modes.
 input_budget  100 [get_ports {scan_in* scan_en}]
 output_budget 100 [get_ports scan_out*]
 
@@ -51,14 +68,15 @@ output_budget 100 [get_ports scan_out*]
 # APB clock interface
 # -----------------------------------------------------------------------------
 
-set apb [at_mean_arrival apb_clk]
+set apb_late  [port_reference apb_clk late]
+set apb_early [port_reference apb_clk early]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
-set_input_delay  {*}$apb -max 4000 $apb_inputs
-set_input_delay  {*}$apb -min 0    $apb_inputs
-set_output_delay {*}$apb -max 4000 $apb_outputs
-set_output_delay {*}$apb -min 0    $apb_outputs
+set_input_delay  {*}$apb_late  -max 4000 $apb_inputs
+set_input_delay  {*}$apb_early -min 0    $apb_inputs
+set_output_delay {*}$apb_late  -max 4000 $apb_outputs
+set_output_delay {*}$apb_early -min 0    $apb_outputs
 
 # -----------------------------------------------------------------------------
 # Crossings and asynchronous inputs

@@ -31,12 +31,3 @@ source constraints/plog_interfaces.sdc
 # path, and keeps its hold check.
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold  9  -from [get_ports scan_en]
-
-# Scan chains of the east slices run across the whole block to the west
-# edge, and they carry data only in shift mode, where the shift mode's
-# constraints time them at 10 ns. Layout gives them ten core cycles, so that
-# timing repair does not take them for the block's critical paths.
-set_multicycle_path -setup 10 -to   [get_ports scan_out*]
-set_multicycle_path -hold  9  -to   [get_ports scan_out*]
-set_multicycle_path -setup 10 -from [get_ports scan_in*]
-set_multicycle_path -hold  9  -from [get_ports scan_in*]

@@ -50,15 +50,16 @@ model = ["models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "plog_slice"
 lef  = "$build/plog_slice/views/plog_slice.lef"
-gds  = "$build/plog_slice/finish.gds"
+gds  = "$build/plog_slice/views/plog_slice.gds"
 lib  = { slow = "$build/plog_slice/views/plog_slice_slow.lib", typical = "$build/plog_slice/views/plog_slice_typical.lib", fast = "$build/plog_slice/views/plog_slice_fast.lib" }
 
 # -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------
 
-# Scan ports outside shift mode, where the tester leaves them idle. A small
-# budget keeps their paths timed in these modes too.
+# Scan ports outside shift mode, where the tester leaves them idle. The
+# layout gates the data ports with test_mode at the port, so these budgets
+# bound no path while test_mode is 0.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func", "mbist"]

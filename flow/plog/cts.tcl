@@ -7,6 +7,7 @@ source flow/lib/floorplan.tcl
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
 source flow/lib/trunk.tcl
+source flow/plog/constraints.tcl
 
 load_stage place
 
@@ -93,18 +94,9 @@ detailed_placement
 # -----------------------------------------------------------------------------
 
 define_top_scenes
-read_built_constraints
-
-# Shift paths, as at placement
-set_multicycle_path -setup 10 -to [get_pins */SI]
-set_multicycle_path -hold  9  -to [get_pins */SI]
-
-# scan_en switches only in shift mode, where test_mode clocks the APB
-# registers from clk, so its paths into them never cross to apb_clk. The
-# crossing bound would otherwise count the tree's latency at the launch end
-# alone and ask for 350 ps that no path can give.
-set_false_path -from [get_ports scan_en] -to [get_clocks apb_clk]
+read_top_constraints 0
 estimate_parasitics -placement
+read_top_constraints
 report_clock_latency -include_internal_latency -digits 1
 
 repair_design

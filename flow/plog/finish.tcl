@@ -5,16 +5,12 @@
 source flow/lib/setup.tcl
 source flow/lib/route.tcl
 source flow/lib/trunk.tcl
+source flow/plog/constraints.tcl
 
 load_stage route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_layers
 define_top_scenes
-read_built_constraints
-
-# Shift paths and scan enable, as after the tree
-set_multicycle_path -setup 10 -to [get_pins */SI]
-set_multicycle_path -hold  9  -to [get_pins */SI]
-set_false_path -from [get_ports scan_en] -to [get_clocks apb_clk]
+read_top_constraints 0
 
 # -----------------------------------------------------------------------------
 # Fill and supplies
@@ -36,6 +32,7 @@ save_stage finish
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/finish.spef
 read_spef $build/finish.spef
+read_top_constraints
 report_stage finish
 
 # -----------------------------------------------------------------------------
@@ -55,6 +52,6 @@ foreach master $macro_masters {
   lappend stream --lef $platform/lef/$master.lef
 }
 foreach {block folder} [array get block_views] {
-  lappend stream --lef $folder/$block.lef --block [file dirname $folder]/finish.gds
+  lappend stream --lef $folder/$block.lef --block $folder/$block.gds
 }
 puts [exec {*}$stream 2>@1]

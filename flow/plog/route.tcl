@@ -5,16 +5,12 @@
 source flow/lib/setup.tcl
 source flow/lib/route.tcl
 source flow/lib/trunk.tcl
+source flow/plog/constraints.tcl
 
 load_stage cts
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_layers
 define_top_scenes
-read_built_constraints
-
-# Shift paths and scan enable, as after the tree
-set_multicycle_path -setup 10 -to [get_pins */SI]
-set_multicycle_path -hold  9  -to [get_pins */SI]
-set_false_path -from [get_ports scan_en] -to [get_clocks apb_clk]
+read_top_constraints 0
 
 # -----------------------------------------------------------------------------
 # Supply stubs over the slice pins
@@ -91,6 +87,7 @@ foreach {layer adjustment} $route_adjustment {
 
 global_route -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
+read_top_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

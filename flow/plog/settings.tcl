@@ -74,6 +74,8 @@ set tap_distance           25
 # Scan
 # -----------------------------------------------------------------------------
 
+set scan_gate_cell         AND2x2_ASAP7_75t_R
+set all_chains             72
 set scan_chains            8
 set scan_balance           0.05
 
@@ -112,11 +114,14 @@ set clock_rule             CLOCK_DOUBLE
 set clock_buffer           BUFx12f_ASAP7_75t_SL
 set clock_root_buffer      BUFx16f_ASAP7_75t_SL
 set clock_max_skew         20
-set clock_pad_buffer       BUFx4f_ASAP7_75t_R
+# The pad buffers are of the slices' tree's flavour, so that the balance
+# found at the slow corner holds at the fast one (RVT pads left the top's
+# registers 25 ps ahead of the slices' at FF)
+set clock_pad_buffer       BUFx4f_ASAP7_75t_SL
 set clock_top_lag          0
 set clock_pad_least        5
-set clock_pad_trims        {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L
-                            BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_pad_trims        {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
+                            BUFx6f_ASAP7_75t_SL}
 
 # -----------------------------------------------------------------------------
 # Global and detailed routing
