@@ -27,3 +27,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_pins u_bist.u_march.busy*/QN]
 
 source constraints/plog_interfaces.sdc
+
+# Scan data inputs. scan_in reaches only the SI pins of the scan flops of
+# both levels, which scan_en at 0 leaves unselected. The equivalence proofs
+# of the slice and of the top, each with scan_en held at 0 against RTL that
+# has no scan, show that no register and no output depends on scan_in in
+# this mode, so its setup paths are false. Hold stays timed. The chains of
+# slices 2 and 3 cross about 900 um to the west edge, which no core cycle
+# covers.
+set_false_path -setup -from [get_ports scan_in*]

@@ -58,9 +58,9 @@ input_budget  370 [get_ports {tx_valid tx_end tx_id*}]
 output_budget 370 [get_ports tx_ready]
 
 # West: scan ports outside shift mode, where the tester leaves them idle.
-# The layout gates the data ports with test_mode at the port, so with
-# test_mode at 0 these budgets bound no path; scan_en is held by case
-# analysis in the functional and BIST modes.
+# The layout gates each scan output with test_mode at the port, so with
+# test_mode at 0 its budget bounds no path; scan_en is held by case analysis
+# in the functional and BIST modes, and scan_in keeps only its hold.
 input_budget  100 [get_ports {scan_in* scan_en}]
 output_budget 100 [get_ports scan_out*]
 
@@ -70,13 +70,22 @@ output_budget 100 [get_ports scan_out*]
 
 set apb_late  [port_reference apb_clk late]
 set apb_early [port_reference apb_clk early]
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_pwdata*
+                            apb_paddr[2] apb_paddr[3] apb_paddr[4] apb_paddr[5] apb_paddr[6]
+                            apb_paddr[7] apb_paddr[8] apb_paddr[9] apb_paddr[10] apb_paddr[11]}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 set_input_delay  {*}$apb_late  -max 4000 $apb_inputs
 set_input_delay  {*}$apb_early -min 0    $apb_inputs
 set_output_delay {*}$apb_late  -max 4000 $apb_outputs
 set_output_delay {*}$apb_early -min 0    $apb_outputs
+
+# The byte offset of the word-aligned registers, apb_paddr[1:0], drives
+# nothing. Counted from a register's clock pin, an input that drives nothing
+# is taken by the timer for an unconstrained endpoint, so these two count
+# from the clock's edge.
+set_input_delay  -clock apb_clk -max 4000 [get_ports {apb_paddr[0] apb_paddr[1]}]
+set_input_delay  -clock apb_clk -min 0    [get_ports {apb_paddr[0] apb_paddr[1]}]
 
 # -----------------------------------------------------------------------------
 # Crossings and asynchronous inputs

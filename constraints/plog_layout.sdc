@@ -31,3 +31,10 @@ source constraints/plog_interfaces.sdc
 # path, and keeps its hold check.
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold  9  -from [get_ports scan_en]
+
+# The scan data inputs of the east slices' chains cross the whole block to
+# the west edge. The functional and BIST modes leave their setup untimed
+# (scan_en at 0 leaves every SI pin unselected) and shift mode times them
+# at 10 ns, so layout gives them ten core cycles and keeps their hold.
+set_multicycle_path -setup 10 -from [get_ports scan_in*]
+set_multicycle_path -hold  9  -from [get_ports scan_in*]

@@ -14,6 +14,9 @@ PASS_THROUGH = re.compile(r"^(BUF|HB[1-4]|INV|CKINV)")
 INVERTER = re.compile(r"^(CK)?INV")
 SYNC_FIRST_STAGE = re.compile(r"sync[^.]*\.stage1")
 BLOCK_SCAN_IN = re.compile(r"^scan_in\[(\d+)\]$")
+# The top's scan outputs pass an AND gate with test_mode at the port, which
+# test mode holds open
+OUTPUT_GATE = re.compile(r"^scan_gate_out_\d+$")
 
 
 class ChainError(Exception):
@@ -38,9 +41,9 @@ def block_pin_net(pins, name):
 
 
 def next_stage(design, instance_pins, net, end_port, blocks=None):
-    """What a chain net reaches through buffers and inverters: a scan flop's
-    SI pin, a hardened block's scan input or the chain's scan output, with
-    the inverters passed."""
+    """What a chain net reaches through buffers, inverters and the scan
+    output gates: a scan flop's SI pin, a hardened block's scan input or the
+    chain's scan output, with the inverters passed."""
     targets = []
     pending = [(net, 0)]
     visited = set()
@@ -60,7 +63,7 @@ def next_stage(design, instance_pins, net, end_port, blocks=None):
                 targets.append((instance, inversions))
             elif blocks and master in blocks and block_input:
                 targets.append(((instance, int(block_input.group(1))), inversions))
-            elif PASS_THROUGH.match(master) and pin == "A":
+            elif (PASS_THROUGH.match(master) or OUTPUT_GATE.match(plain(instance))) and pin == "A":
                 output = instance_pins[instance].get("Y")
                 if output is not None:
                     pending.append((output, inversions + bool(INVERTER.match(master))))

@@ -58,8 +58,8 @@ lib  = { slow = "$build/plog_slice/views/plog_slice_slow.lib", typical = "$build
 # -----------------------------------------------------------------------------
 
 # Scan ports outside shift mode, where the tester leaves them idle. The
-# layout gates the data ports with test_mode at the port, so these budgets
-# bound no path while test_mode is 0.
+# layout gates each scan output with test_mode at the port, so its budget
+# bounds no path while test_mode is 0; scan_in keeps its hold.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func", "mbist"]

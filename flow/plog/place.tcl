@@ -15,58 +15,50 @@ global_placement -density $place_density
 stitch_scan_chains $scan_chains
 
 # -----------------------------------------------------------------------------
-# Scan data ports held outside test mode
+# Scan outputs held outside test mode
 # -----------------------------------------------------------------------------
 
 # The chains of the east slices cross the whole block to the west edge, about
-# 900 um, which no core cycle covers. Outside test mode the scan data ports
-# carry nothing, so each is gated by test_mode at the port: an input reaches
-# its chain only in test mode, and an output is held at 0 outside it. The
-# functional and BIST modes then hold these paths constant, and the shift
-# mode times them at 10 ns.
-proc gate_scan_ports {gate_master test_port} {
+# 900 um, which no core cycle covers. Outside test mode a scan output
+# carries nothing, so each is gated by test_mode at its port and held at 0
+# there. The functional and BIST modes then hold these paths constant, and
+# the shift mode times them at 10 ns. The port keeps its net; the chain's
+# last register and any other loads of its output move to the gate's input.
+proc gate_scan_outputs {gate_master test_port} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $gate_master]
   set test_net [port_net $block $test_port]
   set gates {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {![regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> kind index]} {
+    if {![regexp {^scan_out\[([0-9]+)\]$} $name -> index]} {
       continue
     }
     set outer [$bterm getNet]
     if {$outer == "NULL"} {
-      error "scan port $name has no net"
+      error "scan output $name has no net"
     }
-    # The port keeps its net, and the cells on it move to the gate's other
-    # side: an input's loads, or an output's driver and its other loads
-    set inst [odb::dbInst_create $block $master scan_gate_${kind}_$index]
-    set inner [odb::dbNet_create $block scan_gate_${kind}_${index}_net]
+    set inst [odb::dbInst_create $block $master scan_gate_out_$index]
+    set inner [odb::dbNet_create $block scan_gate_out_${index}_net]
     foreach iterm [$outer getITerms] {
       $iterm connect $inner
     }
-    if {$kind eq "in"} {
-      [$inst findITerm A] connect $outer
-      [$inst findITerm Y] connect $inner
-    } else {
-      [$inst findITerm A] connect $inner
-      [$inst findITerm Y] connect $outer
-    }
+    [$inst findITerm A] connect $inner
     [$inst findITerm B] connect $test_net
-    set box [lindex [$bterm getBPins] 0]
-    set box [$box getBBox]
+    [$inst findITerm Y] connect $outer
+    set box [[lindex [$bterm getBPins] 0] getBBox]
     $inst setLocation [$box xMin] [$box yMin]
     $inst setPlacementStatus PLACED
     lappend gates [$inst getName]
   }
-  if {[llength $gates] != 2 * $::all_chains} {
-    error "gated [llength $gates] scan ports, expected [expr {2 * $::all_chains}]"
+  if {[llength $gates] != $::all_chains} {
+    error "gated [llength $gates] scan outputs, expected $::all_chains"
   }
   set_dont_touch $gates
-  puts "Scan: [llength $gates] scan data ports gated by $test_port"
+  puts "Scan: [llength $gates] scan outputs gated by $test_port"
 }
 
-gate_scan_ports $scan_gate_cell test_mode
+gate_scan_outputs $scan_gate_cell test_mode
 
 # Shift paths
 # Scan data moves only in shift mode, where clk runs at 10 ns and the shift
