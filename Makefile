@@ -12,7 +12,7 @@ include scripts/checks.mk
 -include model/model.mk
 
 .PHONY: all synth floorplan place cts route finish eco sim lint model equiv \
-        check early ci ci-flow signoff versions clean FORCE
+        check early ci ci-flow signoff handoff versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -128,6 +128,9 @@ $(SLICE_VIEWS) &: build/plog_slice/views.sha
 	done
 
 plog_slice-views: $(SLICE_VIEWS)
+
+# The hand-off views of both levels
+handoff: plog_slice-views plog-views
 
 # The top's hand-off views, one session for each corner
 plog-views: build/plog/finish.odb

@@ -131,38 +131,51 @@ test, and ``scan_en`` is 1 to shift and 0 to capture.
 In ``test_mode`` the ``apb_clk`` domain is clocked from ``clk``, the reset
 synchronizers are bypassed and each macro's read data comes from a bypass
 register. Every chain then lies in the ``clk`` domain. A slice chain holds
-1,397 or 1,398 flops and a top chain 1,252 or 1,253, so a shift takes 1,398
-cycles. The chain lengths of both levels, with the ratio of a top chain to a
-slice chain (0.90), are handed back with the views.
+1,516 or 1,517 flops and a top chain 1,204 or 1,205, so a shift takes 1,517
+cycles; a top chain is 0.79 of a slice chain. These lengths are traced from
+the routed layouts by ``make check-chains``.
+
+Each ``scan_out`` passes an AND gate with ``test_mode`` at its port, so
+outside test mode every scan output is held at 0. The chains of the east
+slices run about 900 um to the west edge, which no core cycle covers: in the
+functional and BIST modes ``scan_in`` keeps only its hold check, since
+``scan_en`` at 0 leaves every scan input pin unselected, and both kinds of
+scan port are timed only in shift mode, against the 3 ns tester budget.
 
 6 Hand-off views
 ================
 
-``make handoff`` builds the views of both levels from their routed databases
-and writes them to ``build/plog/views/`` and ``build/plog_slice/views/``. The
-chip uses the views of ``plog``, and the slice views are those that the top was
-built with. The files of a level are listed in this table, with ``LEVEL``
-standing for the level's name.
+``make handoff`` builds the views of both levels from their last stages (the
+slice's repair stage ``eco`` and the top's ``finish``) and writes them to
+``build/plog/views/`` and ``build/plog_slice/views/``, one session for each
+corner. The chip uses the views of ``plog``, and the slice views are those
+that the top was built with. The files of a level are listed in this table,
+with ``LEVEL`` standing for the level's name and ``CORNER`` for ``slow``,
+``typical`` or ``fast``.
 
-============  ======================  ==========================================
-View          File                    Contents
-============  ======================  ==========================================
-Layout        ``LEVEL.gds``           GDS of the routed level, merged with the
-                                      macros and, at the top, the slices
-Abstract      ``LEVEL.lef``           Outline, pins and blockages
-Timing        ``LEVEL_slow.lib``      Liberty at SS, 0.63 V, 100 C
-Timing        ``LEVEL_fast.lib``      Liberty at FF, 0.77 V, 0 C
-Netlist       ``LEVEL.v``             Routed netlist with the scan chains
-                                      stitched
-Parasitics    ``LEVEL.spef``          Extracted parasitics of the routed level
-Constraints   ``LEVEL_func.sdc``      Mode func
-Constraints   ``LEVEL_mbist.sdc``     Mode mbist
-Constraints   ``LEVEL_shift.sdc``     Mode shift
-BIST record   ``bist.txt``            Pass/fail of each macro and the run length
-                                      in cycles
-Chains        ``chains.txt``          Length of each chain and the ratio of top
-                                      to slice
-============  ======================  ==========================================
+============  ==========================  ======================================
+View          File                        Contents
+============  ==========================  ======================================
+Layout        ``LEVEL.gds``               GDS of the routed level, merged with
+                                          the standard cells and, at the top,
+                                          the slices; the SRAM macros have no
+                                          layout in the kit and stay empty
+Abstract      ``LEVEL.lef``               Outline, pins and blockages
+Timing        ``LEVEL_CORNER.lib``        Liberty at SS 0.63 V 100 C, TT or FF
+                                          0.77 V 0 C
+Netlist       ``LEVEL.v``                 Routed netlist with the scan chains
+                                          stitched
+Parasitics    ``LEVEL_CORNER.spef``       Extracted parasitics of the routed
+                                          level
+Constraints   ``views_CORNER.sdc``        The layout constraints from which the
+                                          timing view was written, without a
+                                          driving cell
+============  ==========================  ======================================
+
+The mode constraints (``constraints/LEVEL_func.sdc``, ``LEVEL_mbist.sdc`` and
+``LEVEL_shift.sdc``, each with ``LEVEL_interfaces.sdc``) are read from the
+repository. The BIST run length comes from the testbench's BIST run (README,
+section 1).
 
 The README states whether each level has signed off. Where a level has not, its
 views come from the best routed database, and the README lists what is still

@@ -9,9 +9,9 @@ set -uo pipefail
 
 THREADS="${THREADS:-4}"
 
-# The flow runs to placement here. Clock tree, routing and the whole
-# sign-off take hours and run outside continuous integration.
-export LAST_STAGE=place
+# The flow runs at full size through every stage that a level has a script
+# for: detailed routing, fill and GDS, and the slice's repair stage. The
+# whole sign-off takes hours and runs outside continuous integration.
 passed=0
 failed=0
 failures=()
@@ -42,31 +42,42 @@ for level in plog_slice plog; do
   step "synthesis: $level" make "THREADS=$THREADS" "$level-synth"
   for stage in $stages; do
     step "$stage: $level" make "THREADS=$THREADS" "$level-$stage"
-    # The floorplan is judged by the floorplan check, the later stages by the gate
-    if [ "$stage" != floorplan ]; then
-      step "$stage gate: $level" \
-        python3 scripts/flow_gate.py --level "$level" --stage "$stage" --reports "build/$level/reports"
-    fi
+    # The floorplan is judged by the floorplan check, the later stages by the
+    # gate, which also counts the routed stages' unrouted signal nets
+    case "$stage" in
+      floorplan) ;;
+      place|cts)
+        step "$stage gate: $level" \
+          python3 scripts/flow_gate.py --level "$level" --stage "$stage" --reports "build/$level/reports" ;;
+      *)
+        step "$stage gate: $level" \
+          python3 scripts/flow_gate.py --level "$level" --stage "$stage" --reports "build/$level/reports" \
+            --def "build/$level/$stage.def" ;;
+    esac
   done
   if [ "$level" = plog_slice ]; then
     step "views: plog_slice" make "THREADS=$THREADS" plog_slice-views
     step "floorplan check: plog_slice" \
-      python3 scripts/check_floorplan.py --level plog_slice --def "build/plog_slice/$(echo $stages | awk '{print $NF}').def"
+      python3 scripts/check_floorplan.py --level plog_slice --def build/plog_slice/place.def
   else
     step "floorplan check: plog" \
-      python3 scripts/check_floorplan.py --level plog --def "build/plog/$(echo $stages | awk '{print $NF}').def" \
+      python3 scripts/check_floorplan.py --level plog --def build/plog/place.def \
         --lef build/plog_slice/views/plog_slice.lef
   fi
   step "equivalence: $level" make "THREADS=$THREADS" "equiv-$level"
   step "early sign-off: $level" make "early-$level"
 done
 
-# Own checks of the placed layouts, scan shift and unknowns after reset
+# Own checks of the last stage's layouts and netlists, scan shift and
+# unknowns after reset
 step "own checks: SLVT, utilization, chains, scan shift, reset" make "check-own"
 
 # Own checks seen to fail on a bad input
 step "own checks on bad inputs" make "check-bad"
 step "flow gate on a bad report" bash -c '! python3 scripts/flow_gate.py --level plog_slice --stage place --reports tests/cases/flow_gate_bad --pending /dev/null > /dev/null'
+step "flow gate on an unrouted net" bash -c 'python3 scripts/flow_gate.py --level plog_slice --stage route \
+  --reports tests/cases/flow_gate_unrouted --def tests/cases/flow_gate_unrouted/route.def --pending /dev/null \
+  > build/flow_gate_unrouted.log; [ $? -ne 0 ] && grep -q "^FAIL .*unrouted_nets" build/flow_gate_unrouted.log'
 
 echo
 for name in "${failures[@]}"; do

@@ -29,12 +29,51 @@ def pending_keys(path):
     return keys
 
 
+def unrouted_nets(def_path):
+    """Signal nets of a DEF that join two pins or more and have no wiring.
+    A DEF without a NETS section, or a net that does not end, fails."""
+    count = 0
+    names = []
+    in_nets = False
+    seen_section = False
+    entry = []
+    with open(def_path) as handle:
+        for line in handle:
+            text = line.strip()
+            if not in_nets:
+                if text.startswith("NETS "):
+                    in_nets = True
+                    seen_section = True
+                continue
+            if text.startswith("END NETS"):
+                if entry:
+                    sys.exit(f"flow gate: unended net in {def_path}")
+                break
+            entry.append(text)
+            if not text.endswith(";"):
+                continue
+            net = " ".join(entry)
+            entry = []
+            if "+ USE POWER" in net or "+ USE GROUND" in net:
+                continue
+            pins = len(re.findall(r"\( \S+ \S+ \)", net.split(" + ")[0]))
+            wired = any(word in net for word in ("+ ROUTED", "+ FIXED", "+ COVER", "+ NOSHIELD"))
+            if pins >= 2 and not wired:
+                count += 1
+                if len(names) < 5:
+                    names.append(net.split()[1])
+    if not seen_section:
+        sys.exit(f"flow gate: no NETS section in {def_path}")
+    return count, names
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--stage", required=True)
     parser.add_argument("--reports", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--def", dest="def_file", help="routed DEF whose unrouted signal nets are counted")
     args = parser.parse_args()
 
     reports = Path(args.reports)
@@ -58,6 +97,11 @@ def main():
     # Figures that the stages after placement add
     if figures.get("hold_slack_ps", 0.0) < 0:
         faults.append(("hold_slack", f"worst hold slack {figures['hold_slack_ps']:.1f} ps"))
+    if args.def_file:
+        count, names = unrouted_nets(args.def_file)
+        print(f"flow gate: {count} unrouted signal nets in {args.def_file}")
+        if count:
+            faults.append(("unrouted_nets", f"{count} signal nets with pins and no wire, such as {', '.join(names)}"))
     for key, text in LAYOUT_COUNTS.items():
         if figures.get(key, 0) > 0:
             faults.append((key, f"{figures[key]:.0f} {text}"))

@@ -66,4 +66,7 @@ write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 if {$corner == "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   write_verilog $views/$level.v
+  # The merged layout joins the hand-off views
+  file copy -force $build/finish.gds $views/$level.gds
+  file mtime $views/$level.gds [clock seconds]
 }

@@ -74,4 +74,5 @@ if {$corner == "slow"} {
   write_verilog $views/$level.v
   # The stage's layout joins the hand-off views, and the top merges it
   file copy -force $build/$stage.gds $views/$level.gds
+  file mtime $views/$level.gds [clock seconds]
 }
