@@ -209,8 +209,9 @@ check: | build
 # Constraints of each level against its placed layout, else its netlist
 early_input = $(if $(wildcard flow/$1/place.tcl),build/$1/place.def,build/$1/synth/synth.v)
 
+# Each in a folder of its own, so that the whole run's folder stays
 early-%: FORCE
-	signoff run signoff/$*.toml --early $(call early_input,$*)
+	signoff run signoff/$*.toml --early $(call early_input,$*) --out build/signoff_early_$*
 
 early: $(LEVELS:%=early-%)
 

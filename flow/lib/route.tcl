@@ -40,6 +40,25 @@ proc set_signoff_derates {} {
   set_timing_derate -late [expr {1.0 + $macro_derate}] -cell_delay $macros
 }
 
+# Register clock pin nearest a corner's mean arrival, as the sign-off
+# constraints choose it in a session that holds that corner alone, by its
+# full name. The arrivals come from the constraint helper that the interface
+# constraints source, so they have been read, and the wires have parasitics.
+proc nearest_mean_register {clock scene} {
+  set arrivals [dict get [::clock_arrival::sinks $clock] $scene]
+  set mean [::clock_arrival::mean $arrivals]
+  set best ""
+  set best_gap ""
+  dict for {pin time} $arrivals {
+    set gap [expr {abs($time - $mean)}]
+    if {$best_gap eq "" || $gap < $best_gap} {
+      set best $pin
+      set best_gap $gap
+    }
+  }
+  return [get_full_name $best]
+}
+
 # Once the tree stands, the port budgets count from the registers' mean
 # arrival, which the constraints find only when they are read again
 proc read_built_constraints {} {

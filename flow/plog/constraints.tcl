@@ -3,25 +3,6 @@
 # port reference
 # -----------------------------------------------------------------------------
 
-# Register clock pin nearest a corner's mean arrival, as the sign-off
-# constraints choose it in a session that holds that corner alone. The
-# arrivals come from the constraint helper that the interface constraints
-# source, once the wires have parasitics.
-proc nearest_mean_register {clock scene} {
-  set arrivals [dict get [::clock_arrival::sinks $clock] $scene]
-  set mean [::clock_arrival::mean $arrivals]
-  set best ""
-  set best_gap ""
-  dict for {pin time} $arrivals {
-    set gap [expr {abs($time - $mean)}]
-    if {$best_gap eq "" || $gap < $best_gap} {
-      set best $pin
-      set best_gap $gap
-    }
-  }
-  return [get_full_name $best]
-}
-
 # The constraints as after the tree, with late delays counted from the
 # register nearest the slow corner's mean and early ones from the fast
 # corner's. Before any parasitics exist the choice is left to the

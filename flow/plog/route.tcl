@@ -85,6 +85,8 @@ foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The router writes its congestion report only when there is congestion
+close [open $build/reports/congestion.rpt w]
 global_route -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
 read_top_constraints
@@ -107,7 +109,9 @@ detailed_placement
 check_placement
 
 global_route -start_incremental
+close [open $build/reports/congestion_repair.rpt w]
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+add_stage_figure route_overflow [report_entries $build/reports/congestion_repair.rpt]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -116,7 +120,10 @@ report_worst_slack -min -digits 1
 # Detailed route
 # -----------------------------------------------------------------------------
 
+close [open $build/reports/route_drc.rpt w]
 detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+add_stage_figure router_violations [report_entries $build/reports/route_drc.rpt]
+add_stage_figure antenna_violations [check_antennas -report_file $build/reports/antenna.rpt]
 
 # -----------------------------------------------------------------------------
 # Save

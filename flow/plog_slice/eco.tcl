@@ -25,25 +25,10 @@ read_built_constraints
 # here against the fast corner's own reference, less an allowance for the
 # difference between this extraction and sign-off's (5 to 9 ps read on these
 # paths in the slice's first whole sign-off run).
-proc fast_mean_reference {clock} {
-  set arrivals [dict get [::clock_arrival::sinks $clock] fast]
-  set mean [::clock_arrival::mean $arrivals]
-  set best ""
-  set best_gap ""
-  dict for {pin time} $arrivals {
-    set gap [expr {abs($time - $mean)}]
-    if {$best_gap eq "" || $gap < $best_gap} {
-      set best $pin
-      set best_gap $gap
-    }
-  }
-  puts [format "Change: fast reference %s, %.1f ps from the fast mean" [get_full_name $best] $best_gap]
-  return $best
-}
-
-set reference [fast_mean_reference clk]
+set reference [nearest_mean_register clk fast]
+puts "Change: fast reference $reference"
 set inputs [all_inputs -no_clocks]
-set_input_delay -clock clk -reference_pin $reference -min [expr {-$eco_port_hold_allowance}] $inputs
+set_input_delay -clock clk -reference_pin [get_pins $reference] -min [expr {-$eco_port_hold_allowance}] $inputs
 
 # -----------------------------------------------------------------------------
 # Need
