@@ -26,10 +26,12 @@ Run Level      Commit    Stage      WNS (ps)    TNS (ns)   Hold   Overflow DRC A
 7   plog       22fec7f   placement  +32.0       0          --     --       --  die 934.4 x 315.1
 8   plog_slice 154ba7f   routed     +16.0       0          +14.3  0        0   core 223.3 x 223.3
 9   plog       2a774da   routed     -46.0       -26.3      -12.4  0        0   die 934.4 x 315.1
+11  plog_slice 0ee4517   eco        +15.8       0          +15.3  0        0   core 223.3 x 223.3
 === ========== ========= ========== =========== ========== ====== ======== === =================
 
 Run 2 placed the working copy that became commit 3938ca2, so its commit is
 given in parentheses. Each figure comes from ``build/LEVEL/reports/STAGE.rpt``
 and ``STAGE.gate`` of ``make LEVEL-STAGE`` at that commit, four threads. Hold
-is at the fast corner, from the clock tree on. Run 6 is the mutant check and
-run 10 the slice's whole sign-off run, each with a record of its own.
+is at the fast corner, from the clock tree on. Run 6 is the mutant check, and
+runs 10 and 12 are the slice's whole sign-off runs, each with a record of its
+own. Run 12 passed.
