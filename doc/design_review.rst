@@ -66,25 +66,26 @@ R7    After a core reset the way files    serious   Valid bits are held in regis
       acknowledges for writes issued                state with ``rst_n`` (section 8),
       before the reset, which mark new              and inputs without a ready are
       entries persistent.                           ignored during reset.
-R8    Mode shift held ``scan_en`` at 1,   serious   Mode shift holds ``test_mode`` at   Slice sign-off run 10 and
-      so capture paths, including those             1 and leaves ``scan_en`` free, and  flat timing run 9 time
-      through the test clock mux and the            shift and capture are both timed    shift and capture at both
-      macro bypass registers, were timed            at 10 ns.                           levels. Flat hold in
-      in no mode.                                                                       shift misses by 11.4 ps
-                                                                                        (open)
+R8    Mode shift held ``scan_en`` at 1,   serious   Mode shift holds ``test_mode`` at   Slice sign-off run 12
+      so capture paths, including those             1 and leaves ``scan_en`` free, and  passes shift (hold
+      through the test clock mux and the            shift and capture are both timed    +15.1 ps). Flat timing
+      macro bypass registers, were timed            at 10 ns.                           run 13 times shift and
+      in no mode.                                                                       capture at both levels:
+                                                                                        hold misses by 5.2 ps on
+                                                                                        log port 3 (open)
 R9    ``tx_ready`` came from the tracker  serious   A register at the west end of the   Placement run 7: ``tx_``
       at the centre of the strip, about             strip drives ``tx_ready`` (section  inputs +108.3 ps,
       400 um from its pin, which needs              2.5).                               ``tx_ready`` +141.2 ps at
       360 to 515 ps against 348 ps                                                      the slow corner. Sign-off
       available.                                                                        port check at both
                                                                                         corners not yet run
-R10   The east slice's clock pin is 779   serious   Trunk on M6 and M7 with double      Clock check run 9 (flat,
+R10   The east slice's clock pin is 779   serious   Trunk on M6 and M7 with double      Clock check run 13 (flat,
       um from the corner, not 735 um,               width and spacing and LVT or SLVT   extracted): insertion
-      and a slice tree of 65,000 cells              BUFx16f-class buffers about every   598.5 ps, skew 46.8 ps,
+      and a slice tree of 65,000 cells              BUFx16f-class buffers about every   622.8 ps, skew 60.5 ps,
       needs about 280 ps. The stock                 160 um, with the slice tree at 280  23.8 ps in each slice.
       trunk then misses 650 ps.                     ps. On the present floorplan the    The trunk reaches the
-                                                    route is 906.7 um and the trunk is  slice pins in about 400
-                                                    estimated at 360 ps (Logger         ps (open)
+                                                    route is 906.7 um and the trunk is  slice pins in about 340
+                                                    estimated at 360 ps (Logger         ps at SS (open)
                                                     specification, section 5.2).
 R11   A BIST start written while          serious   A start is accepted only while the  Testbench runs bist
       transactions are open takes the               logger is disabled and idle. Ready  (refused starts, traffic

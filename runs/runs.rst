@@ -27,6 +27,8 @@ Run Level      Commit    Stage      WNS (ps)    TNS (ns)   Hold   Overflow DRC A
 8   plog_slice 154ba7f   routed     +16.0       0          +14.3  0        0   core 223.3 x 223.3
 9   plog       2a774da   routed     -46.0       -26.3      -12.4  0        0   die 934.4 x 315.1
 11  plog_slice 0ee4517   eco        +15.8       0          +15.3  0        0   core 223.3 x 223.3
+13  plog       6c67dfd   placement  +22.0       0          --     --       --  die 934.4 x 315.1
+13  plog       6c67dfd   routed     -54.8       -16.2      -5.1   --       0   die 934.4 x 315.1
 === ========== ========= ========== =========== ========== ====== ======== === =================
 
 Run 2 placed the working copy that became commit 3938ca2, so its commit is
