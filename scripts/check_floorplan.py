@@ -9,7 +9,7 @@ import re
 import sys
 
 from layout_files import plain, platform_masters, read_def, read_settings
-from scan_chains import INVERTER, SCAN_FLOP, SYNC_FIRST_STAGE, ChainError, scan_flops, trace_chains
+from scan_chains import INVERTER, OUTPUT_GATE, SCAN_FLOP, SYNC_FIRST_STAGE, ChainError, scan_flops, trace_chains
 
 # -----------------------------------------------------------------------------
 # Targets of the specification
@@ -517,7 +517,9 @@ def check_block_chains(report, design, targets):
             if len(drivers) != 1:
                 return None
             instance, pin = drivers[0]
-            if BUFFER.match(design.components[instance].master) and pin == "Y":
+            # Buffers, and the gate that holds each scan output outside test mode
+            passes = BUFFER.match(design.components[instance].master) or OUTPUT_GATE.match(plain(instance))
+            if passes and pin == "Y":
                 net = instance_pins[instance].get("A")
                 continue
             return (plain(instance), plain(pin))
