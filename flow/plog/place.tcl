@@ -24,9 +24,12 @@ stitch_scan_chains $scan_chains
 # there. The functional and BIST modes then hold these paths constant, and
 # the shift mode times them at 10 ns. The port keeps its net; the chain's
 # last register and any other loads of its output move to the gate's input.
-proc gate_scan_outputs {gate_master test_port} {
+# A buffer drives the port from the gate, since port buffering passes over
+# the gate's kept output.
+proc gate_scan_outputs {gate_master buffer_master test_port} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $gate_master]
+  set buffer [[ord::get_db] findMaster $buffer_master]
   set test_net [port_net $block $test_port]
   set gates {}
   foreach bterm [$block getBTerms] {
@@ -39,26 +42,32 @@ proc gate_scan_outputs {gate_master test_port} {
       error "scan output $name has no net"
     }
     set inst [odb::dbInst_create $block $master scan_gate_out_$index]
+    set driver [odb::dbInst_create $block $buffer scan_port_buffer_$index]
     set inner [odb::dbNet_create $block scan_gate_out_${index}_net]
+    set gated [odb::dbNet_create $block scan_gate_out_${index}_gated]
     foreach iterm [$outer getITerms] {
       $iterm connect $inner
     }
     [$inst findITerm A] connect $inner
     [$inst findITerm B] connect $test_net
-    [$inst findITerm Y] connect $outer
+    [$inst findITerm Y] connect $gated
+    [$driver findITerm A] connect $gated
+    [$driver findITerm Y] connect $outer
     set box [[lindex [$bterm getBPins] 0] getBBox]
-    $inst setLocation [$box xMin] [$box yMin]
-    $inst setPlacementStatus PLACED
-    lappend gates [$inst getName]
+    foreach cell [list $inst $driver] {
+      $cell setLocation [$box xMin] [$box yMin]
+      $cell setPlacementStatus PLACED
+    }
+    lappend gates [$inst getName] [$driver getName]
   }
-  if {[llength $gates] != $::all_chains} {
-    error "gated [llength $gates] scan outputs, expected $::all_chains"
+  if {[llength $gates] != 2 * $::all_chains} {
+    error "gated [expr {[llength $gates] / 2}] scan outputs, expected $::all_chains"
   }
   set_dont_touch $gates
-  puts "Scan: [llength $gates] scan outputs gated by $test_port"
+  puts "Scan: [expr {[llength $gates] / 2}] scan outputs gated by $test_port"
 }
 
-gate_scan_outputs $scan_gate_cell test_mode
+gate_scan_outputs $scan_gate_cell $scan_port_buffer test_mode
 
 # Shift paths
 # Scan data moves only in shift mode, where clk runs at 10 ns and the shift

@@ -75,6 +75,7 @@ set tap_distance           25
 # -----------------------------------------------------------------------------
 
 set scan_gate_cell         AND2x2_ASAP7_75t_R
+set scan_port_buffer       BUFx4_ASAP7_75t_R
 set all_chains             72
 set scan_chains            8
 set scan_balance           0.05
