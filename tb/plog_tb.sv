@@ -1014,6 +1014,11 @@ module plog_tb;
     task setup(int size0 = 1024, int size1 = 1024, int size2 = 1024, int size3 = 1024, int size4 = 256);
       program_regions(size0, size1, size2, size3, size4);
       enable_logger();
+
+      // Every test sets up straight after a core reset, before any store
+      for (int k = 0; k < SLICES; k++) begin
+        reg_check(ADDR_STALLS0 + 4*k, 32'h0, 32'hFFFF_FFFF, $sformatf("STALLS%0d after reset", k));
+      end
     endtask
 
     function longint tx_push(bit is_end, int id);
@@ -1233,6 +1238,7 @@ module plog_tb;
     task quiet_checks();
       logic [31:0] data;
       logic [23:0] heads[PORTS];
+      logic [31:0] stalls[SLICES];
       wait_quiet();
       check_error_register();
       reg_check(ADDR_STATUS, 32'h1, 32'h3, "STATUS");
@@ -1245,6 +1251,15 @@ module plog_tb;
       model.quiet_heads_check(heads);
       if (cycle - last_write_cycle < 100) begin
         bench_fail("log writes went on after the logger was idle");
+      end
+
+      // No store is offered, so no wait cycle may count
+      for (int k = 0; k < SLICES; k++) begin
+        reg_read(ADDR_STALLS0 + 4*k, data);
+        stalls[k] = data;
+      end
+      for (int k = 0; k < SLICES; k++) begin
+        reg_check(ADDR_STALLS0 + 4*k, stalls[k], 32'hFFFF_FFFF, $sformatf("STALLS%0d while idle", k));
       end
     endtask
 
@@ -1572,6 +1587,7 @@ module plog_tb;
       quiet_checks();
     endtask
 
+    // A macro fault lasts the whole simulation, so fail bits left from an earlier BIST run look the same as new ones.
     task test_bist_fault();
       logic [95:0] expected;
       string paths;
@@ -2208,7 +2224,8 @@ module plog_tb;
     // The ports first use up the credits they hold. Credits then come back
     // one at a time and a few cycles apart, so that lines of a group, header
     // lines too, wait for their credit. Transactions of one to six lines in
-    // every slice give groups of every size.
+    // every slice give groups of two and four entries.
+    // Entries become ready in undo and redo pairs, so a group of one entry, with its own completion check, never forms.
     task credit_trickle();
       int ids[$];
       int id;
@@ -2488,6 +2505,7 @@ module plog_tb;
     // opened 24 lines of its own, stores to them back to back. More lines
     // than the line buffer holds are stored to, so the coalescer fetches and
     // evicts in every bank while the drain reads A's entries.
+    // A line taken back from the parking register, or a slot spilled for a fetch, only saves retries, so neither changes content or a stated time.
     task review_store_drain();
       int a;
       int b;
@@ -2547,7 +2565,8 @@ module plog_tb;
     endtask
 
     // Stores to the line that the transfer before opened, in the next cycle,
-    // once on one channel and four times in a row on another
+    // once on one channel and four times in a row on another.
+    // Every prior value is followed by its own store, so two allocations never reach the decide stage back to back.
     task review_same_line();
       int id;
       id = pick_id();
