@@ -29,11 +29,13 @@ Run Level      Commit    Stage      WNS (ps)    TNS (ns)   Hold   Overflow DRC A
 11  plog_slice 0ee4517   eco        +15.8       0          +15.3  0        0   core 223.3 x 223.3
 13  plog       6c67dfd   placement  +22.0       0          --     --       --  die 934.4 x 315.1
 13  plog       6c67dfd   routed     -54.8       -16.2      -5.1   --       0   die 934.4 x 315.1
+15  plog       d99f22b   placement  -237.5      -0.93      --     --       --  die 934.4 x 315.1
+15  plog       d99f22b   routed     -52.6       -17.0      +4.0   0        0   die 934.4 x 315.1
 === ========== ========= ========== =========== ========== ====== ======== === =================
 
 Run 2 placed the working copy that became commit 3938ca2, so its commit is
 given in parentheses. Each figure comes from ``build/LEVEL/reports/STAGE.rpt``
 and ``STAGE.gate`` of ``make LEVEL-STAGE`` at that commit, four threads. Hold
 is at the fast corner, from the clock tree on. Run 6 is the mutant check, and
-runs 10 and 12 are the slice's whole sign-off runs, each with a record of its
-own. Run 12 passed.
+runs 10 and 12 are the slice's whole sign-off runs and run 14 the top's,
+each with a record of its own. Run 12 passed.
