@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 60000                  # twice the planned 30,000 cells of the top's own logic
 
 [limits]
-ir_drop_pct = 1.0              # the top's share of the block's 3% static drop
+ir_drop_pct = 1.5              # the top's share of the block's 3% static drop; each slice takes 1.5%
 
 [routing]
 top_layer = "M7"
@@ -88,3 +88,8 @@ max = 20000
 [[goal]]
 figure = "bench_release_latency_max"
 max = 10
+
+# Block outline: about 3:1, four slices at 62% starting utilization and the strip
+[[goal]]
+figure = "die_area_um2"
+max = 300000

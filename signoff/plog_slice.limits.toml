@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 130000                 # twice the planned 65,000 cells of one slice
 
 [limits]
-ir_drop_pct = 2.0              # the slice's share of the block's 3% static drop
+ir_drop_pct = 1.5              # the slice's share of the block's 3% static drop; the top takes 1.5%
 
 [routing]
 top_layer = "M6"
@@ -38,3 +38,8 @@ max = 1.0
 [[goal]]
 figure = "bench_open_store_cycles"
 max = 2.0
+
+# Slice outline: about 1:1 at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 51600
