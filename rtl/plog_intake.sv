@@ -46,11 +46,61 @@ module plog_intake
   localparam int INDEX_BITS = IN_PTR_W - 1;
 
   // ---------------------------------------------------------------------------
+  // Landing register
+  // ---------------------------------------------------------------------------
+
+  // The store pins drive these registers and nothing else, because the layout
+  // pads their hold here and the input budget is spent on wire. st_valid is
+  // therefore taken raw and qualified with the ready that the channel saw.
+  logic                landing_valid;
+  logic                landing_ready;
+  logic                landed;
+  logic                landing_clk;
+  logic                landing_prior;
+  logic [LINE_W-1:0]   landing_data;
+  logic [MASK_W-1:0]   landing_mask;
+  logic [LINE_A_W-1:0] landing_line;
+  logic [ID_W-1:0]     landing_id;
+
+  always_ff @(posedge clk) begin
+    landing_valid <= st_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landing_ready <= 1'b0;
+    end else begin
+      landing_ready <= st_ready;
+    end
+  end
+
+  assign landed = landing_valid && landing_ready;
+
+  // Payload is clocked only while the channel is open
+  plog_clock_gate u_landing_gate (
+    .clk      (clk),
+    .enable   (st_ready),
+    .scan_en  (scan_en),
+    .gated_clk(landing_clk)
+  );
+
+  always_ff @(posedge landing_clk) begin
+    landing_prior <= st_prior;
+    landing_data  <= st_data;
+    landing_mask  <= st_mask;
+    landing_line  <= st_line;
+    landing_id    <= st_id;
+  end
+
+  assign accept_valid = landed;
+  assign accept_id    = landing_id;
+
+  // ---------------------------------------------------------------------------
   // Queue storage
   // ---------------------------------------------------------------------------
 
-  // The entries are the north-edge input registers. Payload registers carry
-  // no reset, because the pointers alone say which entries hold a transfer.
+  // Payload registers carry no reset, because the pointers alone say which
+  // entries hold a transfer
   logic [IN_DEPTH-1:0]                queue_prior;
   logic [IN_DEPTH-1:0][LINE_W-1:0]    queue_data;
   logic [IN_DEPTH-1:0][MASK_W-1:0]    queue_mask;
@@ -60,15 +110,12 @@ module plog_intake
   logic [IN_PTR_W-1:0] write_pointer;
   logic [IN_PTR_W-1:0] issue_pointer;
   logic [IN_PTR_W-1:0] free_pointer;
-  logic                transfer;
-
-  assign transfer = st_valid && st_ready;
 
   for (genvar entry = 0; entry < IN_DEPTH; entry++) begin : g_entry
     logic load;
     logic entry_clk;
 
-    assign load = transfer && (write_pointer[INDEX_BITS-1:0] == entry[INDEX_BITS-1:0]);
+    assign load = landed && (write_pointer[INDEX_BITS-1:0] == entry[INDEX_BITS-1:0]);
 
     plog_clock_gate u_entry_gate (
       .clk      (clk),
@@ -84,11 +131,11 @@ module plog_intake
     logic [ID_W-1:0]     id;
 
     always_ff @(posedge entry_clk) begin
-      prior <= st_prior;
-      data  <= st_data;
-      mask  <= st_mask;
-      line  <= st_line;
-      id    <= st_id;
+      prior <= landing_prior;
+      data  <= landing_data;
+      mask  <= landing_mask;
+      line  <= landing_line;
+      id    <= landing_id;
     end
 
     assign queue_prior[entry] = prior;
@@ -107,8 +154,10 @@ module plog_intake
 
   assign held = write_pointer - free_pointer;
 
-  // Ready is registered, so it assumes a transfer in every cycle it is high
-  assign held_worst = held + IN_PTR_W'(st_ready) - IN_PTR_W'(release_entry);
+  // Ready is registered and a transfer spends one cycle in the landing
+  // register, so the count takes the landed transfer and a transfer in every
+  // cycle that ready is high as already held
+  assign held_worst = held + IN_PTR_W'(landed) + IN_PTR_W'(st_ready) - IN_PTR_W'(release_entry);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -117,7 +166,7 @@ module plog_intake
       free_pointer  <= '0;
       st_ready      <= 1'b0;
     end else begin
-      if (transfer) begin
+      if (landed) begin
         write_pointer <= write_pointer + 1'b1;
       end
 
@@ -135,75 +184,44 @@ module plog_intake
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      accept_valid <= 1'b0;
-      accept_id    <= '0;
-    end else begin
-      accept_valid <= transfer;
-      accept_id    <= st_id;
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Head and prior pairing
   // ---------------------------------------------------------------------------
 
-  // A prior value waits at the head until the next transfer has arrived,
-  // because only that transfer tells whether the prior is paired. The two
-  // newest transfers are copied aside and compared in the cycle after the
-  // second arrives, so the head never compares two queue entries.
-  logic [LINE_A_W-1:0]   newest_line;
-  logic [ID_W-1:0]       newest_id;
-  logic                  newest_prior;
-  logic [INDEX_BITS-1:0] newest_index;
+  // A prior value waits at the head until the next transfer has been written,
+  // because only that transfer tells whether the prior is paired. Each landed
+  // transfer is compared with a copy of the one before it, and the result is
+  // written beside the older entry as the newer one enters the queue.
   logic [LINE_A_W-1:0]   older_line;
   logic [ID_W-1:0]       older_id;
   logic [INDEX_BITS-1:0] older_index;
-  logic                  pair_check;
   logic [IN_DEPTH-1:0]   paired;
-  logic [IN_PTR_W-1:0]   settled_pointer;
 
   always_ff @(posedge clk) begin
-    if (transfer) begin
-      newest_line  <= st_line;
-      newest_id    <= st_id;
-      newest_prior <= st_prior;
-      older_line   <= newest_line;
-      older_id     <= newest_id;
+    if (landed) begin
+      older_line <= landing_line;
+      older_id   <= landing_id;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      newest_index    <= '0;
-      older_index     <= '0;
-      pair_check      <= 1'b0;
-      paired          <= '0;
-      settled_pointer <= '0;
-    end else begin
-      if (transfer) begin
-        newest_index <= write_pointer[INDEX_BITS-1:0];
-        older_index  <= newest_index;
-      end
-      pair_check <= transfer;
-      if (pair_check) begin
-        paired[older_index] <= !newest_prior && (newest_line == older_line) && (newest_id == older_id);
-      end
-      settled_pointer <= write_pointer;
+      older_index <= '0;
+      paired      <= '0;
+    end else if (landed) begin
+      older_index         <= write_pointer[INDEX_BITS-1:0];
+      paired[older_index] <= !landing_prior && (landing_line == older_line) && (landing_id == older_id);
     end
   end
 
   logic [IN_PTR_W-1:0]   waiting;
-  logic [IN_PTR_W-1:0]   settled;
   logic [INDEX_BITS-1:0] head_index;
 
   assign waiting    = write_pointer - issue_pointer;
-  assign settled    = settled_pointer - issue_pointer;
   assign head_index = issue_pointer[INDEX_BITS-1:0];
 
   assign head_prior    = queue_prior[head_index];
-  assign head_valid    = (waiting != '0) && (!head_prior || (settled > IN_PTR_W'(1)));
+  assign head_valid    = (waiting != '0) && (!head_prior || (waiting > IN_PTR_W'(1)));
   assign head_unpaired = head_prior && !paired[head_index];
   assign head_line     = queue_line[head_index];
   assign head_id       = queue_id[head_index];
@@ -216,6 +234,6 @@ module plog_intake
   assign read_data = queue_data[read_index];
   assign read_mask = queue_mask[read_index];
 
-  assign empty = (held == '0);
+  assign empty = (held == '0) && !landed;
 
 endmodule
