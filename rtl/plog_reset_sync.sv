@@ -24,7 +24,23 @@ module plog_reset_sync (
     end
   end
 
-  // Tester drives the reset pin directly
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // The tester drives the reset pin directly. The bypass mux is made of kit
+  // cells, so that synthesis cannot merge it into the reset's
+  // fan-out with a consensus term, which keeps a timing path from
+  // rst_in_n alive while test_mode is held at 0 by case analysis
+  logic func_select;
+
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A (test_mode),
+    .Y (func_select)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(rst_in_n),
+    .A2(test_mode),
+    .B1(stage2),
+    .B2(func_select),
+    .Y (rst_out_n)
+  );
 
 endmodule
