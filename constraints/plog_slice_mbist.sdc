@@ -20,8 +20,8 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan enable low, so every scan flop captures its functional input
 set_case_analysis 0 [get_ports scan_en]
 
-# BIST busy: its inverting output (QN) low selects the BIST port of every
-# wrapper, so the March paths into the macros are timed at the core clock
-set_case_analysis 0 [get_pins u_bist.u_march.busy*/QN]
+# The BIST busy register is left free, unlike in func. Both ports of every
+# wrapper are then timed at the core clock, and so are the busy register's
+# own paths to every wrapper's select, which no other mode times.
 
 source constraints/plog_slice_interfaces.sdc

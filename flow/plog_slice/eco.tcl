@@ -22,13 +22,15 @@ read_built_constraints
 # count from the register nearest the fast corner's mean arrival. A session
 # with both corners takes one register for both, which read the scan and
 # store inputs 11 ps better at the fast corner. Hold from the inputs is judged
-# here against the fast corner's own reference, less an allowance for the
-# difference between this extraction and sign-off's (5 to 9 ps read on these
-# paths in the slice's first whole sign-off run).
+# here against the fast corner's own reference, each port's early budget less
+# an allowance for the difference between this extraction and sign-off's (5 to
+# 9 ps read on these paths in the slice's first whole sign-off run).
 set reference [nearest_mean_register clk fast]
 puts "Change: fast reference $reference"
 set inputs [all_inputs -no_clocks]
-set_input_delay -clock clk -reference_pin [get_pins $reference] -min [expr {-$eco_port_hold_allowance}] $inputs
+foreach {early ports} $::input_early_budgets {
+  set_input_delay -clock clk -reference_pin [get_pins $reference] -min [expr {$early - $eco_port_hold_allowance}] $ports
+}
 
 # -----------------------------------------------------------------------------
 # Need
