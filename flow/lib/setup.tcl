@@ -107,6 +107,28 @@ proc load_stage {stage} {
   set_stage_rules
 }
 
+# The views' constraints: the stage's SDC with the project's sourced files
+# written in line and every set_driving_cell left out. A timing model written
+# with a driving cell carries the clock port's driver in every arc (about
+# 25 ps), so the level above would read hold too optimistically.
+proc copy_view_constraints {file out} {
+  set in [open $file]
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^\s*source\s+(constraints/\S+)} $line -> included]} {
+      copy_view_constraints $included $out
+    } elseif {![string match "*set_driving_cell*" $line]} {
+      puts $out $line
+    }
+  }
+  close $in
+}
+
+proc write_view_constraints {source_file view_file} {
+  set out [open $view_file w]
+  copy_view_constraints $source_file $out
+  close $out
+}
+
 proc save_stage {stage} {
   global build
   write_db $build/$stage.odb

@@ -26,17 +26,7 @@ file mkdir $views
 read_libraries $kit_corner
 read_db $build/$stage.odb
 
-# Without set_driving_cell, or every arc of the model carries the clock
-# port's driver and the level above reads hold too optimistically
-set source_sdc [open $build/synth/synth.sdc]
-set views_sdc [open $views/views_$corner.sdc w]
-foreach line [split [read $source_sdc] "\n"] {
-  if {![string match "*set_driving_cell*" $line]} {
-    puts $views_sdc $line
-  }
-}
-close $source_sdc
-close $views_sdc
+write_view_constraints $build/synth/synth.sdc $views/views_$corner.sdc
 set ::clock_tree_built [expr {$stage != "place"}]
 read_sdc $views/views_$corner.sdc
 set_wire_values
