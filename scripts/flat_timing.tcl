@@ -157,19 +157,53 @@ proc show {value} {
 }
 
 set period [get_property [lindex [get_clocks clk] 0] period]
-set groups {st_* rl_* wb_* lg_* ak_* trk_* cfg_* sts_* bist_*}
+set groups {st_* rl_* wb_* lg_* ak_* trk_* cfg_* sts_* bist_* rst_n scan_*}
+
+# Where a path crosses the boundary, as an offset from the slice's mean clock
+# arrival. Path points are leaf pins, so an input is read at the first pin
+# inside the slice and an output at the last. An input's use is its arrival
+# there. An output's is the time that the top takes after the pin: for setup
+# the period less the required time, for hold the negative of the required
+# time, which are the output delays that the slice would need.
+proc boundary_use {path slice direction kind mean period} {
+  set inside {}
+  foreach point [get_property $path points] {
+    set inner [string match $slice/* [get_full_name [get_property $point pin]]]
+    lappend inside [list $inner $point]
+  }
+  set crossing ""
+  for {set index 1} {$index < [llength $inside]} {incr index} {
+    lassign [lindex $inside [expr {$index - 1}]] before before_point
+    lassign [lindex $inside $index] after after_point
+    if {$direction eq "in" && !$before && $after} {
+      set crossing $after_point
+    } elseif {$direction eq "out" && $before && !$after} {
+      set crossing $before_point
+    }
+  }
+  if {$crossing eq ""} {
+    error "flat timing: no boundary point on the worst $kind path through $slice ($direction)"
+  }
+  set time [get_property $crossing [expr {$direction eq "in" ? "arrival" : "required"}]]
+  if {![finite $time]} {
+    return "unconstrained"
+  }
+  if {$direction eq "in"} {
+    return [format %.1f [expr {$time - $mean}]]
+  } elseif {$kind eq "setup"} {
+    return [format %.1f [expr {$period + $mean - $time}]]
+  }
+  return [format %.1f [expr {$mean - $time}]]
+}
+
 set out [open $report_file w]
 puts $out [format "# flat timing, mode %s, corner %s, clk period %.1f ps" $mode $corner $period]
-puts $out [format "%-9s %-7s %-6s %10s %10s %12s" slice group kind setup_ps hold_ps budget_use_ps]
+puts $out [format "%-9s %-7s %-6s %10s %10s %12s %12s" slice group kind setup_ps hold_ps setup_use_ps hold_use_ps]
 
 foreach slice $slices {
   set mean [mean_arrival $slice]
   puts $out [format "# %s mean clock arrival %.1f ps" $slice $mean]
   foreach group $groups {
-    set pins [get_pins -quiet $slice/$group]
-    if {![llength $pins]} {
-      continue
-    }
     foreach direction {in out} {
       set selected [get_pins -quiet $slice/$group -filter "direction == [expr {$direction eq {in} ? {input} : {output}}]"]
       if {![llength $selected]} {
@@ -178,44 +212,13 @@ foreach slice $slices {
       set setup_end [lindex [find_timing_paths -through $selected -path_delay max -group_path_count 1] 0]
       set hold_end [lindex [find_timing_paths -through $selected -path_delay min -group_path_count 1] 0]
       if {$setup_end eq "" || $hold_end eq ""} {
-        puts $out [format "%-9s %-7s %-6s %10s %10s %12s" $slice $group $direction none none none]
+        puts $out [format "%-9s %-7s %-6s %10s %10s %12s %12s" $slice $group $direction none none none none]
         continue
       }
-
-      # The budget's use is read where the worst setup path crosses the
-      # boundary. Path points are leaf pins, so an input is read at the first
-      # pin inside the slice and an output at the last.
-      set use ""
-      set inside {}
-      foreach point [get_property $setup_end points] {
-        set inner [string match $slice/* [get_full_name [get_property $point pin]]]
-        lappend inside [list $inner $point]
-      }
-      set crossing ""
-      for {set index 1} {$index < [llength $inside]} {incr index} {
-        lassign [lindex $inside [expr {$index - 1}]] before before_point
-        lassign [lindex $inside $index] after after_point
-        if {$direction eq "in" && !$before && $after} {
-          set crossing $after_point
-        } elseif {$direction eq "out" && $before && !$after} {
-          set crossing $before_point
-        }
-      }
-      if {$crossing ne ""} {
-        set time [get_property $crossing [expr {$direction eq "in" ? "arrival" : "required"}]]
-        if {![finite $time]} {
-          set use "unconstrained"
-        } elseif {$direction eq "in"} {
-          set use [format %.1f [expr {$time - $mean}]]
-        } else {
-          set use [format %.1f [expr {$period + $mean - $time}]]
-        }
-      }
-      if {$use eq ""} {
-        error "flat timing: no boundary point on the worst path through $slice/$group ($direction)"
-      }
-      puts $out [format "%-9s %-7s %-6s %10s %10s %12s" $slice $group $direction \
-        [show [get_property $setup_end slack]] [show [get_property $hold_end slack]] $use]
+      puts $out [format "%-9s %-7s %-6s %10s %10s %12s %12s" $slice $group $direction \
+        [show [get_property $setup_end slack]] [show [get_property $hold_end slack]] \
+        [boundary_use $setup_end $slice $direction setup $mean $period] \
+        [boundary_use $hold_end $slice $direction hold $mean $period]]
     }
   }
 }
