@@ -5,6 +5,7 @@
 source flow/lib/setup.tcl
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
+source flow/lib/scan.tcl
 
 load_stage place
 define_stage_scenes
@@ -24,6 +25,9 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer \
 hang_macro_clocks $detached clk
 rule_clock_trunk $clock_rule
 detailed_placement
+
+# Shift neighbours on one leaf need no hold buffers
+stitch_scan_chains_by_leaf $scan_chains
 
 # -----------------------------------------------------------------------------
 # Timing repair

@@ -104,7 +104,9 @@ set clock_rule             CLOCK_DOUBLE
 
 set route_adjustment       {M2 0.25 M3 0.15 M4 0.10 M5 0.10 M6 0.0}
 set route_setup_margin     0
-set route_hold_margin      25
+# Hold at FF on global routes reads up to 12 ps better than after extraction
+# (99.9th percentile), and the repair stage keeps its own 5 ps above that
+set route_hold_margin      17
 set route_setup_floor      -10
 set route_end_iteration    64
 set port_buffer            BUFx4_ASAP7_75t_R
