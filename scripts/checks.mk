@@ -10,10 +10,10 @@ check_stage   = $(or $(CHECK_STAGE),$(call last_stage,$1))
 CHK           := build/chk
 CHECK_LEVELS  := $(or $(LEVEL),plog_slice plog)
 
-.PHONY: check-own check-slvt check-utilization check-chains check-clock check-clock-slice flat-timing \
-        sim-scan sim-scan-slice sim-scan-top sim-x sim-x-gate check-bad
+.PHONY: check-own check-slvt check-utilization check-chains check-test-levels check-clock check-clock-slice \
+        flat-timing sim-scan sim-scan-slice sim-scan-top sim-x sim-x-gate check-bad
 
-check-own: check-slvt check-utilization check-chains sim-scan sim-x
+check-own: check-slvt check-utilization check-chains check-test-levels sim-scan sim-x
 
 # Inputs of the stage under check
 check_def     = build/$1/$(call check_stage,$1).def
@@ -40,6 +40,21 @@ check-utilization:
 	$(foreach level,$(CHECK_LEVELS),echo "== utilization: $(level), $(call check_def,$(level))" && \
 	  python3 scripts/check_utilization.py $(call check_def,$(level)) --level $(level) \
 	    --stage $(call check_stage,$(level)) $(if $(filter plog,$(level)),--lef $(SLICE_LEF)) && ) true
+
+# -----------------------------------------------------------------------------
+# Test logic levels on the macros
+# -----------------------------------------------------------------------------
+
+macro_count_plog_slice := 16
+macro_count_plog       := 2
+
+# Each level is checked even when the other fails
+check-test-levels:
+	status=0; \
+	$(foreach level,$(CHECK_LEVELS),echo "== test logic levels: $(level), $(call check_netlist,$(level))"; \
+	  python3 scripts/check_test_levels.py $(call check_netlist,$(level)) --macros $(macro_count_$(level)) \
+	    $(if $(filter plog,$(level)),--block plog_slice=$(call check_netlist,plog_slice)) || status=1; ) \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Scan chains
@@ -110,7 +125,7 @@ check-clock:
 	CLOCK_BLOCK_SPEFS="$(foreach index,0 1 2 3,u_slice$(index)=$(CLOCK_SLICE_SPEF))" \
 	CLOCK_REPORT=$(CHK)/plog/clock_arrival.txt \
 	  $(call check_openroad,scripts/clock_arrival.tcl,$(CHK)/plog/clock.log); status=$$?; \
-	  grep -E "^(Design|Registers|PASS|FAIL|[0-9]+ passed)" $(CHK)/plog/clock.log; exit $$status
+	  grep -E "^(Design|Clock pins|PASS|FAIL|[0-9]+ passed)" $(CHK)/plog/clock.log; exit $$status
 
 # The slice alone, with parasitics estimated from its DEF
 check-clock-slice:
@@ -118,7 +133,7 @@ check-clock-slice:
 	CLOCK_TOP=plog_slice LEVEL=plog_slice CLOCK_DEF=$(call check_def,plog_slice) \
 	CLOCK_REPORT=$(CHK)/plog_slice/clock_arrival.txt \
 	  $(call check_openroad,scripts/clock_arrival.tcl,$(CHK)/plog_slice/clock.log); status=$$?; \
-	  grep -E "^(Design|Registers|PASS|FAIL|[0-9]+ passed)" $(CHK)/plog_slice/clock.log; exit $$status
+	  grep -E "^(Design|Clock pins|PASS|FAIL|[0-9]+ passed)" $(CHK)/plog_slice/clock.log; exit $$status
 
 # -----------------------------------------------------------------------------
 # Each check on its stored bad input
@@ -132,6 +147,8 @@ check-bad: $(CHECK_CELLS)
 	  --level plog_slice --stage floorplan --expect-failure
 	python3 scripts/check_chains.py --slice tests/cases/chains_unbalanced/place.def \
 	  --expect-failure plog_slice.spread
+	python3 scripts/check_test_levels.py tests/cases/test_levels_doubled/netlist.v \
+	  --expect-failure u_file.g_64x64.u_macro/wen_in
 	CLOCK_TOP=plog_slice LEVEL=plog_slice CLOCK_NETLISTS=tests/cases/clock_skew_bad/netlist.v \
 	CLOCK_SPEF=tests/cases/clock_skew_bad/parasitics.spef CLOCK_REPORT=$(CHK)/bad/clock_arrival.txt \
 	CLOCK_EXPECT_FAILURE=clock.slice_skew \

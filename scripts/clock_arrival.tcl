@@ -69,6 +69,9 @@ if {[info exists ::env(CLOCK_DEF)] && $::env(CLOCK_DEF) ne ""} {
 # Clocks
 # -----------------------------------------------------------------------------
 
+# Slow corner without derates, where insertion is largest. Derates belong to
+# the timing checks, which remove the tree's common part again, and 5% of
+# 600 ps on either side would read as 60 ps of skew.
 # Test mode off and scan_en free, as the layout constraints set them
 create_clock -name clk -period 740 [get_ports clk]
 if {[llength [get_ports -quiet apb_clk]]} {
@@ -108,10 +111,29 @@ foreach line [split $annotation "\n"] {
 # Arrivals
 # -----------------------------------------------------------------------------
 
+# Every clocked pin that launches or captures data counts: registers, those
+# behind clock gates at their own pins, and each clock pin of every macro.
+# The register finder takes one pin of a two-clock file, so the macros' pins
+# are added by cell. Clock gates only pass the clock and stay out.
+set clock_pins [get_pins [all_registers -clock_pins]]
+set macro_count 0
+foreach master $macro_masters {
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[llength [get_property $pin clocks]]} {
+        incr macro_count
+        if {[lsearch -exact $clock_pins $pin] < 0} {
+          lappend clock_pins $pin
+        }
+      }
+    }
+  }
+}
+
 set arrivals {}
 set unclocked {}
 set other_clock 0
-foreach pin [get_pins [all_registers -clock_pins]] {
+foreach pin $clock_pins {
   set name [get_full_name $pin]
   set clocks [get_name [get_property $pin clocks]]
   if {[lsearch -exact $clocks clk] < 0} {
@@ -131,7 +153,7 @@ foreach pin [get_pins [all_registers -clock_pins]] {
 }
 
 set channel [open $report_file w]
-puts $channel [format "%-10s  %s" "arrival_ps" "register clock pin"]
+puts $channel [format "%-10s  %s" "arrival_ps" "clock pin"]
 foreach entry [lsort -real -index 0 $arrivals] {
   puts $channel [format "%10.1f  %s" {*}$entry]
 }
@@ -163,9 +185,9 @@ proc spread {entries} {
 puts "Design $design_name, parasitics $parasitics"
 judge clock.parasitics [expr {[llength $bare_clock_drivers] == 0}] \
   "[llength $bare_clock_drivers] clock net drivers without parasitics [lrange $bare_clock_drivers 0 4]"
-puts "Registers on clk: [llength $arrivals], on apb_clk only: $other_clock, per-register arrivals in $report_file"
+puts "Clock pins on clk: [llength $arrivals] ([expr {[llength $arrivals] - $macro_count}] register, $macro_count macro), on apb_clk only: $other_clock, arrivals in $report_file"
 judge clock.registers [expr {[llength $arrivals] > 0 && [llength $unclocked] == 0}] \
-  "[llength $arrivals] registers clocked by clk, [llength $unclocked] reached by no clock [lrange $unclocked 0 4]"
+  "[llength $arrivals] pins clocked by clk, [llength $unclocked] reached by no clock [lrange $unclocked 0 4]"
 if {[llength $arrivals] == 0} {
   set failed_checks [list clock.registers]
   puts "$passed passed, $failed failed"
@@ -194,7 +216,7 @@ if {$design_name eq "plog_slice"} {
     }
     lassign [spread $inside] slice_earliest slice_latest
     judge clock.$slice [expr {$slice_latest - $slice_earliest <= $max_block_skew}] \
-      [format "%d registers, %.1f to %.1f ps, skew %.1f ps (at most %.0f)" [llength $inside] \
+      [format "%d clock pins, %.1f to %.1f ps, skew %.1f ps (at most %.0f)" [llength $inside] \
         $slice_earliest $slice_latest [expr {$slice_latest - $slice_earliest}] $max_block_skew]
   }
 }
