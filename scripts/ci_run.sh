@@ -30,10 +30,42 @@ step() {
   fi
 }
 
-# Sources against the lock, the design description and the testbench
+# Steps that run beside the flow, each with its own log, collected at the end
+background_names=()
+background_pids=()
+background_logs=()
+
+background_step() {
+  local name="$1"
+  local log="$2"
+  shift 2
+  echo "=== ci step started: $name (log $log)"
+  "$@" > "$log" 2>&1 &
+  background_names+=("$name")
+  background_pids+=("$!")
+  background_logs+=("$log")
+}
+
+collect_background_steps() {
+  local index
+  for index in "${!background_pids[@]}"; do
+    step "${background_names[$index]}" wait_for "${background_pids[$index]}" "${background_logs[$index]}"
+  done
+}
+
+wait_for() {
+  local status=0
+  wait "$1" || status=$?
+  tail -5 "$2"
+  return "$status"
+}
+
+# Sources against the lock, the design description and the testbench, with
+# mutants and coverage, beside the flow. Each takes four cores.
+mkdir -p build/ci_logs
 for level in plog_slice plog; do
-  step "signoff lock, design, bench, mutants, coverage: $level" \
-    signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage --out "build/signoff_${level}_check"
+  background_step "signoff lock, design, bench, mutants, coverage: $level" "build/ci_logs/signoff_$level.log" \
+    signoff run "signoff/$level.toml" -j 4 --only lock,design,bench,mutants,coverage --out "build/signoff_${level}_check"
 done
 
 # Flow at full size, slice first, as far as each level has stage scripts
@@ -70,7 +102,7 @@ done
 
 # Own checks of the last stage's layouts and netlists, scan shift and
 # unknowns after reset
-step "own checks: SLVT, utilization, chains, scan shift, reset" make "check-own"
+step "own checks: SLVT, utilization, chains, test logic levels, scan shift, reset" make "check-own"
 
 # Own checks seen to fail on a bad input
 step "own checks on bad inputs" make "check-bad"
@@ -78,6 +110,8 @@ step "flow gate on a bad report" bash -c '! python3 scripts/flow_gate.py --level
 step "flow gate on an unrouted net" bash -c 'python3 scripts/flow_gate.py --level plog_slice --stage route \
   --reports tests/cases/flow_gate_unrouted --def tests/cases/flow_gate_unrouted/route.def --pending /dev/null \
   > build/flow_gate_unrouted.log; [ $? -ne 0 ] && grep -q "^FAIL .*unrouted_nets" build/flow_gate_unrouted.log'
+
+collect_background_steps
 
 echo
 for name in "${failures[@]}"; do
