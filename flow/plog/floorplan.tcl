@@ -150,26 +150,84 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and M5/M6 straps serve the strip. M7 straps run over the whole block
-# and land on the slices' M6 supply pins, M8 and M9 carry the supply in.
+# Supply stripes of a placed slice: centre y of the lowest one, and the pitch
+proc supply_stripes {inst net} {
+  set offsets {}
+  foreach mpin [[[$inst findITerm $net] getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend offsets [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set offsets [lsort -integer $offsets]
+  set origin [lindex [$inst getLocation] 1]
+  return [list [microns [expr {$origin + [lindex $offsets 0]}]] \
+    [microns [expr {[lindex $offsets 1] - [lindex $offsets 0]}]]]
+}
+
+# Slice geometry
+set slice_step [expr {[lindex $slice_x 1] - [lindex $slice_x 0]}]
+set slice_centre [expr {[lindex $slice_x 0] + $slice_width / 2}]
+lassign [supply_stripes [lindex $slices 0] VDD] vdd_stripe_y stripe_pitch
+lassign [supply_stripes [lindex $slices 0] VSS] vss_stripe_y
+set stripe_gap [expr {fmod($vss_stripe_y - $vdd_stripe_y + $stripe_pitch, $stripe_pitch)}]
+
+# The IR analysis of sign-off feeds a slice's current into its supply stripes
+# at the slice's centre, so each net gets an M7 strap on either side of that
+# centre, with M8 and M9 right above. M7 and M9 take a pitch that divides the
+# slice step, which gives every slice the same grid.
+set strap_pitch [expr {$slice_step / $straps_per_slice_step}]
+set m7_pair [expr {$strap_m7_width + $strap_m7_spacing}]
+set m9_pair [expr {$strap_m9_width + $strap_m9_spacing}]
+proc grid_offset {position pitch origin} {
+  return [expr {fmod($position - $origin, $pitch)}]
+}
+
 define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $strap_m5_pitch -offset [expr {$strap_m5_pitch / 2}]
-add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -offset [expr {$strap_m6_pitch / 2}]
-add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -pitch $strap_m7_pitch -offset [expr {$strap_m7_pitch / 2}]
-add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -pitch $strap_m8_pitch -offset [expr {$strap_m8_pitch / 2}]
-add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -pitch $strap_m9_pitch -offset [expr {$strap_m9_pitch / 2}]
+add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -offset [expr {$strap_m6_pitch / 2}] \
+  -number_of_straps [expr {int(($slice_y + $slice_height - $core_bottom - $strap_m6_pitch) / $strap_m6_pitch) + 1}]
+
+# M6 pair of the north port channel
+# The route stage takes out M5 stubs that start within 1 um of the slices'
+# north pins. A regular strap just above the slices would start the VDD stubs
+# there and leave the channel's VDD rails unfed for up to 75 um, so the regular
+# set ends below the slices and the channel's pair sits at its top edge.
+set north_vdd_y [expr {$core_top - $strap_m6_width}]
+add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -spacing $strap_m6_width \
+  -starts_with GROUND -number_of_straps 1 \
+  -offset [expr {$north_vdd_y - 2 * $strap_m6_width - $core_bottom}]
+
+# M7 pairs across the block, and a second pair around each slice centre.
+# The grid generator leaves out a second set of straps that comes within
+# about 0.2 um of the first, so the outer pair keeps a wider gap.
+add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -pitch $strap_pitch \
+  -spacing $strap_m7_spacing -starts_with POWER \
+  -offset [grid_offset [expr {$slice_centre - $m7_pair / 2}] $strap_pitch $core_left]
+set outer_offset [expr {$m7_pair / 2 + $strap_m7_width + $centre_strap_gap}]
+add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -pitch $slice_step \
+  -spacing [expr {2 * $outer_offset - $strap_m7_width}] -starts_with GROUND \
+  -offset [grid_offset [expr {$slice_centre - $outer_offset}] $slice_step $core_left]
+
+# M8 over every supply stripe of the slices, M9 pairs across the block
+add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -pitch $stripe_pitch \
+  -spacing [expr {$stripe_gap - $strap_m8_width}] -starts_with POWER \
+  -offset [grid_offset $vdd_stripe_y $stripe_pitch $core_bottom]
+add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -pitch $strap_pitch \
+  -spacing $strap_m9_spacing -starts_with POWER \
+  -offset [grid_offset [expr {$slice_centre - $m9_pair / 2}] $strap_pitch $core_left]
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Cut pitches keep the V6 and V8 arrays at the spacing that the rule deck wants
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 define_pdn_grid -name slices -macro -cells plog_slice -voltage_domains CORE
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 define_pdn_grid -name memories -macro -cells $macro_masters -voltage_domains CORE
 add_pdn_stripe -grid memories -layer M5 -width $strap_m5_width -pitch $macro_strap_m5_pitch -offset [expr {$macro_strap_m5_pitch / 2}]

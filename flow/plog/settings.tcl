@@ -44,12 +44,19 @@ set strap_m5_width         0.12
 set strap_m5_pitch         4.32
 set strap_m6_width         0.288
 set strap_m6_pitch         8.64
+# 27 straps a slice step would match the slices' stripe pitch best, but
+# would put a strap 0.04 um outside each slice edge, where the channel's M6
+# straps then end too close to the slice
+set straps_per_slice_step  28
 set strap_m7_width         0.544
-set strap_m7_pitch         10.8
+set strap_m7_spacing       0.096
+set centre_strap_gap       0.256
 set strap_m8_width         1.6
-set strap_m8_pitch         21.6
 set strap_m9_width         1.6
-set strap_m9_pitch         21.6
+# Wide M8 and M9 need 1.0 um between straps
+set strap_m9_spacing       1.04
+set m6_m7_cut_pitch        0.078
+set m8_m9_cut_pitch        0.114
 set power_pin_layer        M9
 set macro_strap_m5_pitch   2.16
 
