@@ -87,9 +87,10 @@ module plog_apb (
   // Handshake
   // ---------------------------------------------------------------------------
 
-  // An access during which the core was seen in reset is cut: the core
-  // ignores the request, and it completes with an error no earlier than a
-  // normal access would.
+  // An access during which the core was seen in reset is cut, and it
+  // completes with an error no earlier than a normal access would. An access
+  // that starts cut never raises the request, because the core may already
+  // have left its reset and would carry the access out.
   logic       cut;
   logic [1:0] wait_count;
   logic       error_done;
@@ -109,7 +110,7 @@ module plog_apb (
         IDLE: begin
           if (start) begin
             state      <= REQUEST;
-            req        <= 1'b1;
+            req        <= core_running;
             cut        <= !core_running;
             wait_count <= '0;
           end
