@@ -80,6 +80,14 @@ followed by the store (``stK_prior`` = 0) with the same line and ID. No other
 transfer may come between them on the channel. Every later store of the
 transaction to that line is one transfer with ``stK_prior`` = 0.
 
+``stK_ready`` is driven from a register. Each slice takes the channel into a
+landing register at its pins, with no logic ahead of it, and loads its
+eight-entry store queue from that register in the next cycle.
+``stK_ready`` is high only while the queue has room for every transfer that
+may still arrive. While no store waits in the slice, the channel accepts one
+transfer in every cycle, so a store takes one cycle and a store that opens a
+line takes two.
+
 2.3 Releases and writeback done
 -------------------------------
 
@@ -216,7 +224,9 @@ in the slice's log buffer: the undo entry holds the prior value, and the redo
 entry holds the prior value with the store's enabled bytes replaced. A later
 store of the same transaction to the line replaces the enabled bytes of the
 redo entry. Stores on one channel take effect in the order in which they were
-accepted.
+accepted. A store that does not open a line takes effect at the earliest seven
+cycles after the cycle in which it was accepted. The store of an opening store
+takes effect at the earliest eight cycles after its own transfer was accepted.
 
 3.4 End, persistence and release
 --------------------------------
@@ -333,6 +343,16 @@ transaction already holds           ``ERROR.PRIOR_ON_HELD``
 Writeback done for an ID that is    Ignored, ``ERROR.WB_UNEXPECTED``
 not Released, or a second one
 =================================== ==============================================
+
+A store whose prior value was never accepted is a store to a line that its
+transaction does not hold. It waits while another transaction holds the line
+(section 4.1), and is then dropped as the first row states. It writes no table
+way or entry, it does not hold back the End of its transaction, and no other
+transaction's state changes. The store of an opening store whose prior value
+was accepted just before a core reset (section 8) is such a store. It is the
+first transfer on its channel once ``CTRL.ENABLE`` is set again, when the
+slice holds no line, so it is always dropped and sets
+``ERROR.STORE_NO_PRIOR``, whether or not its ID has been opened again.
 
 5 Capacity contract
 ===================
@@ -536,6 +556,12 @@ effect. The logger's partners must reset their log-port, credit, acknowledge
 and writeback-done state together with ``rst_n``, because the logger forgets
 every outstanding write and release.
 
+The store senders of the cache slices and the coherence agent must be reset
+together with ``rst_n``, because the logger forgets every accepted transfer,
+open transaction and held line. A store sender that is not reset can resume an
+opening store after its prior value, and the store then arrives alone (section
+4.7).
+
 An APB reset (``apb_rst_n``) alone resets only the APB interface. The core runs
 on, and every register keeps its value. An access cut by an APB reset takes
 effect whole or not at all.
@@ -546,6 +572,42 @@ after a core reset, so the store and transaction channels stay closed until
 software sets it again. An APB access that starts within 4 ``apb_clk`` cycles
 after ``rst_n`` rises either completes with ``apb_pslverr`` and no effect, or
 completes normally. Later accesses complete normally.
+
+8.1 Reset runs
+--------------
+
+Every testbench run starts with both resets held together for their minimum
+lengths. The runs that test the resets are listed in this table. Both start
+from random register values in Verilator (``+verilator+rand+reset+2``) and
+from unknown values in the four-state simulator. In every run ``stK_ready``
+and ``tx_ready`` are checked low from a core reset until ``CTRL.ENABLE`` is
+set.
+
+=================== ==========================================================
+Run                 Cover
+=================== ==========================================================
+``resets``          Both resets from the start state, with random credits,
+                    acknowledges and writeback done while they are held.
+                    ``rst_n`` alone and both resets in mid-traffic, with an
+                    APB write during the core reset, a Begin offered in the
+                    first ``clk`` cycle after it and its stores in the first
+                    cycle that section 5 allows. ``rst_n`` between the prior
+                    value and the store of an opening store on every channel,
+                    from the cycle before the prior's transfer to five cycles
+                    after it, with the store senders reset and not reset
+                    (section 4.7). ``apb_rst_n`` alone in mid-traffic, with an
+                    access in the first ``apb_clk`` cycle after it.
+``reset_crossing``  A register write cut by ``apb_rst_n`` alone after each
+                    ``apb_clk`` edge of the write, and by ``rst_n`` alone and
+                    both resets in each ``clk`` cycle from the start of the
+                    write until two ``apb_clk`` cycles after it completes. A
+                    write that starts in each of the first six ``apb_clk``
+                    cycles after ``rst_n`` rises.
+=================== ==========================================================
+
+A store cannot be offered in the first cycle after a core reset, because the
+first store of a transaction follows its Begin by at least 8 cycles (section
+5).
 
 9 Memory BIST
 =============

@@ -218,6 +218,8 @@ package plog_model_pkg;
     line_data_t  prior_data[SLICES];
     logic [39:0] prior_line[SLICES];
     int          prior_id[SLICES];
+    bit          channel_fresh[SLICES];
+    model_txn    no_prior_holders[$];
 
     // Log ports and regions
     longint      tail[PORTS];
@@ -233,6 +235,7 @@ package plog_model_pkg;
 
     // Figures
     int          release_latency_max;
+    int          group_sizes[5];
     longint      releases;
     longint      entries_persistent;
     longint      commits;
@@ -245,6 +248,7 @@ package plog_model_pkg;
       releases = 0;
       entries_persistent = 0;
       commits = 0;
+      foreach (group_sizes[n]) group_sizes[n] = 0;
       core_reset();
     endfunction
 
@@ -275,8 +279,10 @@ package plog_model_pkg;
       records.delete();
       newest_acked = null;
       next_seq = 0;
+      no_prior_holders.delete();
       for (int k = 0; k < SLICES; k++) begin
         prior_waiting[k] = 1'b0;
+        channel_fresh[k] = 1'b1;
         pending_data[k].delete();
       end
       for (int p = 0; p < PORTS; p++) begin
@@ -404,8 +410,19 @@ package plog_model_pkg;
     // -------------------------------------------------------------------------
 
     function void store_accept(int k, bit prior, line_data_t data, logic [63:0] mask, logic [39:0] line, int id);
+      bit fresh;
       checks++;
       if (verbose) $display("TRACE %0d st%0d prior %b line %h id %0d", now, k, prior, line, id);
+      fresh = channel_fresh[k];
+      channel_fresh[k] = 1'b0;
+
+      // New bytes as the first transfer after a reset find no line held, so
+      // they are dropped whether or not their ID is open again
+      if (fresh && !prior && (txn[id] == null || txn[id].state != ID_OPEN)) begin
+        set_error(ERR_STORE_NO_PRIOR);
+        return;
+      end
+
       if (prior_waiting[k]) begin
         prior_waiting[k] = 1'b0;
         if (!prior && line == prior_line[k] && id == prior_id[k]) begin
@@ -482,6 +499,15 @@ package plog_model_pkg;
           w.redo.data = merge_bytes(w.redo.data, data, mask);
           return;
         end
+
+        // A store without its prior waits for the line's holder to be
+        // truncated, and is flagged only then
+        if (w.txn.state == ID_OPEN || w.txn.state == ID_ENDED) begin
+          fail($sformatf("bench: line %h in slice %0d offered to ID %0d while ID %0d holds it", line, k, id, w.txn.id));
+          return;
+        end
+        no_prior_holders.push_back(w.txn);
+        return;
       end
       set_error(ERR_STORE_NO_PRIOR);
     endfunction
@@ -621,6 +647,7 @@ package plog_model_pkg;
         e.txn.in_region[port] = 1'b1;
         e.txn.last_header[port] = w.position;
       end
+      group_sizes[g.entries.size()]++;
       pending_data[port].delete();
     endfunction
 
@@ -667,6 +694,11 @@ package plog_model_pkg;
         r.is_commit = 1'b0;
         if (id != 0 || seq != 0) begin
           fail("log port 4: head record with a nonzero ID or SEQ");
+        end
+
+        // A head record is written only while no other record is in flight
+        if (outstanding[4].size() > 1) begin
+          fail($sformatf("log port 4: head record written with %0d other records in flight", outstanding[4].size() - 1));
         end
       end else begin
         fail($sformatf("log port 4: record type %h", kind));
@@ -880,6 +912,12 @@ package plog_model_pkg;
       end
       t.state = ID_TRUNCATING;
       t.truncate_cycle = now;
+      for (int i = no_prior_holders.size() - 1; i >= 0; i--) begin
+        if (no_prior_holders[i] == t) begin
+          set_error(ERR_STORE_NO_PRIOR);
+          no_prior_holders.delete(i);
+        end
+      end
       foreach (t.lines[i]) begin
         if (ways.exists(t.lines[i]) && ways[t.lines[i]].txn == t) ways.delete(t.lines[i]);
       end

@@ -16,6 +16,7 @@ module plog_tb;
   string  test_name;
   string  fault_path;
   int     seed;
+  int     rounds;
   longint cycle_limit;
 
   logic   clk;
@@ -349,6 +350,10 @@ module plog_tb;
   int           apb_wait_max;
   int           clk_edges_low;
   int           apb_edges_low;
+  int           ctrl_writes_open;
+  int           reset_transfers;
+  int           apb_kicks;
+  int           releases;
 
   // ===========================================================================
   // Random numbers
@@ -558,6 +563,14 @@ module plog_tb;
         bench_fail("a ready or valid output is high during a BIST run");
       end
 
+      // Channels closed while disabled
+      if (core_live && !model.enable && ctrl_writes_open == 0) begin
+        for (int k = 0; k < SLICES; k++) begin
+          if (st_ready[k] !== 1'b0) bench_fail($sformatf("store channel %0d is ready while CTRL.ENABLE is 0", k));
+        end
+        if (tx_ready !== 1'b0) bench_fail("transaction channel is ready while CTRL.ENABLE is 0");
+      end
+
       if (core_live) begin
         // Log writes, then acknowledges, then credits
         for (int p = 0; p < PORTS; p++) begin
@@ -630,6 +643,10 @@ module plog_tb;
         end
 
         model.cycle_check();
+      end else begin
+        for (int k = 0; k < SLICES; k++) begin
+          if (st_valid[k] === 1'b1 && st_ready[k] === 1'b1) reset_transfers++;
+        end
       end
 
       // Random traffic
@@ -745,6 +762,17 @@ module plog_tb;
     end
   end
 
+  // A Begin or End driven at once, between clock edges, so that the logger
+  // samples it on the next edge
+  function automatic void offer_tx_now();
+    if (tx_busy || tx_queue.size() == 0) return;
+    tx_busy = 1'b1;
+    tx_current = tx_queue.pop_front();
+    tx_end <= tx_current.is_end;
+    tx_id <= tx_current.id[5:0];
+    tx_valid <= 1'b1;
+  endfunction
+
   // Reset length counters
   always @(posedge clk) begin
     if (!rst_n || !apb_rst_n) clk_edges_low++;
@@ -757,6 +785,32 @@ module plog_tb;
   // ===========================================================================
   // APB master
   // ===========================================================================
+
+  // The master keeps address, direction and write data from the setup phase
+  // until pready. The holding registers of the slave may then load at any
+  // edge of an access, since they always see the same values. The check
+  // samples on the falling edge, where the master and the slave have both
+  // settled, because Verilator may run it after the master's updates of the
+  // same rising edge.
+  logic        apb_open;
+  logic [11:0] apb_open_addr;
+  logic        apb_open_write;
+  logic [31:0] apb_open_wdata;
+
+  always @(negedge apb_clk) begin
+    if (!apb_rst_n || apb_from_core) begin
+      apb_open = 1'b0;
+    end else begin
+      if (apb_open && (apb_psel !== 1'b1 || apb_paddr !== apb_open_addr || apb_pwrite !== apb_open_write ||
+                       (apb_open_write && apb_pwdata !== apb_open_wdata))) begin
+        bench_fail("the APB master changed an access before pready");
+      end
+      apb_open = apb_psel === 1'b1 && !(apb_penable === 1'b1 && apb_pready === 1'b1);
+      apb_open_addr = apb_paddr;
+      apb_open_write = apb_pwrite;
+      apb_open_wdata = apb_pwdata;
+    end
+  end
 
   // An APB reset drops the master's select at once, as a reset master would
   always @(negedge apb_rst_n) begin
@@ -848,6 +902,15 @@ module plog_tb;
     else @(posedge apb_clk);
   endtask
 
+  // A kick starts a queued access between edges, so that its setup phase is
+  // the next APB cycle. Kicks and releases are counted rather than sent as
+  // events, because a Verilator event left over from an earlier trigger
+  // would end the next wait at once.
+  task automatic apb_edge_or_kick();
+    if (apb_from_core) @(posedge clk or apb_kicks);
+    else @(posedge apb_clk or apb_kicks);
+  endtask
+
   initial begin
     apb_request_t request;
     apb_result_t result;
@@ -857,7 +920,7 @@ module plog_tb;
     apb_issued = 0;
     apb_served = 0;
     forever begin
-      if (!chained) apb_edge();
+      if (!chained) apb_edge_or_kick();
       chained = 1'b0;
       if (apb_requests.size() == 0) continue;
       request = apb_requests.pop_front();
@@ -928,21 +991,27 @@ module plog_tb;
       #(0.003);
     endtask
 
-    task apb_request(input apb_request_t request, output apb_result_t result);
+    task apb_request(input apb_request_t request, output apb_result_t result, input bit at_once = 1'b0);
       longint ticket;
+      bit ctrl_write;
+      ctrl_write = request.write && request.address == ADDR_CTRL;
+      if (ctrl_write) ctrl_writes_open++;
       ticket = apb_issued;
       apb_issued++;
       apb_requests.push_back(request);
+      if (at_once) apb_kicks++;
       while (apb_served <= ticket) tick();
       result = apb_results[ticket];
       apb_results.delete(ticket);
       apb_outcome(request, result);
+      if (ctrl_write) ctrl_writes_open--;
     endtask
 
     task apb_access(input bit write, input int address, input logic [31:0] wdata,
-                              output logic [31:0] rdata, output bit slverr, output bit completed);
+                              output logic [31:0] rdata, output bit slverr, output bit completed,
+                              input bit at_once = 1'b0);
       apb_result_t result;
-      apb_request(bench_pack::make_request(write, address, wdata, 1'b0, '0, '0, 1'b0, 1'b0, ""), result);
+      apb_request(bench_pack::make_request(write, address, wdata, 1'b0, '0, '0, 1'b0, 1'b0, ""), result, at_once);
       rdata = result.rdata;
       slverr = result.slverr;
       completed = result.completed;
@@ -984,11 +1053,18 @@ module plog_tb;
       repeat (count) tick();
     endtask
 
+    // An access that starts within 4 APB cycles after a core reset may fail
+    // with pslverr, so checks wait 5
+    task wait_apb_settle();
+      repeat (5) @(posedge apb_clk);
+      tick();
+    endtask
+
     // ===========================================================================
     // Set-up and traffic
     // ===========================================================================
 
-    task program_regions(int size0, int size1, int size2, int size3, int size4);
+    task program_regions(int size0, int size1, int size2, int size3, int size4, bit read_back = 1'b1);
       int sizes[PORTS];
       logic [39:0] base;
       sizes = '{size0, size1, size2, size3, size4};
@@ -1000,6 +1076,7 @@ module plog_tb;
         reg_write(ADDR_REGION + 16*r,     base[31:0]);
         reg_write(ADDR_REGION + 16*r + 4, {24'h0, base[39:32]});
         reg_write(ADDR_REGION + 16*r + 8, sizes[r]);
+        if (!read_back) continue;
         reg_check(ADDR_REGION + 16*r,     base[31:0], 32'hFFFF_FFFF, "REGION_BASE");
         reg_check(ADDR_REGION + 16*r + 4, {24'h0, base[39:32]}, 32'h0000_00FF, "REGION_BASEHI");
         reg_check(ADDR_REGION + 16*r + 8, sizes[r], 32'h00FF_FFFF, "REGION_SIZE");
@@ -1030,11 +1107,12 @@ module plog_tb;
       return tx_pushed - 1;
     endfunction
 
-    task tx_send(bit is_end, int id);
+    task tx_send(bit is_end, int id, bit at_once = 1'b0);
       longint ticket;
       int my_epoch;
       my_epoch = epoch;
       ticket = tx_push(is_end, id);
+      if (at_once) offer_tx_now();
       while (tx_done <= ticket && epoch == my_epoch) tick();
     endtask
 
@@ -1285,9 +1363,12 @@ module plog_tb;
       #(real'(target) / 1000.0 - $realtime);
     endtask
 
-    // Hold the chosen resets for their minimum length in both clocks
-    task pulse_resets(bit core, bit apb);
-      reset_delay(real'(rand_range(0, 99)) * 0.01 * period_ns);
+    // Hold the chosen resets for their minimum length in both clocks. The
+    // assertion falls at a random point of a clk cycle unless a phase (percent
+    // of the period) is given.
+    task pulse_resets(bit core, bit apb, int phase_percent = -1);
+      if (phase_percent < 0) phase_percent = rand_range(0, 99);
+      reset_delay(real'(phase_percent) * 0.01 * period_ns);
       clk_edges_low = 0;
       apb_edges_low = 0;
       if (core) begin
@@ -1300,6 +1381,8 @@ module plog_tb;
       reset_delay(real'(rand_range(1, 30)) * 0.01);
       rst_n <= 1'b1;
       apb_rst_n <= 1'b1;
+      #(0.001);
+      releases++;
     endtask
 
     // ===========================================================================
@@ -1625,33 +1708,36 @@ module plog_tb;
     // Resets
     // ---------------------------------------------------------------------------
 
-    // R7 and R12. Begin is offered before the logger opens its channels, and
-    // the stores and End follow with no gaps. The stores go out in the first
-    // cycle they may, 8 cycles after the Begin.
+    // R7 and R12. A Begin is offered in the first clk cycle after the reset,
+    // while the logger is still disabled, and the stores and End follow with
+    // no gaps. The stores go out on every channel in the first cycle they
+    // may, 8 cycles after the Begin.
     task first_cycle_traffic(int id);
       int my_epoch;
       int store_gap;
       int tx_gap;
-      logic [39:0] line;
+      @(releases);
       my_epoch = epoch;
       store_gap = store_gap_percent;
       tx_gap = tx_gap_percent;
       store_gap_percent = 0;
       tx_gap_percent = 0;
       id_claimed[id] = 1'b1;
-      line = pool_line(0, 5);
       fork
         begin
-          tx_send(1'b0, id);
-          claim_line(0, id, line);
-          push_store(0, id, line, 1'b1, 0);
-          claim_line(1, id, pool_line(1, 5));
-          push_store(1, id, pool_line(1, 5), 1'b1, 0);
+          tx_send(1'b0, id, 1'b1);
+          for (int k = 0; k < SLICES; k++) begin
+            claim_line(k, id, pool_line(k, 5));
+            push_store(k, id, pool_line(k, 5), 1'b1, 0);
+          end
           wait_ops(id);
           tx_send(1'b1, id);
           id_claimed[id] = 1'b0;
         end
       join_none
+
+      wait_apb_settle();
+      reg_check(ADDR_REGION + 4, 32'h0, 32'hFF, "REGION0_BASEHI after a write during reset");
       program_regions(1024, 1024, 1024, 1024, 256);
       enable_logger();
       while (model.txn[id] == null || model.txn[id].state == ID_OPEN) begin
@@ -1662,14 +1748,14 @@ module plog_tb;
       tx_gap_percent = tx_gap;
     endtask
 
+    // A write made during the core reset has no effect. The same lines are
+    // used again after the reset (R7), by ID 1 after a core reset and ID 0
+    // after both.
     task core_reset_in_traffic(bit also_apb);
       start_traffic(1000, 16, 3, 3, 64);
       wait_cycles(rand_range(300, 900));
-      pulse_resets(1'b1, also_apb);
-
-      // An access during the next core reset has no effect
       fork
-        pulse_resets(1'b1, 1'b0);
+        pulse_resets(1'b1, also_apb);
         begin
           logic [31:0] rdata;
           bit slverr;
@@ -1678,30 +1764,30 @@ module plog_tb;
           apb_access(1'b1, ADDR_REGION + 4, 32'h5A, rdata, slverr, completed);
           if (completed && !slverr) bench_fail("APB write during a core reset completed without pslverr");
         end
+        first_cycle_traffic(also_apb ? 0 : 1);
       join
-      wait_cycles(20);
-      reg_check(ADDR_REGION + 4, 32'h0, 32'hFF, "REGION0_BASEHI after a write during reset");
-
-      // Same lines again (R7), with traffic offered in the first cycles, for
-      // ID 1 after a core reset and ID 0 after both
-      first_cycle_traffic(also_apb ? 0 : 1);
       random_traffic(60, 12, 3, 3, 64);
       quiet_checks();
     endtask
 
+    // The core runs on through an APB reset, and an access in the first APB
+    // cycle after it completes normally
     task apb_reset_in_traffic();
       start_traffic(80, 16, 2, 3, LINE_POOL);
       wait_cycles(rand_range(200, 600));
-      pulse_resets(1'b0, 1'b1);
-      begin
-        logic [31:0] rdata;
-        bit slverr;
-        bit completed;
-        apb_access(1'b0, ADDR_CTRL, '0, rdata, slverr, completed);
-        if (!completed || slverr || rdata[0] !== 1'b1) begin
-          bench_fail($sformatf("first access after an APB reset: completed %b, pslverr %b, CTRL %h", completed, slverr, rdata));
+      fork
+        pulse_resets(1'b0, 1'b1);
+        begin
+          logic [31:0] rdata;
+          bit slverr;
+          bit completed;
+          @(releases);
+          apb_access(1'b0, ADDR_CTRL, '0, rdata, slverr, completed, 1'b1);
+          if (!completed || slverr || rdata[0] !== 1'b1) begin
+            bench_fail($sformatf("first access after an APB reset: completed %b, pslverr %b, CTRL %h", completed, slverr, rdata));
+          end
         end
-      end
+      join
       for (int r = 0; r < PORTS; r++) begin
         reg_check(ADDR_REGION + 16*r + 8, model.region_size[r], 32'hFF_FFFF, "REGION_SIZE after an APB reset");
       end
@@ -1709,55 +1795,8 @@ module plog_tb;
       quiet_checks();
     endtask
 
-    // A write cut by each reset in every cycle of its crossing. The logger is
-    // disabled, so REGION1_BASE can be written.
-    task resets_across_transfer();
-      logic [31:0] old_value;
-      logic [31:0] new_value;
-      logic [31:0] data;
-      bit core;
-      bit apb;
-      for (int kind = 0; kind < 3; kind++) begin
-        core = kind != 1;
-        apb = kind != 0;
-        for (int offset = 0; offset < 14; offset++) begin
-          bit slverr;
-          bit completed;
-          reg_read(ADDR_REGION + 16, old_value);
-          new_value = ~old_value;
-          fork
-            begin
-              logic [31:0] rdata;
-              apb_access(1'b1, ADDR_REGION + 16, new_value, rdata, slverr, completed);
-            end
-            begin
-              @(posedge apb_clk);
-              repeat (offset) @(posedge apb_clk);
-              pulse_resets(core, apb);
-            end
-          join
-          wait_cycles(30);
-          if (!apb_rst_n) @(posedge apb_rst_n);
-          reg_read(ADDR_REGION + 16, data);
-          if (core) begin
-            if (data !== 32'h0 && !(data === new_value && completed && !slverr)) begin
-              bench_fail($sformatf("core reset at APB cycle %0d: REGION1_BASE %h, expected 0", offset, data));
-            end
-            if (data === 32'h0) model.region_base[1][31:0] = '0;
-          end else if (data !== old_value && data !== new_value) begin
-            bench_fail($sformatf("APB reset at APB cycle %0d: REGION1_BASE %h, neither %h nor %h", offset, data, old_value, new_value));
-          end
-          if (completed && !slverr && !core && data !== new_value) begin
-            bench_fail($sformatf("APB reset at cycle %0d: write completed but REGION1_BASE is %h", offset, data));
-          end
-          reg_write(ADDR_REGION + 16, data ^ 32'h0F0F_0F0F);
-          reg_check(ADDR_REGION + 16, data ^ 32'h0F0F_0F0F, 32'hFFFF_FFFF, "REGION1_BASE after a reset");
-        end
-      end
-    endtask
-
-    // An access in the first APB cycle after the core reset ends either fails
-    // with no effect or completes
+    // An access that starts on the first APB edge after the core reset ends
+    // either fails with no effect or completes
     task first_access_after_core_reset();
       logic [31:0] rdata;
       bit slverr;
@@ -1765,7 +1804,7 @@ module plog_tb;
       fork
         pulse_resets(1'b1, 1'b0);
       join_none
-      @(posedge rst_n);
+      @(releases);
       apb_access(1'b1, ADDR_REGION + 32, 32'h1234_5678, rdata, slverr, completed);
       wait_cycles(40);
       if (!completed) bench_fail("first access after a core reset never completed");
@@ -1776,12 +1815,175 @@ module plog_tb;
       end
     endtask
 
+    // Regions and enable without read-back, for sweeps that set up often
+    task quick_setup();
+      program_regions(1024, 1024, 1024, 1024, 256, 1'b0);
+      enable_logger();
+    endtask
+
+    // R20. Every channel offers the prior value of an opening store, and a
+    // core reset is asserted before the new bytes, from the cycle before the
+    // prior's transfer to five cycles after it. Each cache slice is reset with
+    // the logger and forgets its half store. The reset clears the logger's
+    // half too, so ERROR stays 0 and the same line opens again on every
+    // channel with a new prior value.
+    task reset_in_opening_store();
+      int distances[6];
+      logic [39:0] lines[SLICES];
+      int id;
+      distances = '{-1, 0, 1, 2, 3, 5};
+      id = 9;
+      for (int k = 0; k < SLICES; k++) lines[k] = pool_line(k, 40 + 17 * k);
+      store_gap_percent = 0;
+      reg_write(ADDR_CTRL, 32'h0);
+      quick_setup();
+      foreach (distances[n]) begin
+        open_txn(id);
+        for (int k = 0; k < SLICES; k++) begin
+          claim_line(k, id, lines[k]);
+          raw_store(k, id, 1'b1, lines[k], cache_value[line_key(k, lines[k])], '0);
+        end
+
+        // A distance of -1 asserts the reset while the priors are offered.
+        // The ready outputs keep their value until the fourth edge, so the
+        // priors transfer on the first edge after the assertion.
+        if (distances[n] < 0) begin
+          while (st_valid[0] !== 1'b1) tick();
+          reset_transfers = 0;
+          pulse_resets(1'b1, 1'b0, 50);
+          if (reset_transfers != SLICES) begin
+            bench_fail($sformatf("%0d of %0d prior values transferred on the first edge of a core reset", reset_transfers, SLICES));
+          end
+        end else begin
+          wait_ops(id);
+          repeat (distances[n]) tick();
+          pulse_resets(1'b1, 1'b0, rand_range(0, 90));
+        end
+
+        wait_apb_settle();
+        quick_setup();
+        check_error_register();
+        open_txn(id);
+        for (int k = 0; k < SLICES; k++) begin
+          open_line(k, id, lines[k]);
+          push_store(k, id, lines[k], 1'b0, 0);
+        end
+        end_txn(id);
+        wait_quiet();
+        check_error_register();
+        $display("NOTE core reset %0d cycles after the prior values: no error, lines opened again", distances[n]);
+      end
+      store_gap_percent = 10;
+      random_traffic(20, 8, 2, 3, LINE_POOL);
+      quiet_checks();
+    endtask
+
+    // New bytes (prior 0) with no prior value before them on the channel,
+    // for a line that the transaction has not opened. Each is dropped and
+    // sets ERROR.STORE_NO_PRIOR, writes nothing, and the line then opens
+    // normally.
+    task store_without_prior();
+      logic [39:0] lines[SLICES];
+      logic [39:0] held_line;
+      string what;
+      int id;
+      int holder;
+      int other;
+      id = 9;
+      for (int k = 0; k < SLICES; k++) lines[k] = pool_line(k, 40 + 17 * k);
+
+      // R20 with cache slices that are not reset with the logger. Each offers
+      // the new bytes of its opening store from the fifth edge of the reset
+      // until the channel opens again. ID 9 is opened again in the first
+      // cycle after the reset for channels 0 and 1, and not for 2 and 3.
+      for (int pass = 0; pass < 2; pass++) begin
+        open_txn(id);
+        for (int k = 2 * pass; k < 2 * pass + 2; k++) begin
+          claim_line(k, id, lines[k]);
+          raw_store(k, id, 1'b1, lines[k], cache_value[line_key(k, lines[k])], '0);
+        end
+        wait_ops(id);
+        fork
+          pulse_resets(1'b1, 1'b0);
+          begin
+            while (rst_n === 1'b1 || reset_edges < 5) tick();
+            for (int k = 2 * pass; k < 2 * pass + 2; k++) begin
+              raw_store(k, id, 1'b0, lines[k], rand_line(), rand_mask());
+            end
+          end
+        join_none
+        @(releases);
+        if (pass == 0) begin
+          fork
+            begin
+              id_claimed[id] = 1'b1;
+              tx_send(1'b0, id, 1'b1);
+            end
+          join_none
+        end
+        wait_apb_settle();
+        quick_setup();
+        wait_ops(id);
+        if (pass == 0) what = "opened again";
+        else what = "left free";
+        expect_error_bit(ERR_STORE_NO_PRIOR, $sformatf("new bytes held through a core reset on channels %0d and %0d, ID %s",
+                                                       2 * pass, 2 * pass + 1, what));
+        if (pass == 0) end_txn(id);
+        wait_quiet();
+      end
+
+      // New bytes as the first transfer after a core reset, and after a
+      // whole opening store to another line
+      pulse_resets(1'b1, 1'b0);
+      wait_apb_settle();
+      quick_setup();
+      open_txn(id);
+      for (int k = 0; k < SLICES; k++) begin
+        raw_store(k, id, 1'b0, lines[k], rand_line(), rand_mask());
+        wait_ops(id);
+        expect_error_bit(ERR_STORE_NO_PRIOR, $sformatf("new bytes as the first transfer of channel %0d after a core reset", k));
+      end
+      for (int k = 0; k < SLICES; k++) begin
+        open_line(k, id, pool_line(k, 48 + 17 * k));
+        raw_store(k, id, 1'b0, lines[k], rand_line(), rand_mask());
+        wait_ops(id);
+        expect_error_bit(ERR_STORE_NO_PRIOR, $sformatf("new bytes after a whole opening store on channel %0d", k));
+      end
+      for (int k = 0; k < SLICES; k++) open_line(k, id, lines[k]);
+      end_txn(id);
+      wait_quiet();
+
+      // New bytes for a line that another transaction holds. The holder has
+      // been written back but its commit record is not acknowledged, so it
+      // is not truncated. The store waits and is dropped and flagged only
+      // once the holder is truncated.
+      holder = pick_id();
+      open_txn(holder);
+      held_line = pool_line(1, 60);
+      open_line(1, holder, held_line);
+      ack_hold_record = holder;
+      end_txn(holder);
+      while (line_owner.exists(line_key(1, held_line))) tick();
+      other = pick_id();
+      open_txn(other);
+      raw_store(1, other, 1'b0, held_line, rand_line(), rand_mask());
+      wait_cycles(300);
+      check_error_register();
+      ack_hold_record = -1;
+      while (!model.txn[holder].truncated()) tick();
+      wait_ops(other);
+      expect_error_bit(ERR_STORE_NO_PRIOR, "new bytes for a line held by a released transaction");
+      end_txn(other);
+      wait_quiet();
+      check_error_register();
+    endtask
+
     task test_resets();
       // Both resets at their minimum length from the start state
       reset_noise = 1'b1;
       pulse_resets(1'b1, 1'b1);
       reset_noise = 1'b0;
-      wait_cycles(10);
+      wait_apb_settle();
       check_error_register();
       setup(1024, 1024, 1024, 1024, 256);
       random_traffic(20, 8, 2, 3, 64);
@@ -1791,19 +1993,135 @@ module plog_tb;
       reset_noise = 1'b1;
       core_reset_in_traffic(1'b0);
       core_reset_in_traffic(1'b1);
+
+      // Core reset inside opening stores
+      reset_in_opening_store();
       reset_noise = 1'b0;
+      store_without_prior();
 
       // APB reset alone in mid-traffic
       apb_reset_in_traffic();
 
-      // Resets in each cycle of a crossing
-      reg_write(ADDR_CTRL, 32'h0);
-      resets_across_transfer();
       first_access_after_core_reset();
       check_error_register();
 
       apb_back_to_back();
       apb_in_test_mode();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Resets across the clock crossing
+    // ---------------------------------------------------------------------------
+
+    // A write to REGION1_BASE, cut by a reset that is asserted a number of
+    // APB and then clk cycles after the APB edge that starts the write. The
+    // logger is disabled, so the register can be written. A core reset must
+    // leave it 0 unless the write completed after the reset, and an APB reset
+    // alone must leave the old or the new value whole. After a core reset
+    // the read-back waits 5 APB cycles, from when every access completes
+    // normally.
+    task cut_write(bit core, bit apb, int apb_cycles, int clk_cycles, inout logic [31:0] value, output bit late);
+      string which;
+      logic [31:0] written;
+      logic [31:0] data;
+      logic [31:0] rdata;
+      bit slverr;
+      bit completed;
+      realtime done_time;
+      realtime reset_time;
+      written = rand32();
+      if (written == value) written = ~value;
+      done_time = 0.0;
+      reset_time = 0.0;
+      fork
+        begin
+          apb_access(1'b1, ADDR_REGION + 16, written, rdata, slverr, completed);
+          done_time = $realtime;
+        end
+        begin
+          @(posedge apb_clk);
+          repeat (apb_cycles) @(posedge apb_clk);
+          repeat (clk_cycles) @(posedge clk);
+          reset_time = $realtime;
+          pulse_resets(core, apb);
+        end
+      join
+      late = completed && reset_time > done_time + 2.0 * apb_period_ns;
+      if (apb) which = "core and APB";
+      else which = "core";
+      if (core) wait_apb_settle();
+      reg_read(ADDR_REGION + 16, data);
+      if (core) begin
+        if (data !== 32'h0 && !(data === written && completed && !slverr)) begin
+          bench_fail($sformatf("%s reset %0d APB and %0d clk cycles into a write: REGION1_BASE %h, expected 0",
+                               which, apb_cycles, clk_cycles, data));
+        end
+      end else begin
+        if (data !== value && data !== written) begin
+          bench_fail($sformatf("APB reset %0d APB cycles into a write: REGION1_BASE %h, neither %h nor %h",
+                               apb_cycles, data, value, written));
+        end
+        if (completed && !slverr && data !== written) begin
+          bench_fail($sformatf("APB reset %0d APB cycles into a write: the write completed but REGION1_BASE is %h",
+                               apb_cycles, data));
+        end
+      end
+      value = data;
+    endtask
+
+    // A write that starts in each of the first APB cycles after a core reset
+    // ends, at several phases of clk. It either fails with pslverr and no
+    // effect or completes and takes effect.
+    task access_after_core_reset(int apb_cycles, int phase_percent);
+      logic [31:0] rdata;
+      logic [31:0] written;
+      bit slverr;
+      bit completed;
+      written = rand32() | 32'h1;
+      fork
+        pulse_resets(1'b1, 1'b0, phase_percent);
+      join_none
+      @(releases);
+      repeat (apb_cycles) @(posedge apb_clk);
+      apb_access(1'b1, ADDR_REGION + 16, written, rdata, slverr, completed, 1'b1);
+      wait_apb_settle();
+      if (!completed) bench_fail($sformatf("write %0d APB cycles after a core reset never completed", apb_cycles));
+      reg_check(ADDR_REGION + 16, slverr ? 32'h0 : written, 32'hFFFF_FFFF,
+                $sformatf("REGION1_BASE after a write %0d APB cycles after a core reset, pslverr %b", apb_cycles, slverr));
+      $display("NOTE write %0d APB cycles after a core reset, phase %0d%%: pslverr %b", apb_cycles, phase_percent, slverr);
+    endtask
+
+    // The APB reset alone acts on APB edges, so it is stepped in APB cycles.
+    // The core reset, alone and with the APB reset, is stepped in clk cycles
+    // from the start of the write until two APB cycles after the write has
+    // completed, so that it finds the request and the acknowledge in every
+    // stage of both crossings. Writes that start in each of the first six
+    // APB cycles after a core reset follow.
+    task test_reset_crossing();
+      logic [31:0] value;
+      bit late;
+      int offset;
+      value = 32'h0;
+      for (int cycles = 0; cycles < 16; cycles++) cut_write(1'b0, 1'b1, cycles, 0, value, late);
+      for (int kind = 0; kind < 2; kind++) begin
+        string which;
+        if (kind == 1) which = "core and APB";
+        else which = "core";
+        offset = 0;
+        late = 1'b0;
+        while (!late && offset < 400) begin
+          cut_write(1'b1, kind == 1, 0, offset, value, late);
+          offset++;
+        end
+        $display("NOTE %s reset stepped through %0d clk cycles of a write", which, offset);
+      end
+      for (int cycles = 0; cycles < 6; cycles++) begin
+        for (int phase = 0; phase < 100; phase += 25) access_after_core_reset(cycles, phase);
+      end
+      check_error_register();
+      setup(1024, 1024, 1024, 1024, 256);
+      random_traffic(20, 8, 2, 3, 64);
+      quiet_checks();
     endtask
 
     // Accesses with psel held from one access phase into the next setup phase
@@ -2529,6 +2847,30 @@ module plog_tb;
       wait_quiet();
     endtask
 
+    // Thirty-two lines opened in a row in each slice, then stores back to
+    // back to every fourth of them. Redo entries take the banks in turn, so
+    // the lines stored to tend to share a bank, and more of them are stored
+    // to than the merge line buffer holds. Fetches then find every buffered
+    // line in their own bank and queue for the parking register.
+    task review_one_bank_stores();
+      int id;
+      id = pick_id();
+      open_txn(id);
+      store_gap_percent = 0;
+      for (int k = 0; k < SLICES; k++) begin
+        for (int l = 0; l < 32; l++) open_line(k, id, pool_line(k, 1300 + l));
+      end
+      wait_ops(id);
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int n = 0; n < 24; n++) begin
+          for (int k = 0; k < SLICES; k++) push_store(k, id, pool_line(k, 1300 + phase + 4 * (n % 8)), 1'b0, 0);
+        end
+      end
+      end_txn(id);
+      store_gap_percent = 10;
+      wait_quiet();
+    endtask
+
     task review_r13();
       int id;
       id = pick_id();
@@ -2694,6 +3036,7 @@ module plog_tb;
       review_held_begin();
       for (int way = 0; way < 4; way++) review_held_line(way);
       review_store_drain();
+      review_one_bank_stores();
       review_r13();
       review_header_acks();
       review_same_line();
@@ -2769,6 +3112,13 @@ module plog_tb;
     release_group_size = 0;
     apb_wait_min = 1000;
     apb_wait_max = 0;
+    apb_clock_stopped = 1'b0;
+    apb_from_core = 1'b0;
+    apb_chain = 1'b0;
+    ctrl_writes_open = 0;
+    reset_transfers = 0;
+    apb_kicks = 0;
+    releases = 0;
     rst_n = 1'b0;
     apb_rst_n = 1'b0;
     test_mode = 1'b0;
@@ -2819,13 +3169,15 @@ module plog_tb;
     end
 
     cycle_limit = 400000;
+    rounds = 1;
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
+    void'($value$plusargs("rounds=%d", rounds));
     $display("NOTE test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
 
     if (test_name != "resets") begin
       #(5.0);
       sequences.pulse_resets(1'b1, 1'b1);
-      sequences.wait_cycles(10);
+      sequences.wait_apb_settle();
     end
 
     case (test_name)
@@ -2834,6 +3186,7 @@ module plog_tb;
       "bist":       sequences.test_bist();
       "bist_fault": sequences.test_bist_fault();
       "resets":     sequences.test_resets();
+      "reset_crossing": sequences.test_reset_crossing();
       "errors":     sequences.test_errors();
       "capacity":   sequences.test_capacity();
       "review":     sequences.test_review();
@@ -2841,11 +3194,22 @@ module plog_tb;
       default:      bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
+    // Further rounds of random traffic, each after both resets and with the
+    // next seed
+    for (int round = 1; round < rounds && test_name == "random"; round++) begin
+      sequences.pulse_resets(1'b1, 1'b1);
+      sequences.wait_apb_settle();
+      random = new(seed + round);
+      sequences.test_random();
+    end
+
     model.final_check();
     sequences.check_apb_wait();
     $display("FIGURE cycles %0d", cycle);
     $display("NOTE %0d model checks, %0d releases, %0d entries persistent, %0d commit records, APB access cycles %0d to %0d",
              model.checks, model.releases, model.entries_persistent, model.commits, apb_wait_min, apb_wait_max);
+    $display("NOTE groups of 1, 2, 3 and 4 entries: %0d, %0d, %0d, %0d",
+             model.group_sizes[1], model.group_sizes[2], model.group_sizes[3], model.group_sizes[4]);
     if (model.errors == 0 && bench_errors == 0) begin
       $display("BENCH PASS");
     end else begin
