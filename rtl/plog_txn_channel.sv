@@ -45,16 +45,18 @@ module plog_txn_channel
       offer_valid  <= 1'b0;
       offer_end    <= 1'b0;
       offer_id     <= '0;
-      offer_onehot <= '0;
       enable_q     <= 1'b0;
     end else begin
       offer_valid  <= tx_valid && !tx_ready;
       offer_end    <= tx_end;
       offer_id     <= tx_id;
-      offer_onehot <= N_ID'(1) << tx_id;
       enable_q     <= enable;
     end
   end
+
+  // Decoded behind the register, so that each tx_id pin reaches one register
+  // through one gate and its hold padding serves every path from it
+  assign offer_onehot = N_ID'(1) << offer_id;
 
   // ---------------------------------------------------------------------------
   // ID check against the local copy of the free and open bits
