@@ -133,7 +133,7 @@ plog_slice-views: $(SLICE_VIEWS)
 handoff: plog_slice-views plog-views
 
 # The top's hand-off views, one session for each corner
-plog-views: build/plog/finish.odb
+plog-views: build/plog/$(call last_stage,plog).odb
 	for corner in slow typical fast; do \
 	  CORNER=$$corner $(call lay_out,plog,views) > build/plog/views_$$corner.log 2>&1 \
 	    || { tail -20 build/plog/views_$$corner.log; exit 1; }; \

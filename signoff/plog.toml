@@ -11,8 +11,8 @@ build = "build"
 
 [files]
 synth = "$build/plog/synth/synth.v"
-def   = "$build/plog/finish.def"
-gds   = "$build/plog/finish.gds"
+def   = "$build/plog/eco.def"
+gds   = "$build/plog/eco.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

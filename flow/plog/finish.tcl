@@ -34,24 +34,3 @@ write_spef $build/finish.spef
 read_spef $build/finish.spef
 read_top_constraints
 report_stage finish
-
-# -----------------------------------------------------------------------------
-# GDS
-# -----------------------------------------------------------------------------
-
-# Each slice comes from its own GDS, beside its views
-set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-set stream [list $python scripts/stream_gds.py --def $build/finish.def \
-  --tech $platform/KLayout/asap7.lyt --allow-empty $empty_layouts --out $build/finish.gds]
-lappend stream --lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavor $threshold_flavors {
-  lappend stream --lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-  lappend stream --gds $platform/gds/asap7sc7p5t_28_${flavor}_220121a.gds
-}
-foreach master $macro_masters {
-  lappend stream --lef $platform/lef/$master.lef
-}
-foreach {block folder} [array get block_views] {
-  lappend stream --lef $folder/$block.lef --block $folder/$block.gds
-}
-puts [exec {*}$stream 2>@1]

@@ -9,7 +9,7 @@ source flow/lib/setup.tcl
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set kit_corner [dict get {slow SS fast FF typical TT} $corner]
 
-foreach stage {finish route cts place} {
+foreach stage {eco finish route cts place} {
   if {[file exists $build/$stage.odb]} {
     break
   }
@@ -40,7 +40,7 @@ if {$stage != "place"} {
 }
 # The kit has one set of extraction rules, so each corner's SPEF holds the
 # same values, and the timer sees them only once they are read back
-if {$stage in {route finish}} {
+if {$stage in {route finish eco}} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $views/${level}_$corner.spef
   read_spef $views/${level}_$corner.spef
@@ -57,6 +57,6 @@ if {$corner == "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   write_verilog $views/$level.v
   # The merged layout joins the hand-off views
-  file copy -force $build/finish.gds $views/$level.gds
+  file copy -force $build/$stage.gds $views/$level.gds
   file mtime $views/$level.gds [clock seconds]
 }

@@ -1,0 +1,99 @@
+# -----------------------------------------------------------------------------
+# eco.tcl: top repair on extracted wires and merged GDS
+# -----------------------------------------------------------------------------
+# The last stage of the top. It always writes eco.*: a copy of finish when
+# nothing needs repair, else the repaired, rerouted and refilled layout.
+
+source flow/lib/setup.tcl
+source flow/lib/route.tcl
+source flow/lib/trunk.tcl
+source flow/plog/constraints.tcl
+
+load_stage finish
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_layers
+define_top_scenes
+read_spef $build/finish.spef
+read_top_constraints
+
+# -----------------------------------------------------------------------------
+# Need
+# -----------------------------------------------------------------------------
+
+# Hold is padded at the route stage on global-route estimates. On the
+# extracted wires some of those cells turn out not to be needed, and they
+# cost the store channel into the slices its setup.
+set eco_setup_margin 2
+set eco_hold_margin  2
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts [format "Change: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+set repair [expr {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin}]
+
+# -----------------------------------------------------------------------------
+# Repair, route and fill
+# -----------------------------------------------------------------------------
+
+if {$repair} {
+  remove_fillers
+  set before [cell_places]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set_dont_use $hold_cells
+  detailed_placement
+  check_placement
+  destroy_changed_wires $before
+  global_route -end_incremental
+
+  close [open $build/reports/eco_drc.rpt w]
+  detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_end_iteration
+  add_stage_figure router_violations [report_entries $build/reports/eco_drc.rpt]
+  add_stage_figure antenna_violations [check_antennas -report_file $build/reports/eco_antenna.rpt]
+
+  filler_placement $filler_cells
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  check_placement
+} else {
+  puts "Change: none needed"
+}
+
+# -----------------------------------------------------------------------------
+# Save and time
+# -----------------------------------------------------------------------------
+
+# The database and DEF go out ahead of extraction, which drops the router's
+# patches
+save_stage eco
+if {$repair} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/eco.spef
+} else {
+  file copy -force $build/finish.spef $build/eco.spef
+}
+read_spef $build/eco.spef
+read_top_constraints
+report_stage eco
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+
+# Each slice comes from its own GDS, beside its views
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+set stream [list $python scripts/stream_gds.py --def $build/eco.def \
+  --tech $platform/KLayout/asap7.lyt --allow-empty $empty_layouts --out $build/eco.gds]
+lappend stream --lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor $threshold_flavors {
+  lappend stream --lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  lappend stream --gds $platform/gds/asap7sc7p5t_28_${flavor}_220121a.gds
+}
+foreach master $macro_masters {
+  lappend stream --lef $platform/lef/$master.lef
+}
+foreach {block folder} [array get block_views] {
+  lappend stream --lef $folder/$block.lef --block $folder/$block.gds
+}
+puts [exec {*}$stream 2>@1]
