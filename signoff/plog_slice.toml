@@ -60,52 +60,176 @@ reason = "mux-D flops are swapped in after the floorplan and the chains are stit
 # Port budgets
 # -----------------------------------------------------------------------------
 
-# North pins lie under the block's own pins: the top's budget plus 20 ps for
-# its port buffer and the short drop to the slice
+# Budgets of the Logger specification, section 10.4, as the slice's
+# constraints set them: [early, late] in ns from the mean clock arrival
+# Store channel, landed at the north pins and padded for hold in the slice
 [[timing.port]]
-name      = ["st_*"]
+name      = ["st_valid", "st_prior", "st_data*", "st_mask*", "st_line*", "st_id*"]
 modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.350]
-output_ns = [0.0, 0.350]
+input_ns  = [-0.040, 0.410]
 
 [[timing.port]]
-name      = ["rl_*", "wb_*"]
+name      = ["st_ready"]
 modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.320]
-output_ns = [0.0, 0.320]
+output_ns = [-0.010, 0.410]
 
-# Log port to the strip's boundary registers just below the south pins
+# Releases and writeback done
 [[timing.port]]
-name      = ["lg_*"]
+name      = ["rl_*"]
 modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.150]
-output_ns = [0.0, 0.250]
+output_ns = [-0.010, 0.380]
+
+[[timing.port]]
+name      = ["wb_*"]
+modes     = ["func", "mbist"]
+input_ns  = [-0.040, 0.380]
+
+# Log port and persist acknowledges, to and from the strip below
+[[timing.port]]
+name      = ["lg_credit"]
+modes     = ["func", "mbist"]
+input_ns  = [0.005, 0.270]
+
+[[timing.port]]
+name      = ["lg_valid", "lg_data*", "lg_addr*", "lg_tag*"]
+modes     = ["func", "mbist"]
+output_ns = [0.005, 0.300]
 
 [[timing.port]]
 name      = ["ak_*"]
 modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.150]
+input_ns  = [0.000, 0.200]
 
-# Tracker at the strip's centre, up to 350 um away for an outer slice
+# Tracker at the strip's centre
 [[timing.port]]
-name      = ["trk_*"]
+name      = ["trk_begin_*", "trk_end_*", "trk_release_*", "trk_trunc_valid", "trk_trunc_mask*"]
 modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.300]
-output_ns = [0.0, 0.350]
+input_ns  = [0.040, 0.480]
 
-# Reset, registers, status and BIST at the strip's west end, up to 750 um away
 [[timing.port]]
-name      = ["rst_n", "cfg_*", "sts_*", "bist_*", "scan_in*", "scan_out*"]
+name      = ["trk_done_*", "trk_wb_*", "trk_trunc_done_*"]
 modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+output_ns = [-0.005, 0.510]
 
-# Scan shift at 100 MHz: the top's 3 ns from the tester plus its wiring
+# Reset, registers, status and BIST from the strip's west end
 [[timing.port]]
-name      = ["*"]
+name      = ["rst_n"]
+modes     = ["func", "mbist"]
+input_ns  = [0.010, 0.460]
+
+[[timing.port]]
+name      = ["cfg_*"]
+modes     = ["func", "mbist"]
+input_ns  = [0.030, 0.540]
+
+[[timing.port]]
+name      = ["sts_*"]
+modes     = ["func", "mbist"]
+output_ns = [-0.005, 0.400]
+
+[[timing.port]]
+name      = ["bist_start"]
+modes     = ["func", "mbist"]
+input_ns  = [0.035, 0.460]
+
+[[timing.port]]
+name      = ["bist_busy", "bist_done", "bist_fail*"]
+modes     = ["func", "mbist"]
+output_ns = [0.020, 0.420]
+
+# Scan ports outside shift mode, held idle by the tester
+[[timing.port]]
+name      = ["scan_in*", "scan_en"]
+modes     = ["func", "mbist"]
+input_ns  = [0.000, 0.400]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func", "mbist"]
+output_ns = [0.000, 0.400]
+
+# Scan shift at 100 MHz: the top's 3 ns from the tester plus its wiring.
+# The early budgets stay the functional ones, since the same top registers
+# and wires drive the pins in every mode.
+[[timing.port]]
+name      = ["st_valid", "st_prior", "st_data*", "st_mask*", "st_line*", "st_id*"]
 modes     = ["shift"]
-input_ns  = [0.0, 3.5]
-output_ns = [0.0, 3.5]
+input_ns  = [-0.040, 3.5]
+
+[[timing.port]]
+name      = ["st_ready"]
+modes     = ["shift"]
+output_ns = [-0.010, 3.5]
+
+[[timing.port]]
+name      = ["rl_*"]
+modes     = ["shift"]
+output_ns = [-0.010, 3.5]
+
+[[timing.port]]
+name      = ["wb_*"]
+modes     = ["shift"]
+input_ns  = [-0.040, 3.5]
+
+[[timing.port]]
+name      = ["lg_credit"]
+modes     = ["shift"]
+input_ns  = [0.005, 3.5]
+
+[[timing.port]]
+name      = ["lg_valid", "lg_data*", "lg_addr*", "lg_tag*"]
+modes     = ["shift"]
+output_ns = [0.005, 3.5]
+
+[[timing.port]]
+name      = ["ak_*"]
+modes     = ["shift"]
+input_ns  = [0.000, 3.5]
+
+[[timing.port]]
+name      = ["trk_begin_*", "trk_end_*", "trk_release_*", "trk_trunc_valid", "trk_trunc_mask*"]
+modes     = ["shift"]
+input_ns  = [0.040, 3.5]
+
+[[timing.port]]
+name      = ["trk_done_*", "trk_wb_*", "trk_trunc_done_*"]
+modes     = ["shift"]
+output_ns = [-0.005, 3.5]
+
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["shift"]
+input_ns  = [0.010, 3.5]
+
+[[timing.port]]
+name      = ["cfg_*"]
+modes     = ["shift"]
+input_ns  = [0.030, 3.5]
+
+[[timing.port]]
+name      = ["sts_*"]
+modes     = ["shift"]
+output_ns = [-0.005, 3.5]
+
+[[timing.port]]
+name      = ["bist_start"]
+modes     = ["shift"]
+input_ns  = [0.035, 3.5]
+
+[[timing.port]]
+name      = ["bist_busy", "bist_done", "bist_fail*"]
+modes     = ["shift"]
+output_ns = [0.020, 3.5]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_en"]
+modes     = ["shift"]
+input_ns  = [0.000, 3.5]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.000, 3.5]
 
 [[timing.port]]
 name      = ["*"]
