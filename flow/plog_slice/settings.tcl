@@ -124,4 +124,7 @@ set empty_layouts          {fake(ram|regfile).*}
 
 set eco_setup_trigger      0
 set eco_hold_margin        5
-set eco_port_hold_allowance 10
+# Sign-off read the store inputs 12 ps below the repair's fast-reference view,
+# and their window between setup at SS and hold at FF is only a few ps wide,
+# so inputs keep 1 ps of the margin rather than 5 (12 - 4 ps of allowance)
+set eco_port_hold_allowance 8
