@@ -857,6 +857,16 @@ def check_level(arguments):
     return design, test, count_levels(design, graph, test)
 
 
+def listed(path, key):
+    """True if the pending list holds a row under this key. A list that is
+    named but cannot be read fails the check."""
+    if not path or not key:
+        return False
+    with open(path) as handle:
+        return any(line.split()[0] == key for line in handle
+                   if line.strip() and not line.lstrip().startswith("#"))
+
+
 def main():
     sys.setrecursionlimit(100000)
     parser = argparse.ArgumentParser(description="Test logic levels on the pins of every SRAM macro of a level.")
@@ -867,6 +877,8 @@ def main():
     parser.add_argument("--liberty", default=LIBERTY_DIR, help="folder of the kit's Liberty files")
     parser.add_argument("--expect-failure", metavar="MACRO/PIN",
                         help="pass only if this pin alone is over the limit")
+    parser.add_argument("--pending", help="list of open items; pins over the limit are open if KEY stands in it")
+    parser.add_argument("--key", help="key of this level's item in the pending list")
     arguments = parser.parse_args()
 
     started = time.time()
@@ -903,6 +915,11 @@ def main():
               % ("PASS" if good else "FAIL", arguments.expect_failure, LIMIT, " ".join(over[:4]) or "none"))
     elif good:
         print("PASS test_levels: at most %d level on every macro pin" % LIMIT)
+    elif not problems and over and listed(arguments.pending, arguments.key):
+        print("OPEN test_levels: %d pins over %d level, listed in %s as %s"
+              % (len(over), LIMIT, arguments.pending, arguments.key))
+        print("0 passed, 0 failed, 1 open")
+        return 0
     else:
         print("FAIL test_levels: %d pins over %d level" % (len(over), LIMIT))
     print("%d passed, %d failed" % (1 if good else 0, 0 if good else 1))

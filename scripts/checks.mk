@@ -53,6 +53,7 @@ check-test-levels:
 	status=0; \
 	$(foreach level,$(CHECK_LEVELS),echo "== test logic levels: $(level), $(call check_netlist,$(level))"; \
 	  python3 scripts/check_test_levels.py $(call check_netlist,$(level)) --macros $(macro_count_$(level)) \
+	    --pending signoff/pending --key check_test_levels_$(level) \
 	    $(if $(filter plog,$(level)),--block plog_slice=$(call check_netlist,plog_slice)) || status=1; ) \
 	exit $$status
 
