@@ -21,9 +21,10 @@ read_top_constraints
 
 # Hold is padded at the route stage on global-route estimates. On the
 # extracted wires some of those cells turn out not to be needed, and they
-# cost the store channel into the slices its setup.
-set eco_setup_margin 2
-set eco_hold_margin  2
+# cost the store channel into the slices its setup. Sign-off read the block's
+# credit and acknowledge inputs 3 ps below this stage's report.
+set eco_setup_margin 5
+set eco_hold_margin  4
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "Change: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
@@ -40,6 +41,20 @@ if {$repair} {
   repair_timing -setup -setup_margin $eco_setup_margin
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin
+
+  # In shift mode the APB registers are clocked from clk through the test
+  # clock mux, which the layout's constraints leave off, so their shift
+  # paths into the core's registers are repaired under the shift constraints.
+  # The port delays go first: the ports are judged by the functional
+  # constraints, and the shift constraints also delay the reset inputs,
+  # which the others leave free.
+  read_sdc constraints/plog_shift.sdc
+  set_propagated_clock [all_clocks]
+  unset_input_delay -clock clk [all_inputs]
+  unset_output_delay -clock clk [all_outputs]
+  repair_timing -hold -hold_margin $eco_hold_margin
+  read_built_constraints
+  read_top_constraints
   set_dont_use $hold_cells
   detailed_placement
   check_placement
