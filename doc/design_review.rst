@@ -172,6 +172,53 @@ M2    A store looks its set up in the     serious   The written way is forwarded
       store misses the way just written.            section 2.1).
 ====  ==================================  ========  ==================================  ==========================
 
+2.1 Store-channel landing stage
+-------------------------------
+
+After the first full pass, the top's sign-off run (run 14) failed setup by
+46.3 ps on the store channel into the slices. The slice was given a landing
+register at its north pins and new port budgets (Logger specification,
+sections 2.1 and 10.4), and the change was reviewed in the same way. Its
+findings are listed in this table.
+
+====  ==================================  ========  ==================================  ==========================
+No.   Failing case                        Severity  Fix                                 Cover
+====  ==================================  ========  ==================================  ==========================
+F1    At SS the store channel has 740 -   serious   The slice takes the channel into a  Flat timing and top
+      330 - 22 = 388 ps for top and                 landing register at its pins, and   routed, run 16: the top's
+      slice together. The top's port                the store queue loads from it. The  own check passes; flat
+      buffers, wire and hold cells took             late budget is 410 ps.              timing still misses by
+      100 to 167 ps, and the slice's                                                    8.9 ps (open)
+      350 ps budget left it 20 ps, so
+      729 endpoints failed by up to
+      46.3 ps (run 14).
+R17   The top's share was estimated       serious   Budgets are set from the uses that  Flat timing runs 15 and
+      without its hold cells, so a                  flat timing measures on the routed  16, in all four
+      budget of 100 to 120 ps for the               top, with 20% margin where the      placements
+      top fails again by up to 80 ps.               window allows it (Logger
+                                                    specification, section 10.4).
+R18   The top's only rows over the        serious   The slice pads the store channel    Flat timing run 16 at FF:
+      slices are a 2.16 um port-buffer              and writeback done between its      hold of both groups met
+      channel, so the hold cells of 624             pins and its landing registers,     in all four placements;
+      bits per slice crowd it or detour             with an early budget of -40 ps.     the top still adds one
+      to the strip.                                                                     cell a bit (open)
+R19   About 93% of the block's current    serious   The top grid is rebuilt over the    Sign-off ir check of the
+      crosses the top grid, which                   slices: M7 and M9 pairs at 8.41 um  top, run 17
+      measured 5.8% and 6.3%. No split              with straps on both sides of each
+      of the 3% lets it pass.                       slice's centre, M8 over every
+                                                    supply stripe of the slices, M9
+                                                    pins over the whole area. The
+                                                    split is 1.5% and 1.5%.
+R20   A core reset falls between the      minor     The store senders and the           Testbench run resets
+      prior value and the new bytes of              coherence agent are reset with
+      an opening store, and the new                 ``rst_n`` (Logger interface
+      bytes then arrive alone.                      specification, section 8). A
+                                                    store without its prior value is
+                                                    dropped and sets
+                                                    ``ERROR.STORE_NO_PRIOR`` (section
+                                                    4.7).
+====  ==================================  ========  ==================================  ==========================
+
 3 Protocol models
 =================
 

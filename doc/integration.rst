@@ -34,10 +34,31 @@ Southwest corner  ``clk``                                       Expander clock s
 
 The log ports and their acknowledges leave on the south edge, because the
 memory controller lies across the die, and their budget allows for that route.
-The block's signals use M2 to M7. Its grid has M7 straps over the whole
-block and M8 and M9 straps of 1.6 um at 21.6 um pitch, with power pins on the
-M9 straps. The port budgets that the chip must meet are given in the Logger
-specification, section 10.4.
+The block's signals use M2 to M7. Its grid has M7 straps in pairs at 8.41 um
+over the whole block, M8 straps of 1.6 um over every supply stripe of the
+slices and M9 straps of 1.6 um in pairs at 8.41 um, with power pins on every
+M9 strap (Logger specification, section 9). The port budgets that the chip
+must meet are listed in this table. They count from the block's mean clock
+arrival, and the minimum delay is 0 ps at every port.
+
+================================  ==============  =============
+Ports                             Direction       Budget (SS)
+================================  ==============  =============
+``stK_*``                         in              330 ps
+``stK_ready``                     out             330 ps
+``rlK_*``                         out             300 ps
+``wbK_*``                         in              300 ps
+``lgK_*``                         out             400 ps
+``lgK_credit``, ``akK_*``         in              400 ps
+``tx_*``                          in              370 ps
+``tx_ready``                      out             370 ps
+``apb_*``                         in, out         4 ns at ``apb_clk``
+``scan_*``, ``test_mode``         in, out         3 ns in shift mode
+================================  ==============  =============
+
+At these budgets the block's flat timing still misses setup by 8.9 ps on
+the store channel (README, section 2). The budgets inside the block between the
+top and its slices are given in the Logger specification, section 10.4.
 
 2 Clocks and resets
 ===================
@@ -131,8 +152,8 @@ test, and ``scan_en`` is 1 to shift and 0 to capture.
 In ``test_mode`` the ``apb_clk`` domain is clocked from ``clk``, the reset
 synchronizers are bypassed and each macro's read data comes from a bypass
 register. Every chain then lies in the ``clk`` domain. A slice chain holds
-1,516 or 1,517 flops and a top chain 1,204 or 1,205, so a shift takes 1,517
-cycles; a top chain is 0.79 of a slice chain. These lengths are traced from
+1,551 or 1,552 flops and a top chain 1,196 or 1,197, so a shift takes 1,552
+cycles; a top chain is 0.77 of a slice chain. These lengths are traced from
 the routed layouts by ``make check-chains``.
 
 Each ``scan_out`` passes an AND gate with ``test_mode`` at its port, so
@@ -146,7 +167,7 @@ scan port are timed only in shift mode, against the 3 ns tester budget.
 ================
 
 ``make handoff`` builds the views of both levels from their last stages (the
-slice's repair stage ``eco`` and the top's ``finish``) and writes them to
+repair stage ``eco`` of each level) and writes them to
 ``build/plog/views/`` and ``build/plog_slice/views/``, one session for each
 corner. The chip uses the views of ``plog``, and the slice views are those
 that the top was built with. The files of a level are listed in this table,

@@ -27,9 +27,9 @@ Each slice contains the units listed in this table.
 ====================  ========================================================
 Unit                  Function
 ====================  ========================================================
-``plog_intake``       Eight-entry store queue whose entries are the north-edge
-                      input registers, registered ``st_ready``, pairing of
-                      each prior value with its store
+``plog_intake``       Landing register at the north-edge store pins,
+                      eight-entry store queue, registered ``st_ready``,
+                      pairing of each prior value with its store
 ``plog_coalescer``    Way table lookup, allocation, replay, forwarding, byte
                       merge and the four-slot merge line buffer
 ``plog_log_buffer``   Four banks of two 64x256 data macros and one 128x64
@@ -134,33 +134,56 @@ A store passes the stages listed in this table.
 =====  ==========  ==========================================================
 Stage  Unit        Work
 =====  ==========  ==========================================================
-S1     intake      ``st_*`` taken into a queue entry at the north edge
-S2     intake      Oldest transfer issued, prior value paired with its store
-S3     coalescer   Lookup. Way files read with the set index (line bits 5:0)
-S4     coalescer   Compare. 34-bit tags compared in all four ways, with
+S1     intake      ``st_*`` taken into the landing register at the north
+                   edge
+S2     intake      Landed transfer written into a queue entry and compared
+                   with the transfer before it
+S3     intake      Oldest transfer issued. A prior value waits until its
+                   store has been written
+S4     coalescer   Lookup. Way files read with the set index (line bits 5:0)
+S5     coalescer   Compare. 34-bit tags compared in all four ways, with
                    forwarded ways, hit vector registered
-S5     coalescer   Decide. Way and entry pair allocated, redo line found in
+S6     coalescer   Decide. Way and entry pair allocated, redo line found in
                    the merge line buffer, or the store replayed
-S6     coalescer   Access. Way file written, undo line written, redo line
+S7     coalescer   Access. Way file written, undo line written, redo line
                    fetched from its macro or a buffer slot evicted
-S7     coalescer   Merge. Byte merge into the merge line buffer, header words
+S8     coalescer   Merge. Byte merge into the merge line buffer, header words
                    written
 =====  ==========  ==========================================================
 
-S3 and S4 form the known critical path, with a BIST mux ahead of the way file
+Each store pin drives one landing register and nothing else, so that the
+slice's input budget is spent on wire and the hold buffers of the layout sit
+in front of a single register. ``st_valid`` is taken raw and qualified with a
+registered copy of ``st_ready``. The payload registers are clocked through a
+clock gate that ``st_ready`` enables, and they hold while the channel is
+closed.
+
+The queue holds eight transfers and frees each entry in order when it leaves
+S7. ``st_ready`` is registered and is raised for the next cycle only while the
+held entries, the landed transfer and a possible transfer in the current
+cycle, less an entry freed in this cycle, come to fewer than eight. The queue
+therefore never overflows. While the coalescer keeps up the channel takes one
+transfer in every cycle, so a store takes one cycle and an opening store two.
+A store that does not open a line is merged in S8 seven cycles after the
+cycle in which it was accepted. The prior value of an opening store waits in
+S3 for one cycle, and its store is merged eight cycles after the store
+transfer was accepted. The accepted-store count of section 2.2 is raised in
+S2.
+
+S4 and S5 form the known critical path, with a BIST mux ahead of the way file
 address and a test mux behind its read data. Valid bits and owners of the ways
-are held in registers and read in S4. A store that cannot proceed in S5 goes
-back to S3, and the two younger stores behind it are dropped and issued again
+are held in registers and read in S5. A store that cannot proceed in S6 goes
+back to S4, and the two younger stores behind it are dropped and issued again
 from the queue, so a waiting store retries every 3 cycles. A store behind
 another one to the same set finds the line allocated by the store ahead before
 the way file has been written, and the way taken by the store ahead is removed
 from its free ways.
 
 A way file read in the cycle of a write to the same address returns the old
-word. The way written by S6 in the cycle of a lookup is therefore forwarded to
-S4. The same-set check, the tag compare against the written tag and the
-written redo entry are registered beside the lookup, and S4 takes them in place
-of the file's read data for that way. A way allocated by S5 in the lookup cycle
+word. The way written by S7 in the cycle of a lookup is therefore forwarded to
+S5. The same-set check, the tag compare against the written tag and the
+written redo entry are registered beside the lookup, and S5 takes them in place
+of the file's read data for that way. A way allocated by S6 in the lookup cycle
 is forwarded the same way, and one allocated in the compare cycle is taken
 directly.
 
@@ -433,12 +456,18 @@ gated registers shift.
 
 ``clk`` enters at the southwest corner. A trunk in the strip runs east to the
 centre of the strip and splits there as a balanced H to the clock pins at the
-centre of each slice's south edge. The trunk runs on M6 and M7 under a
-non-default rule of double width and double spacing, with LVT or SLVT buffers
-of the BUFx16f class about every 160 um. The top's registers are clocked from
-the same trunk, and their insertion is matched to the mean arrival at the
-slices' registers. The route lengths follow from the floorplan of section 8, as
-this table shows.
+centre of each slice's south edge. The trunk runs on M6 and M7 with LVT or
+SLVT buffers of the BUFx16f class about every 160 um. The kit's width table
+allows no double width (M4 and M5 step from 24 to 120 nm, M6 and M7 from 32
+to 160 nm), so every clock wire is drawn at the layer's minimum width. The
+top's trunk nets are routed under a non-default rule of double spacing at
+that width. The nets of each slice tree that drive only other tree cells
+carry a rule of double width and double spacing, which the router draws at
+the minimum width and the default spacing, as taper. The leaf nets of the
+slice trees stay on the default rule to keep the rows routable. The top's registers are
+clocked from the same trunk, and their insertion is matched to the mean
+arrival at the slices' registers. The route lengths follow from the
+floorplan of section 8, as this table shows.
 
 ==================================  ==============================  ============
 Quantity                            Arithmetic                      Value
@@ -491,6 +520,47 @@ centre of the strip, which is 458.6 of the 891.6 um of the trunk. The remaining
 and the offset of a slice's mean arrival are checked by flat timing of both
 levels with extracted parasitics. The figures in this section are estimates
 until the flat design has been extracted.
+
+5.3 Insertion and skew
+----------------------
+
+The insertion limit of 650 ps and the skew limits of 60 ps within a slice and
+120 ps over the block are measured on the clock pins listed in this table.
+
+==========================  ===========  =======================================
+Pins                        Counted      Reason
+==========================  ===========  =======================================
+Register clock pins         yes          Launch and capture every register path
+Registers behind a gate     yes          At the register's own pin, with the
+                                         gate's delay in the arrival
+Macro clock pins            yes          Every clock pin of every macro
+                                         (``clk``, ``rclk``, ``wclk``), because
+                                         the macros launch and capture data
+Clock gate clock pins       no           A gate passes the clock and captures
+                                         no data
+``apb_clk`` registers       no           Asynchronous to ``clk``
+==========================  ===========  =======================================
+
+Insertion is the latest rising arrival from the block's ``clk`` pin, or from
+the slice's own pin when a slice is measured alone. Skew is the latest minus
+the earliest rising arrival over the counted pins of one slice, or of the
+whole block. Both are read at the slow corner (SS, 0.63 V, 100 C), where the
+delays and their spread are largest, with extracted parasitics, propagated
+clocks and no derates. Derates belong to the timing checks, which take the
+shared part of two clock paths back out, while 5% early and late on an
+arrival of 600 ps would alone read as 60 ps of skew. The flat clock check
+(``make check-clock``) measures exactly this on the extracted block, and
+``make check-clock-slice`` gives the same measure on the slice alone, with
+wires estimated from its DEF.
+
+The stage reports of the flow print a different figure, the clock spread.
+It takes the earliest arrival from the early analysis and the latest from
+the late analysis, each with the sign-off derates and without credit for the
+shared path. On the finished slice it read 64.4 ps, 40.5 ps without the
+derates, and 23.8 ps with both ends taken from the late analysis, which is
+the skew defined here. Its arrivals also run about 11 ps later than the flat
+check's at both ends, which moves the insertion and not the skew. No limit
+is judged on the spread.
 
 6 Resets
 ========
@@ -553,6 +623,20 @@ specification, section 9).
 The test logic adds one cell level on each macro input (the BIST mux) and one
 on its read data (the test mux). The BIST comparators read the macro outputs
 ahead of the test mux, and the test mux is then not on the compare path.
+
+These levels are counted on each level's routed netlist by ``make
+check-test-levels``. A net is test-side when it comes from ``test_mode``,
+``scan_en``, a scan input or a BIST port, from a register of the BIST
+controller (``u_bist``), from a bypass register (clocked through a clock gate
+enabled by ``test_mode``), or from combinational cells whose inputs are all
+test-side or constant. Every combinational cell with a test-side input counts
+as one level, whether it is a mux of its own or merged into functional logic.
+The count is taken on the worst path from a functional register, port or macro
+to each macro input, and from each read-data pin to a functional register,
+port or macro. Buffers and inverters are not counted, and the comparators and
+fail registers are left out of the read-data paths. A pin whose functional
+value is constant has no functional path and is listed apart. The check fails
+when any pin has more than one level.
 
 7.2 Scan
 --------
@@ -661,6 +745,9 @@ Signals route on M2 to M6 in a slice and on M2 to M7 at the top.
 9 Power
 =======
 
+9.1 Grids
+---------
+
 Each level has a grid of its own, as this table lists.
 
 ==============  ==============================================  ==========
@@ -669,24 +756,97 @@ Level           Straps                                          Power pins
 ``plog_slice``  M5 0.12 um at 4.32 um pitch, M6 0.288 um at     M6
                 8.64 um
 ``plog``        M5 and M6 in the strip as in a slice, M7 0.544   M9
-                um at 10.8 um, M8 and M9 1.6 um at 21.6 um
+                um pairs at 8.41 um and a second pair at each
+                slice centre, M8 1.6 um over every M6 stripe
+                of the slices, M9 1.6 um pairs at 8.41 um
 ==============  ==============================================  ==========
 
 Both levels have rails on M1 and M2, and each memory has its own M5 straps at
-2.16 um pitch. The top's M7 straps run over the whole block and reach the
-slices' M6 pins.
+2.16 um pitch. The top's M7, M8 and M9 straps run over the whole core, and
+every M9 strap is a power pin, so the supply enters over the whole area. M8
+and M9 carry power only. The strip's M6 straps end below the slices, and one
+M6 pair lies at the top edge of the north port channel, more than 1 um above
+the slices' north pins. The M5 stubs that tie the channel's rails to that pair
+then keep clear of the pins, and none of them has to be taken out at routing.
+
+A slice's supply pins are its 25 M6 stripes of each net, 0.288 um wide at
+8.64 um pitch, across the full slice width. The top's M7 straps cross them,
+with a via array at every crossing, and each M8 strap lies over one stripe, so
+each M6 to M7 joint has its M7 to M8 array stacked above it. The M7 and M9
+pitch is the slice step of 235.44 um divided by 28, so that every slice sees
+the same grid. A division by 27 would come closer to the stripe pitch, but
+puts a strap just outside each slice edge, where the channel's M6 straps then
+end too close to the slice.
+
+Around the centre of each slice the straps stand as this table lists, with c
+the slice's centre x. The M7 gaps are 0.096 um within the inner pair and
+0.256 um to the outer pair. The M9 straps are 1.04 um apart, above the 1.0 um
+spacing that wide M8 and M9 need.
+
+=========  ================  ================
+Layer      VDD               VSS
+=========  ================  ================
+M7 inner   c - 0.32 um       c + 0.32 um
+M7 outer   c + 1.12 um       c - 1.12 um
+M9         c - 1.32 um       c + 1.32 um
+=========  ================  ================
+
+Over the strip, the M7 pairs take 1.09 um of every 8.41 um (13%), against 10%
+at the 10.8 um pitch of the first layout. The four outer pairs take another
+4.4 um of the strip's width.
+
+9.2 IR drop budget
+------------------
 
 The IR drops of the two levels add, so the 3% static IR drop limit is shared
-between them. Each share is measured from the level's pins, as this table
-shows.
+between them. Each share is measured from the level's own pins at the
+typical supply of 0.7 V, as this table shows.
 
 ==============  ======  ==========
-Level           Share   At 0.63 V
+Level           Share   At 0.7 V
 ==============  ======  ==========
-``plog_slice``  2%      12.6 mV
-``plog``        1%      6.3 mV
-Block           3%      18.9 mV
+``plog_slice``  1.5%    10.5 mV
+``plog``        1.5%    10.5 mV
+Block           3%      21 mV
 ==============  ======  ==========
+
+9.3 Top drop
+------------
+
+The top carries the current of the four slices (132.8 mW each) and of the
+strip (about 41 mW). The drop analysis joins each slice to its M6 stripes at
+the slice's centre x, so all of a slice's current enters there, 189.7 mA on
+each rail or 7.6 mA on each stripe. The worst path runs along one stripe from
+that point to the nearest joints and up to M9, whose straps are the sources.
+
+The stripe has 1.32 ohm/um (0.38 ohm per square at 0.288 um). The inner joint
+lies 0.32 um from the centre (0.42 ohm) and the outer one 1.12 um (1.48 ohm),
+so the inner joint takes 5.9 mA and the outer 1.7 mA. In the first layout
+the nearest M7 straps stood 4.8 um and more (6.3 ohm) from the centres of the
+worst slices, which gave most of its drop of 5.8% and 6.3%. The elements of the worst path are listed
+in this table, with ASAP7's cut resistances of 8.2 ohm (V6, V7) and 6.3 ohm
+(V8) and 0.401 ohm per square on M8.
+
+======================  ==============  ==========  =======  ========
+Element                 Size            Resistance  Current  Drop
+======================  ==============  ==========  =======  ========
+M6 stripe               0.32 um         0.42 ohm    5.9 mA   2.49 mV
+V6 array                4 x 7 cuts      0.29 ohm    5.9 mA   1.73 mV
+V7 array                21 x 7 cuts     0.056 ohm   5.9 mA   0.33 mV
+M8 strap to M9          1.0 um, 1.6 um  0.25 ohm    7.6 mA   1.90 mV
+V8 array                14 x 14 cuts    0.032 ohm   7.6 mA   0.24 mV
+Total                                                        6.7 mV
+======================  ==============  ==========  =======  ========
+
+The 6.7 mV are 0.96% of 0.7 V, inside the 1.5% share. The figure is an upper
+bound, because it takes each joint at the middle of its via array and lets the
+whole stripe current run along M8. The arrays are 0.54 um (V6, V7) and 1.6 um
+(V8) wide, and the inner M7 strap and the M9 strap overlap by 0.07 um, so the
+nearest cuts lie closer than the middles. Both rails have the same path,
+mirrored about the centre.
+
+9.4 Macro power
+---------------
 
 The power of the macros is estimated as this table lists. The power of the
 logic is taken from the activity of the workload run of the testbench.
@@ -707,7 +867,7 @@ Block   4 x 46 + 3 mW                 187 mW
 
 Sign-off applies 22 ps of setup and 8 ps of hold uncertainty at each clock, 5%
 OCV and a 10% derate on the typical-only macro views. SLVT cells must stay at
-or below 32% of the cells of each level. The coalescer lookup (S3 and S4 of
+or below 32% of the cells of each level. The coalescer lookup (S4 and S5 of
 section 2.1) is estimated at about 615 ps of 740 ps at the slow corner in RVT
 cells, with the typical macro view.
 
@@ -780,35 +940,85 @@ Ports                               Edge                            Budget
 ==================================  ==============================  ==============
 
 A slice budget is the time that the top spends outside the slice, between the
-slice pin and the block pin or strip register at the other end. The
-derivation assumes, at SS, a register clock-to-output of about 60 ps, 15 to
-20 ps for a port buffer and about 35 ps for each 100 um of repeated wire. The
-slice budgets are listed in this table. All four slices are placed alike, and
-one set of budgets holds in all four placements.
+slice pin and the block pin or strip register at the other end, counted from
+the slice's mean clock arrival. The late (setup) budget is taken from the
+routed top at SS and the early (hold) budget from it at FF, each with at least
+20% margin on the top's share: the late budget is the block's budget plus 1.2
+times the top's share (or 1.2 times the whole use for a path from a strip
+register), and the early budget is 0.8 times the measured early use, or 1.2
+times it where it is negative, rounded outward to 5 or 10 ps. The budgets
+were set from the uses that flat timing (section 10.5) read on the routed top
+of run 15, at the worst of the four placements, in ``func`` and ``mbist``.
 
-===================================  =======  ========  =================================
-Slice ports                          Dir      Budget    Derivation
-===================================  =======  ========  =================================
-``st_*``, ``st_ready``               in, out  350 ps    Block's 330 ps and 20 ps for a
-                                                        buffer and the drop to pins
-                                                        directly under the block's
-``rl_*``, ``wb_*``                   out, in  320 ps    Block's 300 ps and 20 ps
-``lg_*``                             out      250 ps    Wire up to 75 um, buffer and
-                                                        setup (about 60 ps) to the strip
-                                                        register
-``lg_credit``, ``ak_*``              in       150 ps    Strip register below (60 + 15
-                                                        + 25, about 100 ps)
-``trk_*`` inputs                     in       300 ps    Up to 345 um to the tracker,
-                                                        about 200 ps
-``trk_*`` outputs                    out      350 ps    Up to 345 um to the tracker,
-                                                        about 160 ps
-``rst_n``, ``cfg_*``, ``bist_*``     in, out  400 ps    Up to 750 um from the west end
-``sts_*``, scan ports                in, out  400 ps    Up to 750 um from the west end
-Every port in shift mode             in, out  3,500 ps
-===================================  =======  ========  =================================
+The store channel and writeback done are the exceptions. On the first routed
+top their inputs took hold cells in the 2.16 um port-buffer channel for FF,
+which cost 90 to 130 ps at SS, and the store channel failed setup by 46 ps.
+Their top share is now the port buffer and wire alone, about 66 ps at SS
+counted from the slice's mean arrival, so the late budget is 330 + 1.2 x 66,
+or 410 ps, and 300 + 1.2 x 66, or 380 ps. The slice takes these inputs into
+landing registers at its north pins and pads their hold between the pins and
+those registers. Without hold cells in the top, their data reach the slice
+pins 30 to 35 ps ahead of the slice's mean clock arrival at FF, because the
+top's reference registers are taken at their early arrival, 5% ahead on the
+clock paths that the two levels do not share. The early budget is 1.2 x -33,
+or -40 ps.
 
-The minimum delay is 0 ps at all slice ports. Hold across the boundary is
-checked by flat timing of both levels with extracted parasitics.
+The slice budgets are listed in this table with the uses that flat timing
+read on the block of run 16. All four slices are placed alike, and one set of
+budgets holds in all four placements. A use is the worst of the four, with
+its slice.
+
+==========================  ====  ======  ==========  =================  ================
+Slice ports                 Dir   Late    Early       Use at SS, late    Use at FF, early
+==========================  ====  ======  ==========  =================  ================
+``st_*``                    in    410     -40         432.2 (slice 1)    -7.5 (slice 2)
+``st_ready``                out   410     -10         393.9 (slice 2)    -10.3 (slice 3)
+``rl_*``                    out   380     -10         364.2 (slice 2)    -4.6 (slice 3)
+``wb_*``                    in    380     -40         403.4 (slice 3)    -16.0 (slice 2)
+``lg_credit``               in    270     5           215.3 (slice 1)    1.4 (slice 3)
+``lg_*``                    out   300     5           278.8 (slice 3)    18.2 (slice 0)
+``ak_*``                    in    200     0           195.9 (slice 0)    1.1 (slice 3)
+``trk_*`` inputs            in    480     40          500.9 (slice 3)    6.6 (slice 2)
+``trk_*`` outputs           out   510     -5          432.6 (slice 2)    6.6 (slice 1)
+``rst_n``                   in    460     10          376.6 (slice 3)    -1.9 (slice 2)
+``cfg_*``                   in    540     30          502.4 (slice 0)    49.9 (slice 2)
+``sts_*``                   out   400     -5          399.1 (slice 3)    12.2 (slice 1)
+``bist_start``              in    460     35          405.7 (slice 3)    41.8 (slice 1)
+``bist_busy``, ``_done``,   out   420     20          389.9 (slice 2)    18.4 (slice 1)
+``bist_fail``
+``scan_*``, outside shift   both  400     0           no path (idle)     no path
+Every port in shift mode    both  3,500   as above
+==========================  ====  ======  ==========  =================  ================
+
+The uses of run 16 include the hold cells that the top still adds, so they
+are not the top's share alone. The store inputs read 432 ps against 410,
+because the top keeps one hold cell on each of them: its own check reads the
+slice's timing view, whose hold requirement at the pin follows the slice's
+padding for -40 ps, and adds the derate of the top's clock paths once more.
+Flat timing, which has no such split, has 34 ps of hold or more in hand on
+these bits and misses setup by 8.9 ps. The tracker inputs read 501 ps
+against 480 and 6.6 ps against 40 ps, with 66 ps of setup and 25 ps of hold
+in hand at the flat level, because the top pads the near slices' tracker
+paths in the strip, where it has room. The late budget of 480 ps for them
+is below 1.2 times the measured use, since a window from 40 ps to 560 ps left
+the slice too little to pad hold and still meet setup. The ``trk_*`` and
+``cfg_*`` inputs leave the slice the least time, so the slice registers them
+at its south pins. In shift mode every port has the tester's late budget of
+3,500 ps, and keeps its early budget, because the same top registers and
+wires drive the slice pins in every mode.
+
+10.5 Flat timing
+----------------
+
+Flat timing reads both levels' routed netlists, each slice's extracted
+parasitics at its instance and the top's own, with the top's constraints and
+the slices' case analysis, in every mode at SS and FF (``make
+flat-timing``). For each slice and port group it reports the worst setup and
+hold slack of the paths that cross the boundary, and where the worst path of
+each crosses it, the use of the budget as an offset from the slice's mean
+clock arrival: for an input the arrival at the first pin inside the slice,
+for an output the time that the top needs after the pin. The budgets of
+section 10.4 are set from these uses.
 
 11 Sizing parameter
 ===================
