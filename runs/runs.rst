@@ -31,6 +31,9 @@ Run Level      Commit    Stage      WNS (ps)    TNS (ns)   Hold   Overflow DRC A
 13  plog       6c67dfd   routed     -54.8       -16.2      -5.1   --       0   die 934.4 x 315.1
 15  plog       d99f22b   placement  -237.5      -0.93      --     --       --  die 934.4 x 315.1
 15  plog       d99f22b   routed     -52.6       -17.0      +4.0   0        0   die 934.4 x 315.1
+16  plog_slice 5ee3e40   eco        -0.6        -0.001     +1.9   0        0   die 226.3 x 226.3
+16  plog       6cd0404   placement  +23.2       0          --     --       --  die 937.9 x 315.9
+16  plog       6cd0404   eco        +0.2        0          +0.4   0        0   die 937.9 x 315.9
 === ========== ========= ========== =========== ========== ====== ======== === =================
 
 Run 2 placed the working copy that became commit 3938ca2, so its commit is
@@ -38,4 +41,6 @@ given in parentheses. Each figure comes from ``build/LEVEL/reports/STAGE.rpt``
 and ``STAGE.gate`` of ``make LEVEL-STAGE`` at that commit, four threads. Hold
 is at the fast corner, from the clock tree on. Run 6 is the mutant check, and
 runs 10 and 12 are the slice's whole sign-off runs and run 14 the top's,
-each with a record of its own. Run 12 passed.
+each with a record of its own. Run 12 passed. Run 16 is the rebuild with the
+store channel's landing stage and the new top grid, at eight threads, and
+its top has a repair stage ``eco`` after ``finish``.
