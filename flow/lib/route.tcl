@@ -140,6 +140,43 @@ proc destroy_changed_wires {before} {
 }
 
 # -----------------------------------------------------------------------------
+# Hold chains on input ports
+# -----------------------------------------------------------------------------
+
+# Buffers between the given input ports and the first gate or register
+proc input_chain_buffers {ports} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach port $ports {
+    set nets [list [[$block findBTerm [get_full_name $port]] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          lappend found $inst
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Each cell goes to its SLVT twin, which has the same footprint and pins.
+# Returns the number changed.
+proc swap_to_slvt {insts} {
+  set count 0
+  foreach inst $insts {
+    if {[regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] {_ASAP7_75t_SL} twin]} {
+      replace_cell [$inst getName] $twin
+      incr count
+    }
+  }
+  return $count
+}
+
+# -----------------------------------------------------------------------------
 # Layout stream
 # -----------------------------------------------------------------------------
 

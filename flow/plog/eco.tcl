@@ -42,6 +42,20 @@ if {$repair} {
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin
 
+  # The log credit and acknowledge inputs have 340 ps from the pin to their
+  # strip registers at SS and 0 ps of early delay at FF, a window that RVT
+  # hold cells nearly close. Their chains go to SLVT, which costs less at SS
+  # for the same delay at FF, and are padded again.
+  set credit_ports [get_ports {lg*_credit ak*}]
+  for {set round 0} {$round < 4} {incr round} {
+    set swapped [swap_to_slvt [input_chain_buffers $credit_ports]]
+    puts "Change: $swapped credit and acknowledge input buffers to SLVT"
+    if {$swapped == 0} {
+      break
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin -hold_beyond 0 -hold_missed_only
+  }
+
   # In shift mode the APB registers are clocked from clk through the test
   # clock mux, which the layout's constraints leave off, so their shift
   # paths into the core's registers are repaired under the shift constraints.

@@ -53,6 +53,20 @@ if {$repair} {
     repair_timing -setup -setup_margin 0
   }
   repair_timing -hold -hold_margin $eco_hold_margin
+
+  # The store and writeback inputs have a window of a few ps between setup
+  # at SS and hold at FF. Their hold chains go to SLVT, whose delay at SS is
+  # about 1.7 times that at FF against 1.9 for RVT, and are padded again
+  # where the faster cells leave hold short.
+  set landing_ports [get_ports {st_* wb_*}]
+  for {set round 0} {$round < 4} {incr round} {
+    set swapped [swap_to_slvt [input_chain_buffers $landing_ports]]
+    puts "Change: $swapped store and writeback input buffers to SLVT"
+    if {$swapped == 0} {
+      break
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin -hold_beyond 0 -hold_missed_only
+  }
   detailed_placement
   check_placement
   destroy_changed_wires $before
