@@ -228,13 +228,19 @@ ci:
 print-stages:
 	@echo $(call stages_of,$(LEVEL))
 
-# The whole sign-off from a clean build, slice first, outside CI
+# The whole sign-off from a clean build, slice first, outside CI. The top is
+# built and judged even when the slice fails, and the target fails if either
+# does. Six jobs keep a level's run within the machine's memory.
+SIGNOFF_JOBS ?= 6
+
 signoff:
 	rm -rf build/plog_slice build/plog
 	$(MAKE) plog_slice-$(call last_stage,plog_slice) plog_slice-views
-	signoff run signoff/plog_slice.toml --record
-	$(MAKE) plog-$(call last_stage,plog)
-	signoff run signoff/plog.toml --record
+	status=0; \
+	signoff run signoff/plog_slice.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) plog-$(call last_stage,plog) || exit 1; \
+	signoff run signoff/plog.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
 
 versions:
 	@$(TOOL_VERSIONS)
