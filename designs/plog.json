@@ -75,7 +75,8 @@
       "+test=errors",
       "+test=capacity",
       "+test=review",
-      "+test=random +seed=2 +rounds=2"
+      "+test=random +seed=2 +rounds=2",
+      "+test=random +seed=7 +rounds=3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -235,7 +235,11 @@ An End is applied in each slice once every store of the transaction that the
 slice has accepted has been merged. When the End is applied, the slice reserves
 log region space for the transaction's entries, and its undo and redo entries
 become ready to drain. Ends are applied in each slice in the order in which
-they were accepted on the transaction channel.
+they were accepted on the transaction channel. A slice that has accepted no
+store of the transaction takes no part in that order: it writes nothing for
+the transaction, and counts it as persistent two cycles after the End
+reaches it, so an End that waits there for log space never holds back the
+release of a transaction whose entries lie in other slices.
 
 Each slice writes ready entries in groups of one to four entries. A group is
 written as its entries' data lines followed by one header line, at

@@ -142,8 +142,30 @@ module plog_txn_state
 
   assign end_queue_empty = (end_write == end_read);
 
+  // An End of an ID with no store in this slice takes no place in the queue.
+  // It writes nothing here, and behind Ends that wait for log space it would
+  // hold back the release of a transaction whose entries lie in other slices.
+  logic [N_ID-1:0] stored;
+  logic            end_stored;
+
   always_ff @(posedge clk) begin
-    if (end_valid) begin
+    if (!rst_n) begin
+      stored <= '0;
+    end else begin
+      for (int id = 0; id < N_ID; id++) begin
+        if (accept_valid && (accept_id == ID_W'(id))) begin
+          stored[id] <= 1'b1;
+        end else if (begin_valid && (begin_id == ID_W'(id))) begin
+          stored[id] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign end_stored = stored[end_id] || (accept_valid && (accept_id == end_id));
+
+  always_ff @(posedge clk) begin
+    if (end_valid && end_stored) begin
       end_queue[end_write[ID_W-1:0]] <= end_id;
     end
   end
@@ -151,7 +173,7 @@ module plog_txn_state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       end_write <= '0;
-    end else if (end_valid) begin
+    end else if (end_valid && end_stored) begin
       end_write <= end_write + 1'b1;
     end
   end
@@ -301,12 +323,26 @@ module plog_txn_state
   // ---------------------------------------------------------------------------
 
   // Done follows the acknowledge by three registers: the acknowledge edge
-  // register, the persist register of the drain and this one.
+  // register, the persist register of the drain and this one. An End with no
+  // store here is done two cycles after it arrives.
+  logic            unstored_done_valid;
+  logic [ID_W-1:0] unstored_done_id;
   logic [N_ID-1:0] zero_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unstored_done_valid <= 1'b0;
+      unstored_done_id    <= '0;
+    end else begin
+      unstored_done_valid <= end_valid && !end_stored;
+      unstored_done_id    <= end_id;
+    end
+  end
 
   always_comb begin
     for (int id = 0; id < N_ID; id++) begin
-      zero_done[id] = zero_done_valid && (zero_done_id == ID_W'(id));
+      zero_done[id] = (zero_done_valid && (zero_done_id == ID_W'(id)))
+                      || (unstored_done_valid && (unstored_done_id == ID_W'(id)));
     end
   end
 
@@ -324,6 +360,6 @@ module plog_txn_state
     end
   end
 
-  assign busy = !end_queue_empty || (end_state != END_IDLE) || (|trunc_waiting);
+  assign busy = !end_queue_empty || (end_state != END_IDLE) || (|trunc_waiting) || unstored_done_valid;
 
 endmodule
