@@ -773,6 +773,18 @@ module plog_tb;
     tx_valid <= 1'b1;
   endfunction
 
+  function automatic void offer_store_now(int k);
+    if (store_busy[k] || store_queue[k].size() == 0) return;
+    store_busy[k] = 1'b1;
+    store_current[k] = store_queue[k].pop_front();
+    st_valid[k] <= 1'b1;
+    st_prior[k] <= store_current[k].prior;
+    st_data[k] <= store_current[k].data;
+    st_mask[k] <= store_current[k].mask;
+    st_line[k] <= store_current[k].line;
+    st_id[k] <= store_current[k].id[5:0];
+  endfunction
+
   // Reset length counters
   always @(posedge clk) begin
     if (!rst_n || !apb_rst_n) clk_edges_low++;
@@ -1365,8 +1377,9 @@ module plog_tb;
 
     // Hold the chosen resets for their minimum length in both clocks. The
     // assertion falls at a random point of a clk cycle unless a phase (percent
-    // of the period) is given.
-    task pulse_resets(bit core, bit apb, int phase_percent = -1);
+    // of the period) is given. The minimum always ends on an APB edge, so a
+    // release at another phase of apb_clk needs extra_ns.
+    task pulse_resets(bit core, bit apb, int phase_percent = -1, real extra_ns = 0.0);
       if (phase_percent < 0) phase_percent = rand_range(0, 99);
       reset_delay(real'(phase_percent) * 0.01 * period_ns);
       clk_edges_low = 0;
@@ -1378,7 +1391,7 @@ module plog_tb;
       end
       if (apb) apb_rst_n <= 1'b0;
       while (clk_edges_low < (core ? 16 : 4) || apb_edges_low < 4) #(0.05);
-      reset_delay(real'(rand_range(1, 30)) * 0.01);
+      reset_delay(real'(rand_range(1, 30)) * 0.01 + extra_ns);
       rst_n <= 1'b1;
       apb_rst_n <= 1'b1;
       #(0.001);
@@ -1793,26 +1806,76 @@ module plog_tb;
       end
       wait_traffic();
       quiet_checks();
+      core_offers_after_apb_reset();
     endtask
 
-    // An access that starts on the first APB edge after the core reset ends
-    // either fails with no effect or completes
-    task first_access_after_core_reset();
+    // Offers in the first clk cycle after an APB reset alone: the prior
+    // values of opening stores on every channel, for a transaction opened
+    // before the reset, and a Begin. The core is not reset, so each prior
+    // value transfers on that first edge.
+    task core_offers_after_apb_reset();
+      int x;
+      int y;
+      longint ticket;
+      logic [39:0] lines[SLICES];
+      x = pick_id();
+      open_txn(x);
+      y = pick_id();
+      id_claimed[y] = 1'b1;
+      store_gap_percent = 0;
+      for (int k = 0; k < SLICES; k++) lines[k] = pool_line(k, 70 + 3 * k);
+      fork
+        pulse_resets(1'b0, 1'b1);
+        begin
+          @(releases);
+          for (int k = 0; k < SLICES; k++) begin
+            claim_line(k, x, lines[k]);
+            push_store(k, x, lines[k], 1'b1, 0);
+            offer_store_now(k);
+          end
+          ticket = tx_push(1'b0, y);
+          offer_tx_now();
+          tick();
+          for (int k = 0; k < SLICES; k++) begin
+            if (store_busy[k] && store_current[k].prior) begin
+              bench_fail($sformatf("prior value offered on channel %0d in the first clk cycle after an APB reset was not taken", k));
+            end
+          end
+          while (tx_done <= ticket) tick();
+        end
+      join
+      store_gap_percent = 10;
+      open_line(0, y, pool_line(0, 90));
+      end_txn(x);
+      end_txn(y);
+      wait_quiet();
+      check_error_register();
+      $display("NOTE stores and a Begin offered in the first clk cycle after an APB reset: taken");
+    endtask
+
+    // An access whose setup phase is sampled on the first APB edge after a
+    // core reset, alone or with the APB reset, either fails with no effect
+    // or completes. The release falls at the given point of an APB cycle.
+    task first_access_after_core_reset(bit also_apb, real extra_ns);
       logic [31:0] rdata;
+      logic [31:0] written;
+      string which;
       bit slverr;
       bit completed;
+      if (also_apb) which = "both resets";
+      else which = "a core reset";
+      written = rand32() | 32'h1;
       fork
-        pulse_resets(1'b1, 1'b0);
+        pulse_resets(1'b1, also_apb, -1, extra_ns);
       join_none
       @(releases);
-      apb_access(1'b1, ADDR_REGION + 32, 32'h1234_5678, rdata, slverr, completed);
-      wait_cycles(40);
-      if (!completed) bench_fail("first access after a core reset never completed");
-      if (slverr) begin
-        reg_check(ADDR_REGION + 32, 32'h0, 32'hFFFF_FFFF, "REGION2_BASE after a failed first access");
-      end else begin
-        reg_check(ADDR_REGION + 32, 32'h1234_5678, 32'hFFFF_FFFF, "REGION2_BASE after the first access");
-      end
+      apb_access(1'b1, ADDR_REGION + 32, written, rdata, slverr, completed, 1'b1);
+      wait_apb_settle();
+      if (!completed) bench_fail($sformatf("first access after %s never completed", which));
+      reg_check(ADDR_REGION + 32, slverr ? 32'h0 : written, 32'hFFFF_FFFF,
+                $sformatf("REGION2_BASE after the first access after %s, released %0.1f ns after an APB edge, pslverr %b",
+                          which, extra_ns, slverr));
+      $display("NOTE first access after %s released %0.1f ns after an APB edge: pslverr %b", which, extra_ns, slverr);
     endtask
 
     // Regions and enable without read-back, for sweeps that set up often
@@ -2002,7 +2065,9 @@ module plog_tb;
       // APB reset alone in mid-traffic
       apb_reset_in_traffic();
 
-      first_access_after_core_reset();
+      for (int step = 0; step < 8; step++) begin
+        first_access_after_core_reset(step % 2, real'(step / 2) * 0.25 * apb_period_ns);
+      end
       check_error_register();
 
       apb_back_to_back();
@@ -2069,6 +2134,56 @@ module plog_tb;
       value = data;
     endtask
 
+    // A read of REGION1_BASE cut in the same way. A completed read returns
+    // the register, or 0 once a core reset has cleared it, and the next
+    // access (STATUS, which reads IDLE alone while disabled) must get its own
+    // response, not one left over from the cut read.
+    task cut_read(bit core, bit apb, int apb_cycles, int clk_cycles, inout logic [31:0] value, output bit late);
+      string which;
+      logic [31:0] rdata;
+      bit slverr;
+      bit completed;
+      realtime done_time;
+      realtime reset_time;
+      if (value == 32'h0) begin
+        value = rand32() | 32'h100;
+        reg_write(ADDR_REGION + 16, value);
+      end
+      done_time = 0.0;
+      reset_time = 0.0;
+      fork
+        begin
+          apb_access(1'b0, ADDR_REGION + 16, '0, rdata, slverr, completed);
+          done_time = $realtime;
+        end
+        begin
+          @(posedge apb_clk);
+          repeat (apb_cycles) @(posedge apb_clk);
+          repeat (clk_cycles) @(posedge clk);
+          reset_time = $realtime;
+          pulse_resets(core, apb);
+        end
+      join
+      late = completed && reset_time > done_time + 2.0 * apb_period_ns;
+      if (!core) which = "APB";
+      else if (apb) which = "core and APB";
+      else which = "core";
+      if (completed && !slverr && rdata !== value && !(core && rdata === 32'h0)) begin
+        bench_fail($sformatf("%s reset %0d APB and %0d clk cycles into a read: REGION1_BASE read %h, holds %h",
+                             which, apb_cycles, clk_cycles, rdata, value));
+      end
+      if (completed && slverr && rdata !== 32'h0) begin
+        bench_fail($sformatf("%s reset %0d APB and %0d clk cycles into a read: pslverr with data %h", which, apb_cycles, clk_cycles, rdata));
+      end
+      if (core) begin
+        value = 32'h0;
+        wait_apb_settle();
+      end
+      reg_check(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, $sformatf("STATUS after a %s reset %0d APB and %0d clk cycles into a read",
+                                                          which, apb_cycles, clk_cycles));
+      reg_check(ADDR_REGION + 16, value, 32'hFFFF_FFFF, "REGION1_BASE after a cut read");
+    endtask
+
     // A write that starts in each of the first APB cycles after a core reset
     // ends, at several phases of clk. It either fails with pslverr and no
     // effect or completes and takes effect.
@@ -2093,27 +2208,33 @@ module plog_tb;
 
     // The APB reset alone acts on APB edges, so it is stepped in APB cycles.
     // The core reset, alone and with the APB reset, is stepped in clk cycles
-    // from the start of the write until two APB cycles after the write has
+    // from the start of the access until two APB cycles after it has
     // completed, so that it finds the request and the acknowledge in every
-    // stage of both crossings. Writes that start in each of the first six
-    // APB cycles after a core reset follow.
+    // stage of both crossings, first for a write and then for a read. Writes
+    // that start in each of the first six APB cycles after a core reset
+    // follow.
     task test_reset_crossing();
       logic [31:0] value;
       bit late;
       int offset;
       value = 32'h0;
       for (int cycles = 0; cycles < 16; cycles++) cut_write(1'b0, 1'b1, cycles, 0, value, late);
-      for (int kind = 0; kind < 2; kind++) begin
+      for (int cycles = 0; cycles < 16; cycles++) cut_read(1'b0, 1'b1, cycles, 0, value, late);
+      for (int kind = 0; kind < 4; kind++) begin
         string which;
-        if (kind == 1) which = "core and APB";
+        string access;
+        if (kind % 2 == 1) which = "core and APB";
         else which = "core";
+        if (kind < 2) access = "write";
+        else access = "read";
         offset = 0;
         late = 1'b0;
         while (!late && offset < 400) begin
-          cut_write(1'b1, kind == 1, 0, offset, value, late);
+          if (kind < 2) cut_write(1'b1, kind == 1, 0, offset, value, late);
+          else cut_read(1'b1, kind == 3, 0, offset, value, late);
           offset++;
         end
-        $display("NOTE %s reset stepped through %0d clk cycles of a write", which, offset);
+        $display("NOTE %s reset stepped through %0d clk cycles of a %s", which, offset, access);
       end
       for (int cycles = 0; cycles < 6; cycles++) begin
         for (int phase = 0; phase < 100; phase += 25) access_after_core_reset(cycles, phase);
