@@ -12,6 +12,10 @@ package plog_model_pkg;
   localparam int RELEASE_LIMIT = 10;
   localparam int RECORDS_KEPT  = 64;
 
+  // A commit record counts the lines of regions 0 to 3 written at least
+  // this many cycles before its own write on log port 4
+  localparam int RECORD_COUNT_LAG = 3;
+
   // Arrays of queues and associative arrays are given a power-of-two number
   // of slots, because Verilator mixes up the elements of such an array with
   // five slots when they are indexed by a variable.
@@ -114,19 +118,13 @@ package plog_model_pkg;
     int          persistent_count;
     model_entry  entries[$];
     longint      lines[$];
-    bit          in_region[SLICES];
-    longint      last_header[SLICES];
 
     function new(int id, int seq, longint now);
       this.id          = id;
       this.seq         = seq;
       this.state       = ID_OPEN;
       this.begin_cycle = now;
-      foreach (wb_done[k]) begin
-        wb_done[k]     = 1'b0;
-        in_region[k]   = 1'b0;
-        last_header[k] = -1;
-      end
+      foreach (wb_done[k]) wb_done[k] = 1'b0;
     endfunction
 
     function bit truncated();
@@ -181,6 +179,7 @@ package plog_model_pkg;
     bit        is_commit;
     model_txn  txn;
     longint    head[PORTS];
+    longint    counted[SLICES];
     bit        acked;
     longint    write_cycle;
   endclass
@@ -644,8 +643,6 @@ package plog_model_pkg;
         e.header_write = w;
         d.entry = e;
         g.entries.push_back(e);
-        e.txn.in_region[port] = 1'b1;
-        e.txn.last_header[port] = w.position;
       end
       group_sizes[g.entries.size()]++;
       pending_data[port].delete();
@@ -679,6 +676,7 @@ package plog_model_pkg;
       end
       if (kind == RECORD_COMMIT) begin
         r.is_commit = 1'b1;
+        for (int p = 0; p < SLICES; p++) r.counted[p] = lines_counted(p, now);
         t = txn[id];
         if (t == null || !t.complete || t.commit_written || !(t.state == ID_ENDED || t.state == ID_RELEASED)) begin
           fail($sformatf("log port 4: commit record of ID %0d, which has not completed or was committed already", id));
@@ -777,8 +775,21 @@ package plog_model_pkg;
       return record_retired(w.record);
     endfunction
 
+    // Lines of region p that a record written in record_cycle counts
+    function longint lines_counted(int p, longint record_cycle);
+      longint count;
+      count = tail[p];
+      while (count > 0 && position_write[p].exists(count - 1) &&
+             position_write[p][count - 1].cycle > record_cycle - RECORD_COUNT_LAG) begin
+        count--;
+      end
+      return count;
+    endfunction
+
     // A commit record is retired once its transaction is truncated and a
-    // persistent record carries heads past all of the transaction's entries.
+    // persistent record carries heads past every line that the record
+    // counted, whether the transaction's own or not. Without entries only
+    // the other transactions' lines hold it.
     function bit record_retired(model_record r);
       model_txn t;
       if (r == null) return 1'b0;
@@ -788,9 +799,16 @@ package plog_model_pkg;
       if (!t.truncated()) return 1'b0;
       if (newest_acked == null) return 1'b0;
       for (int p = 0; p < SLICES; p++) begin
-        if (t.in_region[p] && newest_acked.head[p] <= t.last_header[p]) return 1'b0;
+        if (newest_acked.head[p] < r.counted[p]) return 1'b0;
       end
       return 1'b1;
+    endfunction
+
+    function model_record commit_record(model_txn t);
+      foreach (records[i]) begin
+        if (records[i].is_commit && records[i].txn == t) return records[i];
+      end
+      return null;
     endfunction
 
     // -------------------------------------------------------------------------

@@ -3062,6 +3062,53 @@ module plog_tb;
       wait_quiet();
     endtask
 
+    // C1 without entries. B's entries reach region 0 with their header
+    // acknowledge held, so B cannot complete. E has no entries and is
+    // committed and truncated meanwhile. E's record counts B's lines, so it
+    // must hold region 4's head until B is truncated and a head record has
+    // carried region 0's head past them.
+    task review_empty_commit();
+      int b;
+      int e;
+      int size;
+      int heads_after;
+      model_record held;
+      logic [31:0] data;
+      size = int'(model.region_size[4]);
+      b = pick_id();
+      open_txn(b);
+      open_line(0, b, pool_line(0, 670));
+      ack_hold_header[0] = 1'b1;
+      end_txn(b);
+      while (model.ready.size() != 0 || model.pending_data[0].size() != 0) tick();
+      e = pick_id();
+      open_txn(e);
+      end_txn(e);
+      while (!model.txn[e].truncated()) tick();
+      wait_cycles(200);
+      held = model.commit_record(model.txn[e]);
+      if (held == null) begin
+        bench_fail("empty commit: no commit record for the transaction without entries");
+        return;
+      end
+      reg_read(ADDR_REGION + 16*4 + 12, data);
+      if (longint'(data[23:0]) != (model.tail[4] - model.region_lines_live(4)) % size ||
+          (held.position - model.tail[4] + model.region_lines_live(4)) != 0) begin
+        bench_fail($sformatf("empty commit: REGION4_HEAD is %0d with ID %0d truncated, the model holds it at %0d, its commit record is at %0d",
+                             data[23:0], e, (model.tail[4] - model.region_lines_live(4)) % size, held.position % size));
+      end
+      ack_hold_header[0] = 1'b0;
+      wait_quiet();
+      heads_after = 0;
+      foreach (model.records[i]) begin
+        if (model.records[i].position > held.position && !model.records[i].is_commit) heads_after++;
+      end
+      reg_check(ADDR_REGION + 16*4 + 12, model.tail[4] % size, 32'hFF_FFFF, "REGION4_HEAD once B is truncated");
+      if (heads_after == 0) bench_fail("empty commit: no head record released the commit record");
+      $display("NOTE empty commit: record at %0d held until B was truncated, %0d head records after it",
+               held.position % size, heads_after);
+    endtask
+
     // Writeback done of two ended IDs is held back. Their entries hold the
     // head of every region, so no later commit record can retire, and the
     // records kept reach the limit of 64 well before 256 lines of region 4
@@ -3083,9 +3130,7 @@ module plog_tb;
       end
 
       // Traffic starts once both are released, so that their commit records
-      // come first in region 4. The logger keeps the commit record of a
-      // transaction without entries until the heads have passed every line
-      // written before its release, while the model lets it go at truncation.
+      // come first in region 4
       for (int n = 0; n < 2; n++) begin
         while (model.txn[held[n]].state != ID_RELEASED) tick();
       end
@@ -3164,6 +3209,7 @@ module plog_tb;
       review_two_open();
 
       // C1
+      review_empty_commit();
       region4_fill(120, "full region 4");
 
       // R6: region 2 just above its minimum with writeback done held back
