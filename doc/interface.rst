@@ -577,37 +577,72 @@ completes normally. Later accesses complete normally.
 --------------
 
 Every testbench run starts with both resets held together for their minimum
-lengths. The runs that test the resets are listed in this table. Both start
-from random register values in Verilator (``+verilator+rand+reset+2``) and
-from unknown values in the four-state simulator. In every run ``stK_ready``
-and ``tx_ready`` are checked low from a core reset until ``CTRL.ENABLE`` is
-set.
+lengths, and every reset that a run applies is held for exactly its minimum
+length unless this section says otherwise. In every run ``stK_ready`` and
+``tx_ready`` are checked low from a core reset until ``CTRL.ENABLE`` is set.
+The runs ``resets`` and ``reset_crossing`` test the resets, and each case is
+listed in this table with the run that covers it. Every row runs in both
+simulators (``make sim``), except where the last column says otherwise.
 
-=================== ==========================================================
-Run                 Cover
-=================== ==========================================================
-``resets``          Both resets from the start state, with random credits,
-                    acknowledges and writeback done while they are held.
-                    ``rst_n`` alone and both resets in mid-traffic, with an
-                    APB write during the core reset, a Begin offered in the
-                    first ``clk`` cycle after it and its stores in the first
-                    cycle that section 5 allows. ``rst_n`` between the prior
-                    value and the store of an opening store on every channel,
-                    from the cycle before the prior's transfer to five cycles
-                    after it, with the store senders reset and not reset
-                    (section 4.7). ``apb_rst_n`` alone in mid-traffic, with an
-                    access in the first ``apb_clk`` cycle after it.
-``reset_crossing``  A register write cut by ``apb_rst_n`` alone after each
-                    ``apb_clk`` edge of the write, and by ``rst_n`` alone and
-                    both resets in each ``clk`` cycle from the start of the
-                    write until two ``apb_clk`` cycles after it completes. A
-                    write that starts in each of the first six ``apb_clk``
-                    cycles after ``rst_n`` rises.
-=================== ==========================================================
+======================================== ================== ======================
+Case                                     Run                Simulators
+======================================== ================== ======================
+Both resets together from the start      ``resets``,        Verilator from random
+state, with random credits,              ``reset_crossing`` values (seeds 5 and
+acknowledges and writeback done while                       9), four-state from
+they are held                                               unknown values
+``rst_n`` alone in mid-traffic, with an  ``resets``         both
+APB write during it
+Both resets together in mid-traffic      ``resets``         both
+``apb_rst_n`` alone in mid-traffic       ``resets``         both
+``rst_n`` between the prior value and    ``resets``         both
+the store of an opening store, from the
+cycle before the prior's transfer to
+five cycles after it (section 4.7)
+Store offered in the first ``clk``       ``resets``         both
+cycle after ``rst_n``, by a store
+sender that is not reset
+Begin offered in the first ``clk``       ``resets``         both
+cycle after ``rst_n`` alone and after
+both resets, its stores in the first
+cycle that section 5 allows
+Prior values on every channel and a      ``resets``         both
+Begin offered in the first ``clk``
+cycle after ``apb_rst_n`` alone
+APB access in the first ``apb_clk``      ``resets``         both
+cycle after ``rst_n`` alone and after
+both resets, released at 0, 2.5, 5 and
+7.5 ns after an ``apb_clk`` edge
+APB write starting in each of the first  ``reset_crossing`` both
+six ``apb_clk`` cycles after ``rst_n``
+APB access in the first ``apb_clk``      ``resets``         both
+cycle after ``apb_rst_n`` alone
+``apb_rst_n`` alone after each           ``reset_crossing`` both
+``apb_clk`` edge of a write and of a
+read
+``rst_n`` alone and both resets in each  ``reset_crossing`` both
+``clk`` cycle of a write and of a read,
+from its start until two ``apb_clk``
+cycles after it completes
+======================================== ================== ======================
 
-A store cannot be offered in the first cycle after a core reset, because the
-first store of a transaction follows its Begin by at least 8 cycles (section
-5).
+The reset at minimum length always ends just after an ``apb_clk`` edge,
+because 4 ``apb_clk`` cycles are longer than 16 ``clk`` cycles. The releases
+at the other points of an ``apb_clk`` cycle are therefore longer than the
+minimum by up to 7.5 ns. A write and a read both cross from ``apb_clk`` to
+``clk`` with the request and back with the acknowledge, and the read also
+carries its data back, so the two together step every reset through every
+cycle of both crossings. ``apb_rst_n`` alone is stepped in ``apb_clk``
+cycles, because the APB interface takes it at its next ``apb_clk`` edge
+wherever it is asserted.
+
+Two cases are not covered as asked. The four-state simulator starts the
+logger from unknown values, not from random ones, because a random start
+there is an option of the simulator that the bench list does not pass.
+A store cannot be offered in the first cycle after a core reset by a sender
+that keeps to the protocol, because the first store of a transaction follows
+its Begin by at least 8 cycles (section 5), so that row uses a store held
+through the reset.
 
 9 Memory BIST
 =============
