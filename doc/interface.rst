@@ -509,12 +509,20 @@ Bits      Field   Content
 ========= ======= =========================================================
 
 The heads in the newest persistent record tell recovery where each region's
-live entries start. A commit record of transaction T stays in region 4 (region
-4's head does not pass it) until T has been truncated and a persistent record
-carries heads that have passed every entry of T in every region. When that is
-the only thing that holds region 4's head, and no record is in flight, the
-logger writes a head record. A commit record therefore outlives every entry
-that recovery could still read.
+live entries start. A commit record counts, in each of regions 0 to 3, every
+line written on that region's log port at least three cycles before the
+record's own write on log port 4 (a line written in cycle c counts for a
+record written in cycle c + 3 or later, and not for one written in cycle
+c + 2). The commit record of transaction T stays in region 4 (region 4's
+head does not pass it) until T has been truncated and a persistent record
+carries heads that have passed every line that the commit record counts. The
+lines need not be T's own, so the commit record of a transaction without
+entries is held by the lines of other transactions written before it, and
+not only until its truncation. When that is the only thing that holds region
+4's head, and no record is in flight, the logger writes a head record, and
+region 4's head passes the commit record once the head record is
+acknowledged. A commit record therefore outlives every entry that recovery
+could still read.
 
 Region 4 cannot fill with records that wait for each other. Each End takes a
 line of region 4 for its commit record when it is accepted, in the order of
@@ -525,6 +533,56 @@ End is also held while the records kept plus the lines reserved would exceed
 reservation, commit records of later transactions could fill region 4 while
 an earlier transaction's commit record waits for a line, and that
 transaction's entries would hold every slice's head.
+
+7.4 Recovery and the lap count
+------------------------------
+
+Recovery can rely on these properties of the log.
+
+- A line whose CRC checks was written whole by the logger at some time.
+- A region's live groups start at the head that the newest persistent record
+  carries and follow each other without a gap, each as its data lines and
+  then its header line.
+- Every entry of a released transaction is persistent, and the commit record
+  of a transaction outlives every entry and every earlier line that recovery
+  could still read (section 7.3).
+
+Recovery cannot rely on these.
+
+- A group or record whose CRC checks lies before its region's tail. The
+  format holds no tail and no lap count, so groups and records of an
+  earlier lap, or of a run before the last core reset, follow the tail with
+  CRCs that check. In region 4 this also hides which record is the newest.
+- The sequence number as an order of groups. Entries are written in the
+  order of their Ends, while the sequence number is taken at Begin, so a
+  live group can carry a lower number than the group before it. Sequence
+  numbers also wrap after 65,536 Begins and restart at 0 after a core reset,
+  so one ID and sequence number can name two transactions.
+
+This is an open point of the specification, and the recovery procedure is
+not defined until it is settled. The failing case below uses region 0 of 512
+lines and no core reset.
+
+1. In lap 1, transaction ID 5 with sequence number 40 writes lines L and M.
+   Its group of four entries takes positions 195 to 199 (the undo and redo
+   entries of L and M at 195 to 198, the header at 199). It commits, is
+   truncated, and region 0's head passes position 200. Region 4's head later
+   passes its commit record, whose line is then reused.
+2. Transaction ID 9 with sequence number 310 writes line L, commits, and is
+   written back, so memory holds its value of L.
+3. In lap 2 the logger writes groups at positions 0 to 194, ending with a
+   group whose header is at 194. Power fails with region 0's tail at 195 and
+   the newest persistent record carrying a head of 150.
+4. Recovery reads region 0 from position 150. The groups at 150 to 194 are
+   live. The lap 1 group at 195 to 199 follows them, its header's four CRCs
+   match its data lines, and it names ID 5 with sequence number 40, so
+   recovery reads it as a live group.
+5. Region 4 holds no commit record of ID 5 with sequence number 40, so
+   recovery takes that transaction as uncommitted and writes its undo entry
+   of L. Memory then holds the value of L from before sequence number 40,
+   and the committed write of sequence number 310 is lost. Had the stale
+   commit record been left beyond region 4's own tail, recovery would have
+   written the equally stale redo entry instead.
 
 8 Resets
 ========

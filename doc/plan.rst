@@ -1071,4 +1071,6 @@ The log format carries no lap count, and sequence numbers restart at 0 after a
 core reset. Groups and records from an earlier lap of a region, or from a run
 before the last reset, can therefore pass the CRC check beyond a region's tail.
 Recovery must not apply them, and the format cannot yet tell them from live
-ones. This is an open point of the specification.
+ones. This is an open point of the specification. What recovery can and cannot
+rely on, and a failing case, are given in the Logger interface specification,
+section 7.4.
