@@ -115,11 +115,11 @@ R16   From the cell estimates a top       minor     The 5% rule applies at each 
       chain, 8% short if all 72 chains              and no logic is added to even it    chain
       had to lie within 5%.                         out.
 C1    Transaction A heads region 0 with   serious   Headers and records carry a 16-bit  Testbench run review (C1
-      entries not yet acknowledged. A               sequence number. Commit and head    test, region 4 filled by
-      later T persists, commits and is              records carry the five region       reused IDs), message model
-      truncated, and region 4's head                heads, and the newest persistent
-      passes T's record. After a power              record gives recovery its heads. A
-      failure recovery finds T's entries            commit record stays until its
+      entries not yet acknowledged. A               sequence number. Commit and head    tests: region 4 filled by
+      later T persists, commits and is              records carry the five region       reused IDs, and the commit
+      truncated, and region 4's head                heads, and the newest persistent    record of a transaction
+      passes T's record. After a power              record gives recovery its heads. A  without entries), message
+      failure recovery finds T's entries            commit record stays until its       model
       without a record and rolls T back.            transaction is truncated and the
       With a 6-bit ID alone, an old                 heads in a persistent record have
       record can also match a later use             passed the lines that each slice
