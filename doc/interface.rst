@@ -635,8 +635,8 @@ completes normally. Later accesses complete normally.
 --------------
 
 Every testbench run starts with both resets held together for their minimum
-lengths, and every reset that a run applies is held for exactly its minimum
-length unless this section says otherwise. In every run ``stK_ready`` and
+lengths, and every reset that a run applies is held for its minimum length
+unless this section says otherwise. In every run ``stK_ready`` and
 ``tx_ready`` are checked low from a core reset until ``CTRL.ENABLE`` is set.
 The runs ``resets`` and ``reset_crossing`` test the resets, and each case is
 listed in this table with the run that covers it. Every row runs in both
@@ -646,9 +646,9 @@ simulators (``make sim``), except where the last column says otherwise.
 Case                                     Run                Simulators
 ======================================== ================== ======================
 Both resets together from the start      ``resets``,        Verilator from random
-state, with random credits,              ``reset_crossing`` values (seeds 5 and
-acknowledges and writeback done while                       9), four-state from
-they are held                                               unknown values
+state (in ``resets`` with random         ``reset_crossing`` values (seeds 5 and
+credits, acknowledges and writeback                         9), four-state from
+done while they are held)                                   unknown values
 ``rst_n`` alone in mid-traffic, with an  ``resets``         both
 APB write during it
 Both resets together in mid-traffic      ``resets``         both
