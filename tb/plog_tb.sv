@@ -773,6 +773,7 @@ module plog_tb;
     tx_valid <= 1'b1;
   endfunction
 
+  // A store driven at once, like offer_tx_now
   function automatic void offer_store_now(int k);
     if (store_busy[k] || store_queue[k].size() == 0) return;
     store_busy[k] = 1'b1;
