@@ -513,12 +513,20 @@ Bits      Field   Content
 ========= ======= =========================================================
 
 The heads in the newest persistent record tell recovery where each region's
-live entries start. A commit record of transaction T stays in region 4 (region
-4's head does not pass it) until T has been truncated and a persistent record
-carries heads that have passed every entry of T in every region. When that is
-the only thing that holds region 4's head, and no record is in flight, the
-logger writes a head record. A commit record therefore outlives every entry
-that recovery could still read.
+live entries start. A commit record counts, in each of regions 0 to 3, every
+line written on that region's log port at least three cycles before the
+record's own write on log port 4 (a line written in cycle c counts for a
+record written in cycle c + 3 or later, and not for one written in cycle
+c + 2). The commit record of transaction T stays in region 4 (region 4's
+head does not pass it) until T has been truncated and a persistent record
+carries heads that have passed every line that the commit record counts. The
+lines need not be T's own, so the commit record of a transaction without
+entries is held by the lines of other transactions written before it, and
+not only until its truncation. When that is the only thing that holds region
+4's head, and no record is in flight, the logger writes a head record, and
+region 4's head passes the commit record once the head record is
+acknowledged. A commit record therefore outlives every entry that recovery
+could still read.
 
 Region 4 cannot fill with records that wait for each other. Each End takes a
 line of region 4 for its commit record when it is accepted, in the order of
@@ -529,6 +537,56 @@ End is also held while the records kept plus the lines reserved would exceed
 reservation, commit records of later transactions could fill region 4 while
 an earlier transaction's commit record waits for a line, and that
 transaction's entries would hold every slice's head.
+
+7.4 Recovery and the lap count
+------------------------------
+
+Recovery can rely on these properties of the log.
+
+- A line whose CRC checks was written whole by the logger at some time.
+- A region's live groups start at the head that the newest persistent record
+  carries and follow each other without a gap, each as its data lines and
+  then its header line.
+- Every entry of a released transaction is persistent, and the commit record
+  of a transaction outlives every entry and every earlier line that recovery
+  could still read (section 7.3).
+
+Recovery cannot rely on these.
+
+- A group or record whose CRC checks lies before its region's tail. The
+  format holds no tail and no lap count, so groups and records of an
+  earlier lap, or of a run before the last core reset, follow the tail with
+  CRCs that check. In region 4 this also hides which record is the newest.
+- The sequence number as an order of groups. Entries are written in the
+  order of their Ends, while the sequence number is taken at Begin, so a
+  live group can carry a lower number than the group before it. Sequence
+  numbers also wrap after 65,536 Begins and restart at 0 after a core reset,
+  so one ID and sequence number can name two transactions.
+
+This is an open point of the specification, and the recovery procedure is
+not defined until it is settled. The failing case below uses region 0 of 512
+lines and no core reset.
+
+1. In lap 1, transaction ID 5 with sequence number 40 writes lines L and M.
+   Its group of four entries takes positions 195 to 199 (the undo and redo
+   entries of L and M at 195 to 198, the header at 199). It commits, is
+   truncated, and region 0's head passes position 200. Region 4's head later
+   passes its commit record, whose line is then reused.
+2. Transaction ID 9 with sequence number 310 writes line L, commits, and is
+   written back, so memory holds its value of L.
+3. In lap 2 the logger writes groups at positions 0 to 194, ending with a
+   group whose header is at 194. Power fails with region 0's tail at 195 and
+   the newest persistent record carrying a head of 150.
+4. Recovery reads region 0 from position 150. The groups at 150 to 194 are
+   live. The lap 1 group at 195 to 199 follows them, its header's four CRCs
+   match its data lines, and it names ID 5 with sequence number 40, so
+   recovery reads it as a live group.
+5. Region 4 holds no commit record of ID 5 with sequence number 40, so
+   recovery takes that transaction as uncommitted and writes its undo entry
+   of L. Memory then holds the value of L from before sequence number 40,
+   and the committed write of sequence number 310 is lost. Had the stale
+   commit record been left beyond region 4's own tail, recovery would have
+   written the equally stale redo entry instead.
 
 8 Resets
 ========
@@ -581,37 +639,72 @@ completes normally. Later accesses complete normally.
 --------------
 
 Every testbench run starts with both resets held together for their minimum
-lengths. The runs that test the resets are listed in this table. Both start
-from random register values in Verilator (``+verilator+rand+reset+2``) and
-from unknown values in the four-state simulator. In every run ``stK_ready``
-and ``tx_ready`` are checked low from a core reset until ``CTRL.ENABLE`` is
-set.
+lengths, and every reset that a run applies is held for its minimum length
+unless this section says otherwise. In every run ``stK_ready`` and
+``tx_ready`` are checked low from a core reset until ``CTRL.ENABLE`` is set.
+The runs ``resets`` and ``reset_crossing`` test the resets, and each case is
+listed in this table with the run that covers it. Every row runs in both
+simulators (``make sim``), except where the last column says otherwise.
 
-=================== ==========================================================
-Run                 Cover
-=================== ==========================================================
-``resets``          Both resets from the start state, with random credits,
-                    acknowledges and writeback done while they are held.
-                    ``rst_n`` alone and both resets in mid-traffic, with an
-                    APB write during the core reset, a Begin offered in the
-                    first ``clk`` cycle after it and its stores in the first
-                    cycle that section 5 allows. ``rst_n`` between the prior
-                    value and the store of an opening store on every channel,
-                    from the cycle before the prior's transfer to five cycles
-                    after it, with the store senders reset and not reset
-                    (section 4.7). ``apb_rst_n`` alone in mid-traffic, with an
-                    access in the first ``apb_clk`` cycle after it.
-``reset_crossing``  A register write cut by ``apb_rst_n`` alone after each
-                    ``apb_clk`` edge of the write, and by ``rst_n`` alone and
-                    both resets in each ``clk`` cycle from the start of the
-                    write until two ``apb_clk`` cycles after it completes. A
-                    write that starts in each of the first six ``apb_clk``
-                    cycles after ``rst_n`` rises.
-=================== ==========================================================
+======================================== ================== ======================
+Case                                     Run                Simulators
+======================================== ================== ======================
+Both resets together from the start      ``resets``,        Verilator from random
+state (in ``resets`` with random         ``reset_crossing`` values (seeds 5 and
+credits, acknowledges and writeback                         9), four-state from
+done while they are held)                                   unknown values
+``rst_n`` alone in mid-traffic, with an  ``resets``         both
+APB write during it
+Both resets together in mid-traffic      ``resets``         both
+``apb_rst_n`` alone in mid-traffic       ``resets``         both
+``rst_n`` between the prior value and    ``resets``         both
+the store of an opening store, from the
+cycle before the prior's transfer to
+five cycles after it (section 4.7)
+Store offered in the first ``clk``       ``resets``         both
+cycle after ``rst_n``, by a store
+sender that is not reset
+Begin offered in the first ``clk``       ``resets``         both
+cycle after ``rst_n`` alone and after
+both resets, its stores in the first
+cycle that section 5 allows
+Prior values on every channel and a      ``resets``         both
+Begin offered in the first ``clk``
+cycle after ``apb_rst_n`` alone
+APB access in the first ``apb_clk``      ``resets``         both
+cycle after ``rst_n`` alone and after
+both resets, released at 0, 2.5, 5 and
+7.5 ns after an ``apb_clk`` edge
+APB write starting in each of the first  ``reset_crossing`` both
+six ``apb_clk`` cycles after ``rst_n``
+APB access in the first ``apb_clk``      ``resets``         both
+cycle after ``apb_rst_n`` alone
+``apb_rst_n`` alone after each           ``reset_crossing`` both
+``apb_clk`` edge of a write and of a
+read
+``rst_n`` alone and both resets in each  ``reset_crossing`` both
+``clk`` cycle of a write and of a read,
+from its start until two ``apb_clk``
+cycles after it completes
+======================================== ================== ======================
 
-A store cannot be offered in the first cycle after a core reset, because the
-first store of a transaction follows its Begin by at least 8 cycles (section
-5).
+The reset at minimum length always ends just after an ``apb_clk`` edge,
+because 4 ``apb_clk`` cycles are longer than 16 ``clk`` cycles. The releases
+at the other points of an ``apb_clk`` cycle are therefore longer than the
+minimum by up to 7.5 ns. A write and a read both cross from ``apb_clk`` to
+``clk`` with the request and back with the acknowledge, and the read also
+carries its data back, so the two together step every reset through every
+cycle of both crossings. ``apb_rst_n`` alone is stepped in ``apb_clk``
+cycles, because the APB interface takes it at its next ``apb_clk`` edge
+wherever it is asserted.
+
+Two cases are not covered as asked. The four-state simulator starts the
+logger from unknown values, not from random ones, because a random start
+there is an option of the simulator that the bench list does not pass.
+A store cannot be offered in the first cycle after a core reset by a sender
+that keeps to the protocol, because the first store of a transaction follows
+its Begin by at least 8 cycles (section 5), so that row uses a store held
+through the reset.
 
 9 Memory BIST
 =============
