@@ -12,3 +12,8 @@ check_simulate = poppy sim --timescale 1ns/1ps -nospecify -f $1 --top $2 --seed 
 # An OpenROAD script, its inputs given in the environment:
 # $(call check_openroad,SCRIPT,LOG)
 check_openroad = laypnr -threads $(CHECK_THREADS) -exit $1 > $2 2>&1
+
+# A run with plusargs, its build held to the same thread count:
+# $(call check_simulate_run,FILE_LIST,TOP,LOG,PLUSARGS)
+check_simulate_run = poppy sim --timescale 1ns/1ps -nospecify -f $1 --top $2 --seed 1 \
+  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $4 > $3 2>&1
