@@ -193,3 +193,58 @@ flat-timing:
 	    || { tail -5 $(CHK)/flat/$${mode}_$$corner.log; exit 1; }; \
 	  tail -3 $(CHK)/flat/$${mode}_$$corner.rpt; \
 	done; done
+
+# -----------------------------------------------------------------------------
+# BIST record
+# -----------------------------------------------------------------------------
+
+# The own bench's fault-free and fault runs on the RTL and on the routed
+# netlists of both levels, and the block bench's BIST runs on the RTL.
+# BIST_GATE_RUNS may name fewer netlist runs, which the record then lists
+# as not run.
+.PHONY: bist-record records-bad
+
+BIST_DIR       := $(CHK)/bist
+BIST_RECORD    ?= runs/bist_record.rst
+BIST_GATE_RUNS ?= clean fault1 fault2 fault3 fault4
+BIST_TIMEOUT   ?= 1800
+LAYOUT_COMMIT  ?= $(shell git rev-parse --short HEAD)
+
+# One run, its exit code and seconds beside the log:
+# $(call bist_run,FOLDER,TOP,RUN,PLUSARGS)
+define bist_run
+start=$$(date +%s); \
+timeout $(BIST_TIMEOUT) $(call check_simulate_run,$1/$2.f,$2,$1/$3.log,$4); \
+echo "$$? $$(( $$(date +%s) - start ))" > $1/$3.status; \
+echo "$1/$3: exit $$(cat $1/$3.status)"
+endef
+
+# The fault paths hold brackets, so globbing is off in the loops
+bist-record: $(CHECK_CELLS)
+	rm -rf $(BIST_DIR)
+	mkdir -p $(BIST_DIR)/rtl $(BIST_DIR)/gate $(BIST_DIR)/bench
+	printf '%s\n' $(CHECK_MODELS) $(call design_files,plog) tb/gate/bist_top_tb.sv > $(BIST_DIR)/rtl/bist_top_tb.f
+	printf '%s\n' $(CHECK_MODELS) rtl/plog_pkg.sv $(call check_netlist,plog_slice) $(call check_netlist,plog) \
+	  tb/gate/bist_top_tb.sv > $(BIST_DIR)/gate/bist_top_tb.f
+	printf '%s\n' $(addprefix -v ,$(KIT_CELLS)) $(call design_files,plog) $(bench_files) > $(BIST_DIR)/bench/$(bench_top).f
+	set -f; python3 scripts/bist_record.py runs designs/plog.json | while read -r run plusargs; do \
+	  $(call bist_run,$(BIST_DIR)/rtl,bist_top_tb,$$run,$$plusargs); \
+	  if [[ " $(BIST_GATE_RUNS) " == *" $$run "* ]]; then \
+	    $(call bist_run,$(BIST_DIR)/gate,bist_top_tb,$$run,$$plusargs); \
+	  fi; \
+	done
+	set -f; python3 scripts/bist_record.py runs designs/plog.json --bench | while read -r run plusargs; do \
+	  $(call bist_run,$(BIST_DIR)/bench,$(bench_top),$$run,$$plusargs +period_ns=$(PERIOD_NS)); \
+	done
+	python3 scripts/bist_record.py write designs/plog.json --logs $(BIST_DIR) --bench \
+	  --gate-runs "$(BIST_GATE_RUNS)" --slice-netlist $(call check_netlist,plog_slice) \
+	  --top-netlist $(call check_netlist,plog) --commit $(LAYOUT_COMMIT) --out $(BIST_RECORD)
+
+# -----------------------------------------------------------------------------
+# Each record's check on its stored bad input
+# -----------------------------------------------------------------------------
+
+records-bad:
+	python3 scripts/bist_record.py write designs/plog.json --logs tests/cases/bist_fail_bit_clear \
+	  --expect-failure rtl.fault2.fail_bits
+	@echo "records-bad: every record check failed on its bad input"
