@@ -202,7 +202,7 @@ flat-timing:
 # netlists of both levels, and the block bench's BIST runs on the RTL.
 # BIST_GATE_RUNS may name fewer netlist runs, which the record then lists
 # as not run.
-.PHONY: bist-record records-bad
+.PHONY: bist-record chain-record records-bad
 
 BIST_DIR       := $(CHK)/bist
 BIST_RECORD    ?= runs/bist_record.rst
@@ -241,10 +241,21 @@ bist-record: $(CHECK_CELLS)
 	  --top-netlist $(call check_netlist,plog) --commit $(LAYOUT_COMMIT) --out $(BIST_RECORD)
 
 # -----------------------------------------------------------------------------
+# Chain record
+# -----------------------------------------------------------------------------
+
+CHAIN_RECORD ?= runs/chain_record.rst
+
+chain-record:
+	python3 scripts/chain_record.py --slice $(call check_def,plog_slice) --top $(call check_def,plog) \
+	  --commit $(LAYOUT_COMMIT) --out $(CHAIN_RECORD)
+
+# -----------------------------------------------------------------------------
 # Each record's check on its stored bad input
 # -----------------------------------------------------------------------------
 
 records-bad:
 	python3 scripts/bist_record.py write designs/plog.json --logs tests/cases/bist_fail_bit_clear \
 	  --expect-failure rtl.fault2.fail_bits
+	python3 scripts/chain_record.py --slice tests/cases/chain_cut/place.def --expect-failure plog_slice.trace
 	@echo "records-bad: every record check failed on its bad input"
