@@ -198,12 +198,12 @@ flat-timing:
 # BIST record
 # -----------------------------------------------------------------------------
 
-# The own bench's fault-free and fault runs on the RTL and on the routed
+.PHONY: bist-record chain-record records-bad
+
+# The BIST bench's fault-free and fault runs on the RTL and on the routed
 # netlists of both levels, and the block bench's BIST runs on the RTL.
 # BIST_GATE_RUNS may name fewer netlist runs, which the record then lists
 # as not run.
-.PHONY: bist-record chain-record records-bad
-
 BIST_DIR       := $(CHK)/bist
 BIST_RECORD    ?= runs/bist_record.rst
 BIST_GATE_RUNS ?= clean fault1 fault2 fault3 fault4
