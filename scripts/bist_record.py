@@ -262,6 +262,12 @@ def fail_words(fails):
     return "%01x_%08x_%08x" % (fails >> 64, fails >> 32 & 0xFFFFFFFF, fails & 0xFFFFFFFF)
 
 
+def commit_text(commit):
+    if commit.endswith("-dirty"):
+        return "commit %s with changes not yet committed" % commit[:-len("-dirty")]
+    return "commit %s" % commit
+
+
 def paragraph(text):
     return textwrap.fill(" ".join(text.split()), width=80, break_on_hyphens=False) + "\n"
 
@@ -280,8 +286,8 @@ def write_record(path, arguments, macros, runs, results, bench):
     text += ["=" * 18, "Memory BIST record", "=" * 18, ""]
     text.append(paragraph(
         "This record is written by ``make bist-record`` (``scripts/bist_record.py``) and is not edited by "
-        "hand. Its figures come from the sources of commit %s and from the routed netlists built from "
-        "them. The inputs are listed in this table." % arguments.commit))
+        "hand. Its routed netlists were built from %s. The inputs are listed in this table."
+        % commit_text(arguments.commit)))
     inputs = []
     if gate_names:
         inputs.append(("Top netlist", arguments.top_netlist))

@@ -80,6 +80,12 @@ def file_digest(path):
 # Record
 # -----------------------------------------------------------------------------
 
+def commit_text(commit):
+    if commit.endswith("-dirty"):
+        return "commit %s with changes not yet committed" % commit[:-len("-dirty")]
+    return "commit %s" % commit
+
+
 def paragraph(text):
     return textwrap.fill(" ".join(text.split()), width=80, break_on_hyphens=False) + "\n"
 
@@ -105,8 +111,8 @@ def write_record(path, arguments, block, slice_design, top_design, slice_chains,
     text += ["=" * 17, "Scan chain record", "=" * 17, ""]
     text.append(paragraph(
         "This record is written by ``make chain-record`` (``scripts/chain_record.py``) and is not edited "
-        "by hand. Its lengths are traced in the routed DEFs of both levels, built from the sources of "
-        "commit %s. The inputs are listed in this table." % arguments.commit))
+        "by hand. Its lengths are traced in the routed DEFs of both levels, built from %s. The inputs "
+        "are listed in this table." % commit_text(arguments.commit)))
     text.append(table(["Input", "File", "SHA-256, first 12"],
                       [("Top layout", "``%s``" % arguments.top_def, file_digest(arguments.top_def)),
                        ("Slice layout", "``%s``" % arguments.slice_def, file_digest(arguments.slice_def))]))

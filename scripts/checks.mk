@@ -208,7 +208,8 @@ BIST_DIR       := $(CHK)/bist
 BIST_RECORD    ?= runs/bist_record.rst
 BIST_GATE_RUNS ?= clean fault1 fault2 fault3 fault4
 BIST_TIMEOUT   ?= 1800
-LAYOUT_COMMIT  ?= $(shell git rev-parse --short HEAD)
+# The checkout's commit, marked -dirty when it holds changes not yet committed
+LAYOUT_COMMIT  ?= $(shell git describe --always --dirty --abbrev=7)
 
 # One run, its exit code and seconds beside the log:
 # $(call bist_run,FOLDER,TOP,RUN,PLUSARGS)
