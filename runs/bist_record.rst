@@ -7,14 +7,14 @@ Memory BIST record
 ==================
 
 This record is written by ``make bist-record`` (``scripts/bist_record.py``) and
-is not edited by hand. Its figures come from the sources of commit 4878224 and
-from the routed netlists built from them. The inputs are listed in this table.
+is not edited by hand. Its routed netlists were built from commit 4878224 with
+changes not yet committed. The inputs are listed in this table.
 
 ================== ========================== =================
 Input              File                       SHA-256, first 12
 ================== ========================== =================
-Top netlist        ``build/plog/eco.v``       35eddae5227b
-Slice netlist      ``build/plog_slice/eco.v`` a31c0d8870c8
+Top netlist        ``build/plog/eco.v``       5e1ab95b980a
+Slice netlist      ``build/plog_slice/eco.v`` 04df0945aaca
 Design description ``designs/plog.json``      207a77cca127
 ================== ========================== =================
 
@@ -45,13 +45,13 @@ Run    Level    Faulty macros                       BIST_CYCLES STATUS   Fail bi
 clean  RTL      none                                1,285       0000000d 0_00000000_00000000 2
 clean  Netlists none                                1,285       0000000d 0_00000000_00000000 10
 fault1 RTL      17: data bits 255:0, table file 0   1,285       00000005 1_00550055_00550055 1
-fault1 Netlists 17: data bits 255:0, table file 0   1,285       00000005 1_00550055_00550055 8
-fault2 RTL      17: data bits 511:256, table file 1 1,285       00000005 2_00aa00aa_00aa00aa 1
-fault2 Netlists 17: data bits 511:256, table file 1 1,285       00000005 2_00aa00aa_00aa00aa 8
-fault3 RTL      16: header files                    1,285       00000005 0_0f000f00_0f000f00 2
-fault3 Netlists 16: header files                    1,285       00000005 0_0f000f00_0f000f00 9
+fault1 Netlists 17: data bits 255:0, table file 0   1,285       00000005 1_00550055_00550055 11
+fault2 RTL      17: data bits 511:256, table file 1 1,285       00000005 2_00aa00aa_00aa00aa 2
+fault2 Netlists 17: data bits 511:256, table file 1 1,285       00000005 2_00aa00aa_00aa00aa 9
+fault3 RTL      16: header files                    1,285       00000005 0_0f000f00_0f000f00 1
+fault3 Netlists 16: header files                    1,285       00000005 0_0f000f00_0f000f00 11
 fault4 RTL      16: coalescer ways                  1,285       00000005 0_f000f000_f000f000 1
-fault4 Netlists 16: coalescer ways                  1,285       00000005 0_f000f000_f000f000 14
+fault4 Netlists 16: coalescer ways                  1,285       00000005 0_f000f000_f000f000 8
 ====== ======== =================================== =========== ======== =================== =======
 
 Every run reads ``STATUS.IDLE`` as 1 before the start and ``ERROR`` as 0 after
@@ -147,10 +147,10 @@ listed in this table.
 ====== ================ ========== ============ =======
 Run    Plusargs         Result     mbist_cycles Seconds
 ====== ================ ========== ============ =======
-clean  +test=bist       BENCH PASS 1,285        4
+clean  +test=bist       BENCH PASS 1,285        3
 fault1 +test=bist_fault BENCH PASS 1,285        2
-fault2 +test=bist_fault BENCH PASS 1,285        3
-fault3 +test=bist_fault BENCH PASS 1,285        3
+fault2 +test=bist_fault BENCH PASS 1,285        2
+fault3 +test=bist_fault BENCH PASS 1,285        1
 fault4 +test=bist_fault BENCH PASS 1,285        2
 ====== ================ ========== ============ =======
 

@@ -8,14 +8,14 @@ Scan chain record
 
 This record is written by ``make chain-record`` (``scripts/chain_record.py``)
 and is not edited by hand. Its lengths are traced in the routed DEFs of both
-levels, built from the sources of commit 4878224. The inputs are listed in this
-table.
+levels, built from commit 4878224 with changes not yet committed. The inputs are
+listed in this table.
 
 ============ ============================ =================
 Input        File                         SHA-256, first 12
 ============ ============================ =================
-Top layout   ``build/plog/eco.def``       8a3827f520a6
-Slice layout ``build/plog_slice/eco.def`` 7c98128fb16c
+Top layout   ``build/plog/eco.def``       b25285cea393
+Slice layout ``build/plog_slice/eco.def`` 0f1ddb9216d9
 ============ ============================ =================
 
 1 Lengths
