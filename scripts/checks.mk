@@ -141,7 +141,7 @@ check-clock-slice:
 # -----------------------------------------------------------------------------
 
 # Every check must fail here, and for the planted fault alone
-check-bad: $(CHECK_CELLS)
+check-bad: $(CHECK_CELLS) records-bad
 	mkdir -p $(CHK)/bad
 	python3 scripts/check_slvt.py tests/cases/slvt_over_cap/netlist.v --expect-failure
 	python3 scripts/check_utilization.py tests/cases/utilization_off_start/floorplan.def \
