@@ -219,6 +219,36 @@ R20   A core reset falls between the      minor     The store senders and the   
                                                     4.7).
 ====  ==================================  ========  ==================================  ==========================
 
+2.2 Ends without a store in a slice
+-----------------------------------
+
+Random traffic of two and three rounds showed releases later than the 10-cycle
+limit. A slice applied every End in order, so an End of a transaction with no
+store in that slice waited behind Ends that waited for log space. Such an End
+now takes no place in the slice's End queue and is reported done two cycles
+after it arrives (Logger interface specification, section 3.4). The change
+and its cases are listed in this table.
+
+====  ==================================  ========  ==================================  ==========================
+No.   Failing case                        Severity  Fix                                 Cover
+====  ==================================  ========  ==================================  ==========================
+F2    Random traffic, seed 7, two         serious   A slice notes each ID that it has   Testbench run random,
+      rounds: ID 40 has no entries in               accepted a store for since its      seed 7, three rounds; 60
+      slice 3, whose End queue holds its            Begin, and queues only the Ends of  seeds of three rounds
+      End behind Ends that wait for log             those IDs.                          pass (7 failed before)
+      space. It is released 25 cycles
+      after its last acknowledge.
+R21   An End left in a slice's queue      serious   An End without a store is never     Testbench runs random
+      after its ID is truncated is                  queued, and an End with one is      and capacity
+      applied to the next transaction               applied before the ID can be
+      with that ID.                                 released, so no End outlives its
+                                                    ID.
+R22   A store lands in the cycle that     minor     The End counts a store that lands   Outside the contract
+      its transaction's End reaches the             in the same cycle. The contract     (section 5); no run
+      slice, and the End is taken as                already puts the End after every
+      one without a store.                          store transfer.
+====  ==================================  ========  ==================================  ==========================
+
 3 Protocol models
 =================
 
