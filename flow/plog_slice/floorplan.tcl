@@ -74,12 +74,13 @@ for {set bank 0} {$bank < 4} {incr bank} {
 # Header word 1 of bank b lives in file b xor 1, so each header pair is one
 # such couple.
 proc place_file_row {patterns y} {
-  global die_side macro_halo file_macro_channel file_pair_gap site_width header_file_shift
+  global die_side macro_halo file_macro_channel file_pair_gap site_width header_file_shift track_period
   set first [find_macro [lindex $patterns 0]]
   lassign [macro_size $first] width height
   set facing_gap [expr {2 * ($macro_halo + $file_macro_channel)}]
   set pair_width [expr {2 * $width + $facing_gap}]
   set x [snap_down [expr {$die_side / 2 - $pair_width - $file_pair_gap / 2}] $site_width]
+  set row_x $x
   set index 0
   foreach pattern $patterns {
     set inst [find_macro $pattern]
@@ -93,10 +94,14 @@ proc place_file_row {patterns y} {
     }
     put_macro $inst $place_x $y $orientation
     pin_side_channel $inst [pin_side $orientation] $macro_halo $file_macro_channel
+    # Each pair starts a whole number of track periods after the first, so
+    # that its pins meet the M3 and M5 tracks exactly as the first pair's do.
+    # With the second pair 12 nm further on the M5 tracks, the router left
+    # about 800 faults at its pins, hemmed in by the files' M4 supply bars.
     if {$index % 2 == 0} {
       set x [snap_up [expr {$x + $width + $facing_gap}] $site_width]
     } else {
-      set x [snap_up [expr {$x + $width + $file_pair_gap}] $site_width]
+      set x [expr {$row_x + [snap_up [expr {$x + $width + $file_pair_gap - $row_x}] $track_period]}]
     }
     incr index
   }

@@ -26,6 +26,7 @@ set header_files_from_south 10.8
 set file_pair_gap          16.2
 set data_macro_gap         0.096
 set header_file_shift      -0.024
+set track_period           0.432
 
 # -----------------------------------------------------------------------------
 # Pins
