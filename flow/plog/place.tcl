@@ -4,6 +4,7 @@
 
 source flow/lib/setup.tcl
 source flow/lib/scan.tcl
+source flow/lib/route.tcl
 
 load_stage floorplan
 
@@ -95,6 +96,22 @@ unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports test_mode]
+
+# The store channels and writeback done pass the top with a port buffer and
+# wire alone. The slices pad their hold between their pins and the landing
+# registers, and a hold cell here cost up to 86 ps of the channel's setup at
+# SS, where flat timing missed by 8 ps with 108 ps of hold in hand.
+set pass_buffers [input_chain_buffers [get_ports {st*_valid st*_prior st*_data* st*_mask* st*_line* st*_id* wb*_valid wb*_id*}]]
+set pass_nets {}
+foreach inst $pass_buffers {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      lappend pass_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set_dont_touch [concat [lmap inst $pass_buffers {$inst getName}] [lsort -unique $pass_nets]]
+puts "Ports: [llength $pass_buffers] store and writeback port buffers kept as they are"
 repair_timing -setup -setup_margin $setup_margin
 
 # -----------------------------------------------------------------------------
