@@ -963,6 +963,18 @@ top's reference registers are taken at their early arrival, 5% ahead on the
 clock paths that the two levels do not share. The early budget is 1.2 x -33,
 or -40 ps.
 
+The window between these two budgets is narrow at the landing registers: a
+padding cell costs about 2.6 times its FF delay at SS in RVT, with the 5%
+derates, and RVT chains left the store inputs 2.8 ps short of setup with
+1.9 ps of hold in hand (run 18). The slice's repair stage therefore turns
+the buffers between these pins and their first gate into SLVT, whose delay
+at SS is about 1.7 times that at FF against 1.9 for RVT in the kit's tables,
+and pads hold again where the faster cells leave it short. The top passes
+both groups with a port buffer and wire alone: its port buffers there are
+kept out of its repair, so it adds no hold cell. The top's own credit and
+acknowledge inputs, with 400 ps and 0 ps budgets into strip registers, get
+SLVT chains in the same way.
+
 The slice budgets are listed in this table with the uses that flat timing
 read on the block of run 16. All four slices are placed alike, and one set of
 budgets holds in all four placements. A use is the worst of the four, with

@@ -307,7 +307,7 @@ def write_record(path, arguments, macros, runs, results, bench):
         "no delays."))
     text.append(paragraph(
         "A fault run makes bit 0 of each listed macro stuck at 1 through the macro models' "
-        "``+macro_fault`` plusarg. The four fault lists are those of the block's testbench and name every "
+        "``+macro_fault`` plusarg. The fault lists are those of the block's testbench and name every "
         "macro once. In a netlist the slice's instances are flattened into escaped names, such as "
         "``u_slice0.\\u_log_buffer.g_bank[0].u_data_lo.u_macro``. The models drop the escapes before "
         "they compare, so the RTL paths name the same macros in both."))
@@ -351,7 +351,7 @@ def write_record(path, arguments, macros, runs, results, bench):
 
     text += heading("3 Testbench runs", "=")
     text.append(paragraph(
-        "The block's testbench ran its BIST run and its four fault runs on the RTL. Each of these runs "
+        "The block's testbench ran its BIST run and its fault runs on the RTL. Each of these runs "
         "compares the fail bits with its faulty macros itself. They are listed in this table."))
     rows = []
     for run in bench_runs(arguments.design):

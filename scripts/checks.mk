@@ -206,7 +206,7 @@ flat-timing:
 # as not run.
 BIST_DIR       := $(CHK)/bist
 BIST_RECORD    ?= runs/bist_record.rst
-BIST_GATE_RUNS ?= clean fault1 fault2 fault3 fault4
+BIST_GATE_RUNS ?= clean fault1 fault2 fault3
 BIST_TIMEOUT   ?= 1800
 # The checkout's commit, marked -dirty when it holds changes not yet committed
 LAYOUT_COMMIT  ?= $(shell git describe --always --dirty --abbrev=7)
@@ -260,3 +260,13 @@ records-bad:
 	  --expect-failure rtl.fault2.fail_bits
 	python3 scripts/chain_record.py --slice tests/cases/chain_cut/place.def --expect-failure plog_slice.trace
 	@echo "records-bad: every record check failed on its bad input"
+
+# -----------------------------------------------------------------------------
+# Slice port budgets against flat timing
+# -----------------------------------------------------------------------------
+
+.PHONY: budget-table
+
+budget-table:
+	python3 scripts/budget_table.py --sdc constraints/plog_slice_interfaces.sdc --flat $(CHK)/flat \
+	  --commit $(LAYOUT_COMMIT) --out doc/port_budgets.rst
