@@ -87,6 +87,17 @@ def worst(values, pick):
     return pick(values) if values else None
 
 
+def misses(mode, slow, fast):
+    found = []
+    for (slice_name, group, direction), figures in sorted(slow.items()):
+        if figures[0] is not None and figures[0] < 0:
+            found.append("%s %s %s_* %s setup %.1f ps at SS" % (mode, slice_name, group, direction, figures[0]))
+    for (slice_name, group, direction), figures in sorted(fast.items()):
+        if figures[1] is not None and figures[1] < 0:
+            found.append("%s %s %s_* %s hold %.1f ps at FF" % (mode, slice_name, group, direction, figures[1]))
+    return found
+
+
 def mode_table(mode, budgets, slow, fast):
     header = ["Group", "Dir", "Late", "Early", "Use SS", "Use FF"] + \
              ["Slice %s" % name[-1] for name in SLICES] + ["Binds"]
@@ -131,7 +142,9 @@ def main():
     parser.add_argument("--sdc", required=True, type=Path, help="the slice's interface constraints")
     parser.add_argument("--flat", required=True, type=Path, help="folder of the flat timing reports")
     parser.add_argument("--commit", required=True, help="commit that the layouts were built from")
-    parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--out", type=Path, help="table to write; without it the slacks are only judged")
+    parser.add_argument("--expect-failure", action="store_true",
+                        help="pass only if the reports were read and a crossing misses")
     args = parser.parse_args()
 
     try:
@@ -150,18 +163,29 @@ def main():
             "worst flat setup slack at SS and hold slack at FF of the paths that cross",
             "its boundary in that group, and Binds names the slice with the least slack.",
         ]
+        found = []
         for mode in MODES:
             slow = read_report(args.flat / ("%s_slow.rpt" % mode))
             fast = read_report(args.flat / ("%s_fast.rpt" % mode))
+            found += misses(mode, slow, fast)
             title = "Mode %s" % mode
             text += ["", title, "-" * len(title), "",
                      "The budgets and flat slacks in mode ``%s`` are listed in this table." % mode, ""]
             text += mode_table(mode, budgets, slow, fast)
-        args.out.write_text("\n".join(text) + "\n")
+        if args.out:
+            args.out.write_text("\n".join(text) + "\n")
     except (TableError, OSError) as error:
         print("FAIL budget-table: %s" % error)
         return 1
-    print("PASS budget-table: %s written" % args.out)
+    for line in found:
+        print("FAIL crossing: %s" % line)
+    if args.expect_failure:
+        print("%s budget-table: %d crossing misses on a bad input" % ("PASS" if found else "FAIL", len(found)))
+        return 0 if found else 1
+    if found:
+        return 1
+    print("PASS crossing: every path across a slice boundary meets setup at SS and hold at FF in %s"
+          % ", ".join(MODES))
     return 0
 
 

@@ -143,6 +143,8 @@ check-clock-slice:
 # Every check must fail here, and for the planted fault alone
 check-bad: $(CHECK_CELLS) records-bad
 	mkdir -p $(CHK)/bad
+	python3 scripts/budget_table.py --sdc constraints/plog_slice_interfaces.sdc --flat tests/cases/flat_crossing_bad \
+	  --commit bad --expect-failure
 	python3 scripts/check_slvt.py tests/cases/slvt_over_cap/netlist.v --expect-failure
 	python3 scripts/check_utilization.py tests/cases/utilization_off_start/floorplan.def \
 	  --level plog_slice --stage floorplan --expect-failure
@@ -193,6 +195,8 @@ flat-timing:
 	    || { tail -5 $(CHK)/flat/$${mode}_$$corner.log; exit 1; }; \
 	  tail -3 $(CHK)/flat/$${mode}_$$corner.rpt; \
 	done; done
+	python3 scripts/budget_table.py --sdc constraints/plog_slice_interfaces.sdc --flat $(CHK)/flat \
+	  --commit $(LAYOUT_COMMIT)
 
 # -----------------------------------------------------------------------------
 # BIST record
@@ -270,3 +274,17 @@ records-bad:
 budget-table:
 	python3 scripts/budget_table.py --sdc constraints/plog_slice_interfaces.sdc --flat $(CHK)/flat \
 	  --commit $(LAYOUT_COMMIT) --out doc/port_budgets.rst
+
+# -----------------------------------------------------------------------------
+# Placement picture of the README
+# -----------------------------------------------------------------------------
+
+.PHONY: picture
+
+PICTURE_LEFS := $(foreach flavor,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+                $(foreach master,fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
+
+picture:
+	$(or $(PYTHON_EXE),python3) scripts/block_picture.py --top $(call check_def,plog) --slice $(call check_def,plog_slice) \
+	  $(addprefix --lef ,$(PICTURE_LEFS)) --out runs/plog_block.png
+

@@ -105,6 +105,7 @@ done
 step "own checks: SLVT, utilization, chains, test logic levels, scan shift, reset" make "check-own"
 
 # Own checks seen to fail on a bad input
+step "flat timing across the slice boundaries" make "flat-timing"
 step "own checks on bad inputs" make "check-bad"
 step "flow gate on a bad report" bash -c '! python3 scripts/flow_gate.py --level plog_slice --stage place --reports tests/cases/flow_gate_bad --pending /dev/null > /dev/null'
 step "flow gate on an unrouted net" bash -c 'python3 scripts/flow_gate.py --level plog_slice --stage route \
