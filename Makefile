@@ -129,8 +129,13 @@ $(SLICE_VIEWS) &: build/plog_slice/views.sha
 
 plog_slice-views: $(SLICE_VIEWS)
 
-# The hand-off views of both levels
+# The hand-off views of both levels, with each level's constraints by mode
 handoff: plog_slice-views plog-views
+	for level in plog_slice plog; do \
+	  mkdir -p build/$$level/views/constraints; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_mbist.sdc constraints/$${level}_shift.sdc \
+	    constraints/$${level}_interfaces.sdc build/$$level/views/constraints/; \
+	done
 
 # The top's hand-off views, one session for each corner
 plog-views: build/plog/$(call last_stage,plog).odb

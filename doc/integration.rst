@@ -56,9 +56,8 @@ Ports                             Direction       Budget (SS)
 ``scan_*``, ``test_mode``         in, out         3 ns in shift mode
 ================================  ==============  =============
 
-At these budgets the block's flat timing still misses setup by 8.9 ps on
-the store channel (README, section 2). The budgets inside the block between the
-top and its slices are given in the Logger specification, section 10.4.
+The budgets inside the block between the top and its slices are given in the
+Logger specification, section 10.4, and their flat slacks in section 7.
 
 2 Clocks and resets
 ===================
@@ -127,7 +126,7 @@ with ``test_mode`` at 0. A run is made over APB in these steps:
 2. Write 1 to ``BIST_CTRL.START``. A start while the logger is enabled or
    busy is refused and sets ``ERROR.BIST_REFUSED``.
 3. Poll ``STATUS`` until ``BIST_DONE`` is 1. The run takes at most 20,000
-   core cycles, and about 1,300 are planned.
+   core cycles, and 1,285 on the routed netlists (BIST record).
 4. Read ``STATUS.BIST_PASS``, ``BIST_FAIL0`` to ``BIST_FAIL2`` and
    ``BIST_CYCLES``. The fail bits are numbered by macro as in the Logger
    interface specification, section 6.
@@ -137,8 +136,9 @@ During the run all ready and valid outputs are low, and the partners see no
 traffic. After it the logger's state is as after a core reset, while the
 registers keep their values, and the region positions restart at 0. Every log
 port keeps its credits, so the memory controller must not be reset around a
-run. The BIST record in the hand-off holds these values from the testbench's
-BIST run.
+run. The BIST record lists every macro with its fail bit as read over APB in
+a fault-free run and in the fault runs that set it, on the RTL and on the
+routed netlists.
 
 5 Scan
 ======
@@ -152,9 +152,10 @@ test, and ``scan_en`` is 1 to shift and 0 to capture.
 In ``test_mode`` the ``apb_clk`` domain is clocked from ``clk``, the reset
 synchronizers are bypassed and each macro's read data comes from a bypass
 register. Every chain then lies in the ``clk`` domain. A slice chain holds
-1,551 or 1,552 flops and a top chain 1,196 or 1,197, so a shift takes 1,552
-cycles; a top chain is 0.77 of a slice chain. These lengths are traced from
-the routed layouts by ``make check-chains``.
+1,556 or 1,557 flops and a top chain 1,196 or 1,197, so a shift takes 1,557
+cycles, and a top chain is 0.77 of a slice chain. These lengths are traced
+from the routed layouts by ``make check-chains``, and the scan chain record
+lists every chain with its ports.
 
 Each ``scan_out`` passes an AND gate with ``test_mode`` at its port, so
 outside test mode every scan output is held at 0. The chains of the east
@@ -172,31 +173,60 @@ repair stage ``eco`` of each level) and writes them to
 corner. The chip uses the views of ``plog``, and the slice views are those
 that the top was built with. The files of a level are listed in this table,
 with ``LEVEL`` standing for the level's name and ``CORNER`` for ``slow``,
-``typical`` or ``fast``.
+``typical`` or ``fast``, and with the check that each was judged by.
 
-============  ==========================  ======================================
-View          File                        Contents
-============  ==========================  ======================================
-Layout        ``LEVEL.gds``               GDS of the routed level, merged with
-                                          the standard cells and, at the top,
-                                          the slices; the SRAM macros have no
-                                          layout in the kit and stay empty
-Abstract      ``LEVEL.lef``               Outline, pins and blockages
-Timing        ``LEVEL_CORNER.lib``        Liberty at SS 0.63 V 100 C, TT or FF
-                                          0.77 V 0 C
-Netlist       ``LEVEL.v``                 Routed netlist with the scan chains
-                                          stitched
-Parasitics    ``LEVEL_CORNER.spef``       Extracted parasitics of the routed
-                                          level
-Constraints   ``views_CORNER.sdc``        The layout constraints from which the
-                                          timing view was written, without a
-                                          driving cell
-============  ==========================  ======================================
+============  ==============================  ==================================  ==================================
+View          File                            Contents                            Checked by
+============  ==============================  ==================================  ==================================
+Layout        ``LEVEL.gds``                   GDS of the routed level, merged     Sign-off ``drc`` and ``lvs`` of
+                                              with the standard cells and, at     each level; the top's GDS holds
+                                              the top, the slices; the SRAM       the slices' own
+                                              macros have no layout in the kit
+                                              and stay empty
+Abstract      ``LEVEL.lef``                   Outline, pins and blockages         The top's layout and sign-off
+                                                                                  ``routing`` and ``drc`` read the
+                                                                                  slice's
+Timing        ``LEVEL_CORNER.lib``            Liberty at SS 0.63 V 100 C, TT, or  The top's sign-off ``slack`` reads
+                                              FF 0.77 V 0 C                       the slice's; flat timing
+                                                                                  (``make flat-timing``) times the
+                                                                                  same paths from the netlists
+Netlist       ``LEVEL.v``                     Routed netlist with the scan        Sign-off ``equiv`` and ``gatesim``,
+                                              chains stitched                     the scan shift and BIST runs
+                                                                                  (``make check-own``, ``make
+                                                                                  bist-record``)
+Parasitics    ``LEVEL_CORNER.spef``           Extracted parasitics of the routed  Flat timing and the flat clock
+                                              level                               check (``make check-clock``)
+Constraints   ``views_CORNER.sdc``            The layout constraints from which   Written without a driving cell
+                                              the timing view was written         (Logger specification, section 10)
+Mode SDC      ``constraints/LEVEL_MODE.sdc``  The constraints of ``func``,        Sign-off ``sdc``, ``constrained``
+                                              ``mbist`` and ``shift``, with       and ``exceptions`` in every mode
+                                              ``LEVEL_interfaces.sdc``
+============  ==============================  ==================================  ==================================
 
-The mode constraints (``constraints/LEVEL_func.sdc``, ``LEVEL_mbist.sdc`` and
-``LEVEL_shift.sdc``, each with ``LEVEL_interfaces.sdc``) are read from the
-repository. The BIST run length comes from the testbench's BIST run (README,
-section 1).
+The mode constraints source the sign-off command's constraint helper for the
+mean clock arrival, so a chip flow that reads them needs that helper or its
+own reference register. The BIST record (``runs/bist_record.rst``, ``make
+bist-record``) and the scan chain record (``runs/chain_record.rst``, ``make
+chain-record``) are generated from the same netlists and layouts.
+
+7 Slice port budgets
+====================
+
+Each slice port group has a late and an early budget for the time spent
+outside the slice (Logger specification, section 10.4). One set of budgets
+serves all four placements. The table below gives, for every mode, each
+group's budgets, the top's share as flat timing measures it and the worst
+flat slack at each slice, and names the slice that binds. Every path that
+crosses a slice boundary meets setup at SS and hold at FF in every mode, and
+``make flat-timing`` fails if one does not. The block's own ports are timed
+by the top's sign-off against the top's registers. In flat timing they count
+from the mean arrival of all the block's registers, which at FF lies about
+80 ps after the strip's, because the strip's clock is padded with cells to
+match the slices' at SS. There the credit and acknowledge inputs read down to
+-7.0 ps of setup and the log outputs -6.2 ps of hold (run 19), which the
+README lists as open.
+
+.. include:: port_budgets.rst
 
 The README states whether each level has signed off. Where a level has not, its
 views come from the best routed database, and the README lists what is still

@@ -34,6 +34,9 @@ Run Level      Commit    Stage      WNS (ps)    TNS (ns)   Hold   Overflow DRC A
 16  plog_slice 5ee3e40   eco        -0.6        -0.001     +1.9   0        0   die 226.3 x 226.3
 16  plog       6cd0404   placement  +23.2       0          --     --       --  die 937.9 x 315.9
 16  plog       6cd0404   eco        +0.2        0          +0.4   0        0   die 937.9 x 315.9
+19  plog_slice 2e08eb1   eco        +0.7        0          +12.3  0        0   die 226.0 x 226.0
+19  plog       2e08eb1   placement  -77.8       -6.24      --     --       --  die 936.6 x 315.6
+19  plog       2e08eb1   eco        +7.3        0          +3.9   0        0   die 936.6 x 315.6
 === ========== ========= ========== =========== ========== ====== ======== === =================
 
 Run 2 placed the working copy that became commit 3938ca2, so its commit is
@@ -43,4 +46,6 @@ is at the fast corner, from the clock tree on. Run 6 is the mutant check, and
 runs 10 and 12 are the slice's whole sign-off runs and run 14 the top's,
 each with a record of its own. Run 12 passed. Run 16 is the rebuild with the
 store channel's landing stage and the new top grid, at eight threads, and
-its top has a repair stage ``eco`` after ``finish``.
+its top has a repair stage ``eco`` after ``finish``. Run 19 rebuilt both
+levels with SLVT hold chains on the landing and credit inputs, the End queue
+change and the header files on whole track periods, also at eight threads.
