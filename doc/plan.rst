@@ -690,7 +690,9 @@ to the log port pins on the south edge. The way files sit near the north centre
 beside the intake, and the header files near the south centre beside the drain.
 Each macro has a halo of 1.08 um without rows and a soft channel on its pin
 side for hold buffers, 5.4 um wide on a data macro and 3.24 um on a register
-file.
+file. The register files stand in facing pairs, and each pair starts a whole
+number of 0.432 um periods (the site, M3 and M5 pitches together) after the
+first, so that every file's pins meet the routing tracks alike.
 
 In the strip, the log port boundary registers sit under each slice next to its
 pins, and the transaction table files at the centre. The transaction channel
@@ -1030,7 +1032,13 @@ hold slack of the paths that cross the boundary, and where the worst path of
 each crosses it, the use of the budget as an offset from the slice's mean
 clock arrival: for an input the arrival at the first pin inside the slice,
 for an output the time that the top needs after the pin. The budgets of
-section 10.4 are set from these uses.
+section 10.4 are set from these uses. Every path that crosses a slice
+boundary must meet setup at SS and hold at FF in every mode and placement,
+and the check fails otherwise. The block's own ports count there from the
+mean arrival of all the block's registers, which at FF lies about 80 ps after
+the strip's registers, since the strip's clock is padded with cells to the
+slices' arrival at SS. The top's sign-off times them from the strip's
+registers.
 
 11 Sizing parameter
 ===================
