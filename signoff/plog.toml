@@ -70,17 +70,6 @@ output_ns = [0.0, 0.100]
 # Crossings
 # -----------------------------------------------------------------------------
 
-# The APB side's reset is asserted at once through the clear of
-# u_apb_reset_sync.stage2 and released on an apb_clk edge. The APB registers
-# take it as a synchronous reset, so an assertion that comes too close to an
-# edge is taken at the next one, while the reset stays asserted.
-[[crossing]]
-scheme = "other"
-from   = ["apb_rst_n"]
-to     = ["u_apb.*"]
-modes  = ["func", "mbist"]
-reason = "asserted through the synchronizer's clear and taken as a synchronous reset by the APB registers; released on an apb_clk edge"
-
 # Outside shift mode scan_in has a false setup path and so counts as an
 # asynchronous input. It reaches only scan inputs (SI), which scan_en at 0
 # leaves unselected.
