@@ -49,3 +49,5 @@ store channel's landing stage and the new top grid, at eight threads, and
 its top has a repair stage ``eco`` after ``finish``. Run 19 rebuilt both
 levels with SLVT hold chains on the landing and credit inputs, the End queue
 change and the header files on whole track periods, also at eight threads.
+Runs 20 and 21 are the whole sign-off runs of that build for release 1.0,
+the slice's and the top's.

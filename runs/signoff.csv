@@ -18,21 +18,21 @@ plog,setup_slack_ns,-0.046291
 plog,synth_cells,36199
 plog,timed_endpoints,86185
 plog,wire_length_um,1.01823e+06
-plog_slice,bench_cycles,8617
+plog_slice,bench_cycles,8684
 plog_slice,bench_drain_cycles_per_group,5
 plog_slice,bench_mbist_cycles,1285
 plog_slice,bench_open_store_cycles,2
 plog_slice,bench_release_latency_max,8
 plog_slice,bench_store_cycles,1
-plog_slice,cell_area_um2,18069.1
-plog_slice,core_area_um2,50220.8
-plog_slice,die_area_um2,51193.6
+plog_slice,cell_area_um2,18143.7
+plog_slice,core_area_um2,50099.9
+plog_slice,die_area_um2,51071.5
 plog_slice,excepted_endpoints,0
 plog_slice,exceptions,6
-plog_slice,hold_slack_ns,4.5e-05
+plog_slice,hold_slack_ns,0.010955
 plog_slice,period_ns,0.74
-plog_slice,power_mw,133.107
-plog_slice,setup_slack_ns,-0.0028
-plog_slice,synth_cells,99648
-plog_slice,timed_endpoints,174528
-plog_slice,wire_length_um,1.17299e+06
+plog_slice,power_mw,134.534
+plog_slice,setup_slack_ns,0.003583
+plog_slice,synth_cells,98134
+plog_slice,timed_endpoints,175035
+plog_slice,wire_length_um,1.1817e+06
