@@ -197,6 +197,11 @@ module plog_tb;
     .apb_pslverr (apb_pslverr)
   );
 
+  // Fault repair in every macro model
+  bind fakeram7_64x256    plog_fault_repair u_fault_repair (.stuck(stuck));
+  bind fakeregfile_128x64 plog_fault_repair u_fault_repair (.stuck(stuck));
+  bind fakeregfile_64x64  plog_fault_repair u_fault_repair (.stuck(stuck));
+
   // ===========================================================================
   // Bench state
   // ===========================================================================
@@ -265,6 +270,7 @@ module plog_tb;
   int           reset_edges;
   bit           core_live;
   bit           bist_window;
+  int           fault_repairs;
   bit           reset_noise;
   int           bench_errors;
 
@@ -1684,7 +1690,8 @@ module plog_tb;
       quiet_checks();
     endtask
 
-    // A macro fault lasts the whole simulation, so fail bits left from an earlier BIST run look the same as new ones.
+    // The faults are repaired after the first run, without a core reset, so
+    // the second run must report no fail bit left over from the first
     task test_bist_fault();
       logic [95:0] expected;
       string paths;
@@ -1716,6 +1723,11 @@ module plog_tb;
       $display("NOTE %0d faulty macros, fail bits %h", $countones(expected), expected[65:0]);
       program_regions(1024, 1024, 1024, 1024, 256);
       run_bist(expected);
+
+      // Repaired macros
+      fault_repairs++;
+      wait_cycles(4);
+      run_bist('0);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3265,6 +3277,7 @@ module plog_tb;
     live_count = 0;
     reset_edges = 0;
     bist_window = 1'b0;
+    fault_repairs = 0;
     reset_noise = 1'b0;
     bench_errors = 0;
     active_txns = 0;
@@ -3384,6 +3397,27 @@ module plog_tb;
       $display("BENCH FAIL");
     end
     $finish;
+  end
+
+endmodule
+
+// =============================================================================
+// Fault repair
+// =============================================================================
+
+// Bound into each macro model. The stuck bit is cleared once the bench counts
+// a repair, which lets a fault last for one BIST run only.
+module plog_fault_repair (
+  ref logic stuck
+);
+
+  int repairs_seen = 0;
+
+  always @(posedge plog_tb.clk) begin
+    if (plog_tb.fault_repairs != repairs_seen) begin
+      repairs_seen = plog_tb.fault_repairs;
+      stuck = 1'b0;
+    end
   end
 
 endmodule
