@@ -2957,7 +2957,8 @@ module plog_tb;
     // opened 24 lines of its own, stores to them back to back. More lines
     // than the line buffer holds are stored to, so the coalescer fetches and
     // evicts in every bank while the drain reads A's entries.
-    // A line taken back from the parking register, or a slot spilled for a fetch, only saves retries, so neither changes content or a stated time.
+    // A slot spilled for a fetch only saves retries, so it changes neither
+    // content nor a stated time.
     task review_store_drain();
       int a;
       int b;
@@ -2986,8 +2987,15 @@ module plog_tb;
     // the lines stored to tend to share a bank, and more of them are stored
     // to than the merge line buffer holds. Fetches then find every buffered
     // line in their own bank and queue for the parking register.
+    //
+    // Stores that go round five such lines come first. Each fetch parks the
+    // line that a store just behind it wants, and that store takes the line
+    // back from the parking register, so the coalescer keeps up and the
+    // channel must take a store in every cycle (Logger interface
+    // specification, section 2.2).
     task review_one_bank_stores();
       int id;
+      real rate;
       id = pick_id();
       open_txn(id);
       store_gap_percent = 0;
@@ -2995,6 +3003,19 @@ module plog_tb;
         for (int l = 0; l < 32; l++) open_line(k, id, pool_line(k, 1300 + l));
       end
       wait_ops(id);
+
+      // Five lines of one bank. The first four rounds are not measured,
+      // because a fetch there can still find the parking register full and
+      // retry while the line buffer fills with lines of that bank.
+      reset_measure();
+      for (int n = 0; n < 60; n++) begin
+        for (int k = 0; k < SLICES; k++) push_store(k, id, pool_line(k, 1300 + 4 * (n % 5)), 1'b0, n < 20 ? 0 : 2);
+      end
+      wait_ops(id);
+      rate = measured_rate(2);
+      $display("NOTE five lines of one bank: %0.2f cycles a store", rate);
+      if (rate > 1.0) bench_fail($sformatf("stores round five lines of one bank take %0.2f cycles each, more than 1.0", rate));
+
       for (int phase = 0; phase < 4; phase++) begin
         for (int n = 0; n < 24; n++) begin
           for (int k = 0; k < SLICES; k++) push_store(k, id, pool_line(k, 1300 + phase + 4 * (n % 8)), 1'b0, 0);
