@@ -3063,7 +3063,9 @@ module plog_tb;
 
     // Stores to the line that the transfer before opened, in the next cycle,
     // once on one channel and four times in a row on another.
-    // Every prior value is followed by its own store, so two allocations never reach the decide stage back to back.
+    // A prior value leaves the queue only once the transfer behind it is in
+    // place, and it allocates only when that transfer is its own store, so
+    // two allocations never reach the decide stage back to back.
     task review_same_line();
       int id;
       id = pick_id();
@@ -3410,6 +3412,10 @@ module plog_tb;
     $display("FIGURE cycles %0d", cycle);
     $display("NOTE %0d model checks, %0d releases, %0d entries persistent, %0d commit records, APB access cycles %0d to %0d",
              model.checks, model.releases, model.entries_persistent, model.commits, apb_wait_min, apb_wait_max);
+    // Groups of one and three entries do not form. A line's undo and redo
+    // entries become ready in the same cycle, and a group closes before its
+    // fourth entry only when no entry is ready, so every group holds two or
+    // four.
     $display("NOTE groups of 1, 2, 3 and 4 entries: %0d, %0d, %0d, %0d",
              model.group_sizes[1], model.group_sizes[2], model.group_sizes[3], model.group_sizes[4]);
     if (model.errors == 0 && bench_errors == 0) begin
