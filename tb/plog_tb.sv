@@ -197,6 +197,11 @@ module plog_tb;
     .apb_pslverr (apb_pslverr)
   );
 
+  // Fault repair in every macro model
+  bind fakeram7_64x256    plog_fault_repair u_fault_repair (.stuck(stuck));
+  bind fakeregfile_128x64 plog_fault_repair u_fault_repair (.stuck(stuck));
+  bind fakeregfile_64x64  plog_fault_repair u_fault_repair (.stuck(stuck));
+
   // ===========================================================================
   // Bench state
   // ===========================================================================
@@ -265,6 +270,7 @@ module plog_tb;
   int           reset_edges;
   bit           core_live;
   bit           bist_window;
+  int           fault_repairs;
   bit           reset_noise;
   int           bench_errors;
 
@@ -1684,7 +1690,8 @@ module plog_tb;
       quiet_checks();
     endtask
 
-    // A macro fault lasts the whole simulation, so fail bits left from an earlier BIST run look the same as new ones.
+    // The faults are repaired after the first run, without a core reset, so
+    // the second run must report no fail bit left over from the first
     task test_bist_fault();
       logic [95:0] expected;
       string paths;
@@ -1716,6 +1723,11 @@ module plog_tb;
       $display("NOTE %0d faulty macros, fail bits %h", $countones(expected), expected[65:0]);
       program_regions(1024, 1024, 1024, 1024, 256);
       run_bist(expected);
+
+      // Repaired macros
+      fault_repairs++;
+      wait_cycles(4);
+      run_bist('0);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -2945,7 +2957,8 @@ module plog_tb;
     // opened 24 lines of its own, stores to them back to back. More lines
     // than the line buffer holds are stored to, so the coalescer fetches and
     // evicts in every bank while the drain reads A's entries.
-    // A line taken back from the parking register, or a slot spilled for a fetch, only saves retries, so neither changes content or a stated time.
+    // A slot spilled for a fetch only saves retries, so it changes neither
+    // content nor a stated time.
     task review_store_drain();
       int a;
       int b;
@@ -2974,8 +2987,15 @@ module plog_tb;
     // the lines stored to tend to share a bank, and more of them are stored
     // to than the merge line buffer holds. Fetches then find every buffered
     // line in their own bank and queue for the parking register.
+    //
+    // Stores that go round five such lines come first. Each fetch parks the
+    // line that a store just behind it wants, and that store takes the line
+    // back from the parking register, so the coalescer keeps up and the
+    // channel must take a store in every cycle (Logger interface
+    // specification, section 2.2).
     task review_one_bank_stores();
       int id;
+      real rate;
       id = pick_id();
       open_txn(id);
       store_gap_percent = 0;
@@ -2983,6 +3003,19 @@ module plog_tb;
         for (int l = 0; l < 32; l++) open_line(k, id, pool_line(k, 1300 + l));
       end
       wait_ops(id);
+
+      // Five lines of one bank. The first four rounds are not measured,
+      // because a fetch there can still find the parking register full and
+      // retry while the line buffer fills with lines of that bank.
+      reset_measure();
+      for (int n = 0; n < 60; n++) begin
+        for (int k = 0; k < SLICES; k++) push_store(k, id, pool_line(k, 1300 + 4 * (n % 5)), 1'b0, n < 20 ? 0 : 2);
+      end
+      wait_ops(id);
+      rate = measured_rate(2);
+      $display("NOTE five lines of one bank: %0.2f cycles a store", rate);
+      if (rate > 1.0) bench_fail($sformatf("stores round five lines of one bank take %0.2f cycles each, more than 1.0", rate));
+
       for (int phase = 0; phase < 4; phase++) begin
         for (int n = 0; n < 24; n++) begin
           for (int k = 0; k < SLICES; k++) push_store(k, id, pool_line(k, 1300 + phase + 4 * (n % 8)), 1'b0, 0);
@@ -3030,7 +3063,9 @@ module plog_tb;
 
     // Stores to the line that the transfer before opened, in the next cycle,
     // once on one channel and four times in a row on another.
-    // Every prior value is followed by its own store, so two allocations never reach the decide stage back to back.
+    // A prior value leaves the queue only once the transfer behind it is in
+    // place, and it allocates only when that transfer is its own store, so
+    // two allocations never reach the decide stage back to back.
     task review_same_line();
       int id;
       id = pick_id();
@@ -3265,6 +3300,7 @@ module plog_tb;
     live_count = 0;
     reset_edges = 0;
     bist_window = 1'b0;
+    fault_repairs = 0;
     reset_noise = 1'b0;
     bench_errors = 0;
     active_txns = 0;
@@ -3376,6 +3412,10 @@ module plog_tb;
     $display("FIGURE cycles %0d", cycle);
     $display("NOTE %0d model checks, %0d releases, %0d entries persistent, %0d commit records, APB access cycles %0d to %0d",
              model.checks, model.releases, model.entries_persistent, model.commits, apb_wait_min, apb_wait_max);
+    // Groups of one and three entries do not form. A line's undo and redo
+    // entries become ready in the same cycle, and a group closes before its
+    // fourth entry only when no entry is ready, so every group holds two or
+    // four.
     $display("NOTE groups of 1, 2, 3 and 4 entries: %0d, %0d, %0d, %0d",
              model.group_sizes[1], model.group_sizes[2], model.group_sizes[3], model.group_sizes[4]);
     if (model.errors == 0 && bench_errors == 0) begin
@@ -3384,6 +3424,27 @@ module plog_tb;
       $display("BENCH FAIL");
     end
     $finish;
+  end
+
+endmodule
+
+// =============================================================================
+// Fault repair
+// =============================================================================
+
+// Bound into each macro model. The stuck bit is cleared once the bench counts
+// a repair, which lets a fault last for one BIST run only.
+module plog_fault_repair (
+  ref logic stuck
+);
+
+  int repairs_seen = 0;
+
+  always @(posedge plog_tb.clk) begin
+    if (plog_tb.fault_repairs != repairs_seen) begin
+      repairs_seen = plog_tb.fault_repairs;
+      stuck = 1'b0;
+    end
   end
 
 endmodule
