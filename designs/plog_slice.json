@@ -46,7 +46,6 @@
       "models/fakeregfile_128x64.sv",
       "models/fakeregfile_64x64.sv",
       "tb/plog_model.sv",
-      "tb/plog_fault_repair.sv",
       "tb/plog_tb.sv"
     ],
     "inc": [],

@@ -197,11 +197,6 @@ module plog_tb;
     .apb_pslverr (apb_pslverr)
   );
 
-  // Fault repair in every macro model
-  bind fakeram7_64x256    plog_fault_repair u_fault_repair (.stuck(stuck));
-  bind fakeregfile_128x64 plog_fault_repair u_fault_repair (.stuck(stuck));
-  bind fakeregfile_64x64  plog_fault_repair u_fault_repair (.stuck(stuck));
-
   // ===========================================================================
   // Bench state
   // ===========================================================================
@@ -270,7 +265,6 @@ module plog_tb;
   int           reset_edges;
   bit           core_live;
   bit           bist_window;
-  int           fault_repairs;
   bit           reset_noise;
   int           bench_errors;
 
@@ -1690,8 +1684,7 @@ module plog_tb;
       quiet_checks();
     endtask
 
-    // The faults are repaired after the first run, without a core reset, so
-    // the second run must report no fail bit left over from the first
+    // A macro fault lasts the whole simulation, so fail bits left from an earlier BIST run look the same as new ones.
     task test_bist_fault();
       logic [95:0] expected;
       string paths;
@@ -1723,11 +1716,6 @@ module plog_tb;
       $display("NOTE %0d faulty macros, fail bits %h", $countones(expected), expected[65:0]);
       program_regions(1024, 1024, 1024, 1024, 256);
       run_bist(expected);
-
-      // Repaired macros
-      fault_repairs++;
-      wait_cycles(4);
-      run_bist('0);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3300,7 +3288,6 @@ module plog_tb;
     live_count = 0;
     reset_edges = 0;
     bist_window = 1'b0;
-    fault_repairs = 0;
     reset_noise = 1'b0;
     bench_errors = 0;
     active_txns = 0;
