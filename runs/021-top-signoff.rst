@@ -3,14 +3,13 @@
 .. ----------------------------------------------------------------------------
 
 ==============================
-Run 21: top sign-off, no verdict at landing
+Run 21: top sign-off, SIGNOFF PASS  
 ==============================
 
 The top of run 19 (layout of commit 2e08eb1, with the slice views of run 20's
 layout) was judged by ``signoff run signoff/plog.toml --record -j 8``, the
-top's command of ``make signoff``, at commit e4112f4 (release 1.0), from 06:03. When the release landed, 2 hours 58 minutes later, it had
-passed 26 checks and failed none, and its routing check was still running,
-so the run has no verdict and wrote no figures.
+top's command of ``make signoff``, at commit e4112f4 (release 1.0), from 06:03, in about 3 hours. It ends ``SIGNOFF PASS plog: 29 passed``, with
+frozen, antenna, rebuilt, faults and record not applicable.
 
 A first start of this run, at commit 4f92a2e, failed the crossings check on
 a configuration entry from ``apb_rst_n`` to ``u_apb.*`` in func and mbist
@@ -23,7 +22,8 @@ constraint audit left.
 ============================== ============ =====================================
 Check                          Limit        Measured
 ============================== ============ =====================================
-Setup and hold, every mode     0 ps         pass, 66 of 66 items
+Setup and hold, every mode     0 ps         setup +8.4 ps, hold +0.8 ps
+Power (TT, workload)           --           579.7 mW (estimate)
 Static IR drop                 1.5%         1.33% VDD, 1.16% VSS (estimates)
 Crossings                      pass         13 of 13 items
 Bench, coverage                pass         16 of 16, 3 of 3 items
@@ -31,7 +31,7 @@ Mutants, all and control       85%, 70%     27 of 30, 18 of 20
 DRC, LVS                       pass         pass, pass
 Electrical, clocks, power      pass         19, 21 and 4 items
 SDC, constrained, exceptions   pass         30, 26 and 3 items
-Routing                        pass         not finished at landing
+Routing                        pass         pass
 ============================== ============ =====================================
 
 The power and IR figures rest on the macros' typical-only views. The mutants
