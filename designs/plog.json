@@ -6,6 +6,7 @@
     "rtl/plog_reset_sync.sv",
     "rtl/plog_clock_gate.sv",
     "rtl/plog_clock_mux.sv",
+    "rtl/plog_test_mux.sv",
     "rtl/plog_crc32c.sv",
     "rtl/plog_sram_64x256.sv",
     "rtl/plog_regfile.sv",

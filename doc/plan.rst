@@ -82,6 +82,8 @@ Module                Contents
                       BIST comparator and the test mux on its read data
 ``plog_regfile``      64x64 (``ADDR_W`` = 6) or 128x64 (``ADDR_W`` = 7)
                       register file with the same test logic
+``plog_test_mux``     Test-side select of kit cells (AO22 and an inverter),
+                      one cell level a bit
 ``plog_clock_gate``   Kit ICG, with ``scan_en`` on its test enable
 ``plog_clock_mux``    Test clock select of the ``apb_clk`` domain
 ``plog_sync``         Two-stage synchronizer with synchronous reset
@@ -623,6 +625,10 @@ specification, section 9).
 The test logic adds one cell level on each macro input (the BIST mux) and one
 on its read data (the test mux). The BIST comparators read the macro outputs
 ahead of the test mux, and the test mux is then not on the compare path.
+Both muxes are ``plog_test_mux``, an AO22 kit cell a bit with the select's
+inverter on the test side. Written as expressions, synthesis merged them into
+the functional logic beside them, which left 30 slice pins and 7 top pins at
+two or three levels (run 19).
 
 These levels are counted on each level's routed netlist by ``make
 check-test-levels``. A net is test-side when it comes from ``test_mode``,

@@ -34,12 +34,13 @@ module plog_regfile #(
   logic [63:0]       mem_wdata;
   logic [63:0]       mem_rdata;
 
-  // BIST mux, one cell level ahead of the macro
-  assign mem_ren   = bist_sel ? bist_ren : ren;
-  assign mem_wen   = bist_sel ? bist_wen : wen;
-  assign mem_raddr = bist_sel ? bist_addr : raddr;
-  assign mem_waddr = bist_sel ? bist_addr : waddr;
-  assign mem_wdata = bist_sel ? {64{bist_wbit}} : wdata;
+  // BIST mux of kit cells, one cell level ahead of the macro
+  plog_test_mux #(.W(2 + 2 * ADDR_W + 64)) u_bist_mux (
+    .sel (bist_sel),
+    .func({ren, wen, raddr, waddr, wdata}),
+    .test({bist_ren, bist_wen, bist_addr, bist_addr, {64{bist_wbit}}}),
+    .y   ({mem_ren, mem_wen, mem_raddr, mem_waddr, mem_wdata})
+  );
 
   // Both clocks of the macro run from the core clock
   if (ADDR_W == 7) begin : g_128x64
@@ -88,6 +89,12 @@ module plog_regfile #(
     bypass_q <= mem_wdata;
   end
 
-  assign rdata = test_mode ? bypass_q : mem_rdata;
+  // Read data select of kit cells, one cell level behind the macro
+  plog_test_mux #(.W(64)) u_bypass_mux (
+    .sel (test_mode),
+    .func(mem_rdata),
+    .test(bypass_q),
+    .y   (rdata)
+  );
 
 endmodule

@@ -30,11 +30,13 @@ module plog_sram_64x256 (
   logic [255:0] mem_wdata;
   logic [255:0] mem_rdata;
 
-  // BIST mux, one cell level ahead of the macro
-  assign mem_ce    = bist_sel ? bist_ce : ce;
-  assign mem_we    = bist_sel ? bist_we : we;
-  assign mem_addr  = bist_sel ? bist_addr : addr;
-  assign mem_wdata = bist_sel ? {256{bist_wbit}} : wdata;
+  // BIST mux of kit cells, one cell level ahead of the macro
+  plog_test_mux #(.W(2 + 6 + 256)) u_bist_mux (
+    .sel (bist_sel),
+    .func({ce, we, addr, wdata}),
+    .test({bist_ce, bist_we, bist_addr, {256{bist_wbit}}}),
+    .y   ({mem_ce, mem_we, mem_addr, mem_wdata})
+  );
 
   fakeram7_64x256 u_macro (
     .clk    (clk),
@@ -65,6 +67,12 @@ module plog_sram_64x256 (
     bypass_q <= mem_wdata;
   end
 
-  assign rdata = test_mode ? bypass_q : mem_rdata;
+  // Read data select of kit cells, one cell level behind the macro
+  plog_test_mux #(.W(256)) u_bypass_mux (
+    .sel (test_mode),
+    .func(mem_rdata),
+    .test(bypass_q),
+    .y   (rdata)
+  );
 
 endmodule
