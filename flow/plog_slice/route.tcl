@@ -42,6 +42,17 @@ estimate_parasitics -global_routing
 
 # The router starts only on a route without overflow and with setup nearly met
 set overflow [report_entries $build/reports/congestion.rpt]
+# The incremental route keeps every unchanged net where it was, and after the
+# repair that left 3 gcell edges one track over their adjusted capacity
+# (with free tracks beside them). A whole new route, with rounds enough to
+# take the last overflow out, shares them out.
+if {$overflow > 0} {
+  puts "Route: $overflow gcell edges over after the incremental route, routed again whole"
+  close [open $build/reports/congestion.rpt w]
+  global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt
+  estimate_parasitics -global_routing
+  set overflow [report_entries $build/reports/congestion.rpt]
+}
 add_stage_figure route_overflow $overflow
 if {$overflow > 0} {
   error "global route overflows on $overflow gcell edges"

@@ -77,7 +77,10 @@ set scan_balance           0.05
 # Placement
 # -----------------------------------------------------------------------------
 
-set place_density          0.70
+# The kit-cell test muxes added about 3,400 cells beside the macros, and at
+# 0.70 the logic west of the data files left one gcell edge a track over on
+# global routes after the repair
+set place_density          0.66
 set setup_margin           0
 set dont_use_cells         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 
@@ -104,7 +107,9 @@ set clock_rule             CLOCK_DOUBLE
 # -----------------------------------------------------------------------------
 
 set route_adjustment       {M2 0.25 M3 0.15 M4 0.10 M5 0.10 M6 0.0}
-set route_setup_margin     0
+# Hold repair and legalization after the setup repair took up to 1.4 ps of
+# the cfg_base inputs' setup (run 19), which this margin keeps in hand
+set route_setup_margin     3
 # Hold at FF on global routes reads up to 12 ps better than after extraction
 # (99.9th percentile), and the repair stage keeps its own 5 ps above that
 set route_hold_margin      17
