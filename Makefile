@@ -235,16 +235,22 @@ print-stages:
 
 # The whole sign-off from a clean build, slice first, outside CI. The top is
 # built and judged even when the slice fails, and the target fails if either
-# does. Six jobs keep a level's run within the machine's memory.
-SIGNOFF_JOBS ?= 6
+# does. Six jobs keep the slice's run within the machine's memory, and the
+# top's fits with eight. Layouts repeat exactly only at a fixed thread
+# count, and the reported ones are built with eight. SIGNOFF_FLAGS="--record --release" applies the release
+# bars as well.
+SIGNOFF_JOBS     ?= 6
+SIGNOFF_TOP_JOBS ?= 8
+SIGNOFF_THREADS  ?= 8
+SIGNOFF_FLAGS    ?= --record
 
 signoff:
 	rm -rf build/plog_slice build/plog
-	$(MAKE) plog_slice-$(call last_stage,plog_slice) plog_slice-views
+	$(MAKE) plog_slice-$(call last_stage,plog_slice) plog_slice-views THREADS=$(SIGNOFF_THREADS)
 	status=0; \
-	signoff run signoff/plog_slice.toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) plog-$(call last_stage,plog) || exit 1; \
-	signoff run signoff/plog.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/plog_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) plog-$(call last_stage,plog) THREADS=$(SIGNOFF_THREADS) || exit 1; \
+	signoff run signoff/plog.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_JOBS) || status=1; \
 	exit $$status
 
 versions:
