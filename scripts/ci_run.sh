@@ -7,7 +7,9 @@
 
 set -uo pipefail
 
-THREADS="${THREADS:-4}"
+# Layouts repeat exactly only at a fixed thread count, and the reported and
+# signed-off layouts are built at eight, so the flow here builds the same ones
+THREADS="${THREADS:-8}"
 
 # The flow runs at full size through every stage that a level has a script
 # for: detailed routing, fill and GDS, and the slice's repair stage. The
