@@ -32,7 +32,7 @@ bench_top      := $(shell python3 -c "import json; print(json.load(open('designs
 sdc_plog_slice := constraints/plog_slice_layout.sdc constraints/plog_slice_interfaces.sdc
 sdc_plog       := constraints/plog_layout.sdc constraints/plog_interfaces.sdc
 
-flow_lib := $(wildcard flow/lib/*.tcl)
+flow_lib := $(wildcard flow/lib/*.tcl) tools/repair.tcl
 
 # LAST_STAGE ends the flow early, at any stage. Continuous integration and
 # the whole sign-off take every stage that a level has a script for (the

@@ -9,6 +9,8 @@ set platform $flow_home/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
 source flow/$level/settings.tcl
+# Repair steps that go beyond OpenROAD's options, kept with the flow's tools
+source tools/repair.tcl
 
 # -----------------------------------------------------------------------------
 # Libraries

@@ -101,7 +101,7 @@ report_clock_latency -include_internal_latency -digits 1
 
 repair_design
 # Area counts for little in the strip (see the placement stage)
-set_opt_config -area_per_period 20 -close_reachable 1
+price_area_low 20
 repair_timing -setup -setup_margin $cts_setup_margin
 # Hold repair may use the kit's delay cells, which the placement's list
 # bars. One of them takes the place of two to four buffers in the north port

@@ -53,7 +53,7 @@ if {$repair} {
     if {$swapped == 0} {
       break
     }
-    repair_timing -hold -hold_margin $eco_hold_margin -hold_beyond 0 -hold_missed_only
+    repair_hold_to_margin $eco_hold_margin
   }
 
   # In shift mode the APB registers are clocked from clk through the test

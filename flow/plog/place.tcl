@@ -9,11 +9,10 @@ source flow/lib/route.tcl
 load_stage floorplan
 
 # The strip's cells fill about a tenth of its free area, so area counts for
-# little here. At the default price the repair stopped with a 240 um wire
-# from the transaction channel to the tracker's ID generation counters left
-# unbuffered (-77.8 ps, run 19), saying further steps cost more area than
-# they gained.
-set_opt_config -area_per_period 20 -close_reachable 1
+# little here. At the default price of area the repair left a 240 um wire
+# from the transaction channel to the tracker's ID generation counters with
+# no buffer (-77.8 ps, run 19).
+price_area_low 20
 
 # -----------------------------------------------------------------------------
 # First placement and scan chains

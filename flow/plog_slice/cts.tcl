@@ -38,10 +38,10 @@ estimate_parasitics -placement
 report_clock_latency -digits 1
 
 repair_design
-# The repair stopped where further steps cost more area than they gained,
-# and left 67 input ends short after the tree (bist_start to the BIST fail
-# bits, cfg_base; -35.7 ps). It now goes on to close those within reach.
-set_opt_config -close_reachable 1
+# The repair went by the worst end and left 67 input ends short after the
+# tree (bist_start to the BIST fail bits, cfg_base; -35.7 ps). It now goes on
+# to close those within reach.
+close_reachable_ends
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -65,7 +65,7 @@ if {$repair} {
     if {$swapped == 0} {
       break
     }
-    repair_timing -hold -hold_margin $eco_hold_margin -hold_beyond 0 -hold_missed_only
+    repair_hold_to_margin $eco_hold_margin
   }
   detailed_placement
   check_placement
