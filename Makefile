@@ -237,8 +237,10 @@ print-stages:
 # built and judged even when the slice fails, and the target fails if either
 # does. Six jobs keep the slice's run within the machine's memory, and the
 # top's fits with eight. Layouts repeat exactly only at a fixed thread
-# count, and the reported ones are built with eight. SIGNOFF_FLAGS="--record --release" applies the release
-# bars as well.
+# count, and the reported ones are built with eight. A run with --record
+# writes the figures to runs/signoff.csv. A release run compares its figures
+# with that record, so it follows a recorded run whose record is committed:
+# make signoff SIGNOFF_FLAGS=--release.
 SIGNOFF_JOBS     ?= 6
 SIGNOFF_TOP_JOBS ?= 8
 SIGNOFF_THREADS  ?= 8

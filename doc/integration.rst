@@ -220,11 +220,12 @@ flat slack at each slice, and names the slice that binds. Every path that
 crosses a slice boundary meets setup at SS and hold at FF in every mode, and
 ``make flat-timing`` fails if one does not. The block's own ports are timed
 by the top's sign-off against the top's registers. In flat timing they count
-from the mean arrival of all the block's registers, which at FF lies about
-80 ps after the strip's, because the strip's clock is padded with cells to
-match the slices' at SS. There the credit and acknowledge inputs read down to
--7.0 ps of setup and the log outputs -6.2 ps of hold (run 19), which the
-README lists as open.
+from the mean arrival of all the block's registers, which at FF lay about
+80 ps after the strip's in run 19, because the strip's clock is padded with cells to
+match the slices' at SS. There the acknowledge inputs read down to -2.4 ps
+of setup at SS and the log outputs -2.5 ps of hold at FF, and in shift mode
+one strip path reads -4.9 ps of hold at FF (run 22), which the README lists
+as open.
 
 .. include:: port_budgets.rst
 
