@@ -25,10 +25,31 @@ read_top_constraints
 # credit and acknowledge inputs 3 ps below this stage's report.
 set eco_setup_margin 5
 set eco_hold_margin  4
+# This stage reads the APB registers' shift hold 5.8 ps kinder than sign-off,
+# which times the test clock mux that the layout's constraints leave off
+# (-4.9 ps here, -10.7 ps there, run 22). Shift paths have nanoseconds of
+# setup in hand, so their hold is padded with that difference on top.
+set eco_shift_hold_margin 12
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
-puts [format "Change: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-set repair [expr {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin}]
+
+# The APB registers' shift paths are timed only under the shift constraints
+# (see the repair below), so their hold counts in the need as well. A layout
+# whose functional slack needed nothing was left with -10.7 ps of shift hold
+# at FF into u_apb.hold_wdata (run 22).
+proc read_shift_constraints {} {
+  read_sdc constraints/plog_shift.sdc
+  set_propagated_clock [all_clocks]
+  unset_input_delay -clock clk [all_inputs]
+  unset_output_delay -clock clk [all_outputs]
+}
+read_shift_constraints
+set shift_hold_slack [sta::worst_slack -min]
+read_built_constraints
+read_top_constraints
+puts [format "Change: setup %.1f ps, hold %.1f ps, shift hold %.1f ps" $setup_slack $hold_slack $shift_hold_slack]
+set repair [expr {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin
+                  || $shift_hold_slack < $eco_shift_hold_margin}]
 
 # -----------------------------------------------------------------------------
 # Repair, route and fill
@@ -62,11 +83,8 @@ if {$repair} {
   # The port delays go first: the ports are judged by the functional
   # constraints, and the shift constraints also delay the reset inputs,
   # which the others leave free.
-  read_sdc constraints/plog_shift.sdc
-  set_propagated_clock [all_clocks]
-  unset_input_delay -clock clk [all_inputs]
-  unset_output_delay -clock clk [all_outputs]
-  repair_timing -hold -hold_margin $eco_hold_margin
+  read_shift_constraints
+  repair_timing -hold -hold_margin $eco_shift_hold_margin
   read_built_constraints
   read_top_constraints
   set_dont_use $hold_cells
