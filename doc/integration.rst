@@ -223,9 +223,8 @@ by the top's sign-off against the top's registers. In flat timing they count
 from the mean arrival of all the block's registers, which at FF lay about
 80 ps after the strip's in run 19, because the strip's clock is padded with cells to
 match the slices' at SS. There the acknowledge inputs read down to -2.4 ps
-of setup at SS and the log outputs -2.5 ps of hold at FF, and in shift mode
-one strip path reads -4.9 ps of hold at FF (run 22), which the README lists
-as open.
+of setup at SS and the log outputs -3.7 ps of hold at FF (run 22, layout of
+commit 5aedc1d), which the README lists as open.
 
 .. include:: port_budgets.rst
 

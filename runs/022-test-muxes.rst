@@ -61,7 +61,16 @@ Top, run 19            -77.8    -42.0    met      met      +7.3
 Top, run 22            +18.9    +0.2     +1.8     +5.2     +5.2
 ====================== ======== ======== ======== ======== ========
 
-Hold at the repair stage is +12.6 ps in the slice and +6.2 ps at the top.
+Hold at the repair stage is +12.6 ps in the slice. At the top the repair
+stage first found nothing to repair (+5.2 ps setup, +6.2 ps hold), and a
+sign-off slack check of that layout (``--only slack,electrical``) failed
+hold in shift mode at FF by 10.7 ps, on 28 scan inputs of the APB registers
+(``trunc_done_mask_q[211]`` to ``u_apb.hold_wdata[23]``). The stage's shift
+hold repair runs only inside a repair, and only the functional slack decided
+on one. The stage now times shift hold as well (-4.9 ps there) and pads it
+with a 12 ps margin, 5.8 ps above the others for the difference from
+sign-off on these paths (commit 5aedc1d). It added 649 hold buffers and
+reads +5.2 ps setup, +4.3 ps hold, with no router violation.
 The top's route stage reads -11.1 ps of hold on global-route estimates at
 slice 3's ``st_data`` pins, +6.2 ps once extracted. Each negative stage
 figure stands in signoff/pending with its cause. A sign-off slack and
@@ -86,9 +95,11 @@ Flat crossings            pass in every mode: worst +27.1 ps setup at SS,
                           +22.9 ps hold at FF
 Flat, block ports         -2.4 ps setup (``ak2_tag`` at SS), -2.5 ps hold
                           (``lg4_data`` at FF); shift hold -4.9 ps at FF from
-                          ``trunc_done_mask_q`` to ``u_apb.hold_wdata``
+                          ``trunc_done_mask_q`` to ``u_apb.hold_wdata``; on
+                          the top of commit 5aedc1d -2.4 ps setup, -3.7 ps
+                          hold (``lg1_data``), shift hold +3.8 ps
 Hold buffers              5,612 slice (6,352 in run 19), 937 top
-Routed cells              120,151 slice, 51,382 top
+Routed cells              120,151 slice, 51,382 top (52,025 at 5aedc1d)
 ========================= ==================================================
 
 Hold buffers are summed over the stages' repair logs. The block-port misses

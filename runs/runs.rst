@@ -37,6 +37,10 @@ Run Level      Commit    Stage      WNS (ps)    TNS (ns)   Hold   Overflow DRC A
 19  plog_slice 2e08eb1   eco        +0.7        0          +12.3  0        0   die 226.0 x 226.0
 19  plog       2e08eb1   placement  -77.8       -6.24      --     --       --  die 936.6 x 315.6
 19  plog       2e08eb1   eco        +7.3        0          +3.9   0        0   die 936.6 x 315.6
+22  plog_slice 2a02218   placement  -0.1        -0.0001    --     --       --  die 226.0 x 226.0
+22  plog_slice 2a02218   eco        +0.9        0          +12.6  0        0   die 226.0 x 226.0
+22  plog       2a02218   placement  +18.9       0          --     --       --  die 936.6 x 315.6
+22  plog       5aedc1d   eco        +5.2        0          +4.3   0        0   die 936.6 x 315.6
 === ========== ========= ========== =========== ========== ====== ======== === =================
 
 Run 2 placed the working copy that became commit 3938ca2, so its commit is
@@ -50,4 +54,8 @@ its top has a repair stage ``eco`` after ``finish``. Run 19 rebuilt both
 levels with SLVT hold chains on the landing and credit inputs, the End queue
 change and the header files on whole track periods, also at eight threads.
 Runs 20 and 21 are the whole sign-off runs of that build for release 1.0,
-the slice's and the top's.
+the slice's and the top's. Run 22 rebuilt both levels with the test muxes of
+kit cells and the repair prices, at eight threads; its top repair stage is
+that of commit 5aedc1d, which also times shift hold. Runs 23 and 24 are the
+slice's and the top's whole sign-off runs of ``make signoff`` in a fresh
+clone of commit 5aedc1d with an empty build folder.
