@@ -62,3 +62,19 @@ read this input +4.3 ps, so sign-off reads it 5.4 ps lower, where the stage's
 comment counted 3 ps. The acknowledge inputs have 400 ps of late and 0 ps of
 early budget, and at this layout their window between setup at SS and hold
 at FF is 3.7 ps wide in sign-off's reading.
+
+Run 24: the top, stopped at landing
+===================================
+
+The top's whole run of the same ``make signoff`` was stopped at the
+landing, before it had judged power, IR drop, routing, clocks, the
+constraints' checks, goals, levels and record, so it has no verdict. By
+3,840 s into it, 20 checks had passed (lock, size, structure, design,
+equiv, bench, coverage, rtl, gatesim, LVS, grid, crossings, placement,
+mutants with 26 of 30 and 18 of 20, macros, DRC, parasitics, electrical,
+corners, with antenna not applicable) and slack had failed: hold -1.1 ps at
+FF in every mode on the 4 endpoints from ``ak0_tag[6]`` to ``ak_tag_q[6]``,
+as the slack check above found. The top's surviving mutants were 4, 8, 9,
+10 (a bypass register bit at a read-data mux's test input, which no
+functional run selects), 90 and 96.
+

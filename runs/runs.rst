@@ -37,10 +37,12 @@ Run Level      Commit    Stage      WNS (ps)    TNS (ns)   Hold   Overflow DRC A
 19  plog_slice 2e08eb1   eco        +0.7        0          +12.3  0        0   die 226.0 x 226.0
 19  plog       2e08eb1   placement  -77.8       -6.24      --     --       --  die 936.6 x 315.6
 19  plog       2e08eb1   eco        +7.3        0          +3.9   0        0   die 936.6 x 315.6
-22  plog_slice 2a02218   placement  -0.1        -0.0001    --     --       --  die 226.0 x 226.0
-22  plog_slice 2a02218   eco        +0.9        0          +12.6  0        0   die 226.0 x 226.0
-22  plog       2a02218   placement  +18.9       0          --     --       --  die 936.6 x 315.6
-22  plog       5aedc1d   eco        +5.2        0          +4.3   0        0   die 936.6 x 315.6
+22  plog_slice 2a02218   placement  -0.1        -0.0001    --     --       --  die 227.6 x 227.6
+22  plog_slice 2a02218   eco        +0.9        0          +12.6  0        0   die 227.6 x 227.6
+22  plog       2a02218   placement  +18.9       0          --     --       --  die 943.1 x 317.3
+22  plog       5aedc1d   eco        +5.2        0          +4.3   0        0   die 943.1 x 317.3
+25  plog_slice (6ca2ff2) eco        +1.6        0          +12.7  0        0   die 226.5 x 226.5
+25  plog       (6ca2ff2) eco        +11.9       0          +0.5   0        0   die 938.7 x 316.2
 === ========== ========= ========== =========== ========== ====== ======== === =================
 
 Run 2 placed the working copy that became commit 3938ca2, so its commit is
@@ -58,4 +60,6 @@ the slice's and the top's. Run 22 rebuilt both levels with the test muxes of
 kit cells and the repair prices, at eight threads; its top repair stage is
 that of commit 5aedc1d, which also times shift hold. Runs 23 and 24 are the
 slice's and the top's whole sign-off runs of ``make signoff`` in a fresh
-clone of commit 5aedc1d with an empty build folder.
+clone of commit 5aedc1d with an empty build folder. Run 25 is trial E of
+the slice's outline (62.5% utilization), built from commit 6ca2ff2 with that
+one setting changed.
