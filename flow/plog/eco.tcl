@@ -21,8 +21,9 @@ read_top_constraints
 
 # Hold is padded at the route stage on global-route estimates. On the
 # extracted wires some of those cells turn out not to be needed, and they
-# cost the store channel into the slices its setup. Sign-off read the block's
-# credit and acknowledge inputs 3 ps below this stage's report.
+# cost the store channel into the slices its setup. Sign-off reads the
+# block's credit and acknowledge inputs below this stage's report, which the
+# allowance below covers.
 set eco_setup_margin 5
 set eco_hold_margin  4
 # This stage reads the APB registers' shift hold 5.8 ps kinder than sign-off,
@@ -30,6 +31,31 @@ set eco_hold_margin  4
 # (-4.9 ps here, -10.7 ps there, run 22). Shift paths have nanoseconds of
 # setup in hand, so their hold is padded with that difference on top.
 set eco_shift_hold_margin 12
+set eco_credit_hold_allowance 6
+set rvt_and_lvt_buffers {BUFx*_ASAP7_75t_R BUFx*_ASAP7_75t_L HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
+
+# The cells between PORTS and the registers they reach, on each end's
+# shortest path: every instance on those paths that is neither a register, a
+# macro nor a clock buffer
+proc port_path_cells {ports} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach end [find_timing_paths -from $ports -path_delay min -group_path_count 2000 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] == 0} {
+        continue
+      }
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL" || [regexp {^(clkbuf|clock_)} [$inst getName]]
+          || [regexp {^(DFF|SDF|DLL|DHL|ICG|fake|plog)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      dict set found [$inst getName] $inst
+    }
+  }
+  return [dict values $found]
+}
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 
@@ -65,17 +91,29 @@ if {$repair} {
 
   # The log credit and acknowledge inputs have 340 ps from the pin to their
   # strip registers at SS and 0 ps of early delay at FF, a window that RVT
-  # hold cells nearly close. Their chains go to SLVT, which costs less at SS
-  # for the same delay at FF, and are padded again.
+  # hold cells nearly close. Every cell on their paths goes to SLVT, whose
+  # delay at SS is about 1.7 times that at FF against 1.9 to 2.0 for RVT, and
+  # they are padded again with SLVT cells alone. The chain of buffers from the
+  # pin alone left the cells behind the tag's gate in RVT (run 24). Sign-off
+  # read these ends 5.1 ps below this stage's report (-1.1 ps against +4.0 ps,
+  # runs 23 and 24), so their early delay here is that much earlier.
   set credit_ports [get_ports {lg*_credit ak*}]
+  foreach {clock kind} {clk early} {
+    set_input_delay -clock $clock -reference_pin [get_pins $port_reference($clock,$kind)] \
+      -min [expr {-$eco_credit_hold_allowance}] $credit_ports
+  }
+  set_dont_use [get_lib_cells $rvt_and_lvt_buffers]
   for {set round 0} {$round < 4} {incr round} {
-    set swapped [swap_to_slvt [input_chain_buffers $credit_ports]]
-    puts "Change: $swapped credit and acknowledge input buffers to SLVT"
+    set swapped [swap_to_slvt [port_path_cells $credit_ports]]
+    puts "Change: $swapped cells on the credit and acknowledge paths to SLVT"
     if {$swapped == 0} {
       break
     }
     repair_hold_to_margin $eco_hold_margin
   }
+  unset_dont_use [get_lib_cells $rvt_and_lvt_buffers]
+  read_built_constraints
+  read_top_constraints
 
   # In shift mode the APB registers are clocked from clk through the test
   # clock mux, which the layout's constraints leave off, so their shift
