@@ -26,16 +26,23 @@ if {$side < $column_height} {
   set side $column_height
 }
 set side [snap_up $side $row_height]
+set height $side
+while {($side + 2 * $core_margin) * ($height + 2 * $core_margin) > $die_area_goal
+       && $height - $core_height_step >= $column_height} {
+  set height [expr {$height - $core_height_step}]
+}
 set die_side [expr {$side + 2 * $core_margin}]
+set die_height [expr {$height + 2 * $core_margin}]
 set core_min $core_margin
 set core_max [expr {$core_margin + $side}]
+set core_top [expr {$core_margin + $height}]
 
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f um square, utilization %.3f" \
-  $cell_area $macro_area $side [expr {($cell_area + $macro_area) / ($side * $side)}]]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.3f" \
+  $cell_area $macro_area $side $height $die_side $die_height [expr {($cell_area + $macro_area) / ($side * $height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_side $die_side] \
-  -core_area [list $core_min $core_min $core_max $core_max]
+  -die_area [list 0 0 $die_side $die_height] \
+  -core_area [list $core_min $core_min $core_max $core_top]
 source $platform/openRoad/make_tracks.tcl
 set_stage_rules
 
@@ -51,7 +58,7 @@ set_stage_rules
 # the banks stand one M4 pitch pair apart.
 set m4_pitch 0.048
 set bank_pitch [expr {$data_height + $data_macro_gap}]
-set column_bottom [snap_down [expr {$core_min + ($side - 4 * $bank_pitch) / 2}] $m4_pitch]
+set column_bottom [snap_down [expr {$core_min + ($height - 4 * $bank_pitch) / 2}] $m4_pitch]
 set west_x $core_min
 set east_x [snap_down [expr {$core_max - $data_width}] $site_width]
 
@@ -115,7 +122,7 @@ for {set index 0} {$index < 4} {incr index} {
 }
 
 lassign [macro_size [find_macro [lindex $way_patterns 0]]] way_width way_height
-set way_y [snap_down [expr {$core_max - $way_files_from_north - $way_height}] $m4_pitch]
+set way_y [snap_down [expr {$core_top - $way_files_from_north - $way_height}] $m4_pitch]
 place_file_row $way_patterns $way_y
 
 set header_y [snap_up [expr {$core_min + $header_files_from_south}] $m4_pitch]

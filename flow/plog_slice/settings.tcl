@@ -9,6 +9,12 @@ set hardened_blocks        {}
 # -----------------------------------------------------------------------------
 
 set core_utilization       0.62
+# The specification's goal on the slice's die area (um2). The core's height
+# is cut from the utilization's square in steps of four rows until the die
+# meets it; a core 0.54 um narrower and lower left 839 router faults on M4
+# to M6, and one 1.08 um narrower and lower routed clean.
+set die_area_goal          51600
+set core_height_step       1.08
 set core_aspect            1.0
 set core_margin            1.08
 set row_height             0.27
@@ -79,8 +85,9 @@ set scan_balance           0.05
 
 # The kit-cell test muxes added about 3,400 cells beside the macros, and at
 # 0.70 the logic west of the data files left one gcell edge a track over on
-# global routes after the repair
-set place_density          0.66
+# global routes after the repair. The core four rows lower left one edge a
+# track over at 0.66, east of the centre at the second bank's height.
+set place_density          0.64
 set setup_margin           0
 set dont_use_cells         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 
