@@ -36,9 +36,14 @@ proc input_budget {ps ports} {
   set_input_delay {*}$::core_early -min 0 $ports
 }
 
+# The output budgets are kept for the repair stage, which times some of them
+# as flat timing of the whole block reads them
+set ::output_budgets {}
+
 proc output_budget {ps ports} {
   set_output_delay {*}$::core_late -max $ps $ports
   set_output_delay {*}$::core_early -min 0 $ports
+  lappend ::output_budgets $ps $ports
 }
 
 # North: store channels

@@ -56,6 +56,39 @@ proc port_path_cells {ports} {
   }
   return [dict values $found]
 }
+# Flat timing of the whole block counts the log outputs from a slice's
+# register nearest the block's mean arrival, which shares only the trunk's
+# root with the strip's registers, so the derates on the rest of both clock
+# paths count in full. It read these outputs 44 ps below this level's
+# sign-off at SS (setup) and 55 ps below it at FF (hold) on the layout of
+# eb27d23 (lg0_data at +9.0 ps against +52.8 ps, lg1_data[509] at -3.4 ps
+# against +51.5 ps). This stage repairs them with those differences added.
+set eco_flat_output_late  45
+set eco_flat_output_early 57
+proc read_repair_constraints {} {
+  read_built_constraints
+  read_top_constraints
+  foreach {late ports} $::output_budgets {
+    set logs [filter_ports $ports {^lg[0-9]+_}]
+    if {[llength $logs]} {
+      set_output_delay -clock clk -reference_pin [get_pins $::port_reference(clk,late)] \
+        -max [expr {$late + $::eco_flat_output_late}] $logs
+      set_output_delay -clock clk -reference_pin [get_pins $::port_reference(clk,early)] \
+        -min [expr {-$::eco_flat_output_early}] $logs
+    }
+  }
+}
+proc filter_ports {ports pattern} {
+  set kept {}
+  foreach port $ports {
+    if {[regexp $pattern [get_full_name $port]]} {
+      lappend kept $port
+    }
+  }
+  return $kept
+}
+read_repair_constraints
+
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 
@@ -71,8 +104,7 @@ proc read_shift_constraints {} {
 }
 read_shift_constraints
 set shift_hold_slack [sta::worst_slack -min]
-read_built_constraints
-read_top_constraints
+read_repair_constraints
 puts [format "Change: setup %.1f ps, hold %.1f ps, shift hold %.1f ps" $setup_slack $hold_slack $shift_hold_slack]
 set repair [expr {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin
                   || $shift_hold_slack < $eco_shift_hold_margin}]
@@ -112,8 +144,7 @@ if {$repair} {
     repair_hold_to_margin $eco_hold_margin
   }
   unset_dont_use [get_lib_cells $rvt_and_lvt_buffers]
-  read_built_constraints
-  read_top_constraints
+  read_repair_constraints
 
   # In shift mode the APB registers are clocked from clk through the test
   # clock mux, which the layout's constraints leave off, so their shift
@@ -123,8 +154,7 @@ if {$repair} {
   # which the others leave free.
   read_shift_constraints
   repair_timing -hold -hold_margin $eco_shift_hold_margin
-  read_built_constraints
-  read_top_constraints
+  read_repair_constraints
   set_dont_use $hold_cells
   detailed_placement
   check_placement
