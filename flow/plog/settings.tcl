@@ -126,7 +126,13 @@ set clock_max_skew         20
 # found at the slow corner holds at the fast one (RVT pads left the top's
 # registers 25 ps ahead of the slices' at FF)
 set clock_pad_buffer       BUFx4f_ASAP7_75t_SL
-set clock_top_lag          0
+# The store channel passes the top with a port buffer and wire, and its
+# hold into the slices rests on the strip's registers, which set the block's
+# reference, clocking no earlier than the slices. With the lower slice, the
+# strip balanced on the slices at SS left that hold at -1.9 ps at FF (run 27),
+# where the strip's paths to and from the slices hold 47 ps of hold and
+# 100 ps of setup. The strip's registers lag the slices by 8 ps at SS.
+set clock_top_lag          8
 set clock_pad_least        5
 set clock_pad_trims        {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
                             BUFx6f_ASAP7_75t_SL}
