@@ -56,6 +56,102 @@ proc port_path_cells {ports} {
   }
   return [dict values $found]
 }
+# The inputs that pass straight into a slice (store channel, writeback done,
+# configuration) have only a port buffer and wire at this level: the slice
+# pads their hold between its pins and its landing registers. Sign-off read
+# their hold at FF 5.3 ps below this stage (-3.9 ps on st0_data[300] into
+# u_slice0, where this stage read +1.4 ps at worst, run 28). Where a port's
+# hold at the slice pin, with that difference taken off, is under the
+# margin, its port buffer goes to a slower twin of the same function (RVT of
+# the same size, then the smaller RVT buffer) as long as the pin's setup
+# keeps its margin. No cell is added, and the port buffers stay kept.
+set eco_slice_port_hold_allowance 6
+set slice_port_buffer_steps {{_ASAP7_75t_SL$ _ASAP7_75t_R} {^BUFx[0-9]+f?_ BUFx2_}}
+proc slice_port_pins {} {
+  set ports {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[regexp {^(clk|apb_clk|rst_n|apb_rst_n|scan_|test_mode)} $name]} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set buffer [get_cells -of_objects $loads]
+    if {![string match "BUFx*" [get_property [get_lib_cells -of_objects $buffer] name]]} {
+      continue
+    }
+    set out [get_pins -of_objects $buffer -filter "direction == output"]
+    set ends [get_pins -quiet -of_objects [get_nets -of_objects $out] -filter "direction == input"]
+    if {[llength $ends] == 0} {
+      continue
+    }
+    set all_slice 1
+    foreach end $ends {
+      if {![string match "u_slice*" [get_full_name $end]]} {
+        set all_slice 0
+      }
+    }
+    if {$all_slice} {
+      lappend ports [list $port $buffer $ends]
+    }
+  }
+  return $ports
+}
+proc pins_slack {pins kind} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_$kind]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc slow_slice_port_buffers {} {
+  global port_reference eco_slice_port_hold_allowance eco_hold_margin eco_setup_margin
+  global slice_port_buffer_steps
+  set found [slice_port_pins]
+  set ports {}
+  foreach item $found {
+    lappend ports [lindex $item 0]
+  }
+  set_input_delay -clock clk -reference_pin [get_pins $port_reference(clk,early)] \
+    -min [expr {-$eco_slice_port_hold_allowance}] $ports
+  set slowed 0
+  if {[llength $found]} {
+    lassign [lindex $found 0] port buffer ends
+    puts "Change: [get_full_name $port] hold [pins_slack $ends min] setup [pins_slack $ends max]"
+  }
+  foreach item $found {
+    lassign $item port buffer ends
+    set name [get_full_name $buffer]
+    set master [get_property [get_lib_cells -of_objects $buffer] name]
+    foreach step $slice_port_buffer_steps {
+      if {[pins_slack $ends min] >= $eco_hold_margin} {
+        break
+      }
+      set twin [regsub [lindex $step 0] $master [lindex $step 1]]
+      if {$twin eq $master || [llength [get_lib_cells -quiet */$twin]] == 0} {
+        continue
+      }
+      unset_dont_touch $buffer
+      replace_cell $name $twin
+      if {[pins_slack $ends max] < $eco_setup_margin} {
+        replace_cell $name $master
+        set_dont_touch $buffer
+        break
+      }
+      set_dont_touch $buffer
+      set master $twin
+      incr slowed
+    }
+  }
+  puts "Change: [llength $found] inputs pass straight into the slices, $slowed port buffer steps to slower twins"
+  read_repair_constraints
+}
+
 # Flat timing of the whole block counts the log outputs from a slice's
 # register nearest the block's mean arrival, which shares only the trunk's
 # root with the strip's registers, so the derates on the rest of both clock
@@ -118,26 +214,28 @@ if {$repair} {
   set before [cell_places]
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $eco_hold_margin
 
-  # The log credit and acknowledge inputs have 340 ps from the pin to their
-  # strip registers at SS and 0 ps of early delay at FF, a window that RVT
-  # hold cells nearly close. Every cell on their paths goes to SLVT, whose
-  # delay at SS is about 1.7 times that at FF against 1.9 to 2.0 for RVT, and
-  # they are padded again with SLVT cells alone. The chain of buffers from the
-  # pin alone left the cells behind the tag's gate in RVT (run 24). Sign-off
-  # read these ends 5.1 ps below this stage's report (-1.1 ps against +4.0 ps,
-  # runs 23 and 24), so their early delay here is that much earlier.
+  # The log credit, acknowledge and transaction inputs have 340 to 370 ps
+  # from the pin to their strip registers at SS and 0 ps of early delay at
+  # FF, a window that RVT hold cells nearly close. Every cell on their paths
+  # goes to SLVT, whose delay at SS is about 1.7 times that at FF against 1.9
+  # to 2.0 for RVT, and they are padded first, with SLVT buffers alone: the
+  # hold cells' slow edges cost the register 11 ps of setup time, and a
+  # repair that may use them had made one input's port buffer a hold cell
+  # (run 28). The chain of buffers from the pin alone left the cells behind
+  # the tag's gate in RVT (run 24). Sign-off read the credit and acknowledge
+  # ends 5.1 ps below this stage's report (-1.1 ps against +4.0 ps, runs 23
+  # and 24), so their early delay here is that much earlier.
   set credit_ports [get_ports {lg*_credit ak*}]
+  set window_ports [concat $credit_ports [get_ports {tx_valid tx_end tx_id*}]]
   foreach {clock kind} {clk early} {
     set_input_delay -clock $clock -reference_pin [get_pins $port_reference($clock,$kind)] \
       -min [expr {-$eco_credit_hold_allowance}] $credit_ports
   }
   set_dont_use [get_lib_cells $rvt_and_lvt_buffers]
   for {set round 0} {$round < 4} {incr round} {
-    set swapped [swap_to_slvt [port_path_cells $credit_ports]]
-    puts "Change: $swapped cells on the credit and acknowledge paths to SLVT"
+    set swapped [swap_to_slvt [port_path_cells $window_ports]]
+    puts "Change: $swapped cells on the credit, acknowledge and transaction paths to SLVT"
     if {$swapped == 0} {
       break
     }
@@ -145,6 +243,8 @@ if {$repair} {
   }
   unset_dont_use [get_lib_cells $rvt_and_lvt_buffers]
   read_repair_constraints
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $eco_hold_margin
 
   # In shift mode the APB registers are clocked from clk through the test
   # clock mux, which the layout's constraints leave off, so their shift
@@ -155,6 +255,7 @@ if {$repair} {
   read_shift_constraints
   repair_timing -hold -hold_margin $eco_shift_hold_margin
   read_repair_constraints
+  slow_slice_port_buffers
   set_dont_use $hold_cells
   detailed_placement
   check_placement
