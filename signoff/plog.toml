@@ -5,6 +5,10 @@
 include = "signoff/plog.limits.toml"
 design  = "designs/plog.json"
 
+# The constraint audit walks each port's delays one by one, which outran
+# the tools' standard time-out of 60 minutes on the slice (run 29)
+patience = 3
+
 # Build folder, which a trial run may point elsewhere with -D build=DIR
 [vars]
 build = "build"

@@ -5,6 +5,12 @@
 include = "signoff/plog_slice.limits.toml"
 design  = "designs/plog_slice.json"
 
+# The constraint audit walks each port's delays one by one. On the slice
+# of commit c4ed255 it had covered its 1,709 ports once and 923 of them a
+# second time in func mode at SS when the tools' standard time-out of 60
+# minutes ended it, and mbist and shift ended the same way (run 29)
+patience = 3
+
 # Build folder, which a trial run may point elsewhere with -D build=DIR
 [vars]
 build = "build"
