@@ -39,7 +39,7 @@ proc output_budget {late early ports} {
 # pads their hold before its landing registers, so their early budget covers
 # the skew and derate between the top's reference registers and the slice's.
 #             late  early
-input_budget  410   -40   [get_ports {st_valid st_prior st_data* st_mask* st_line* st_id*}]
+input_budget  400   -45   [get_ports {st_valid st_prior st_data* st_mask* st_line* st_id*}]
 output_budget 410   -10   [get_ports st_ready]
 output_budget 380   -10   [get_ports {rl_valid rl_mask*}]
 input_budget  380   -40   [get_ports {wb_valid wb_id*}]

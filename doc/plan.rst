@@ -968,8 +968,18 @@ landing registers at its north pins and pads their hold between the pins and
 those registers. Without hold cells in the top, their data reach the slice
 pins 30 to 35 ps ahead of the slice's mean clock arrival at FF, because the
 top's reference registers are taken at their early arrival, 5% ahead on the
-clock paths that the two levels do not share. The early budget is 1.2 x -33,
+clock paths that the two levels do not share. The early budget was 1.2 x -33,
 or -40 ps.
+
+On the slice outline of the die area goal, with the strip's clock 8 ps after
+the slices' and every store input's port buffer stepped down to the slowest
+regular buffer where its hold was short, the top's sign-off still read the
+store channel's hold 0.2 ps short at slice 0's pins (run 28): in the
+top's reading the data reach those pins 40.2 ps ahead of the slice's mean
+arrival. The early budget is now 1.2 x -37.5, rounded to -45 ps, and the
+late budget 400 ps, which gives the slice back the setup time that the
+extra padding costs: the top's repair stage reads more than 70 ps of setup
+in hand at these pins, so the top's share keeps its 20% margin.
 
 The window between these two budgets is narrow at the landing registers: a
 padding cell costs about 2.6 times its FF delay at SS in RVT, with the 5%
@@ -991,7 +1001,7 @@ its slice.
 ==========================  ====  ======  ==========  =================  ================
 Slice ports                 Dir   Late    Early       Use at SS, late    Use at FF, early
 ==========================  ====  ======  ==========  =================  ================
-``st_*``                    in    410     -40         432.2 (slice 1)    -7.5 (slice 2)
+``st_*``                    in    400     -45         432.2 (slice 1)    -7.5 (slice 2)
 ``st_ready``                out   410     -10         393.9 (slice 2)    -10.3 (slice 3)
 ``rl_*``                    out   380     -10         364.2 (slice 2)    -4.6 (slice 3)
 ``wb_*``                    in    380     -40         403.4 (slice 3)    -16.0 (slice 2)

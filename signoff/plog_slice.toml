@@ -72,7 +72,7 @@ reason = "mux-D flops are swapped in after the floorplan and the chains are stit
 [[timing.port]]
 name      = ["st_valid", "st_prior", "st_data*", "st_mask*", "st_line*", "st_id*"]
 modes     = ["func", "mbist"]
-input_ns  = [-0.040, 0.410]
+input_ns  = [-0.045, 0.400]
 
 [[timing.port]]
 name      = ["st_ready"]
@@ -160,7 +160,7 @@ output_ns = [0.000, 0.400]
 [[timing.port]]
 name      = ["st_valid", "st_prior", "st_data*", "st_mask*", "st_line*", "st_id*"]
 modes     = ["shift"]
-input_ns  = [-0.040, 3.5]
+input_ns  = [-0.045, 3.5]
 
 [[timing.port]]
 name      = ["st_ready"]
