@@ -976,10 +976,12 @@ the slices' and every store input's port buffer stepped down to the slowest
 regular buffer where its hold was short, the top's sign-off still read the
 store channel's hold 0.2 ps short at slice 0's pins (run 28): in the
 top's reading the data reach those pins 40.2 ps ahead of the slice's mean
-arrival. The early budget is now 1.2 x -37.5, rounded to -45 ps, and the
-late budget 400 ps, which gives the slice back the setup time that the
-extra padding costs: the top's repair stage reads more than 70 ps of setup
-in hand at these pins, so the top's share keeps its 20% margin.
+arrival. The early budget is now -45 ps, 1.12 times that reading rather
+than the 1.2 times of the rule above: -50 ps would cost the slice's landing
+paths about 17 ps more at SS than -40 ps, more than a late budget cut can
+give back within the top's share. The late budget is 400 ps, which gives
+the slice back the setup time that the extra padding costs; the top's
+repair stage read 64 ps of setup in hand at these pins.
 
 The window between these two budgets is narrow at the landing registers: a
 padding cell costs about 2.6 times its FF delay at SS in RVT, with the 5%
