@@ -8,13 +8,13 @@ Scan chain record
 
 This record is written by ``make chain-record`` (``scripts/chain_record.py``)
 and is not edited by hand. Its lengths are traced in the routed DEFs of both
-levels, built from commit 2a02218. The inputs are listed in this table.
+levels, built from commit 3cf15e9. The inputs are listed in this table.
 
 ============ ============================ =================
 Input        File                         SHA-256, first 12
 ============ ============================ =================
-Top layout   ``build/plog/eco.def``       e8e0f985367e
-Slice layout ``build/plog_slice/eco.def`` 45f1c751a753
+Top layout   ``build/plog/eco.def``       26da5b409f97
+Slice layout ``build/plog_slice/eco.def`` a8555aa75d14
 ============ ============================ =================
 
 1 Lengths

@@ -43,6 +43,17 @@ Run Level      Commit    Stage      WNS (ps)    TNS (ns)   Hold   Overflow DRC A
 22  plog       5aedc1d   eco        +5.2        0          +4.3   0        0   die 943.1 x 317.3
 25  plog_slice (6ca2ff2) eco        +1.6        0          +12.7  0        0   die 226.5 x 226.5
 25  plog       (6ca2ff2) eco        +11.9       0          +0.5   0        0   die 938.7 x 316.2
+27  plog_slice c4ed255   placement  +7.2        0          --     --       --  die 227.6 x 226.5
+27  plog_slice c4ed255   eco        -0.05       -0.00005   +11.7  0        0   die 227.6 x 226.5
+28  plog       d370ad3   placement  +20.5       0          --     --       --  die 943.1 x 316.2
+28  plog       d370ad3   route      +2.3        0          -11.3  0        0   die 943.1 x 316.2
+28  plog       d370ad3   eco        +4.0        0          +5.2   0        0   die 943.1 x 316.2
+30  plog_slice 3cf15e9   placement  +5.9        0          --     --       --  die 227.6 x 226.5
+30  plog_slice 3cf15e9   eco        +0.4        0          +10.3  0        0   die 227.6 x 226.5
+30  plog       3cf15e9   placement  +18.8       0          --     --       --  die 943.1 x 316.2
+30  plog       3cf15e9   eco        +0.4        0          +10.0  0        0   die 943.1 x 316.2
+32  plog_slice (0167f1d) placement  +1.8        0          --     --       --  die 227.6 x 226.5
+32  plog_slice (0167f1d) route      stopped     --         --     1 edge   --  die 227.6 x 226.5
 === ========== ========= ========== =========== ========== ====== ======== === =================
 
 Run 2 placed the working copy that became commit 3938ca2, so its commit is
@@ -62,4 +73,15 @@ that of commit 5aedc1d, which also times shift hold. Runs 23 and 24 are the
 slice's and the top's whole sign-off runs of ``make signoff`` in a fresh
 clone of commit 5aedc1d with an empty build folder. Run 25 is trial E of
 the slice's outline (62.5% utilization), built from commit 6ca2ff2 with that
-one setting changed.
+one setting changed. Run 26 changed the top's repair stage on the layouts
+of commit 5aedc1d and is judged in its record by sign-off's slack check and
+flat timing. Run 27 is the slice's outline at its die area goal (trial G,
+commit c4ed255), built again at eight threads in an empty build folder with the
+same figures; run 28 the top on it, with the strip's clock lag and the
+repair stage of commit d370ad3 (the route stage's figures are also those of
+commits 50c42bd and ccd5b54, whose repair stage alone differs).
+Run 29 is the slice's whole sign-off run of run 27's layout. Run 30 rebuilt
+both levels with the store channel's new slice budgets (commit 3cf15e9), run
+31 the top's repair stage alone on run 30's finish stage with a smaller
+credit allowance, and run 32 is a trial of the slice from commit 0167f1d
+with its test muxes kept out of the repair, stopped at the route stage.
