@@ -58,3 +58,9 @@ block's registers, a gated register of ``u_slice0`` whose clock arrives at
 689.7 ps at SS, against 589.5 ps at the strip register that captures
 ``ak1_tag[5]``; the repair stage and sign-off count them from a strip
 register. The stage read +4.0 ps on the same path group.
+
+A run of sign-off's constraint audit alone on I's top (``--only
+sdc,constrained,exceptions,clocks -j 3``, before the configurations set
+``patience``) spent 36 minutes on the timing runs of every mode and corner,
+then in func mode at SS made its first pass over 4,881 ports in 28 minutes
+without beginning the second. It was stopped at the landing.

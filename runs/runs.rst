@@ -52,6 +52,7 @@ Run Level      Commit    Stage      WNS (ps)    TNS (ns)   Hold   Overflow DRC A
 30  plog_slice 3cf15e9   eco        +0.4        0          +10.3  0        0   die 227.6 x 226.5
 30  plog       3cf15e9   placement  +18.8       0          --     --       --  die 943.1 x 316.2
 30  plog       3cf15e9   eco        +0.4        0          +10.0  0        0   die 943.1 x 316.2
+31  plog       (0167f1d) eco        +0.9        0          +10.0  0        0   die 943.1 x 316.2
 32  plog_slice (0167f1d) placement  +1.8        0          --     --       --  die 227.6 x 226.5
 32  plog_slice (0167f1d) route      stopped     --         --     1 edge   --  die 227.6 x 226.5
 === ========== ========= ========== =========== ========== ====== ======== === =================
