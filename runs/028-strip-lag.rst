@@ -63,4 +63,4 @@ A run of sign-off's constraint audit alone on I's top (``--only
 sdc,constrained,exceptions,clocks -j 3``, before the configurations set
 ``patience``) spent 36 minutes on the timing runs of every mode and corner,
 then in func mode at SS made its first pass over 4,881 ports in 28 minutes
-without beginning the second. It was stopped at the landing.
+without beginning the second. It was stopped unfinished.
