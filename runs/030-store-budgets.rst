@@ -59,3 +59,13 @@ The slice's test logic level check failed on three write data pins
 ``g_bank[3].u_data_hi``, ``wd_in[92]`` and ``wd_in[80]``): the route stage's
 repair rebuilt those BIST mux bits into two cells each (``remap`` cells,
 an OR behind an AND), which it had not done on run 27's placement.
+
+``make ci`` in a fresh clone of commit 8686326 with an empty HOME built the
+same layouts (the repair stages' figures agree to the digit) and ended
+``ci: 37 passed, 1 failed``. The failed step is the equivalence proof of the
+top's routed netlist against the RTL: NOT-EQUIVALENT, 8,337 points differ,
+the first at ``lg4_data[24]`` (suspects ``scan_gate_out_3``,
+``scan_port_buffer_3``, ``u_bist.slice_start``). The same proof run by
+hand on the top's other netlists of that build: synthesized netlist
+EQUIVALENT; placed, tree, route and finish netlists NOT-EQUIVALENT; the
+floorplan netlist refused for an undriven net. The slice's proof passed.
