@@ -68,4 +68,5 @@ the first at ``lg4_data[24]`` (suspects ``scan_gate_out_3``,
 ``scan_port_buffer_3``, ``u_bist.slice_start``). The same proof run by
 hand on the top's other netlists of that build: synthesized netlist
 EQUIVALENT; placed, tree, route and finish netlists NOT-EQUIVALENT; the
-floorplan netlist refused for an undriven net. The slice's proof passed.
+floorplan netlist refused for an undriven net. The slice's proof passed. Run 28's placed top, proved
+against the same reference, is EQUIVALENT.
