@@ -29,9 +29,12 @@ stitch_scan_chains $scan_chains
 # 900 um, which no core cycle covers. Outside test mode a scan output
 # carries nothing, so each is gated by test_mode at its port and held at 0
 # there. The functional and BIST modes then hold these paths constant, and
-# the shift mode times them at 10 ns. The port keeps its net; the chain's
-# last register and any other loads of its output move to the gate's input.
-# A buffer drives the port from the gate, since port buffering passes over
+# the shift mode times them at 10 ns. The chain's last register keeps its
+# net and every load on it, the gate's input joins that net, and the port
+# moves to a net of its own. The last register may also drive a block
+# output (lg4_data[24] ended chain 3 after the slice views of commit
+# 3cf15e9), which must stay on the register and not behind the gate. A
+# buffer drives the port from the gate, since port buffering passes over
 # the gate's kept output.
 proc gate_scan_outputs {gate_master buffer_master test_port} {
   set block [ord::get_db_block]
@@ -50,16 +53,15 @@ proc gate_scan_outputs {gate_master buffer_master test_port} {
     }
     set inst [odb::dbInst_create $block $master scan_gate_out_$index]
     set driver [odb::dbInst_create $block $buffer scan_port_buffer_$index]
-    set inner [odb::dbNet_create $block scan_gate_out_${index}_net]
     set gated [odb::dbNet_create $block scan_gate_out_${index}_gated]
-    foreach iterm [$outer getITerms] {
-      $iterm connect $inner
-    }
-    [$inst findITerm A] connect $inner
+    set port_side [odb::dbNet_create $block scan_gate_out_${index}_port]
+    $bterm disconnect
+    $bterm connect $port_side
+    [$inst findITerm A] connect $outer
     [$inst findITerm B] connect $test_net
     [$inst findITerm Y] connect $gated
     [$driver findITerm A] connect $gated
-    [$driver findITerm Y] connect $outer
+    [$driver findITerm Y] connect $port_side
     set box [[lindex [$bterm getBPins] 0] getBBox]
     foreach cell [list $inst $driver] {
       $cell setLocation [$box xMin] [$box yMin]
