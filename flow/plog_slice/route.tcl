@@ -28,6 +28,24 @@ report_worst_slack -min -digits 1
 # Repair on global routes
 # -----------------------------------------------------------------------------
 
+# Each macro input takes one test mux level (a BIST or bypass mux bit). The
+# route stage's repair rebuilt three of those AO22 bits into two cells each
+# (run 30), so from here on the muxes keep their cells and sizes. Earlier
+# stages still size them; kept from the floorplan on, they changed the
+# placement and overflowed a route edge (run 32).
+set test_muxes 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {\.u_(bist|bypass)_mux\.(g_bit\[[0-9]+\]\.u_mux|u_sel_inv)$} $name]} {
+    $inst setDoNotTouch 1
+    incr test_muxes
+  }
+}
+if {$test_muxes == 0} {
+  error "no test mux cells found"
+}
+puts "Route: $test_muxes test mux cells kept as they are"
+
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
