@@ -53,8 +53,17 @@ proc gate_scan_outputs {gate_master buffer_master test_port} {
     }
     set inst [odb::dbInst_create $block $master scan_gate_out_$index]
     set driver [odb::dbInst_create $block $buffer scan_port_buffer_$index]
+    # A slice's chain output that runs straight to the port carries the
+    # port's name: it takes the gate's name, and the port net the port's
+    if {[$outer getName] eq $name} {
+      $outer rename scan_gate_out_${index}_net
+    }
     set gated [odb::dbNet_create $block scan_gate_out_${index}_gated]
-    set port_side [odb::dbNet_create $block scan_gate_out_${index}_port]
+    if {[$block findNet $name] == "NULL"} {
+      set port_side [odb::dbNet_create $block $name]
+    } else {
+      set port_side [odb::dbNet_create $block scan_gate_out_${index}_port]
+    }
     $bterm disconnect
     $bterm connect $port_side
     [$inst findITerm A] connect $outer
