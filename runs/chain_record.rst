@@ -8,13 +8,13 @@ Scan chain record
 
 This record is written by ``make chain-record`` (``scripts/chain_record.py``)
 and is not edited by hand. Its lengths are traced in the routed DEFs of both
-levels, built from commit 3cf15e9. The inputs are listed in this table.
+levels, built from commit c420d82. The inputs are listed in this table.
 
 ============ ============================ =================
 Input        File                         SHA-256, first 12
 ============ ============================ =================
-Top layout   ``build/plog/eco.def``       26da5b409f97
-Slice layout ``build/plog_slice/eco.def`` a8555aa75d14
+Top layout   ``build/plog/eco.def``       3165b2f43a59
+Slice layout ``build/plog_slice/eco.def`` 62d97ad9f055
 ============ ============================ =================
 
 1 Lengths
