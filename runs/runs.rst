@@ -55,6 +55,10 @@ Run Level      Commit    Stage      WNS (ps)    TNS (ns)   Hold   Overflow DRC A
 31  plog       (0167f1d) eco        +0.9        0          +10.0  0        0   die 943.1 x 316.2
 32  plog_slice (0167f1d) placement  +1.8        0          --     --       --  die 227.6 x 226.5
 32  plog_slice (0167f1d) route      stopped     --         --     1 edge   --  die 227.6 x 226.5
+33  plog_slice 3cd900f   route      +2.3        0          +4.4   0        0   die 227.6 x 226.5
+33  plog_slice 3cd900f   eco        +1.2        0          +11.4  0        0   die 227.6 x 226.5
+33  plog       c420d82   placement  +22.7       0          --     --       --  die 943.1 x 316.2
+33  plog       c420d82   eco        +9.4        0          +14.3  0        0   die 943.1 x 316.2
 === ========== ========= ========== =========== ========== ====== ======== === =================
 
 Run 2 placed the working copy that became commit 3938ca2, so its commit is
@@ -86,3 +90,6 @@ both levels with the store channel's new slice budgets (commit 3cf15e9), run
 31 the top's repair stage alone on run 30's finish stage with a smaller
 credit allowance, and run 32 is a trial of the slice from commit 0167f1d
 with its test muxes kept out of the repair, stopped at the route stage.
+Run 33 rebuilt the slice from its route stage, with the test muxes kept from
+there on (commit 3cd900f), and the top from synthesis with the scan output
+fix (commit c420d82), at eight threads.
