@@ -57,7 +57,7 @@
       "+test=bist",
       "+test=bist_fault +macro_fault=u_slice0.u_log_buffer.g_bank[0].u_data_lo.u_macro,u_slice0.u_log_buffer.g_bank[1].u_data_lo.u_macro,u_slice0.u_log_buffer.g_bank[2].u_data_lo.u_macro,u_slice0.u_log_buffer.g_bank[3].u_data_lo.u_macro,u_slice1.u_log_buffer.g_bank[0].u_data_lo.u_macro,u_slice1.u_log_buffer.g_bank[1].u_data_lo.u_macro,u_slice1.u_log_buffer.g_bank[2].u_data_lo.u_macro,u_slice1.u_log_buffer.g_bank[3].u_data_lo.u_macro,u_slice2.u_log_buffer.g_bank[0].u_data_lo.u_macro,u_slice2.u_log_buffer.g_bank[1].u_data_lo.u_macro,u_slice2.u_log_buffer.g_bank[2].u_data_lo.u_macro,u_slice2.u_log_buffer.g_bank[3].u_data_lo.u_macro,u_slice3.u_log_buffer.g_bank[0].u_data_lo.u_macro,u_slice3.u_log_buffer.g_bank[1].u_data_lo.u_macro,u_slice3.u_log_buffer.g_bank[2].u_data_lo.u_macro,u_slice3.u_log_buffer.g_bank[3].u_data_lo.u_macro,u_txn_table.g_file[0].u_file.g_64x64.u_macro,u_slice0.u_log_buffer.g_bank[0].u_data_hi.u_macro,u_slice0.u_log_buffer.g_bank[1].u_data_hi.u_macro,u_slice0.u_log_buffer.g_bank[2].u_data_hi.u_macro,u_slice0.u_log_buffer.g_bank[3].u_data_hi.u_macro,u_slice1.u_log_buffer.g_bank[0].u_data_hi.u_macro,u_slice1.u_log_buffer.g_bank[1].u_data_hi.u_macro,u_slice1.u_log_buffer.g_bank[2].u_data_hi.u_macro,u_slice1.u_log_buffer.g_bank[3].u_data_hi.u_macro,u_slice2.u_log_buffer.g_bank[0].u_data_hi.u_macro,u_slice2.u_log_buffer.g_bank[1].u_data_hi.u_macro,u_slice2.u_log_buffer.g_bank[2].u_data_hi.u_macro,u_slice2.u_log_buffer.g_bank[3].u_data_hi.u_macro,u_slice3.u_log_buffer.g_bank[0].u_data_hi.u_macro,u_slice3.u_log_buffer.g_bank[1].u_data_hi.u_macro,u_slice3.u_log_buffer.g_bank[2].u_data_hi.u_macro,u_slice3.u_log_buffer.g_bank[3].u_data_hi.u_macro,u_txn_table.g_file[1].u_file.g_64x64.u_macro",
       "+test=bist_fault +macro_fault=u_slice0.u_log_buffer.g_bank[0].u_header.g_128x64.u_macro,u_slice0.u_log_buffer.g_bank[1].u_header.g_128x64.u_macro,u_slice0.u_log_buffer.g_bank[2].u_header.g_128x64.u_macro,u_slice0.u_log_buffer.g_bank[3].u_header.g_128x64.u_macro,u_slice1.u_log_buffer.g_bank[0].u_header.g_128x64.u_macro,u_slice1.u_log_buffer.g_bank[1].u_header.g_128x64.u_macro,u_slice1.u_log_buffer.g_bank[2].u_header.g_128x64.u_macro,u_slice1.u_log_buffer.g_bank[3].u_header.g_128x64.u_macro,u_slice2.u_log_buffer.g_bank[0].u_header.g_128x64.u_macro,u_slice2.u_log_buffer.g_bank[1].u_header.g_128x64.u_macro,u_slice2.u_log_buffer.g_bank[2].u_header.g_128x64.u_macro,u_slice2.u_log_buffer.g_bank[3].u_header.g_128x64.u_macro,u_slice3.u_log_buffer.g_bank[0].u_header.g_128x64.u_macro,u_slice3.u_log_buffer.g_bank[1].u_header.g_128x64.u_macro,u_slice3.u_log_buffer.g_bank[2].u_header.g_128x64.u_macro,u_slice3.u_log_buffer.g_bank[3].u_header.g_128x64.u_macro",
-      "+test=bist_fault +macro_fault=u_slice0.u_coalescer.g_way[0].u_way_file.g_64x64.u_macro,u_slice0.u_coalescer.g_way[1].u_way_file.g_64x64.u_macro,u_slice0.u_coalescer.g_way[2].u_way_file.g_64x64.u_macro,u_slice0.u_coalescer.g_way[3].u_way_file.g_64x64.u_macro,u_slice1.u_coalescer.g_way[0].u_way_file.g_64x64.u_macro,u_slice1.u_coalescer.g_way[1].u_way_file.g_64x64.u_macro,u_slice1.u_coalescer.g_way[2].u_way_file.g_64x64.u_macro,u_slice1.u_coalescer.g_way[3].u_way_file.g_64x64.u_macro,u_slice2.u_coalescer.g_way[0].u_way_file.g_64x64.u_macro,u_slice2.u_coalescer.g_way[1].u_way_file.g_64x64.u_macro,u_slice2.u_coalescer.g_way[2].u_way_file.g_64x64.u_macro,u_slice2.u_coalescer.g_way[3].u_way_file.g_64x64.u_macro,u_slice3.u_coalescer.g_way[0].u_way_file.g_64x64.u_macro,u_slice3.u_coalescer.g_way[1].u_way_file.g_64x64.u_macro,u_slice3.u_coalescer.g_way[2].u_way_file.g_64x64.u_macro,u_slice3.u_coalescer.g_way[3].u_way_file.g_64x64.u_macro",
+      "+test=bist_fault +macro_fault=u_slice0.u_coalescer.g_way[0].u_way_file.g_64x64.u_macro,u_slice0.u_coalescer.g_way[1].u_way_file.g_64x64.u_macro,u_slice0.u_coalescer.g_way[2].u_way_file.g_64x64.u_macro,u_slice0.u_coalescer.g_way[3].u_way_file.g_64x64.u_macro,u_slice1.u_coalescer.g_way[0].u_way_file.g_64x64.u_macro,u_slice1.u_coalescer.g_way[1].u_way_file.g_64x64.u_macro,u_slice1.u_coalescer.g_way[2].u_way_file.g_64x64.u_macro,u_slice1.u_coalescer.g_way[3].u_way_file.g_64x64.u_macro,u_slice2.u_coalescer.g_way[0].u_way_file.g_64x64.u_macro,u_slice2.u_coalescer.g_way[1].u_way_file.g_64x64.u_macro,u_slice2.u_coalescer.g_way[2].u_way_file.g_64x64.u_macro,u_slice2.u_coalescer.g_way[3].u_way_file.g_64x64.u_macro,u_slice3.u_coalescer.g_way[0].u_way_file.g_64x64.u_macro,u_slice3.u_coalescer.g_way[1].u_way_file.g_64x64.u_macro,u_slice3.u_coalescer.g_way[2].u_way_file.g_64x64.u_macro,u_slice3.u_coalescer.g_way[3].u_way_file.g_64x64.u_macro +macro_fault_writes=64",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_crossing +verilator+rand+reset+2 +verilator+seed+9",
       "+test=errors",

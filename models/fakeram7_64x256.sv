@@ -19,15 +19,23 @@ module fakeram7_64x256 (
   // several instances separated by commas. Escapes and spaces of netlist
   // names are dropped before the comparison, and so is the u_ that
   // sign-off's gate-level simulation puts in front of instance names.
+  // With +macro_fault_writes=N the fault acts on the instance's first N
+  // writes only, as on a macro that is repaired between two BIST runs.
   string fault_path;
   string own_path;
   string clean_path;
   string entry;
   int    entry_start;
   logic  stuck;
+  int    fault_writes;
+  int    writes_done;
+  logic  stuck_now;
 
   initial begin
     stuck = 1'b0;
+    writes_done = 0;
+    fault_writes = -1;
+    void'($value$plusargs("macro_fault_writes=%d", fault_writes));
     if ($value$plusargs("macro_fault=%s", fault_path)) begin
       own_path = $sformatf("%m");
       clean_path = "";
@@ -54,10 +62,18 @@ module fakeram7_64x256 (
     end
   end
 
+  assign stuck_now = stuck && (fault_writes < 0 || writes_done < fault_writes);
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      writes_done <= writes_done + 1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
-        mem[addr_in] <= wd_in | {255'b0, stuck};
+        mem[addr_in] <= wd_in | {255'b0, stuck_now};
       end
       rd_out <= mem[addr_in];
     end

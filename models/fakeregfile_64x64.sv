@@ -22,15 +22,23 @@ module fakeregfile_64x64 (
   // several instances separated by commas. Escapes and spaces of netlist
   // names are dropped before the comparison, and so is the u_ that
   // sign-off's gate-level simulation puts in front of instance names.
+  // With +macro_fault_writes=N the fault acts on the instance's first N
+  // writes only, as on a macro that is repaired between two BIST runs.
   string fault_path;
   string own_path;
   string clean_path;
   string entry;
   int    entry_start;
   logic  stuck;
+  int    fault_writes;
+  int    writes_done;
+  logic  stuck_now;
 
   initial begin
     stuck = 1'b0;
+    writes_done = 0;
+    fault_writes = -1;
+    void'($value$plusargs("macro_fault_writes=%d", fault_writes));
     if ($value$plusargs("macro_fault=%s", fault_path)) begin
       own_path = $sformatf("%m");
       clean_path = "";
@@ -57,10 +65,18 @@ module fakeregfile_64x64 (
     end
   end
 
+  assign stuck_now = stuck && (fault_writes < 0 || writes_done < fault_writes);
+
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      writes_done <= writes_done + 1;
+    end
+  end
+
   // A read of a word written on the same edge returns the old word
   always_ff @(posedge wclk) begin
     if (wen_in) begin
-      mem[waddr_in] <= ((mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in)) | {63'b0, stuck};
+      mem[waddr_in] <= ((mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in)) | {63'b0, stuck_now};
     end
   end
 

@@ -15,6 +15,7 @@ module plog_tb;
   real    apb_period_ns;
   string  test_name;
   string  fault_path;
+  int     fault_writes;
   int     seed;
   int     rounds;
   longint cycle_limit;
@@ -32,11 +33,13 @@ module plog_tb;
     apb_period_ns = 10.0;
     test_name = "workload";
     fault_path = "";
+    fault_writes = -1;
     seed = 1;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("macro_fault=%s", fault_path));
+    void'($value$plusargs("macro_fault_writes=%d", fault_writes));
   end
 
   initial begin
@@ -1684,7 +1687,9 @@ module plog_tb;
       quiet_checks();
     endtask
 
-    // A macro fault lasts the whole simulation, so fail bits left from an earlier BIST run look the same as new ones.
+    // A fault limited by +macro_fault_writes is gone by the second run,
+    // which must then report every macro sound. A fail bit left over from
+    // the first run would show there.
     task test_bist_fault();
       logic [95:0] expected;
       string paths;
@@ -1716,6 +1721,12 @@ module plog_tb;
       $display("NOTE %0d faulty macros, fail bits %h", $countones(expected), expected[65:0]);
       program_regions(1024, 1024, 1024, 1024, 256);
       run_bist(expected);
+
+      // Second run on repaired macros, with no reset between
+      if (fault_writes >= 0) begin
+        $display("NOTE faults ended after %0d writes, second BIST run", fault_writes);
+        run_bist('0);
+      end
     endtask
 
     // ---------------------------------------------------------------------------
