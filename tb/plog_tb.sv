@@ -268,6 +268,9 @@ module plog_tb;
   int           reset_edges;
   bit           core_live;
   bit           bist_window;
+  bit           bypass_window;
+  line_data_t   bypass_value;
+  int           bypass_lines [SLICES];
   bit           reset_noise;
   int           bench_errors;
 
@@ -543,6 +546,43 @@ module plog_tb;
     return w.record != null && w.record.txn != null && w.record.txn.id == ack_hold_record;
   endfunction
 
+  // Traffic in test mode, where header words and records come from bypass
+  // registers as well, so the model is left out. Every log write is
+  // acknowledged, and each data line of a slice must carry the one value
+  // that was stored. A header line of a two-entry group has a zero upper half.
+  function automatic void bypass_monitor();
+    int byte_index;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!lg_valid[p]) continue;
+      ack_op.tag = int'(lg_tag[p]);
+      ack_op.due = cycle + rand_range(ack_delay_min, ack_delay_max);
+      mc_pending[p].push_back(ack_op);
+      last_progress_cycle = cycle;
+      if (p == SLICES || lg_data[p][511:256] === '0) continue;
+      bypass_lines[p]++;
+      if (lg_data[p] !== bypass_value) begin
+        byte_index = first_byte_difference(lg_data[p], bypass_value);
+        bench_fail($sformatf("test mode: log port %0d data line differs from the stored value from byte %0d (%h, expected %h)",
+                             p, byte_index, lg_data[p][8*byte_index +: 8], bypass_value[8*byte_index +: 8]));
+      end
+    end
+
+    if (tx_valid && tx_ready) begin
+      tx_last_accept = cycle;
+      tx_busy = 1'b0;
+      tx_done++;
+      last_progress_cycle = cycle;
+    end
+
+    for (int k = 0; k < SLICES; k++) begin
+      if (st_valid[k] && st_ready[k]) begin
+        ops_pending[store_current[k].id]--;
+        store_busy[k] = 1'b0;
+        last_progress_cycle = cycle;
+      end
+    end
+  endfunction
+
   always @(posedge clk) begin
     cycle++;
     if (model != null) begin
@@ -574,7 +614,9 @@ module plog_tb;
         if (tx_ready !== 1'b0) bench_fail("transaction channel is ready while CTRL.ENABLE is 0");
       end
 
-      if (core_live) begin
+      if (core_live && bypass_window) begin
+        bypass_monitor();
+      end else if (core_live) begin
         // Log writes, then acknowledges, then credits
         for (int p = 0; p < PORTS; p++) begin
           if (lg_valid[p]) begin
@@ -2084,6 +2126,7 @@ module plog_tb;
 
       apb_back_to_back();
       apb_in_test_mode();
+      bypass_in_test_mode();
     endtask
 
     // ---------------------------------------------------------------------------
@@ -2312,6 +2355,75 @@ module plog_tb;
       apb_from_core = 1'b0;
       wait_cycles(40);
       reg_check(ADDR_REGION + 48, 32'h0BAD_F00D, 32'hFFFF_FFFF, "REGION3_BASE after test mode");
+    endtask
+
+    // In test mode each macro's read data is the write data that its bypass
+    // register captured. Eight transactions open one line in every slice,
+    // with the prior value and a full-mask store both equal to one pattern,
+    // so each logged data line must carry that pattern. The pattern is
+    // inverted after four transactions, and the redo entries take the banks
+    // in turn, so every data macro sees both values. Lines lie in distinct
+    // sets because the way files answer from their bypass registers too.
+    task bypass_in_test_mode();
+      logic [39:0] line;
+      longint start;
+
+      // Clean core, then test mode with the APB master on clk
+      pulse_resets(1'b1, 1'b0);
+      wait_apb_settle();
+      apb_from_core = 1'b1;
+      wait_cycles(40);
+      test_mode <= 1'b1;
+      wait_cycles(4);
+      apb_clock_stopped = 1'b1;
+      bypass_window = 1'b1;
+      foreach (bypass_lines[k]) bypass_lines[k] = 0;
+      quick_setup();
+
+      for (int n = 0; n < 8; n++) begin
+        bypass_value = {8{64'h0123_4567_89AB_CDEF}};
+        if (n >= 4) bypass_value = ~bypass_value;
+        tx_send(1'b0, n);
+        wait_cycles(BEGIN_TO_STORE + 2);
+        for (int k = 0; k < SLICES; k++) begin
+          line = pool_line(k, 3000 + 9 * n);
+          store_queue[k].push_back(bench_pack::make_store(1'b1, bypass_value, '0, line, n, 0));
+          store_queue[k].push_back(bench_pack::make_store(1'b0, bypass_value, '1, line, n, 0));
+          ops_pending[n] += 2;
+        end
+        wait_ops(n);
+        tx_send(1'b1, n);
+
+        // Undo and redo data lines of this transaction on every slice port
+        start = cycle;
+        while (bypass_lines[0] < 2 * (n + 1) || bypass_lines[1] < 2 * (n + 1) ||
+               bypass_lines[2] < 2 * (n + 1) || bypass_lines[3] < 2 * (n + 1)) begin
+          tick();
+          if (cycle - start > 3000) begin
+            bench_fail($sformatf("test mode: transaction %0d logged %0d, %0d, %0d and %0d data lines in all, expected %0d each",
+                                 n, bypass_lines[0], bypass_lines[1], bypass_lines[2], bypass_lines[3], 2 * (n + 1)));
+            break;
+          end
+        end
+        wait_cycles(20);
+      end
+      foreach (bypass_lines[k]) begin
+        if (bypass_lines[k] != 16) bench_fail($sformatf("test mode: log port %0d wrote %0d data lines, expected 16", k, bypass_lines[k]));
+      end
+      $display("NOTE test mode: %0d, %0d, %0d and %0d data lines checked on the slice ports",
+               bypass_lines[0], bypass_lines[1], bypass_lines[2], bypass_lines[3]);
+
+      // Back to functional mode. A core reset leaves nothing of the test mode
+      // traffic behind.
+      apb_clock_stopped = 1'b0;
+      wait_cycles(40);
+      test_mode <= 1'b0;
+      wait_cycles(4);
+      apb_from_core = 1'b0;
+      wait_cycles(40);
+      pulse_resets(1'b1, 1'b0);
+      bypass_window = 1'b0;
+      wait_apb_settle();
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3299,6 +3411,7 @@ module plog_tb;
     live_count = 0;
     reset_edges = 0;
     bist_window = 1'b0;
+    bypass_window = 1'b0;
     reset_noise = 1'b0;
     bench_errors = 0;
     active_txns = 0;
