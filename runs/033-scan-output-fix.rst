@@ -58,8 +58,15 @@ these layouts.
 
 Sign-off's slack check of the top (``--only slack -j 2``) read +7.0 ps of
 setup at SS and +9.5 ps of hold at FF in func and mbist, and +4.07 ns of
-setup and +37.0 ps of hold in shift at SS. The pending row of the top's
-setup was removed (commit cb962e9).
+setup and +37.0 ps of hold in shift at SS. Its summary::
+
+   FAIL  slack        66 of 67 items passed, 4150 s
+         fail pending/setup/*: nothing fails under the pending row
+         plog:slack:setup/*: remove the row
+   figures: period_ns=0.74 setup_slack_ns=0.006974 hold_slack_ns=0.00951
+
+The run read the pending list of commit c420d82, and its only failure is
+that row, which was then removed (commit cb962e9).
 
 ``make ci`` in a fresh clone of commit 0ac9e7c with an empty HOME built the
 same layouts (the repair stages' figures agree to the digit) and ended
