@@ -3133,6 +3133,110 @@ module plog_tb;
                held.position % size, heads_after);
     endtask
 
+    // A head record retires once it is persistent. Three commit records
+    // follow it and the middle one is acknowledged first, so the next record
+    // takes over its tag, and that acknowledge is held. Region 4's head must
+    // still pass the head record. Empty transactions first put the head
+    // record in the lower half of a block of eight ring positions, four
+    // positions before the record on the reused tag.
+    task review_head_record();
+      int size;
+      int id;
+      int first;
+      int distance;
+      bit passed;
+      longint start;
+      longint head_position;
+      longint last_position;
+      logic [31:0] data;
+      model_write writes[$];
+      size = int'(model.region_size[4]);
+
+      // Alignment
+      for (int n = 0; n < 8 && (model.tail[4] + 1) % 8 >= 4; n++) begin
+        id = pick_id();
+        open_txn(id);
+        end_txn(id);
+        wait_quiet();
+      end
+
+      // Commit record held by the heads, then its head record
+      id = pick_id();
+      open_txn(id);
+      open_line(0, id, pool_line(0, 690));
+      end_txn(id);
+      while (!model.txn[id].commit_acked) tick();
+      ack_hold[4] = 1'b1;
+      first = model.records.size();
+      start = cycle;
+      while (model.records.size() == first && cycle - start < 3000) tick();
+      if (model.records.size() == first || model.records[first].is_commit) begin
+        bench_fail("head record: no head record followed a commit record held by the heads");
+        ack_hold[4] = 1'b0;
+        wait_quiet();
+        return;
+      end
+
+      // Three records behind it, the middle one acknowledged
+      for (int n = 0; n < 3; n++) begin
+        id = pick_id();
+        open_txn(id);
+        end_txn(id);
+      end
+      start = cycle;
+      while (model.records.size() < first + 4 && cycle - start < 3000) tick();
+      for (int n = 0; n < 4 && first + n < model.records.size(); n++) begin
+        writes.push_back(model.position_write[4][model.records[first + n].position]);
+      end
+      if (writes.size() < 4) begin
+        bench_fail($sformatf("head record: %0d commit records written behind it, expected 3", writes.size() - 1));
+        ack_hold[4] = 1'b0;
+        wait_quiet();
+        return;
+      end
+      ack_force[4].push_back(writes[2].tag);
+      start = cycle;
+      while (!writes[2].acked && cycle - start < 200) tick();
+
+      // A fourth record on the freed tag, whose acknowledge stays held
+      id = pick_id();
+      open_txn(id);
+      end_txn(id);
+      start = cycle;
+      while (model.records.size() < first + 5 && cycle - start < 3000) tick();
+      if (model.records.size() < first + 5) begin
+        bench_fail("head record: no commit record for the fourth transaction");
+        ack_hold[4] = 1'b0;
+        wait_quiet();
+        return;
+      end
+      writes.push_back(model.position_write[4][model.records[first + 4].position]);
+      ack_force[4].push_back(writes[0].tag);
+      ack_force[4].push_back(writes[1].tag);
+      ack_force[4].push_back(writes[3].tag);
+      start = cycle;
+      while (!(writes[0].acked && writes[1].acked && writes[3].acked) && cycle - start < 200) tick();
+
+      head_position = writes[0].position;
+      last_position = writes[4].position;
+      passed = 1'b0;
+      distance = 0;
+      start = cycle;
+      while (!passed && cycle - start < 3000) begin
+        reg_read(ADDR_REGION + 16*4 + 12, data);
+        distance = int'((longint'(data[23:0]) - head_position % size + size) % size);
+        passed = distance >= 1 && distance <= last_position - head_position;
+      end
+      if (!passed) begin
+        bench_fail($sformatf("head record: REGION4_HEAD is %0d, short of the acknowledged head record at %0d, with the acknowledge at %0d held",
+                             data[23:0], head_position % size, last_position % size));
+      end
+      $display("NOTE head record at %0d, tags %0d %0d %0d %0d %0d, REGION4_HEAD %0d with the last one held",
+               head_position % size, writes[0].tag, writes[1].tag, writes[2].tag, writes[3].tag, writes[4].tag, data[23:0]);
+      ack_hold[4] = 1'b0;
+      wait_quiet();
+    endtask
+
     // Writeback done of two ended IDs is held back. Their entries hold the
     // head of every region, so no later commit record can retire, and the
     // records kept reach the limit of 64 well before 256 lines of region 4
@@ -3234,6 +3338,7 @@ module plog_tb;
 
       // C1
       review_empty_commit();
+      review_head_record();
       region4_fill(120, "full region 4");
 
       // R6: region 2 just above its minimum with writeback done held back
