@@ -789,11 +789,12 @@ package plog_model_pkg;
     // A commit record is retired once its transaction is truncated and a
     // persistent record carries heads past every line that the record
     // counted, whether the transaction's own or not. Without entries only
-    // the other transactions' lines hold it.
+    // the other transactions' lines hold it. A head record is retired once
+    // it is acknowledged.
     function bit record_retired(model_record r);
       model_txn t;
       if (r == null) return 1'b0;
-      if (!r.is_commit) return 1'b1;
+      if (!r.is_commit) return r.acked;
       t = r.txn;
       if (t == null) return 1'b1;
       if (!t.truncated()) return 1'b0;
