@@ -1726,6 +1726,7 @@ module plog_tb;
     // while the logger is still disabled, and the stores and End follow with
     // no gaps. The stores go out on every channel in the first cycle they
     // may, 8 cycles after the Begin.
+    // The offer register's ID before the first offer reaches no output, because the offer's valid bit, reset with it, qualifies every use, so its reset value cannot be tested.
     task first_cycle_traffic(int id);
       int my_epoch;
       int store_gap;
@@ -3139,6 +3140,7 @@ module plog_tb;
     // still pass the head record. Empty transactions first put the head
     // record in the lower half of a block of eight ring positions, four
     // positions before the record on the reused tag.
+    // In a flight slot other than the head record's, a position bit inverted on its own hold path as well flips every cycle and delays the retirement by one cycle at most, which no stated time bounds.
     task review_head_record();
       int size;
       int id;
