@@ -24,15 +24,15 @@ plog_slice,bench_mbist_cycles,1285
 plog_slice,bench_open_store_cycles,2
 plog_slice,bench_release_latency_max,8
 plog_slice,bench_store_cycles,1
-plog_slice,cell_area_um2,18607.1
-plog_slice,core_area_um2,50827.7
-plog_slice,die_area_um2,51806.3
+plog_slice,cell_area_um2,18699.7
+plog_slice,core_area_um2,50584.2
+plog_slice,die_area_um2,51560.5
 plog_slice,excepted_endpoints,0
 plog_slice,exceptions,6
-plog_slice,hold_slack_ns,0.010492
+plog_slice,hold_slack_ns,0.008691
 plog_slice,period_ns,0.74
-plog_slice,power_mw,134.564
-plog_slice,setup_slack_ns,0.001149
-plog_slice,synth_cells,101534
-plog_slice,timed_endpoints,175021
-plog_slice,wire_length_um,1.21434e+06
+plog_slice,power_mw,134.389
+plog_slice,setup_slack_ns,0.004179
+plog_slice,synth_cells,101624
+plog_slice,timed_endpoints,175019
+plog_slice,wire_length_um,1.23617e+06
