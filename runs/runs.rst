@@ -92,4 +92,7 @@ credit allowance, and run 32 is a trial of the slice from commit 0167f1d
 with its test muxes kept out of the repair, stopped at the route stage.
 Run 33 rebuilt the slice from its route stage, with the test muxes kept from
 there on (commit 3cd900f), and the top from synthesis with the scan output
-fix (commit c420d82), at eight threads.
+fix (commit c420d82), at eight threads. Run 34 is the slice's whole sign-off run of
+run 33's slice, which passed, and run 35 the top's whole run of run 33's
+top, unfinished at its record. Run 36 is the mutation check of the bench
+of commit 708feff in CI.
