@@ -233,8 +233,10 @@ ci:
 print-stages:
 	@echo $(call stages_of,$(LEVEL))
 
-# The whole sign-off from a clean build, slice first, outside CI. The top is
-# built and judged even when the slice fails, and the target fails if either
+# The whole sign-off from a clean build, outside CI. Both levels are laid
+# out first, and the own checks (check-own and flat-timing) judge the
+# layouts before the sign-off command runs at each level, slice first. Every
+# part runs even when an earlier one fails, and the target fails if any
 # does. Six jobs keep the slice's run within the machine's memory, and the
 # top's fits with eight. Layouts repeat exactly only at a fixed thread
 # count, and the reported ones are built with eight. A run with --record
@@ -249,9 +251,10 @@ SIGNOFF_FLAGS    ?= --record
 signoff:
 	rm -rf build/plog_slice build/plog
 	$(MAKE) plog_slice-$(call last_stage,plog_slice) plog_slice-views THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) plog-$(call last_stage,plog) THREADS=$(SIGNOFF_THREADS)
 	status=0; \
+	$(MAKE) -k check-own flat-timing || { status=1; echo "signoff: own checks FAILED"; }; \
 	signoff run signoff/plog_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) plog-$(call last_stage,plog) THREADS=$(SIGNOFF_THREADS) || exit 1; \
 	signoff run signoff/plog.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_JOBS) || status=1; \
 	exit $$status
 

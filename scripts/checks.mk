@@ -13,7 +13,7 @@ CHECK_LEVELS  := $(or $(LEVEL),plog_slice plog)
 .PHONY: check-own check-slvt check-utilization check-chains check-test-levels check-clock check-clock-slice \
         flat-timing sim-scan sim-scan-slice sim-scan-top sim-x sim-x-gate check-bad
 
-check-own: check-slvt check-utilization check-chains check-test-levels sim-scan sim-x
+check-own: check-slvt check-utilization check-chains check-test-levels check-clock sim-scan sim-x
 
 # Inputs of the stage under check
 check_def     = build/$1/$(call check_stage,$1).def

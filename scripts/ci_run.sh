@@ -102,9 +102,9 @@ for level in plog_slice plog; do
   step "early sign-off: $level" make "early-$level"
 done
 
-# Own checks of the last stage's layouts and netlists, scan shift and
-# unknowns after reset
-step "own checks: SLVT, utilization, chains, test logic levels, scan shift, reset" make "check-own"
+# Own checks of the last stage's layouts and netlists, flat clock insertion
+# and skew, scan shift and unknowns after reset
+step "own checks: SLVT, utilization, chains, test logic levels, clock, scan shift, reset" make "check-own"
 
 # Own checks seen to fail on a bad input
 step "flat timing across the slice boundaries" make "flat-timing"
