@@ -624,7 +624,6 @@ module plog
   logic                 commit_ack_valid;
   logic [ID_W-1:0]      commit_ack_id;
   logic [N_ID-1:0]      id_free;
-  logic [N_ID-1:0][1:0] id_generation;
   logic                 all_free;
   logic [ID_W:0]        open_count;
   logic [SEQ_W-1:0]     next_seq;
@@ -656,7 +655,6 @@ module plog
     .free_valid         (free_valid),
     .free_mask          (free_mask),
     .id_free            (id_free),
-    .id_generation      (id_generation),
     .all_free           (all_free),
     .open_count         (open_count),
     .next_seq           (next_seq),
@@ -692,7 +690,6 @@ module plog
     .release_valid       (release_valid),
     .release_mask        (release_mask),
     .id_free             (id_free),
-    .id_generation       (id_generation),
     .commit_ack_valid    (commit_ack_valid),
     .commit_ack_id       (commit_ack_id),
     .end_reserve         (cmd_end),

@@ -25,7 +25,6 @@ module plog_commit
   input  logic                           release_valid,
   input  logic [N_ID-1:0]                release_mask,
   input  logic [N_ID-1:0]                id_free,
-  input  logic [N_ID-1:0][1:0]           id_generation,
   output logic                           commit_ack_valid,
   output logic [ID_W-1:0]                commit_ack_id,
 
@@ -280,18 +279,16 @@ module plog_commit
   endfunction
 
   fields_t build_fields;
-  logic [1:0]          build_generation;
 
   assign build_fields.head_record = build_head;
   assign build_fields.id          = build_id;
   assign build_fields.seq         = build_head ? '0 : id_seq[build_id];
   assign build_fields.heads       = {head, head_folded[3], head_folded[2], head_folded[1], head_folded[0]};
-  assign build_generation         = id_generation[build_id];
 
-  // Ring entry: write progress of every slice region, generation, ID, type
+  // Ring entry: write progress of every slice region, ID, type
   assign table_write      = build_valid;
   assign table_write_slot = build_slot;
-  assign table_write_data = {15'b0, build_head, build_generation, build_id,
+  assign table_write_data = {17'b0, build_head, build_id,
                              written[3], written[2], written[1], written[0]};
 
   logic                crc_valid;
@@ -458,17 +455,16 @@ module plog_commit
   logic                  oldest_reading;
   logic                  oldest_loaded;
   logic                  oldest_head;
-  logic [1:0]            oldest_generation;
   logic [ID_W-1:0]       oldest_id;
   progress_t             oldest_target;
   logic                  retire;
 
-  // The top 15 bits of the second file are not used by the ring entry
+  // The top 17 bits of the second file are not used by the ring entry
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [14:0]           table_spare;
+  logic [16:0]           table_spare;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign table_spare = table_read_data[127:113];
+  assign table_spare = table_read_data[127:111];
 
   // Read only slots already written, since a read on the edge of the
   // write returns the old word
@@ -480,20 +476,45 @@ module plog_commit
       oldest_reading    <= 1'b0;
       oldest_loaded     <= 1'b0;
       oldest_head       <= 1'b0;
-      oldest_generation <= '0;
       oldest_id         <= '0;
       oldest_target     <= '0;
     end else begin
       oldest_reading <= table_read;
       if (oldest_reading) begin
         oldest_loaded     <= 1'b1;
-        oldest_head       <= table_read_data[112];
-        oldest_generation <= table_read_data[111:110];
+        oldest_head       <= table_read_data[110];
         oldest_id         <= table_read_data[109:104];
         oldest_target     <= table_read_data[103:0];
       end else if (retire) begin
         oldest_loaded <= 1'b0;
       end
+    end
+  end
+
+  // An ID is reused only once it is free, so of its records in the ring
+  // only the latest can belong to a use that is not yet truncated. That
+  // record stays live until the ID is free again.
+  logic [N_ID-1:0]      latest_live;
+  logic [N_ID-1:0][5:0] latest_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      latest_live <= '0;
+    end else begin
+      for (int id = 0; id < N_ID; id++) begin
+        if (build_valid && !build_head && (build_id == ID_W'(id))) begin
+          latest_live[id] <= 1'b1;
+        end else if (id_free[id]) begin
+          latest_live[id] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Slots are read only where the live bit is set
+  always_ff @(posedge clk) begin
+    if (build_valid && !build_head) begin
+      latest_slot[build_id] <= build_slot;
     end
   end
 
@@ -538,7 +559,7 @@ module plog_commit
     end else begin
       check_valid     <= oldest_loaded && !retire;
       check_head      <= oldest_head;
-      check_truncated <= (id_generation[oldest_id] != oldest_generation) || id_free[oldest_id];
+      check_truncated <= !latest_live[oldest_id] || (latest_slot[oldest_id] != ring_read[5:0]);
       check_persist   <= &pass_persist;
       check_current   <= &pass_current;
       check_in_flight <= oldest_in_flight;

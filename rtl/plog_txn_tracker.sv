@@ -42,7 +42,6 @@ module plog_txn_tracker
 
   // State seen by the commit port and the registers
   output logic [N_ID-1:0]               id_free,
-  output logic [N_ID-1:0][1:0]          id_generation,
   output logic                          all_free,
   output logic [ID_W:0]                 open_count,
   output logic [SEQ_W-1:0]              next_seq,
@@ -175,18 +174,14 @@ module plog_txn_tracker
   end
 
   // ---------------------------------------------------------------------------
-  // Sequence numbers and generations
+  // Sequence numbers
   // ---------------------------------------------------------------------------
 
-  // The generation tells the commit port whether an ID has been reused
-  // since its commit record was formed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_seq      <= '0;
-      id_generation <= '0;
+      next_seq <= '0;
     end else if (cmd_begin) begin
-      next_seq               <= next_seq + 1'b1;
-      id_generation[cmd_id]  <= id_generation[cmd_id] + 2'd1;
+      next_seq <= next_seq + 1'b1;
     end
   end
 
