@@ -58,8 +58,8 @@ Unit                  Function
 ``plog_txn_tracker``  States of the 64 transaction IDs, Begin and End, done
                       masks, release and truncation
 ``plog_txn_table``    Two 64x64 files holding a ring of 64 region-4 records
-                      (write counts of the four slice regions, ID generation,
-                      ID, record type)
+                      (write counts of the four slice regions, ID, record
+                      type)
 ``plog_commit``       Commit and head records on log port 4, region-4
                       reservation and record retirement
 ``plog_apb``          APB slave on ``apb_clk`` with one request and
@@ -287,12 +287,19 @@ becomes free once all four slices have reported it on ``trk_trunc_done``.
 
 Every record written to region 4 takes one slot of a ring of 64 in the
 transaction table, in ring order, and keeps it until it retires. The slot holds
-the record's type, ID and ID generation, and for each slice the count of lines
+the record's type and ID, and for each slice the count of lines
 written on its log port up to the record. The lines are counted at the strip's
 boundary register. A commit record retires once a persistent record carries
 heads that have passed those counts in every slice region and its transaction
 has been truncated. A head record retires once it is persistent. Region 4's
 head advances past retired records in ring order.
+
+An ID is reused only once it is free, so only its latest commit record can
+belong to a transaction that is not yet truncated. For each ID the commit port
+keeps the slot of that record and a live bit, which is set when the record is
+written and cleared when the ID is free. The oldest commit record counts as
+truncated unless its ID is live with that slot. This holds however many times
+the ID has been used since the record was written.
 
 When only the heads hold the oldest commit record, no record is in flight and
 three cycles have passed without an acknowledge, the commit port writes a head
