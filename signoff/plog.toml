@@ -50,6 +50,12 @@ model = ["models/fakeregfile_128x64.sv"]
 name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# Estimated macro power of the requirements, in place of the kit views'.
+# Each slice counts at its own run's power, which holds its macros at the
+# same figures.
+[power]
+macro_mw.fakeregfile_64x64 = 1.5
+
 # The hardened slice, placed four times
 [[macro]]
 name = "plog_slice"

@@ -52,6 +52,12 @@ model = ["models/fakeregfile_128x64.sv"]
 name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# Estimated macro power of the requirements, in place of the kit views'
+[power]
+macro_mw.fakeram7_64x256    = 4.0
+macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeregfile_64x64  = 1.5
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------

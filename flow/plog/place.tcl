@@ -10,8 +10,8 @@ load_stage floorplan
 
 # The strip's cells fill about a tenth of its free area, so area counts for
 # little here. At the default price of area the repair left a 240 um wire
-# from the transaction channel to the tracker's ID generation counters with
-# no buffer (-77.8 ps, run 19).
+# from the transaction channel to the tracker with no buffer (-77.8 ps,
+# run 19).
 price_area_low 20
 
 # -----------------------------------------------------------------------------
