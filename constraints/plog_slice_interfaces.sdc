@@ -50,7 +50,7 @@ output_budget 300     5   [get_ports {lg_valid lg_data* lg_addr* lg_tag*}]
 input_budget  200     0   [get_ports {ak_valid ak_tag*}]
 
 # South: tracker
-input_budget  480    40   [get_ports {trk_begin_* trk_end_* trk_release_* trk_trunc_valid trk_trunc_mask*}]
+input_budget  480    40   [get_ports {trk_begin_* trk_end_* trk_release_* trk_trunc_valid trk_trunc_mask* trk_persist*}]
 output_budget 510    -5   [get_ports {trk_done_* trk_wb_* trk_trunc_done_*}]
 
 # South: reset, configuration, status and BIST

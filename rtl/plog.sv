@@ -234,6 +234,7 @@ module plog
   logic [N_SLICE-1:0][N_ID-1:0]          release_mask_q;
   logic [N_SLICE-1:0]                    trunc_valid_q;
   logic [N_SLICE-1:0][N_ID-1:0]          trunc_mask_q;
+  logic [N_SLICE-1:0][POS_W:0]           persist_q;
 
   // Strip registers from the slices
   logic [N_SLICE-1:0]                    lg_valid_q;
@@ -265,6 +266,7 @@ module plog
   logic                                  ctrl_enable;
   logic [N_PORT-1:0][LINE_A_W-1:0]       region_base;
   logic [N_PORT-1:0][POS_W-1:0]          region_size;
+  logic [N_SLICE-1:0][POS_W:0]           slice_persist;
   logic                                  begin_valid;
   logic [ID_W-1:0]                       begin_id;
   logic [SEQ_W-1:0]                      begin_seq;
@@ -320,6 +322,7 @@ module plog
     .trk_wb_id           (slice_wb_id[0]),
     .trk_trunc_valid     (trunc_valid_q[0]),
     .trk_trunc_mask      (trunc_mask_q[0]),
+    .trk_persist         (persist_q[0]),
     .trk_trunc_done_valid(slice_trunc_done_valid[0]),
     .trk_trunc_done_mask (slice_trunc_done_mask[0]),
     .cfg_enable          (run_enable),
@@ -375,6 +378,7 @@ module plog
     .trk_wb_id           (slice_wb_id[1]),
     .trk_trunc_valid     (trunc_valid_q[1]),
     .trk_trunc_mask      (trunc_mask_q[1]),
+    .trk_persist         (persist_q[1]),
     .trk_trunc_done_valid(slice_trunc_done_valid[1]),
     .trk_trunc_done_mask (slice_trunc_done_mask[1]),
     .cfg_enable          (run_enable),
@@ -430,6 +434,7 @@ module plog
     .trk_wb_id           (slice_wb_id[2]),
     .trk_trunc_valid     (trunc_valid_q[2]),
     .trk_trunc_mask      (trunc_mask_q[2]),
+    .trk_persist         (persist_q[2]),
     .trk_trunc_done_valid(slice_trunc_done_valid[2]),
     .trk_trunc_done_mask (slice_trunc_done_mask[2]),
     .cfg_enable          (run_enable),
@@ -485,6 +490,7 @@ module plog
     .trk_wb_id           (slice_wb_id[3]),
     .trk_trunc_valid     (trunc_valid_q[3]),
     .trk_trunc_mask      (trunc_mask_q[3]),
+    .trk_persist         (persist_q[3]),
     .trk_trunc_done_valid(slice_trunc_done_valid[3]),
     .trk_trunc_done_mask (slice_trunc_done_mask[3]),
     .cfg_enable          (run_enable),
@@ -563,6 +569,7 @@ module plog
         release_mask_q[slice]     <= '0;
         trunc_valid_q[slice]      <= 1'b0;
         trunc_mask_q[slice]       <= '0;
+        persist_q[slice]          <= '0;
       end else begin
         done_valid_q[slice]       <= slice_done_valid[slice];
         done_mask_q[slice]        <= slice_done_mask[slice];
@@ -578,6 +585,7 @@ module plog
         release_mask_q[slice]     <= release_mask;
         trunc_valid_q[slice]      <= trunc_valid;
         trunc_mask_q[slice]       <= trunc_mask;
+        persist_q[slice]          <= slice_persist[slice];
       end
     end
   end
@@ -686,6 +694,7 @@ module plog
     .slice_size          (region_size[3:0]),
     .slice_head          (head_q),
     .slice_write         (lg_valid_q),
+    .slice_persist       (slice_persist),
     .begin_valid         (begin_valid),
     .begin_id            (begin_id),
     .begin_seq           (begin_seq),

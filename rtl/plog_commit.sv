@@ -17,6 +17,7 @@ module plog_commit
   // Slice regions, from the strip registers
   input  logic [N_SLICE-1:0][POS_W-1:0]  slice_head,
   input  logic [N_SLICE-1:0]             slice_write,
+  output logic [N_SLICE-1:0][POS_W:0]    slice_persist,
 
   // Tracker
   input  logic                           begin_valid,
@@ -589,20 +590,35 @@ module plog_commit
   // Head record request
   // ---------------------------------------------------------------------------
 
-  // Wait three quiet cycles after the last acknowledge, so that the
-  // persistent heads and the checks above have caught up with it.
+  // A head record is written when the oldest commit record waits only on
+  // the heads, or whenever a slice head has passed the one that the newest
+  // persistent record carries, so that a slice that waits for space gets it.
+  // The second case leaves region 4's last line to the first: a head record
+  // behind the oldest record cannot retire before it. Wait three quiet cycles
+  // after the last acknowledge, so that the persistent heads and the checks
+  // above have caught up with it.
   logic [2:0] quiet;
+  logic       behind;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      quiet <= '0;
+      quiet  <= '0;
+      behind <= 1'b0;
     end else begin
-      quiet <= {quiet[1:0], !(|flight_valid) && !acked_valid};
+      quiet  <= {quiet[1:0], !(|flight_valid) && !acked_valid};
+      behind <= (progress != persist_progress);
     end
   end
 
-  assign head_wanted = check_valid && !check_head && check_truncated && !check_persist
-                    && check_current && (&quiet) && !(|flight_valid);
+  assign head_wanted = (&quiet) && !(|flight_valid)
+                    && ((check_valid && !check_head && check_truncated && !check_persist && check_current)
+                        || (behind && (lines_used < 7'd63)));
+
+  always_comb begin
+    for (int slice = 0; slice < N_SLICE; slice++) begin
+      slice_persist[slice] = persist_progress[slice][POS_W:0];
+    end
+  end
 
   assign idle = !(|flight_valid);
 

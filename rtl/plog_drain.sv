@@ -42,6 +42,7 @@ module plog_drain
   input  logic [ID_W-1:0]                 reserve_id,
   input  logic [9:0]                      reserve_lines,
   output logic [POS_W:0]                  free_lines,
+  input  logic [POS_W:0]                  persist_lines,
   output logic [3:0]                      persist_mask,
   output logic [3:0][N_ID-1:0]            persist_hit,
   output logic                            zero_done_valid,
@@ -55,9 +56,6 @@ module plog_drain
   output logic                            error_ack_unexpected,
   output logic                            busy
 );
-
-  // Reserved lines never exceed two for each of the 256 entries
-  localparam int RESERVE_W = 11;
 
   // ---------------------------------------------------------------------------
   // Edge registers
@@ -159,8 +157,7 @@ module plog_drain
   logic [POS_W-1:0]       tail;
   logic [POS_W-1:0]       tail_next;
   logic [POS_W-1:0]       head;
-  logic [POS_W:0]         used;
-  logic [RESERVE_W-1:0]   reserved;
+  logic [POS_W:0]         booked;
   logic [POS_W:0]         occupied;
 
   // Transactions started in the region, for the head
@@ -320,17 +317,14 @@ module plog_drain
 
   // Selections are registered once more for the line counters, which can
   // follow a cycle late
-  logic                   counted_data;
   logic                   counted_header;
   logic [2:0]             counted_group;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      counted_data   <= 1'b0;
       counted_header <= 1'b0;
       counted_group  <= '0;
     end else begin
-      counted_data   <= select_data;
       counted_header <= select_header;
       counted_group  <= group_count;
     end
@@ -637,14 +631,11 @@ module plog_drain
 
   // Each applied entry reserves two lines. A data line uses one, and the
   // header line together with the group's unused lines returns the rest.
-  logic [RESERVE_W-1:0] reserve_add;
-  logic [RESERVE_W-1:0] reserve_sub;
-  logic                 release_now;
-  logic [POS_W:0]       release_negative;
+  logic [POS_W:0] reserve_add;
+  logic [POS_W:0] reserve_return;
 
-  assign reserve_add = reserve_valid ? RESERVE_W'(reserve_lines) : '0;
-  assign reserve_sub = counted_data   ? RESERVE_W'(1)
-                     : counted_header ? RESERVE_W'(counted_group) : '0;
+  assign reserve_add    = reserve_valid ? (POS_W+1)'(reserve_lines) : '0;
+  assign reserve_return = counted_header ? (POS_W+1)'(counted_group - 3'd1) : '0;
 
   // The size is static while the slice is enabled
   always_ff @(posedge clk) begin
@@ -655,26 +646,31 @@ module plog_drain
     end
   end
 
-  // Free lines follow a reservation by three cycles. Ends are applied at
-  // least six cycles apart, so the next End always sees it.
+  // The next position is kept ready, so a selection only moves it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tail       <= '0;
-      tail_next  <= 24'd1;
-      used       <= '0;
-      reserved   <= '0;
+      tail      <= '0;
+      tail_next <= 24'd1;
+    end else if (select_data || select_header) begin
+      tail      <= tail_next;
+      tail_next <= (tail_next == size_last) ? '0 : tail_next + 1'b1;
+    end
+  end
+
+  // Free space counts from the head that the newest persistent record
+  // carries, because recovery reads from there and the slice's own head runs
+  // ahead of it. Booked lines (written or reserved) and the persistent head
+  // are both counted in lines since reset, which keeps a full region apart
+  // from an empty one. Free lines follow a reservation by three cycles. Ends
+  // are applied at least six cycles apart, so the next End always sees it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      booked     <= '0;
       occupied   <= '0;
       free_lines <= '0;
     end else begin
-      // The next position is kept ready, so a selection only moves it
-      if (select_data || select_header) begin
-        tail      <= tail_next;
-        tail_next <= (tail_next == size_last) ? '0 : tail_next + 1'b1;
-      end
-      used       <= used + (release_now ? release_negative : '0)
-                    + (POS_W+1)'(counted_data || counted_header);
-      reserved   <= reserved + reserve_add - reserve_sub;
-      occupied   <= used + (POS_W+1)'(reserved);
+      booked     <= booked + reserve_add - reserve_return;
+      occupied   <= booked - persist_lines;
       free_lines <= (POS_W+1)'(cfg_size) - occupied;
     end
   end
@@ -756,8 +752,6 @@ module plog_drain
       head_sum              <= '0;
       head_over             <= '0;
       head                  <= '0;
-      release_now           <= 1'b0;
-      release_negative      <= '0;
     end else begin
       scan_step <= (scan_step == 7'(SCAN_LAST)) ? 7'd0 : scan_step + 1'b1;
 
@@ -778,13 +772,11 @@ module plog_drain
 
       // Last distance is in by step 67
       if (scan_step == 7'd68) begin
-        head_sum         <= (POS_W+1)'(head) + (POS_W+1)'(scan_minimum);
-        release_negative <= '0 - (POS_W+1)'(scan_minimum);
+        head_sum <= (POS_W+1)'(head) + (POS_W+1)'(scan_minimum);
       end
       if (scan_step == 7'd69) begin
         head_over <= head_sum - (POS_W+1)'(cfg_size);
       end
-      release_now <= (scan_step == 7'd69);
       if (scan_step == 7'd70) begin
         head <= head_over[POS_W] ? POS_W'(head_sum) : POS_W'(head_over);
       end

@@ -56,6 +56,7 @@ module plog_slice
   input  logic [N_ID-1:0]      trk_trunc_mask,
   output logic                 trk_trunc_done_valid,
   output logic [N_ID-1:0]      trk_trunc_done_mask,
+  input  logic [POS_W:0]       trk_persist,
 
   // South: configuration and status
   input  logic                 cfg_enable,
@@ -122,6 +123,7 @@ module plog_slice
   logic                 enable;
   logic [LINE_A_W-1:0]  base;
   logic [POS_W-1:0]     size;
+  logic [POS_W:0]       persist;
   logic                 writeback_valid;
   logic [ID_W-1:0]      writeback_id;
 
@@ -137,6 +139,7 @@ module plog_slice
       enable          <= 1'b0;
       base            <= '0;
       size            <= '0;
+      persist         <= '0;
       writeback_valid <= 1'b0;
       writeback_id    <= '0;
     end else begin
@@ -150,6 +153,7 @@ module plog_slice
       enable          <= cfg_enable;
       base            <= cfg_base;
       size            <= cfg_size;
+      persist         <= trk_persist;
       writeback_valid <= wb_valid;
       writeback_id    <= wb_id;
     end
@@ -501,6 +505,7 @@ module plog_slice
     .reserve_id          (reserve_id),
     .reserve_lines       (reserve_lines),
     .free_lines          (free_lines),
+    .persist_lines       (persist),
     .persist_mask        (persist_mask),
     .persist_hit         (persist_hit),
     .zero_done_valid     (zero_done_valid),

@@ -108,7 +108,7 @@ input_ns  = [0.000, 0.200]
 
 # Tracker at the strip's centre
 [[timing.port]]
-name      = ["trk_begin_*", "trk_end_*", "trk_release_*", "trk_trunc_valid", "trk_trunc_mask*"]
+name      = ["trk_begin_*", "trk_end_*", "trk_release_*", "trk_trunc_valid", "trk_trunc_mask*", "trk_persist*"]
 modes     = ["func", "mbist"]
 input_ns  = [0.040, 0.480]
 
@@ -193,7 +193,7 @@ modes     = ["shift"]
 input_ns  = [0.000, 3.5]
 
 [[timing.port]]
-name      = ["trk_begin_*", "trk_end_*", "trk_release_*", "trk_trunc_valid", "trk_trunc_mask*"]
+name      = ["trk_begin_*", "trk_end_*", "trk_release_*", "trk_trunc_valid", "trk_trunc_mask*", "trk_persist*"]
 modes     = ["shift"]
 input_ns  = [0.040, 3.5]
 

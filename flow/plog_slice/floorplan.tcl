@@ -177,6 +177,7 @@ set south_west [concat \
   [ports_matching {^trk_(begin|end|ended|done)_}]]
 set south_east [concat \
   [ports_matching {^trk_(release|wb|trunc|trunc_done)_}] \
+  [ports_matching {^trk_persist}] \
   [ports_matching {^sts_}] \
   [ports_matching {^bist_}] \
   [ports_matching {^rst_n$}] \
