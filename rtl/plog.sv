@@ -266,6 +266,7 @@ module plog
   logic                                  ctrl_enable;
   logic [N_PORT-1:0][LINE_A_W-1:0]       region_base;
   logic [N_PORT-1:0][POS_W-1:0]          region_size;
+  logic [N_PORT-1:0]                     region_restart;
   logic [N_SLICE-1:0][POS_W:0]           slice_persist;
   logic                                  begin_valid;
   logic [ID_W-1:0]                       begin_id;
@@ -328,6 +329,7 @@ module plog
     .cfg_enable          (run_enable),
     .cfg_base            (region_base[0]),
     .cfg_size            (region_size[0]),
+    .cfg_restart         (region_restart[0]),
     .sts_idle            (slice_idle[0]),
     .sts_head            (slice_head[0]),
     .sts_stall           (slice_stall[0]),
@@ -384,6 +386,7 @@ module plog
     .cfg_enable          (run_enable),
     .cfg_base            (region_base[1]),
     .cfg_size            (region_size[1]),
+    .cfg_restart         (region_restart[1]),
     .sts_idle            (slice_idle[1]),
     .sts_head            (slice_head[1]),
     .sts_stall           (slice_stall[1]),
@@ -440,6 +443,7 @@ module plog
     .cfg_enable          (run_enable),
     .cfg_base            (region_base[2]),
     .cfg_size            (region_size[2]),
+    .cfg_restart         (region_restart[2]),
     .sts_idle            (slice_idle[2]),
     .sts_head            (slice_head[2]),
     .sts_stall           (slice_stall[2]),
@@ -496,6 +500,7 @@ module plog
     .cfg_enable          (run_enable),
     .cfg_base            (region_base[3]),
     .cfg_size            (region_size[3]),
+    .cfg_restart         (region_restart[3]),
     .sts_idle            (slice_idle[3]),
     .sts_head            (slice_head[3]),
     .sts_stall           (slice_stall[3]),
@@ -692,6 +697,7 @@ module plog
     .region_base         (region_base[4]),
     .region_size         (region_size[4]),
     .slice_size          (region_size[3:0]),
+    .region_restart      (region_restart),
     .slice_head          (head_q),
     .slice_write         (lg_valid_q),
     .slice_persist       (slice_persist),
@@ -847,6 +853,7 @@ module plog
     .ctrl_enable(ctrl_enable),
     .region_base(region_base),
     .region_size(region_size),
+    .region_restart(region_restart),
     .idle       (status_idle),
     .region_head({commit_head, head_q[3], head_q[2], head_q[1], head_q[0]}),
     .stall      (stall_q),

@@ -13,6 +13,7 @@ module plog_commit
   input  logic [LINE_A_W-1:0]            region_base,
   input  logic [POS_W-1:0]               region_size,
   input  logic [N_SLICE-1:0][POS_W-1:0]  slice_size,
+  input  logic [N_PORT-1:0]              region_restart,
 
   // Slice regions, from the strip registers
   input  logic [N_SLICE-1:0][POS_W-1:0]  slice_head,
@@ -78,6 +79,28 @@ module plog_commit
   progress_t                     progress;
   progress_t                     written;
 
+  // A restarted slice region drops its head to 0 a few cycles after the
+  // register write. Its steps are ignored for nine cycles, which covers that
+  // delay, and every line written before counts as passed.
+  logic [N_SLICE-1:0][7:0] restart_delay;
+  logic [N_SLICE-1:0]      restarting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_delay <= '0;
+    end else begin
+      for (int slice = 0; slice < N_SLICE; slice++) begin
+        restart_delay[slice] <= {restart_delay[slice][6:0], region_restart[slice]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slice = 0; slice < N_SLICE; slice++) begin
+      restarting[slice] = region_restart[slice] || (|restart_delay[slice]);
+    end
+  end
+
   // The step of a head is taken modulo the region size: a negative raw
   // difference means the head wrapped to position 0. Three stages, one
   // adder each, with the head delayed alongside so that it matches the
@@ -94,12 +117,18 @@ module plog_commit
     end else begin
       for (int slice = 0; slice < N_SLICE; slice++) begin
         head_last[slice]    <= slice_head[slice];
-        step_raw[slice]     <= {1'b0, slice_head[slice]} - {1'b0, head_last[slice]};
-        step[slice]         <= step_raw[slice][POS_W-1:0] + (step_raw[slice][POS_W] ? slice_size[slice] : '0);
         head_stepped[slice] <= head_last[slice];
-        progress[slice]     <= progress[slice] + PROG_W'(step[slice]);
         head_folded[slice]  <= head_stepped[slice];
         written[slice]      <= written[slice] + PROG_W'(slice_write[slice]);
+        if (restarting[slice]) begin
+          step_raw[slice] <= '0;
+          step[slice]     <= '0;
+          progress[slice] <= written[slice];
+        end else begin
+          step_raw[slice] <= {1'b0, slice_head[slice]} - {1'b0, head_last[slice]};
+          step[slice]     <= step_raw[slice][POS_W-1:0] + (step_raw[slice][POS_W] ? slice_size[slice] : '0);
+          progress[slice] <= progress[slice] + PROG_W'(step[slice]);
+        end
       end
     end
   end
@@ -312,7 +341,9 @@ module plog_commit
       crc_fields <= build_fields;
       crc_addr   <= region_base + LINE_A_W'(tail);
       crc_tag    <= build_flight;
-      if (build_valid) begin
+      if (region_restart[4]) begin
+        tail <= '0;
+      end else if (build_valid) begin
         tail <= (tail >= region_last) ? '0 : tail + 1'b1;
       end
     end
@@ -443,7 +474,9 @@ module plog_commit
       commit_ack_id    <= '0;
     end else begin
       for (int slice = 0; slice < N_SLICE; slice++) begin
-        if (acked_valid && !persist_gain[slice][PROG_W-1]) begin
+        if (restarting[slice]) begin
+          persist_progress[slice] <= written[slice];
+        end else if (acked_valid && !persist_gain[slice][PROG_W-1]) begin
           persist_progress[slice] <= acked_progress[slice];
         end
       end
@@ -555,10 +588,26 @@ module plog_commit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_read <= '0;
-      head      <= '0;
     end else if (retire) begin
       ring_read <= ring_read + 7'd1;
-      head      <= (head >= region_last) ? '0 : head + 1'b1;
+    end
+  end
+
+  // Records kept across a restart of region 4 lie outside its new
+  // positions, so they retire without moving the head
+  logic [6:0] stale;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head  <= '0;
+      stale <= '0;
+    end else if (region_restart[4]) begin
+      head  <= '0;
+      stale <= ring_count - 7'(retire);
+    end else if (retire && (stale != '0)) begin
+      stale <= stale - 7'd1;
+    end else if (retire) begin
+      head  <= (head >= region_last) ? '0 : head + 1'b1;
     end
   end
 

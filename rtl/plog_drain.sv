@@ -10,6 +10,7 @@ module plog_drain
   input  logic                            credit_rst_n,
   input  logic [LINE_A_W-1:0]             cfg_base,
   input  logic [POS_W-1:0]                cfg_size,
+  input  logic                            cfg_restart,
 
   // Log port and persist acknowledge
   output logic                            lg_valid,
@@ -159,6 +160,7 @@ module plog_drain
   logic [POS_W-1:0]       head;
   logic [POS_W:0]         booked;
   logic [POS_W:0]         occupied;
+  logic                   region_rst_n;
 
   // Transactions started in the region, for the head
   logic [N_ID-1:0]              started;
@@ -637,6 +639,9 @@ module plog_drain
   assign reserve_add    = reserve_valid ? (POS_W+1)'(reserve_lines) : '0;
   assign reserve_return = counted_header ? (POS_W+1)'(counted_group - 3'd1) : '0;
 
+  // A write to the region's registers restarts its tail and head at 0
+  assign region_rst_n = rst_n && !cfg_restart;
+
   // The size is static while the slice is enabled
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -648,7 +653,7 @@ module plog_drain
 
   // The next position is kept ready, so a selection only moves it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!region_rst_n) begin
       tail      <= '0;
       tail_next <= 24'd1;
     end else if (select_data || select_header) begin
@@ -726,7 +731,7 @@ module plog_drain
 
   // The start of the open group, or the tail, taken once the head has moved
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!region_rst_n) begin
       reference_difference <= '0;
       reference_distance   <= '0;
     end else begin
@@ -740,7 +745,7 @@ module plog_drain
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!region_rst_n) begin
       scan_step             <= '0;
       scan_read_valid       <= 1'b0;
       scan_read_position    <= '0;

@@ -21,6 +21,7 @@ module plog_regs
   output logic                              ctrl_enable,
   output logic [N_PORT-1:0][LINE_A_W-1:0]   region_base,
   output logic [N_PORT-1:0][POS_W-1:0]      region_size,
+  output logic [N_PORT-1:0]                 region_restart,
 
   // Status
   input  logic                              idle,
@@ -144,6 +145,17 @@ module plog_regs
             default: region_size[region]                <= hold_wdata[POS_W-1:0];
           endcase
         end
+      end
+    end
+  end
+
+  // Any write to a region's registers restarts its positions
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      region_restart <= '0;
+    end else begin
+      for (int region = 0; region < N_PORT; region++) begin
+        region_restart[region] <= write_now && region_write && (region_index == 3'(region));
       end
     end
   end

@@ -62,6 +62,7 @@ module plog_slice
   input  logic                 cfg_enable,
   input  logic [LINE_A_W-1:0]  cfg_base,
   input  logic [POS_W-1:0]     cfg_size,
+  input  logic                 cfg_restart,
   output logic                 sts_idle,
   output logic [POS_W-1:0]     sts_head,
   output logic                 sts_stall,
@@ -123,6 +124,7 @@ module plog_slice
   logic                 enable;
   logic [LINE_A_W-1:0]  base;
   logic [POS_W-1:0]     size;
+  logic                 restart;
   logic [POS_W:0]       persist;
   logic                 writeback_valid;
   logic [ID_W-1:0]      writeback_id;
@@ -139,6 +141,7 @@ module plog_slice
       enable          <= 1'b0;
       base            <= '0;
       size            <= '0;
+      restart         <= 1'b0;
       persist         <= '0;
       writeback_valid <= 1'b0;
       writeback_id    <= '0;
@@ -153,6 +156,7 @@ module plog_slice
       enable          <= cfg_enable;
       base            <= cfg_base;
       size            <= cfg_size;
+      restart         <= cfg_restart;
       persist         <= trk_persist;
       writeback_valid <= wb_valid;
       writeback_id    <= wb_id;
@@ -481,6 +485,7 @@ module plog_slice
     .credit_rst_n        (reset_core_n),
     .cfg_base            (base),
     .cfg_size            (size),
+    .cfg_restart         (restart),
     .lg_valid            (lg_valid),
     .lg_data             (lg_data),
     .lg_addr             (lg_addr),
