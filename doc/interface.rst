@@ -388,6 +388,18 @@ Each region must hold at least two lines for each entry of its slice (512
 lines for regions 0 to 3) and at least 256 lines for region 4. An End whose
 reservation does not fit waits until enough space has been freed.
 
+A region's free space counts from the head that the newest persistent record
+carries for it (section 7.3), not from its current head, so a slice never
+writes over a line at or after that head. Space freed by truncation therefore
+becomes free once a record that carries the new head has been acknowledged,
+and the logger writes a head record for it (section 7.3). Once that record is
+acknowledged, the free space is the same as when counted from the current
+head, so the minimum of two lines for each entry still holds. In region 4 the
+newest persistent record lies at most 63 lines after the HEAD4 that it
+carries, because at most 64 records are kept, and at most 8 records are written
+after it before one of them is acknowledged. A record is therefore written at
+most 71 lines after that HEAD4, which the minimum of 256 lines covers.
+
 6 Registers
 ===========
 
@@ -463,6 +475,14 @@ positions wrap from size - 1 to 0. Region r for r in 0 to 3 holds the groups of
 slice r, and region 4 holds commit and head records. Each region is written at
 its tail, which starts at position 0 after reset and after a BIST run.
 
+A write to a region's registers restarts its tail and head at position 0. This
+holds for every write to ``REGIONr_BASE``, ``REGIONr_BASEHI`` or
+``REGIONr_SIZE``, whether or not the value changes. ``REGIONr_HEAD`` then reads
+0, the next group or record is written from the region's first line, and the
+HEADr field of every later record counts from the restart. Lines written before
+the restart no longer belong to the region, and they are not counted against
+its free space.
+
 7.2 Groups
 ----------
 
@@ -522,11 +542,17 @@ head does not pass it) until T has been truncated and a persistent record
 carries heads that have passed every line that the commit record counts. The
 lines need not be T's own, so the commit record of a transaction without
 entries is held by the lines of other transactions written before it, and
-not only until its truncation. When that is the only thing that holds region
-4's head, and no record is in flight, the logger writes a head record, and
-region 4's head passes the commit record once the head record is
-acknowledged. A commit record therefore outlives every entry that recovery
-could still read.
+not only until its truncation. A commit record therefore outlives every entry
+that recovery could still read.
+
+The logger writes a head record when no record is in flight and either the
+oldest kept commit record is held only by the heads, or the head of one of
+regions 0 to 3 has passed the head that the newest persistent record carries
+for it. In the second case the head record never takes the line that is kept
+for a head record (below), because a head record cannot retire before the
+commit records ahead of it. Region 4's head passes a commit record held only
+by the heads once the head record is acknowledged, and space freed in a
+slice's region becomes free (section 5) without further input.
 
 Region 4 cannot fill with records that wait for each other. Each End takes a
 line of region 4 for its commit record when it is accepted, in the order of

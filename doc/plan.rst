@@ -216,6 +216,15 @@ Ends are applied at least six cycles apart, and the free line count that E4
 checks follows a reservation by three cycles. An End with no entry in the
 slice is reported done two cycles after it is applied.
 
+The free line count is the region size less the lines booked since the head
+that the newest persistent record carries, because recovery reads the region
+from that head and the slice's own head runs ahead of it. Booked lines are
+those written or reserved. The drain counts them since reset, and the commit
+port sends the persistent head on ``trk_persist`` as the number of lines that
+it has passed since reset. Both counts are taken modulo 2^25, and their
+difference never exceeds the region size, so a full region cannot be taken for
+an empty one.
+
 2.3 Slice drain
 ---------------
 
@@ -250,7 +259,8 @@ section 10.2.
 The region head is the start of the group that holds the first entry of the
 oldest transaction not yet truncated. The drain keeps each transaction's start
 position and finds the head by a scan over the 64 IDs, which takes 73 cycles.
-The head moves at most once in each scan.
+The head moves at most once in each scan. A pulse on ``cfg_restart`` sets the
+tail and the head to position 0 and starts the scan again.
 
 2.4 Top transaction channel
 ---------------------------
@@ -294,10 +304,23 @@ heads that have passed those counts in every slice region and its transaction
 has been truncated. A head record retires once it is persistent. Region 4's
 head advances past retired records in ring order.
 
-When only the heads hold the oldest commit record, no record is in flight and
-three cycles have passed without an acknowledge, the commit port writes a head
-record. At most 8 records are in flight on log port 4, and a record's tag is
-the number of its flight slot.
+When no record is in flight and three cycles have passed without an
+acknowledge, the commit port writes a head record in two cases. The first is an
+oldest commit record that only the heads hold, which the head record retires.
+The second is a slice head that has passed the head of the newest persistent
+record, which frees the space of an End that waits in the slice. In the second
+case the head record is written only while two of the 64 lines are free,
+because a head record behind the oldest commit record cannot retire before it
+and the last line must stay for the first case. At most 8 records are in
+flight on log port 4, and a record's tag is the number of its flight slot.
+
+The commit port keeps, for each slice, the number of lines that the head of the
+newest persistent record has passed since reset, and sends it to the slice
+through a strip register. A write to a slice region's registers counts every
+line written before it as passed. The slice's head reaches the commit port a
+few cycles after the restart, so head steps are ignored for nine cycles. A
+write to region 4's registers sets its tail and head to 0, and records kept from
+before it retire without moving the head.
 
 An End is accepted only when region 4 has a line for its commit record besides
 one line kept for a head record. The line is reserved when the End is accepted,
@@ -394,9 +417,16 @@ Port                            Dir      Width          Description
                                                         at most
 ``trk_trunc_done_*``            out      1, 64          Truncation complete, each ID reported
                                                         once in one or more pulses
+``trk_persist``                 in       25             Lines passed since reset by the head
+                                                        that the newest persistent record
+                                                        carries for the slice's region, modulo
+                                                        2^25, from a strip register
 ``cfg_enable``                  in       1              Stores are accepted only while it is 1
 ``cfg_base``, ``cfg_size``      in       40, 24         Region base line and size in lines (at
                                                         least 512), static while enabled
+``cfg_restart``                 in       1              One-cycle pulse after a write to the
+                                                        region's registers. Tail and head
+                                                        restart at position 0
 ``sts_idle``                    out      1              No entry held, no store in the pipeline,
                                                         no End queued and no write outstanding
 ``sts_head``                    out      24             Region head position
