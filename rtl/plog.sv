@@ -234,6 +234,7 @@ module plog
   logic [N_SLICE-1:0][N_ID-1:0]          release_mask_q;
   logic [N_SLICE-1:0]                    trunc_valid_q;
   logic [N_SLICE-1:0][N_ID-1:0]          trunc_mask_q;
+  logic [N_SLICE-1:0][POS_W:0]           persist_q;
 
   // Strip registers from the slices
   logic [N_SLICE-1:0]                    lg_valid_q;
@@ -265,6 +266,8 @@ module plog
   logic                                  ctrl_enable;
   logic [N_PORT-1:0][LINE_A_W-1:0]       region_base;
   logic [N_PORT-1:0][POS_W-1:0]          region_size;
+  logic [N_PORT-1:0]                     region_restart;
+  logic [N_SLICE-1:0][POS_W:0]           slice_persist;
   logic                                  begin_valid;
   logic [ID_W-1:0]                       begin_id;
   logic [SEQ_W-1:0]                      begin_seq;
@@ -320,11 +323,13 @@ module plog
     .trk_wb_id           (slice_wb_id[0]),
     .trk_trunc_valid     (trunc_valid_q[0]),
     .trk_trunc_mask      (trunc_mask_q[0]),
+    .trk_persist         (persist_q[0]),
     .trk_trunc_done_valid(slice_trunc_done_valid[0]),
     .trk_trunc_done_mask (slice_trunc_done_mask[0]),
     .cfg_enable          (run_enable),
     .cfg_base            (region_base[0]),
     .cfg_size            (region_size[0]),
+    .cfg_restart         (region_restart[0]),
     .sts_idle            (slice_idle[0]),
     .sts_head            (slice_head[0]),
     .sts_stall           (slice_stall[0]),
@@ -375,11 +380,13 @@ module plog
     .trk_wb_id           (slice_wb_id[1]),
     .trk_trunc_valid     (trunc_valid_q[1]),
     .trk_trunc_mask      (trunc_mask_q[1]),
+    .trk_persist         (persist_q[1]),
     .trk_trunc_done_valid(slice_trunc_done_valid[1]),
     .trk_trunc_done_mask (slice_trunc_done_mask[1]),
     .cfg_enable          (run_enable),
     .cfg_base            (region_base[1]),
     .cfg_size            (region_size[1]),
+    .cfg_restart         (region_restart[1]),
     .sts_idle            (slice_idle[1]),
     .sts_head            (slice_head[1]),
     .sts_stall           (slice_stall[1]),
@@ -430,11 +437,13 @@ module plog
     .trk_wb_id           (slice_wb_id[2]),
     .trk_trunc_valid     (trunc_valid_q[2]),
     .trk_trunc_mask      (trunc_mask_q[2]),
+    .trk_persist         (persist_q[2]),
     .trk_trunc_done_valid(slice_trunc_done_valid[2]),
     .trk_trunc_done_mask (slice_trunc_done_mask[2]),
     .cfg_enable          (run_enable),
     .cfg_base            (region_base[2]),
     .cfg_size            (region_size[2]),
+    .cfg_restart         (region_restart[2]),
     .sts_idle            (slice_idle[2]),
     .sts_head            (slice_head[2]),
     .sts_stall           (slice_stall[2]),
@@ -485,11 +494,13 @@ module plog
     .trk_wb_id           (slice_wb_id[3]),
     .trk_trunc_valid     (trunc_valid_q[3]),
     .trk_trunc_mask      (trunc_mask_q[3]),
+    .trk_persist         (persist_q[3]),
     .trk_trunc_done_valid(slice_trunc_done_valid[3]),
     .trk_trunc_done_mask (slice_trunc_done_mask[3]),
     .cfg_enable          (run_enable),
     .cfg_base            (region_base[3]),
     .cfg_size            (region_size[3]),
+    .cfg_restart         (region_restart[3]),
     .sts_idle            (slice_idle[3]),
     .sts_head            (slice_head[3]),
     .sts_stall           (slice_stall[3]),
@@ -563,6 +574,7 @@ module plog
         release_mask_q[slice]     <= '0;
         trunc_valid_q[slice]      <= 1'b0;
         trunc_mask_q[slice]       <= '0;
+        persist_q[slice]          <= '0;
       end else begin
         done_valid_q[slice]       <= slice_done_valid[slice];
         done_mask_q[slice]        <= slice_done_mask[slice];
@@ -578,6 +590,7 @@ module plog
         release_mask_q[slice]     <= release_mask;
         trunc_valid_q[slice]      <= trunc_valid;
         trunc_mask_q[slice]       <= trunc_mask;
+        persist_q[slice]          <= slice_persist[slice];
       end
     end
   end
@@ -682,8 +695,10 @@ module plog
     .region_base         (region_base[4]),
     .region_size         (region_size[4]),
     .slice_size          (region_size[3:0]),
+    .region_restart      (region_restart),
     .slice_head          (head_q),
     .slice_write         (lg_valid_q),
+    .slice_persist       (slice_persist),
     .begin_valid         (begin_valid),
     .begin_id            (begin_id),
     .begin_seq           (begin_seq),
@@ -835,6 +850,7 @@ module plog
     .ctrl_enable(ctrl_enable),
     .region_base(region_base),
     .region_size(region_size),
+    .region_restart(region_restart),
     .idle       (status_idle),
     .region_head({commit_head, head_q[3], head_q[2], head_q[1], head_q[0]}),
     .stall      (stall_q),

@@ -56,11 +56,13 @@ module plog_slice
   input  logic [N_ID-1:0]      trk_trunc_mask,
   output logic                 trk_trunc_done_valid,
   output logic [N_ID-1:0]      trk_trunc_done_mask,
+  input  logic [POS_W:0]       trk_persist,
 
   // South: configuration and status
   input  logic                 cfg_enable,
   input  logic [LINE_A_W-1:0]  cfg_base,
   input  logic [POS_W-1:0]     cfg_size,
+  input  logic                 cfg_restart,
   output logic                 sts_idle,
   output logic [POS_W-1:0]     sts_head,
   output logic                 sts_stall,
@@ -122,6 +124,8 @@ module plog_slice
   logic                 enable;
   logic [LINE_A_W-1:0]  base;
   logic [POS_W-1:0]     size;
+  logic                 restart;
+  logic [POS_W:0]       persist;
   logic                 writeback_valid;
   logic [ID_W-1:0]      writeback_id;
 
@@ -137,6 +141,8 @@ module plog_slice
       enable          <= 1'b0;
       base            <= '0;
       size            <= '0;
+      restart         <= 1'b0;
+      persist         <= '0;
       writeback_valid <= 1'b0;
       writeback_id    <= '0;
     end else begin
@@ -150,6 +156,8 @@ module plog_slice
       enable          <= cfg_enable;
       base            <= cfg_base;
       size            <= cfg_size;
+      restart         <= cfg_restart;
+      persist         <= trk_persist;
       writeback_valid <= wb_valid;
       writeback_id    <= wb_id;
     end
@@ -477,6 +485,7 @@ module plog_slice
     .credit_rst_n        (reset_core_n),
     .cfg_base            (base),
     .cfg_size            (size),
+    .cfg_restart         (restart),
     .lg_valid            (lg_valid),
     .lg_data             (lg_data),
     .lg_addr             (lg_addr),
@@ -501,6 +510,7 @@ module plog_slice
     .reserve_id          (reserve_id),
     .reserve_lines       (reserve_lines),
     .free_lines          (free_lines),
+    .persist_lines       (persist),
     .persist_mask        (persist_mask),
     .persist_hit         (persist_hit),
     .zero_done_valid     (zero_done_valid),
