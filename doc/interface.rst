@@ -614,9 +614,11 @@ ready and valid output is low and the inputs without a ready (credits,
 acknowledges and writeback done) are ignored. Before that edge the outputs
 keep their previous values.
 An APB access during a core reset completes with ``apb_pslverr`` and has no
-effect. The logger's partners must reset their log-port, credit, acknowledge
-and writeback-done state together with ``rst_n``, because the logger forgets
-every outstanding write and release.
+effect. An access under way when ``rst_n`` falls completes with
+``apb_pslverr`` and no effect, or normally with the value that the register
+held before the reset. The logger's partners must reset their log-port,
+credit, acknowledge and writeback-done state together with ``rst_n``, because
+the logger forgets every outstanding write and release.
 
 The store senders of the cache slices and the coherence agent must be reset
 together with ``rst_n``, because the logger forgets every accepted transfer,

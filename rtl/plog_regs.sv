@@ -216,11 +216,11 @@ module plog_regs
     end
   end
 
+  // No reset. The APB side may capture the response on an acknowledge that
+  // is still in its synchronizer when a core reset starts, so the reset must
+  // leave the response as it is. It changes only on the next access.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      resp_rdata <= '0;
-      resp_error <= 1'b0;
-    end else if (access) begin
+    if (access) begin
       resp_rdata <= (hold_write || !known) ? '0 : read_data;
       resp_error <= !known || (hold_write && region_write && ctrl_enable);
     end

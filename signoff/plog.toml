@@ -114,7 +114,7 @@ reason = "held from the request until its acknowledge, and read by the core only
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.resp_rdata*", "u_regs.resp_error*"]
-reason = "held from the acknowledge until the request falls, and read by the APB side only after the synchronized acknowledge"
+reason = "loaded only when the core takes a request and never reset, so held from the acknowledge until the core takes the next request, across a core reset, and read by the APB side only after the synchronized acknowledge"
 
 # -----------------------------------------------------------------------------
 # Constant outputs and unread inputs
