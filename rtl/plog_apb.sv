@@ -47,13 +47,12 @@ module plog_apb (
     .sync_out(ack_sync)
   );
 
-  // Taken as running while the APB side is in reset, so that an access
-  // just after an APB reset is not refused before the true state arrives
-  plog_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_core_reset_sync (
+  // No reset, so that the stages follow the core's state through an APB
+  // reset. An assumed state could let the first access raise a request that
+  // the register bank, leaving its own reset, never takes.
+  plog_sync u_core_reset_sync (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .async_in(core_rst_n),
     .sync_out(core_running)
   );

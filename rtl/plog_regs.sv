@@ -43,7 +43,9 @@ module plog_regs
   // ---------------------------------------------------------------------------
 
   // Reset to 1, so that a request left high across a core reset is seen
-  // as high until the real level arrives, and is never taken as new.
+  // as high until the real level arrives, and is never taken as new. The
+  // APB side sees every core reset of the minimum length and cuts that
+  // request, which lowers it and arms the bank.
   logic req_sync;
   logic armed;
   logic access;
