@@ -446,8 +446,14 @@ Clock        Period   Modes         Source
 ``apb_clk``  10 ns    func, mbist   APB clock, asynchronous to ``clk``
 ===========  =======  ============  ==============================================
 
-Only the APB request and acknowledge handshake crosses between the clocks, each
-way through ``plog_sync``, together with the synchronized resets. In
+Between the clocks, the APB request, its acknowledge and the core's reset
+state each pass through ``plog_sync``. The address, write data and direction
+of a request and the register bank's response cross as held words. Each is
+loaded together with the request or acknowledge that qualifies it, and stays
+unchanged until the other side has taken it. The response registers and the
+APB side's synchronizer of the core reset state have no reset. A core reset
+then cannot change a response while the APB side captures it, and the APB
+side has the core's synchronized state as soon as an APB reset ends. In
 ``test_mode`` the test clock mux clocks the ``apb_clk`` domain from ``clk``,
 and each scan chain then lies in one clock domain. Clock gates are the kit's
 ICG behind ``plog_clock_gate``, with ``scan_en`` on the test enable so that
