@@ -44,7 +44,9 @@ module plog_regs
   // ---------------------------------------------------------------------------
 
   // Reset to 1, so that a request left high across a core reset is seen
-  // as high until the real level arrives, and is never taken as new.
+  // as high until the real level arrives, and is never taken as new. The
+  // APB side sees every core reset of the minimum length and cuts that
+  // request, which lowers it and arms the bank.
   logic req_sync;
   logic armed;
   logic access;
@@ -228,11 +230,11 @@ module plog_regs
     end
   end
 
+  // No reset. The APB side may capture the response on an acknowledge that
+  // is still in its synchronizer when a core reset starts, so the reset must
+  // leave the response as it is. It changes only on the next access.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      resp_rdata <= '0;
-      resp_error <= 1'b0;
-    end else if (access) begin
+    if (access) begin
       resp_rdata <= (hold_write || !known) ? '0 : read_data;
       resp_error <= !known || (hold_write && region_write && ctrl_enable);
     end
