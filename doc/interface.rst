@@ -86,7 +86,9 @@ eight-entry store queue from that register in the next cycle.
 ``stK_ready`` is high only while the queue has room for every transfer that
 may still arrive. While no store waits in the slice, the channel accepts one
 transfer in every cycle, so a store takes one cycle and a store that opens a
-line takes two.
+line takes two. A store that needs a bank that the drain reads waits, so the
+channel and the drain can both fall below their rates while they share a
+slice's banks.
 
 2.3 Releases and writeback done
 -------------------------------
@@ -175,9 +177,9 @@ Port               Dir   Width Description
 ``apb_pslverr``    out   1     Error response, valid with ``apb_pready``
 ================== ===== ===== ======================================================
 
-Every access crosses into the core clock domain and back, so ``apb_pready``
-rises between 4 and 13 ``apb_clk`` cycles after the access phase starts,
-depending on the phase of the two clocks.
+Every access crosses into the core clock domain and back, so the access
+phase lasts 4 to 13 ``apb_clk`` cycles, the cycle in which ``apb_pready`` is
+high included, depending on the phase of the two clocks.
 
 3 Normal operation
 ==================
@@ -249,7 +251,9 @@ data line and its group's header line have both been acknowledged.
 When every entry of an ended transaction is persistent in all four slices, the
 logger sends the release on all four release ports and writes the commit
 record on log port 4. The release leaves at most 10 cycles after the
-acknowledge that made the last entry persistent.
+acknowledge that made the last entry persistent. A transaction of which no
+slice has accepted a store is released at most 10 cycles after its End is
+accepted.
 
 3.5 Truncation
 --------------
@@ -270,7 +274,8 @@ of acceptance, and a later store's enabled bytes replace an earlier store's.
 
 A line is held by one transaction at a time in a slice. A store whose line is
 held in the slice's table by another transaction waits, with ``stK_ready`` low
-behind it, until that transaction has been truncated. The cache slice must not
+behind it, until that transaction has been truncated. Each cycle of such a
+wait counts in the slice's ``STALLS`` register. The cache slice must not
 offer a store to a line held by another transaction before it has reported
 writeback done for that transaction (section 5).
 
@@ -340,13 +345,17 @@ Case                                Outcome
 =================================== ==============================================
 Store (prior 0) to a line that the  Dropped, ``ERROR.STORE_NO_PRIOR``
 transaction does not hold
-Prior value not followed by a       Prior value dropped, the store handled alone,
-store to the same line and ID       ``ERROR.PRIOR_UNPAIRED``
+Prior value not followed by a       Prior value dropped, the next transfer
+store to the same line and ID       handled as if it had not been sent,
+                                    ``ERROR.PRIOR_UNPAIRED``
 Prior value for a line that the     Prior value dropped, the store merged,
 transaction already holds           ``ERROR.PRIOR_ON_HELD``
 Writeback done for an ID that is    Ignored, ``ERROR.WB_UNEXPECTED``
 not Released, or a second one
 =================================== ==============================================
+
+A prior value is found unpaired only when the next transfer arrives on its
+channel, and until then the End of its transaction waits in that slice.
 
 A store whose prior value was never accepted is a store to a line that its
 transaction does not hold. It waits while another transaction holds the line
@@ -377,9 +386,9 @@ and the coherence agent must keep to these rules.
 
 - The set and slice limits above hold at the moment each store is accepted,
   counting the stores accepted before it.
-- A cache slice offers the first store of a transaction no earlier than 8
-  ``clk`` cycles after the Begin has been accepted on the transaction
-  channel, so that the Begin has reached every slice.
+- The first store of a transaction is sampled no earlier than the 8th rising
+  edge of ``clk`` after the edge at which the Begin is accepted on the
+  transaction channel, so that the Begin has reached every slice.
 
 With these rules, a waiting store waits only for ended transactions, which
 complete without further input from the channels.
@@ -450,8 +459,11 @@ Bit Name               Set by
 7   BIST_REFUSED       BIST start while enabled or not idle
 === ================== =====================================================
 
-``STATUS.IDLE`` is 1 when no ID is open, no entry is held in any slice and no
-log write is outstanding. Macros are numbered as this table lists.
+A write to a read-only register changes nothing, and a read of ``BIST_CTRL``
+returns 0. Both complete without ``apb_pslverr``.
+
+``STATUS.IDLE`` is 1 when every ID is free, no entry is held in any slice and
+no log write is outstanding. Macros are numbered as this table lists.
 
 =============== ==============================================================
 Macro number    Macro
@@ -637,8 +649,8 @@ tag, region position, register and BIST result. The reset reaches the
 registers through four synchronous stages, so from the fourth rising edge of
 ``clk`` after ``rst_n`` falls, and until every register has left reset, every
 ready and valid output is low and the inputs without a ready (credits,
-acknowledges and writeback done) are ignored. Before that edge the outputs
-keep their previous values.
+acknowledges and writeback done) are ignored. Before that edge the logic
+runs on, and its outputs can still change.
 An APB access during a core reset completes with ``apb_pslverr`` and has no
 effect. An access under way when ``rst_n`` falls completes with
 ``apb_pslverr`` and no effect, or normally with the value that the register
@@ -744,10 +756,12 @@ core clock, the slices' macros in parallel. During the run ``STATUS.BIST_BUSY``
 is 1 and every ready and valid output is low. At its end, ``STATUS.BIST_DONE``
 is set, ``BIST_FAILn`` hold a 1 for each macro that failed, ``BIST_CYCLES`` holds
 the run's length in core cycles (at most 20,000), and the logger's state is as
-after a core reset, except that the registers keep their values and every log
-port keeps its credits. The memory controller is not reset around a BIST run,
-so credits that it has returned stay valid. ``STATUS.IDLE`` reads 0 during the
-run, and ``NEXT_SEQ`` reads 0 after it.
+after a core reset, except that every log port keeps its credits and the
+registers keep their values, ``STALLSn`` included, while ``NEXT_SEQ``,
+``OPEN_IDS`` and ``REGIONr_HEAD`` show the state after a core reset. The
+memory controller is not reset around a BIST run, so credits that it has
+returned stay valid. ``STATUS.IDLE`` reads 0 during the run, and 1 within 10
+``clk`` cycles after ``BIST_DONE`` is set.
 
 10 Test modes
 =============

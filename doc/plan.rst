@@ -956,7 +956,8 @@ the same cycle leave in the same cycle.
 ---------------
 
 The testbench prints the figures listed in this table from its workload and
-BIST runs, at ``BEAT_W`` = 512.
+BIST runs, at ``BEAT_W`` = 512. Each figure is measured with the store channel
+and the drain running alone, not sharing a slice's banks.
 
 ===========================  ============  ========
 Figure                       Planned       Limit
