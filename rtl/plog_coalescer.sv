@@ -37,8 +37,7 @@ module plog_coalescer
   // Entry allocation
   input  logic [N_BANK-1:0]               free_valid,
   input  logic [N_BANK-1:0][INDEX_W-1:0]  free_index,
-  input  logic [BANK_W-1:0]               prefer_first,
-  input  logic [BANK_W-1:0]               prefer_second,
+  input  logic [N_BANK-1:0][6:0]          free_count,
   input  logic [N_BANK-1:0]               bank_block,
   output logic                            alloc_valid,
   output logic [ENTRY_W-1:0]              alloc_undo,
@@ -230,7 +229,8 @@ module plog_coalescer
   logic [N_BANK:0][SLOT_W-1:0]     victim_first_slot;
   logic [N_BANK:0]                 victim_second_found;
   logic [N_BANK:0][SLOT_W-1:0]     victim_second_slot;
-  logic [BANK_W-1:0]               redo_turn;
+  logic [N_BANK-1:0]               taken_last;
+  logic [N_BANK-1:0]               taken_before;
   logic                            plan_ok;
   logic                            plan_swap_ok;
   logic                            plan_pair_exists;
@@ -252,11 +252,14 @@ module plog_coalescer
       plan_redo_bank      <= '0;
       plan_undo_index     <= '0;
       plan_redo_index     <= '0;
-      redo_turn           <= '0;
+      taken_last          <= '0;
+      taken_before        <= '0;
     end else begin
-      if (alloc_commit) begin
-        redo_turn <= redo_bank + 1'b1;
+      for (int bank = 0; bank < N_BANK; bank++) begin
+        taken_last[bank] <= alloc_commit
+                            && ((plan_undo_bank == BANK_W'(bank)) || (plan_redo_bank == BANK_W'(bank)));
       end
+      taken_before <= taken_last;
 
       // Empty slots first, then slots of other banks from the pointer on.
       // The last row takes a slot of any bank, for an eviction that goes
@@ -300,21 +303,46 @@ module plog_coalescer
         victim_second_slot[bank]  <= second_choice;
       end
 
-      // Redo entries take the banks in turn, so that the fetches of later
-      // stores spread over all four. The undo entry takes the preferred bank
-      // of the others, and it is written at once, so its bank must be free.
+      // Each pair takes one entry from each of the two banks with the most
+      // free entries. No bank then holds more than half of the free entries,
+      // and a truncation frees whole pairs, which keeps that true, so two
+      // banks have a free entry whenever two entries are free. The counts
+      // run two cycles late, so the banks of the allocations since are taken
+      // off here (allocations are at least two cycles apart). A truncation
+      // that shows late only delays the use of its entries.
       begin
         int                banks_free;
-        logic              turn_free;
+        logic [6:0]        count [N_BANK];
+        logic [BANK_W-1:0] first_choice;
+        logic [BANK_W-1:0] second_choice;
         logic [BANK_W-1:0] redo_choice;
         logic [BANK_W-1:0] undo_choice;
-        banks_free = 0;
+        banks_free    = 0;
+        first_choice  = '0;
+        second_choice = '0;
         for (int bank = 0; bank < N_BANK; bank++) begin
-          banks_free = banks_free + int'(free_valid[bank]);
+          banks_free  = banks_free + int'(free_valid[bank]);
+          count[bank] = free_count[bank] - 7'(taken_last[bank] || taken_before[bank]);
         end
-        turn_free   = free_valid[redo_turn];
-        redo_choice = turn_free ? redo_turn : prefer_second;
-        undo_choice = (turn_free && (prefer_first == redo_turn)) ? prefer_second : prefer_first;
+        for (int bank = 0; bank < N_BANK; bank++) begin
+          int beaten_by;
+          beaten_by = 0;
+          for (int other = 0; other < N_BANK; other++) begin
+            if ((count[other] > count[bank]) || ((count[other] == count[bank]) && (other < bank))) begin
+              beaten_by = beaten_by + 1;
+            end
+          end
+          if (beaten_by == 0) begin
+            first_choice = BANK_W'(bank);
+          end
+          if (beaten_by == 1) begin
+            second_choice = BANK_W'(bank);
+          end
+        end
+
+        // The undo entry is written at once, so it avoids a blocked bank
+        undo_choice = bank_block[first_choice] ? second_choice : first_choice;
+        redo_choice = bank_block[first_choice] ? first_choice : second_choice;
         plan_pair_exists <= (banks_free >= 2);
         plan_ok          <= free_valid[undo_choice] && free_valid[redo_choice]
                             && !bank_block[undo_choice];

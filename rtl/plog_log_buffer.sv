@@ -28,8 +28,7 @@ module plog_log_buffer
   input  logic [ID_W-1:0]                 alloc_id,
   output logic [N_BANK-1:0]               free_valid,
   output logic [N_BANK-1:0][INDEX_W-1:0]  free_index,
-  output logic [BANK_W-1:0]               prefer_first,
-  output logic [BANK_W-1:0]               prefer_second,
+  output logic [N_BANK-1:0][6:0]          free_count,
 
   // Coalescer access
   input  logic                            undo_valid,
@@ -318,8 +317,6 @@ module plog_log_buffer
   // A bank offers its lowest free entry. The valid bit of a taken entry is
   // set only at the same edge, so in that cycle the offer skips the entry
   // that was allocated, taking the highest free one if need be.
-  logic [N_BANK-1:0][6:0] free_count;
-
   for (genvar bank = 0; bank < N_BANK; bank++) begin : g_free
     logic [BANK_D-1:0]   free_entries;
     logic                taken;
@@ -353,7 +350,7 @@ module plog_log_buffer
       end
     end
 
-    // The count only steers the bank preference, so it may run two cycles late
+    // Free entries of the bank as they stood two cycles ago
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         group_count      <= '0;
@@ -370,31 +367,6 @@ module plog_log_buffer
         free_count[bank] <= 7'(group_count[0]) + 7'(group_count[1]) + 7'(group_count[2])
                             + 7'(group_count[3]) + 7'(group_count[4]) + 7'(group_count[5])
                             + 7'(group_count[6]) + 7'(group_count[7]);
-      end
-    end
-  end
-
-  // Bank preference for the next pair: the two banks with most free entries
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      prefer_first  <= 2'd0;
-      prefer_second <= 2'd1;
-    end else begin
-      for (int bank = 0; bank < N_BANK; bank++) begin
-        int beaten_by;
-        beaten_by = 0;
-        for (int other = 0; other < N_BANK; other++) begin
-          if ((free_count[other] > free_count[bank])
-              || ((free_count[other] == free_count[bank]) && (other < bank))) begin
-            beaten_by = beaten_by + 1;
-          end
-        end
-        if (beaten_by == 0) begin
-          prefer_first <= bank[BANK_W-1:0];
-        end
-        if (beaten_by == 1) begin
-          prefer_second <= bank[BANK_W-1:0];
-        end
       end
     end
   end

@@ -265,8 +265,7 @@ module plog_slice
 
   logic [N_BANK-1:0]               free_valid;
   logic [N_BANK-1:0][INDEX_W-1:0]  free_index;
-  logic [BANK_W-1:0]               prefer_first;
-  logic [BANK_W-1:0]               prefer_second;
+  logic [N_BANK-1:0][6:0]          free_count;
   logic [N_BANK-1:0]               bank_block;
   logic                            alloc_valid;
   logic [ENTRY_W-1:0]              alloc_undo;
@@ -338,8 +337,7 @@ module plog_slice
     .release_entry    (release_entry),
     .free_valid       (free_valid),
     .free_index       (free_index),
-    .prefer_first     (prefer_first),
-    .prefer_second    (prefer_second),
+    .free_count       (free_count),
     .bank_block       (bank_block),
     .alloc_valid      (alloc_valid),
     .alloc_undo       (alloc_undo),
@@ -419,8 +417,7 @@ module plog_slice
     .alloc_id         (alloc_id),
     .free_valid       (free_valid),
     .free_index       (free_index),
-    .prefer_first     (prefer_first),
-    .prefer_second    (prefer_second),
+    .free_count       (free_count),
     .undo_valid       (undo_valid),
     .undo_entry       (undo_entry),
     .undo_data        (undo_data),
