@@ -231,6 +231,7 @@ module plog_coalescer
   logic [N_BANK:0][SLOT_W-1:0]     victim_second_slot;
   logic [N_BANK-1:0]               taken_last;
   logic [N_BANK-1:0]               taken_before;
+  logic [BANK_W-1:0]               redo_turn;
   logic                            plan_ok;
   logic                            plan_swap_ok;
   logic                            plan_pair_exists;
@@ -254,7 +255,12 @@ module plog_coalescer
       plan_redo_index     <= '0;
       taken_last          <= '0;
       taken_before        <= '0;
+      redo_turn           <= '0;
     end else begin
+      if (alloc_commit) begin
+        redo_turn <= redo_bank + 1'b1;
+      end
+
       for (int bank = 0; bank < N_BANK; bank++) begin
         taken_last[bank] <= alloc_commit
                             && ((plan_undo_bank == BANK_W'(bank)) || (plan_redo_bank == BANK_W'(bank)));
@@ -309,7 +315,10 @@ module plog_coalescer
       // banks have a free entry whenever two entries are free. The counts
       // run two cycles late, so the banks of the allocations since are taken
       // off here (allocations are at least two cycles apart). A truncation
-      // that shows late only delays the use of its entries.
+      // that shows late only delays the use of its entries. Ties go to the
+      // banks from the redo turn on, and the first bank takes the redo
+      // entry, so that redo lines and the fetches of later stores spread
+      // over all four banks.
       begin
         int                banks_free;
         logic [6:0]        count [N_BANK];
@@ -328,7 +337,9 @@ module plog_coalescer
           int beaten_by;
           beaten_by = 0;
           for (int other = 0; other < N_BANK; other++) begin
-            if ((count[other] > count[bank]) || ((count[other] == count[bank]) && (other < bank))) begin
+            if ((count[other] > count[bank])
+                || ((count[other] == count[bank])
+                    && (BANK_W'(other - redo_turn) < BANK_W'(bank - redo_turn)))) begin
               beaten_by = beaten_by + 1;
             end
           end
@@ -341,8 +352,8 @@ module plog_coalescer
         end
 
         // The undo entry is written at once, so it avoids a blocked bank
-        undo_choice = bank_block[first_choice] ? second_choice : first_choice;
-        redo_choice = bank_block[first_choice] ? first_choice : second_choice;
+        undo_choice = bank_block[second_choice] ? first_choice : second_choice;
+        redo_choice = bank_block[second_choice] ? second_choice : first_choice;
         plan_pair_exists <= (banks_free >= 2);
         plan_ok          <= free_valid[undo_choice] && free_valid[redo_choice]
                             && !bank_block[undo_choice];
