@@ -459,7 +459,8 @@ module plog_coalescer
   logic [N_WAY-1:0]     reclaim_way;
   logic                 any_reclaim;
 
-  assign park_busy = park_valid || (access_valid && access_park);
+  // A line that leaves the register in this cycle frees it for the next
+  assign park_busy = (park_valid && !park_write) || (access_valid && access_park);
 
   always_comb begin
     for (int way = 0; way < N_WAY; way++) begin
@@ -486,11 +487,12 @@ module plog_coalescer
   logic                 reclaim_ok;
 
   // When every victim sits in the bank that the access stage writes or
-  // reads, the victim goes to the parking register instead. The undo entry
-  // moves to the other bank only when the parking register is taken.
-  // An allocation directly behind another would reuse its free entries.
-  assign alloc_park   = !victim_found[plan_undo_bank] && !park_busy && victim_any_found;
-  assign swap         = !victim_found[plan_undo_bank] && !alloc_park && plan_swap_ok;
+  // reads, the victim goes to the parking register instead. An allocation
+  // first moves its undo entry to the other bank of the pair, to keep the
+  // parking register for fetches, which have no such choice. An allocation
+  // directly behind another would reuse its free entries.
+  assign swap         = !victim_found[plan_undo_bank] && victim_found[plan_redo_bank] && plan_swap_ok;
+  assign alloc_park   = !victim_found[plan_undo_bank] && !swap && !park_busy && victim_any_found;
   assign undo_bank    = swap ? plan_redo_bank : plan_undo_bank;
   assign redo_bank    = swap ? plan_undo_bank : plan_redo_bank;
   assign undo_index   = swap ? plan_redo_index : plan_undo_index;
