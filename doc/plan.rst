@@ -193,6 +193,15 @@ The single-port data macros see one read when a line that has left the merge
 line buffer is touched again, and one write when a redo line leaves the
 buffer.
 
+An entry pair takes one entry in each of the two banks with the most free
+entries, counted with the allocations of the last two cycles. No bank then
+holds more than half of the free entries, and a truncation frees whole pairs,
+so two banks hold a free entry whenever two entries are free and one
+transaction can hold all 128 lines of a slice. A line evicted in S7 into the
+bank that S7 reads or writes waits in a one-line parking register until its
+bank is free. An allocation swaps its undo and redo banks rather than use the
+register, which keeps the register for stores that fetch their redo line.
+
 2.2 Slice End
 -------------
 
