@@ -313,26 +313,30 @@ module plog_coalescer
       // free entries. No bank then holds more than half of the free entries,
       // and a truncation frees whole pairs, which keeps that true, so two
       // banks have a free entry whenever two entries are free. The counts
-      // run two cycles late, so the banks of the allocations since are taken
-      // off here (allocations are at least two cycles apart). A truncation
-      // that shows late only delays the use of its entries. Ties go to the
-      // banks from the redo turn on, and the first bank takes the redo
-      // entry, so that redo lines and the fetches of later stores spread
-      // over all four banks.
+      // run two cycles late, so the allocations since are taken off here
+      // (they are at least two cycles apart). A truncation may show late,
+      // and a store waits while fewer than two counted banks have a free
+      // entry rather than take a pair outside the top two.
       begin
         int                banks_free;
+        int                banks_counted;
         logic [6:0]        count [N_BANK];
         logic [BANK_W-1:0] first_choice;
         logic [BANK_W-1:0] second_choice;
         logic [BANK_W-1:0] redo_choice;
         logic [BANK_W-1:0] undo_choice;
         banks_free    = 0;
+        banks_counted = 0;
         first_choice  = '0;
         second_choice = '0;
         for (int bank = 0; bank < N_BANK; bank++) begin
-          banks_free  = banks_free + int'(free_valid[bank]);
-          count[bank] = free_count[bank] - 7'(taken_last[bank] || taken_before[bank]);
+          banks_free    = banks_free + int'(free_valid[bank]);
+          count[bank]   = free_count[bank] - 7'(taken_last[bank] || taken_before[bank]);
+          banks_counted = banks_counted + int'(count[bank] != '0);
         end
+
+        // Ties go to the banks from the redo turn on, and the first bank
+        // takes the redo entry, so that redo lines spread over all four
         for (int bank = 0; bank < N_BANK; bank++) begin
           int beaten_by;
           beaten_by = 0;
@@ -354,7 +358,7 @@ module plog_coalescer
         // The undo entry is written at once, so it avoids a blocked bank
         undo_choice = bank_block[second_choice] ? first_choice : second_choice;
         redo_choice = bank_block[second_choice] ? second_choice : first_choice;
-        plan_pair_exists <= (banks_free >= 2);
+        plan_pair_exists <= (banks_free >= 2) && (banks_counted >= 2);
         plan_ok          <= free_valid[undo_choice] && free_valid[redo_choice]
                             && !bank_block[undo_choice];
         plan_swap_ok     <= !bank_block[redo_choice];
