@@ -664,6 +664,9 @@ module plog_tb;
             end
             store_busy[k] = 1'b0;
             last_progress_cycle = cycle;
+          end else if (st_valid[k] && store_current[k].measure != 0) begin
+            // Measured stores go only where no store can wait
+            bench_fail($sformatf("store channel %0d held back a measured transfer while no store waits (one transfer a cycle, Logger interface specification, section 2.2)", k));
           end
         end
 
@@ -1570,16 +1573,88 @@ module plog_tb;
       store_gap_percent = 10;
     endtask
 
+    function void push_full_store(int k, int id, logic [39:0] line, bit opens);
+      longint key;
+      key = line_key(k, line);
+      if (opens) begin
+        store_queue[k].push_back(bench_pack::make_store(1'b1, cache_value[key], '0, line, id, 1));
+        ops_pending[id]++;
+      end
+      cache_value[key] = rand_line();
+      store_queue[k].push_back(bench_pack::make_store(1'b0, cache_value[key], '1, line, id, 1));
+      ops_pending[id]++;
+    endfunction
+
+    // ID 1 opens 121 lines back to back on channel 0 from an idle block, with
+    // full masks, and every opening store after the first is followed by a
+    // full-mask store to a line opened at least five openings earlier (any
+    // earlier line at first). Such a line has left the merge line buffer, so
+    // its store needs a fetch while the openings fill the banks. The picks
+    // come from a generator of their own, so that other traffic cannot move
+    // the pattern. The channel must take a transfer in every cycle, and the
+    // cycles are charged to each kind of store in turn, with the other kind
+    // at its limit.
+    task interleaved_stores(output real open_rate, output real store_rate);
+      logic [39:0] lines[$];
+      logic [31:0] stalls_before;
+      logic [31:0] stalls_after;
+      longint cycles;
+      int openings;
+      int held_stores;
+      int id;
+      bench_random picks;
+      openings = 121;
+      held_stores = openings - 1;
+      id = 1;
+      picks = new(3);
+      reset_measure();
+      store_gap_percent = 0;
+      reg_read(ADDR_STALLS0, stalls_before);
+      open_txn(id);
+      for (int j = 0; j < openings; j++) begin
+        int earlier;
+        lines.push_back(40'((32'h700 + j / 64) * 64 + j % 64));
+        claim_line(0, id, lines[j]);
+        push_full_store(0, id, lines[j], 1'b1);
+        if (j == 0) continue;
+        earlier = j < 5 ? picks.range(0, j - 1) : picks.range(0, j - 5);
+        push_full_store(0, id, lines[earlier], 1'b0);
+      end
+      wait_ops(id);
+      cycles = measure_last[0][1] - measure_first[0][1] + 1;
+      $display("NOTE interleaved stores: %0d transfers in %0d cycles", 2 * openings + held_stores, cycles);
+      if (measure_first[0][1] < 0 || measure_count[0][1] != openings + held_stores) begin
+        bench_fail($sformatf("interleaved stores: %0d of %0d stores measured", measure_count[0][1], openings + held_stores));
+      end else if (cycles != 2 * openings + held_stores) begin
+        bench_fail($sformatf("interleaved stores: %0d transfers took %0d cycles on channel 0, not one a cycle (Logger interface specification, section 2.2)",
+                             2 * openings + held_stores, cycles));
+      end
+      open_rate = real'(cycles - held_stores) / real'(openings);
+      store_rate = real'(cycles - 2 * openings) / real'(held_stores);
+      end_txn(id);
+      store_gap_percent = 10;
+      wait_quiet();
+      reg_read(ADDR_STALLS0, stalls_after);
+      if (stalls_after != stalls_before) begin
+        bench_fail($sformatf("interleaved stores: STALLS0 counted %0d wait cycles where no store can wait", stalls_after - stalls_before));
+      end
+    endtask
+
     task test_workload();
       int groups;
       real open_rate;
       real store_rate;
       real group_rate;
+      real interleaved_open_rate;
+      real interleaved_store_rate;
       setup(1024, 1024, 1024, 1024, 256);
       for (int p = 0; p < PORTS; p++) mc_buffers[p] = 250;
       clear_core_side();
       ack_delay_min = 4;
       ack_delay_max = 30;
+
+      // Openings interleaved with stores to lines out of the line buffer
+      interleaved_stores(interleaved_open_rate, interleaved_store_rate);
 
       // Warm-up traffic
       random_traffic(24, 12, 2, 3, LINE_POOL);
@@ -1591,6 +1666,8 @@ module plog_tb;
       burst_phase(4, 16, 32);
       open_rate = measured_rate(1);
       store_rate = measured_rate(2);
+      if (interleaved_open_rate > open_rate) open_rate = interleaved_open_rate;
+      if (interleaved_store_rate > store_rate) store_rate = interleaved_store_rate;
       wait_quiet();
       write_log_enable = 1'b0;
       group_rate = drain_rate(groups);
