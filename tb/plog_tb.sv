@@ -1037,6 +1037,114 @@ module plog_tb;
   endfunction
 
   // ===========================================================================
+  // Register read-back monitor
+  // ===========================================================================
+
+  // CTRL and the region registers change only by APB writes and core resets,
+  // so every read of them that completes without pslverr must return what
+  // the register held when the access started, a core reset during the
+  // access included. A write that a reset may have cut leaves its register
+  // unknown until the next read.
+  localparam int WATCHED = 1 + 3 * PORTS;
+
+  logic [31:0] watch_value [WATCHED];
+  bit          watch_known [WATCHED];
+  int          core_resets;
+  bit          watch_open;
+  int          watch_index;
+  logic [11:0] watch_address;
+  bit          watch_write;
+  logic [31:0] watch_wdata;
+  logic [31:0] watch_expected;
+  bit          watch_sure;
+  int          watch_resets;
+  bit          watch_core_low;
+
+  function automatic int watch_slot(logic [11:0] address);
+    int offset;
+    address[1:0] = 2'b00;
+    if (address == ADDR_CTRL) return 0;
+    if (address < ADDR_REGION || address >= ADDR_REGION + 16 * PORTS) return -1;
+    offset = (address - ADDR_REGION) % 16;
+    if (offset == 12) return -1;
+    return 1 + 3 * ((address - ADDR_REGION) / 16) + offset / 4;
+  endfunction
+
+  function automatic logic [31:0] watch_mask(int index);
+    if (index == 0) return 32'h0000_0001;
+    case ((index - 1) % 3)
+      0:       return 32'hFFFF_FFFF;
+      1:       return 32'h0000_00FF;
+      default: return 32'h00FF_FFFF;
+    endcase
+  endfunction
+
+  always @(negedge rst_n) begin
+    core_resets++;
+    for (int i = 0; i < WATCHED; i++) begin
+      watch_value[i] = '0;
+      watch_known[i] = 1'b1;
+    end
+  end
+
+  // Sampled between edges, like the master check above
+  function automatic void watch_sample();
+    logic [31:0] mask;
+    bit clean;
+    if (watch_open && (apb_rst_n !== 1'b1 || apb_psel !== 1'b1)) begin
+      if (watch_write && watch_index >= 0) watch_known[watch_index] = 1'b0;
+      watch_open = 1'b0;
+    end
+    if (apb_rst_n !== 1'b1 || apb_psel !== 1'b1) return;
+
+    // Setup phase
+    if (!watch_open) begin
+      if (apb_penable === 1'b1) return;
+      watch_open = 1'b1;
+      watch_address = apb_paddr;
+      watch_index = watch_slot(apb_paddr);
+      watch_write = apb_pwrite;
+      watch_wdata = apb_pwdata;
+      watch_resets = core_resets;
+      watch_core_low = rst_n !== 1'b1;
+      if (watch_index >= 0) begin
+        watch_expected = watch_value[watch_index];
+        watch_sure = watch_known[watch_index];
+      end
+      return;
+    end
+
+    // Completion at the next rising edge
+    if (rst_n !== 1'b1) watch_core_low = 1'b1;
+    if (apb_penable !== 1'b1 || apb_pready !== 1'b1) return;
+    watch_open = 1'b0;
+    if (watch_index < 0 || apb_pslverr === 1'b1) return;
+    mask = watch_mask(watch_index);
+    clean = core_resets == watch_resets && !watch_core_low;
+    if (watch_write) begin
+      watch_value[watch_index] = watch_wdata & mask;
+      watch_known[watch_index] = clean;
+    end else if (watch_sure) begin
+      if (apb_prdata !== watch_expected) begin
+        bench_fail($sformatf("APB read of %h completed without pslverr with %h, while the register held %h when the access started%s",
+                             watch_address, apb_prdata, watch_expected,
+                             core_resets != watch_resets ? " and rst_n fell during it (Logger interface specification, section 8)" : ""));
+      end
+    end else if (clean) begin
+      watch_value[watch_index] = apb_prdata & mask;
+      watch_known[watch_index] = 1'b1;
+    end
+  endfunction
+
+  always @(negedge apb_clk) begin
+    if (!apb_from_core) watch_sample();
+  end
+
+  always @(negedge clk) begin
+    if (apb_from_core) watch_sample();
+  end
+
+  // ===========================================================================
   // Sequences
   // ===========================================================================
 
@@ -2267,8 +2375,9 @@ module plog_tb;
       value = data;
     endtask
 
-    // A read of REGION1_BASE cut in the same way. A completed read returns
-    // the register, or 0 once a core reset has cleared it, and the next
+    // A read of REGION1_BASE cut in the same way. A read that completes
+    // without pslverr returns the value that the register held before the
+    // reset, even where a core reset has cleared it since, and the next
     // access (STATUS, which reads IDLE alone while disabled) must get its own
     // response, not one left over from the cut read.
     task cut_read(bit core, bit apb, int apb_cycles, int clk_cycles, inout logic [31:0] value, output bit late);
@@ -2301,8 +2410,8 @@ module plog_tb;
       if (!core) which = "APB";
       else if (apb) which = "core and APB";
       else which = "core";
-      if (completed && !slverr && rdata !== value && !(core && rdata === 32'h0)) begin
-        bench_fail($sformatf("%s reset %0d APB and %0d clk cycles into a read: REGION1_BASE read %h, holds %h",
+      if (completed && !slverr && rdata !== value) begin
+        bench_fail($sformatf("%s reset %0d APB and %0d clk cycles into a read: REGION1_BASE read %h without pslverr, held %h before the reset (Logger interface specification, section 8)",
                              which, apb_cycles, clk_cycles, rdata, value));
       end
       if (completed && slverr && rdata !== 32'h0) begin
@@ -2339,12 +2448,60 @@ module plog_tb;
       $display("NOTE write %0d APB cycles after a core reset, phase %0d%%: pslverr %b", apb_cycles, phase_percent, slverr);
     endtask
 
+    // REGION0_BASE holds A5A5A5A5 and a read of it starts with its setup
+    // phase at an APB edge. rst_n alone falls 28 to 48 ns after that edge, so
+    // that the core reset lands after the register bank has acknowledged and
+    // before the APB side captures the response. The read must complete with
+    // pslverr, or without it and with A5A5A5A5.
+    task read_cut_after_acknowledge();
+      int under_way;
+      int refused;
+      under_way = 0;
+      refused = 0;
+      for (int delay = 28; delay <= 48; delay++) begin
+        logic [31:0] rdata;
+        bit slverr;
+        bit completed;
+        realtime fall_time;
+        realtime done_time;
+        reg_write(ADDR_REGION, 32'hA5A5_A5A5);
+        fall_time = 0.0;
+        done_time = 0.0;
+        fork
+          begin
+            apb_access(1'b0, ADDR_REGION, '0, rdata, slverr, completed);
+            done_time = $realtime;
+          end
+          begin
+            @(posedge apb_clk);
+            reset_delay(real'(delay));
+            fall_time = $realtime;
+            pulse_resets(1'b1, 1'b0, 0);
+          end
+        join
+        if (!completed) begin
+          bench_fail($sformatf("read of REGION0_BASE with rst_n falling %0d ns after its setup edge never completed", delay));
+        end else if (!slverr && rdata !== 32'hA5A5_A5A5) begin
+          bench_fail($sformatf("read of REGION0_BASE under way as rst_n fell %0d ns after its setup edge completed without pslverr with %h, held A5A5A5A5 before the reset (Logger interface specification, section 8)",
+                               delay, rdata));
+        end
+        if (completed && done_time > fall_time) under_way++;
+        if (completed && slverr) refused++;
+        wait_apb_settle();
+        reg_check(ADDR_REGION, 32'h0, 32'hFFFF_FFFF, "REGION0_BASE after a core reset");
+      end
+      $display("NOTE read of REGION0_BASE with rst_n falling 28 to 48 ns after its setup edge: %0d of 21 under way at the fall, %0d with pslverr",
+               under_way, refused);
+      if (under_way == 0) bench_fail("no read of REGION0_BASE was under way when rst_n fell, so the cut read went untested");
+    endtask
+
     // The APB reset alone acts on APB edges, so it is stepped in APB cycles.
     // The core reset, alone and with the APB reset, is stepped in clk cycles
     // from the start of the access until two APB cycles after it has
     // completed, so that it finds the request and the acknowledge in every
-    // stage of both crossings, first for a write and then for a read. Writes
-    // that start in each of the first six APB cycles after a core reset
+    // stage of both crossings, first for a write and then for a read. A read
+    // cut between the acknowledge and the capture of its response, and writes
+    // that start in each of the first six APB cycles after a core reset,
     // follow.
     task test_reset_crossing();
       logic [31:0] value;
@@ -2369,6 +2526,7 @@ module plog_tb;
         end
         $display("NOTE %s reset stepped through %0d clk cycles of a %s", which, offset, access);
       end
+      read_cut_after_acknowledge();
       for (int cycles = 0; cycles < 6; cycles++) begin
         for (int phase = 0; phase < 100; phase += 25) access_after_core_reset(cycles, phase);
       end
