@@ -1091,6 +1091,7 @@ module plog_tb;
   function automatic void watch_sample();
     logic [31:0] mask;
     bit clean;
+    string cause;
     if (watch_open && (apb_rst_n !== 1'b1 || apb_psel !== 1'b1)) begin
       if (watch_write && watch_index >= 0) watch_known[watch_index] = 1'b0;
       watch_open = 1'b0;
@@ -1126,9 +1127,10 @@ module plog_tb;
       watch_known[watch_index] = clean;
     end else if (watch_sure) begin
       if (apb_prdata !== watch_expected) begin
+        cause = "";
+        if (core_resets != watch_resets) cause = " and rst_n fell during it (Logger interface specification, section 8)";
         bench_fail($sformatf("APB read of %h completed without pslverr with %h, while the register held %h when the access started%s",
-                             watch_address, apb_prdata, watch_expected,
-                             core_resets != watch_resets ? " and rst_n fell during it (Logger interface specification, section 8)" : ""));
+                             watch_address, apb_prdata, watch_expected, cause));
       end
     end else if (clean) begin
       watch_value[watch_index] = apb_prdata & mask;
