@@ -2497,14 +2497,171 @@ module plog_tb;
       if (under_way == 0) bench_fail("no read of REGION0_BASE was under way when rst_n fell, so the cut read went untested");
     endtask
 
+    // An access whose wait is bounded. One that does not complete in time is
+    // left with the master, which ends it at the next APB reset.
+    task bounded_access(input bit write, input int address, input logic [31:0] wdata, input bit at_once,
+                        output apb_result_t result, output longint ticket, output bit hung);
+      realtime limit;
+      ticket = apb_issued;
+      apb_issued++;
+      apb_requests.push_back(bench_pack::make_request(write, address, wdata, 1'b0, '0, '0, 1'b0, 1'b0, ""));
+      if (at_once) apb_kicks++;
+      limit = $realtime + 40.0 * apb_period_ns;
+      while (apb_served <= ticket && $realtime < limit) tick();
+      hung = apb_served <= ticket;
+      if (hung) return;
+      result = apb_results[ticket];
+      apb_results.delete(ticket);
+    endtask
+
+    // Both resets are held past their minimum. apb_rst_n is released 1 ns
+    // after an APB edge with an access offered at once, so that its setup
+    // phase is the next APB cycle. The APB side first runs at the third APB
+    // edge after that release, and the register bank leaves reset at the
+    // fourth clk edge after rst_n rises. rst_n is released offset_ns after
+    // apb_rst_n or, with from_window set, offset_ns before the latest release
+    // that still lets the register bank leave reset in the last clk cycle
+    // ahead of that APB edge. The access must complete with pslverr and no
+    // effect or normally, and the next access, 5 APB cycles after both
+    // releases, normally.
+    task access_as_resets_end(real offset_ns, bit from_window, bit write, inout int hangs, inout int window_hits,
+                              inout longint stale_ticket);
+      apb_result_t result;
+      apb_result_t next;
+      longint ticket;
+      bit hung;
+      realtime edge_time;
+      realtime apb_release;
+      realtime core_release;
+      longint period_ps;
+      longint rise_ps;
+      longint run_ps;
+      longint last_ps;
+      longint exit_ps;
+      logic [31:0] written;
+      logic [31:0] expected;
+      int address;
+      string what;
+
+      // Both resets, which also end an access left hung by the last step
+      reset_delay(0.0);
+      clk_edges_low = 0;
+      apb_edges_low = 0;
+      rst_n <= 1'b0;
+      apb_rst_n <= 1'b0;
+      model.core_reset();
+      clear_core_side();
+      while (clk_edges_low < 16 || apb_edges_low < 4) #(0.05);
+      if (stale_ticket >= 0) begin
+        while (apb_served <= stale_ticket) tick();
+        apb_results.delete(stale_ticket);
+        stale_ticket = -1;
+      end
+
+      // Release times
+      @(posedge apb_clk);
+      edge_time = $realtime;
+      apb_release = edge_time + apb_period_ns + 1.0;
+      @(posedge clk);
+      period_ps = longint'(period_ns * 1000.0 + 0.5);
+      rise_ps = longint'($realtime * 1000.0 + 0.5);
+      run_ps = longint'((edge_time + 4.0 * apb_period_ns) * 1000.0 + 0.5);
+      last_ps = rise_ps + ((run_ps - rise_ps - 1) / period_ps) * period_ps;
+      if (from_window) core_release = real'(last_ps - 3 * period_ps) / 1000.0 - offset_ns;
+      else core_release = apb_release + offset_ns;
+      written = rand32() | 32'h1;
+      address = write ? ADDR_REGION + 32 : ADDR_CTRL;
+      fork
+        begin
+          reset_delay(apb_release - $realtime);
+          apb_rst_n <= 1'b1;
+          #(0.001);
+          bounded_access(write, address, written, 1'b1, result, ticket, hung);
+        end
+        begin
+          reset_delay(core_release - $realtime);
+          core_release = $realtime;
+          rst_n <= 1'b1;
+        end
+      join
+
+      // Whether the register bank left reset in the last clk cycle before
+      // the APB side ran
+      exit_ps = longint'(core_release * 1000.0 + 0.5);
+      exit_ps = rise_ps + ((exit_ps - rise_ps) / period_ps + 4) * period_ps;
+      if (exit_ps == last_ps) window_hits++;
+
+      if (write) what = "write of REGION2_BASE";
+      else what = "read of CTRL";
+      what = $sformatf("%s offered as apb_rst_n rose, with rst_n released %0.2f ns after apb_rst_n", what, core_release - apb_release);
+      if (hung) begin
+        hangs++;
+        stale_ticket = ticket;
+        bench_fail($sformatf("%s: no pready within 40 APB cycles (an access after the resets must complete, Logger interface specification, section 8)", what));
+        return;
+      end
+      if (!result.completed) bench_fail($sformatf("%s: cut off", what));
+      if (!write && !result.slverr && result.rdata !== 32'h0) begin
+        bench_fail($sformatf("%s: CTRL read %h without pslverr, expected 0 after a core reset", what, result.rdata));
+      end
+
+      // The next access
+      wait_apb_settle();
+      bounded_access(1'b0, address, '0, 1'b0, next, ticket, hung);
+      if (hung) begin
+        hangs++;
+        stale_ticket = ticket;
+        bench_fail($sformatf("%s: the next access had no pready within 40 APB cycles (Logger interface specification, section 8)", what));
+        return;
+      end
+      expected = write && result.completed && !result.slverr ? written : 32'h0;
+      if (next.slverr || next.rdata !== expected) begin
+        bench_fail($sformatf("%s, pslverr %b: the next access, a read, gave pslverr %b and %h, expected no pslverr and %h (Logger interface specification, section 8)",
+                             what, result.slverr, next.slverr, next.rdata, expected));
+      end
+    endtask
+
+    // rst_n released against apb_rst_n in 2 ns steps from 4 ns before it to
+    // 32 ns after it, then in 120 ps steps across the clk cycle in which the
+    // register bank leaves reset just before the APB side first runs. Reads
+    // and writes alternate.
+    task resets_end_under_access();
+      int hangs;
+      int window_hits;
+      int steps;
+      longint stale_ticket;
+      hangs = 0;
+      window_hits = 0;
+      steps = 0;
+      stale_ticket = -1;
+      for (int offset = -4; offset <= 32; offset += 2) begin
+        access_as_resets_end(real'(offset), 1'b0, steps % 2 == 1, hangs, window_hits, stale_ticket);
+        steps++;
+      end
+      window_hits = 0;
+      for (int n = -3; n <= 9; n++) begin
+        access_as_resets_end(0.12 * real'(n), 1'b1, steps % 2 == 1, hangs, window_hits, stale_ticket);
+        steps++;
+      end
+      pulse_resets(1'b1, 1'b1);
+      if (stale_ticket >= 0) begin
+        while (apb_served <= stale_ticket) tick();
+        apb_results.delete(stale_ticket);
+      end
+      wait_apb_settle();
+      $display("NOTE rst_n released against apb_rst_n in %0d steps, %0d in the last clk cycle before the APB side runs: %0d accesses hung",
+               steps, window_hits, hangs);
+      if (window_hits == 0) bench_fail("no release of rst_n let the register bank leave reset in the clk cycle before the APB side ran");
+    endtask
+
     // The APB reset alone acts on APB edges, so it is stepped in APB cycles.
     // The core reset, alone and with the APB reset, is stepped in clk cycles
     // from the start of the access until two APB cycles after it has
     // completed, so that it finds the request and the acknowledge in every
     // stage of both crossings, first for a write and then for a read. A read
-    // cut between the acknowledge and the capture of its response, and writes
-    // that start in each of the first six APB cycles after a core reset,
-    // follow.
+    // cut between the acknowledge and the capture of its response, writes
+    // that start in each of the first six APB cycles after a core reset, and
+    // accesses offered as both resets end follow.
     task test_reset_crossing();
       logic [31:0] value;
       bit late;
@@ -2532,6 +2689,7 @@ module plog_tb;
       for (int cycles = 0; cycles < 6; cycles++) begin
         for (int phase = 0; phase < 100; phase += 25) access_after_core_reset(cycles, phase);
       end
+      resets_end_under_access();
       check_error_register();
       setup(1024, 1024, 1024, 1024, 256);
       random_traffic(20, 8, 2, 3, 64);
