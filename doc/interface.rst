@@ -686,6 +686,14 @@ read
 ``clk`` cycle of a write and of a read,
 from its start until two ``apb_clk``
 cycles after it completes
+``rst_n`` alone falling 28 to 48 ns      ``reset_crossing`` both
+after the setup edge of a read, between
+the acknowledge and the response
+APB access offered as ``apb_rst_n`` is   ``reset_crossing`` both
+released from both resets, with
+``rst_n`` released from 4 ns before to
+32 ns after it and across the ``clk``
+cycle before the APB side first runs
 ======================================== ================== ======================
 
 The reset at minimum length always ends just after an ``apb_clk`` edge,
