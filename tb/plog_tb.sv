@@ -1059,6 +1059,7 @@ module plog_tb;
   bit          watch_sure;
   int          watch_resets;
   bit          watch_core_low;
+  int          watch_sample_resets;
 
   function automatic int watch_slot(logic [11:0] address);
     int offset;
@@ -1087,36 +1088,41 @@ module plog_tb;
     end
   end
 
-  // Sampled between edges, like the master check above
+  // Sampled between edges, like the master check above. An access offered
+  // at once can reach its access phase before the first sample, so it is
+  // followed from whichever phase is seen first. A core reset since the
+  // last sample leaves such a start in doubt.
   function automatic void watch_sample();
     logic [31:0] mask;
     bit clean;
+    bit fresh;
     string cause;
+    fresh = core_resets == watch_sample_resets;
+    watch_sample_resets = core_resets;
     if (watch_open && (apb_rst_n !== 1'b1 || apb_psel !== 1'b1)) begin
       if (watch_write && watch_index >= 0) watch_known[watch_index] = 1'b0;
       watch_open = 1'b0;
     end
     if (apb_rst_n !== 1'b1 || apb_psel !== 1'b1) return;
 
-    // Setup phase
+    // Start
     if (!watch_open) begin
-      if (apb_penable === 1'b1) return;
       watch_open = 1'b1;
       watch_address = apb_paddr;
       watch_index = watch_slot(apb_paddr);
       watch_write = apb_pwrite;
       watch_wdata = apb_pwdata;
       watch_resets = core_resets;
-      watch_core_low = rst_n !== 1'b1;
+      watch_core_low = rst_n !== 1'b1 || !fresh;
       if (watch_index >= 0) begin
         watch_expected = watch_value[watch_index];
-        watch_sure = watch_known[watch_index];
+        watch_sure = watch_known[watch_index] && fresh;
       end
-      return;
+    end else if (rst_n !== 1'b1) begin
+      watch_core_low = 1'b1;
     end
 
     // Completion at the next rising edge
-    if (rst_n !== 1'b1) watch_core_low = 1'b1;
     if (apb_penable !== 1'b1 || apb_pready !== 1'b1) return;
     watch_open = 1'b0;
     if (watch_index < 0 || apb_pslverr === 1'b1) return;
