@@ -664,6 +664,9 @@ module plog_tb;
             end
             store_busy[k] = 1'b0;
             last_progress_cycle = cycle;
+          end else if (st_valid[k] && store_current[k].measure != 0) begin
+            // Measured stores go only where no store can wait
+            bench_fail($sformatf("store channel %0d held back a measured transfer while no store waits (one transfer a cycle, Logger interface specification, section 2.2)", k));
           end
         end
 
@@ -1032,6 +1035,122 @@ module plog_tb;
     end
     return active_txns == 0 && traffic_remaining == 0 && tx_queue.size() == 0 && !tx_busy && model.quiet();
   endfunction
+
+  // ===========================================================================
+  // Register read-back monitor
+  // ===========================================================================
+
+  // CTRL and the region registers change only by APB writes and core resets,
+  // so every read of them that completes without pslverr must return what
+  // the register held when the access started, a core reset during the
+  // access included. A write that a reset may have cut leaves its register
+  // unknown until the next read.
+  localparam int WATCHED = 1 + 3 * PORTS;
+
+  logic [31:0] watch_value [WATCHED];
+  bit          watch_known [WATCHED];
+  int          core_resets;
+  bit          watch_open;
+  int          watch_index;
+  logic [11:0] watch_address;
+  bit          watch_write;
+  logic [31:0] watch_wdata;
+  logic [31:0] watch_expected;
+  bit          watch_sure;
+  int          watch_resets;
+  bit          watch_core_low;
+  int          watch_sample_resets;
+
+  function automatic int watch_slot(logic [11:0] address);
+    int offset;
+    address[1:0] = 2'b00;
+    if (address == ADDR_CTRL) return 0;
+    if (address < ADDR_REGION || address >= ADDR_REGION + 16 * PORTS) return -1;
+    offset = (address - ADDR_REGION) % 16;
+    if (offset == 12) return -1;
+    return 1 + 3 * ((address - ADDR_REGION) / 16) + offset / 4;
+  endfunction
+
+  function automatic logic [31:0] watch_mask(int index);
+    if (index == 0) return 32'h0000_0001;
+    case ((index - 1) % 3)
+      0:       return 32'hFFFF_FFFF;
+      1:       return 32'h0000_00FF;
+      default: return 32'h00FF_FFFF;
+    endcase
+  endfunction
+
+  always @(negedge rst_n) begin
+    core_resets++;
+    for (int i = 0; i < WATCHED; i++) begin
+      watch_value[i] = '0;
+      watch_known[i] = 1'b1;
+    end
+  end
+
+  // Sampled between edges, like the master check above. An access offered
+  // at once can reach its access phase before the first sample, so it is
+  // followed from whichever phase is seen first. A core reset since the
+  // last sample leaves such a start in doubt.
+  function automatic void watch_sample();
+    logic [31:0] mask;
+    bit clean;
+    bit fresh;
+    string cause;
+    fresh = core_resets == watch_sample_resets;
+    watch_sample_resets = core_resets;
+    if (watch_open && (apb_rst_n !== 1'b1 || apb_psel !== 1'b1)) begin
+      if (watch_write && watch_index >= 0) watch_known[watch_index] = 1'b0;
+      watch_open = 1'b0;
+    end
+    if (apb_rst_n !== 1'b1 || apb_psel !== 1'b1) return;
+
+    // Start
+    if (!watch_open) begin
+      watch_open = 1'b1;
+      watch_address = apb_paddr;
+      watch_index = watch_slot(apb_paddr);
+      watch_write = apb_pwrite;
+      watch_wdata = apb_pwdata;
+      watch_resets = core_resets;
+      watch_core_low = rst_n !== 1'b1 || !fresh;
+      if (watch_index >= 0) begin
+        watch_expected = watch_value[watch_index];
+        watch_sure = watch_known[watch_index] && fresh;
+      end
+    end else if (rst_n !== 1'b1) begin
+      watch_core_low = 1'b1;
+    end
+
+    // Completion at the next rising edge
+    if (apb_penable !== 1'b1 || apb_pready !== 1'b1) return;
+    watch_open = 1'b0;
+    if (watch_index < 0 || apb_pslverr === 1'b1) return;
+    mask = watch_mask(watch_index);
+    clean = core_resets == watch_resets && !watch_core_low;
+    if (watch_write) begin
+      watch_value[watch_index] = watch_wdata & mask;
+      watch_known[watch_index] = clean;
+    end else if (watch_sure) begin
+      if (apb_prdata !== watch_expected) begin
+        cause = "";
+        if (core_resets != watch_resets) cause = " and rst_n fell during it (Logger interface specification, section 8)";
+        bench_fail($sformatf("APB read of %h completed without pslverr with %h, while the register held %h when the access started%s",
+                             watch_address, apb_prdata, watch_expected, cause));
+      end
+    end else if (clean) begin
+      watch_value[watch_index] = apb_prdata & mask;
+      watch_known[watch_index] = 1'b1;
+    end
+  endfunction
+
+  always @(negedge apb_clk) begin
+    if (!apb_from_core) watch_sample();
+  end
+
+  always @(negedge clk) begin
+    if (apb_from_core) watch_sample();
+  end
 
   // ===========================================================================
   // Sequences
@@ -1570,16 +1689,88 @@ module plog_tb;
       store_gap_percent = 10;
     endtask
 
+    function void push_full_store(int k, int id, logic [39:0] line, bit opens);
+      longint key;
+      key = line_key(k, line);
+      if (opens) begin
+        store_queue[k].push_back(bench_pack::make_store(1'b1, cache_value[key], '0, line, id, 1));
+        ops_pending[id]++;
+      end
+      cache_value[key] = rand_line();
+      store_queue[k].push_back(bench_pack::make_store(1'b0, cache_value[key], '1, line, id, 1));
+      ops_pending[id]++;
+    endfunction
+
+    // ID 1 opens 121 lines back to back on channel 0 from an idle block, with
+    // full masks, and every opening store after the first is followed by a
+    // full-mask store to a line opened at least five openings earlier (any
+    // earlier line at first). Such a line has left the merge line buffer, so
+    // its store needs a fetch while the openings fill the banks. The picks
+    // come from a generator of their own, so that other traffic cannot move
+    // the pattern. The channel must take a transfer in every cycle, and the
+    // cycles are charged to each kind of store in turn, with the other kind
+    // at its limit.
+    task interleaved_stores(output real open_rate, output real store_rate);
+      logic [39:0] lines[$];
+      logic [31:0] stalls_before;
+      logic [31:0] stalls_after;
+      longint cycles;
+      int openings;
+      int held_stores;
+      int id;
+      bench_random picks;
+      openings = 121;
+      held_stores = openings - 1;
+      id = 1;
+      picks = new(3);
+      reset_measure();
+      store_gap_percent = 0;
+      reg_read(ADDR_STALLS0, stalls_before);
+      open_txn(id);
+      for (int j = 0; j < openings; j++) begin
+        int earlier;
+        lines.push_back(40'((32'h700 + j / 64) * 64 + j % 64));
+        claim_line(0, id, lines[j]);
+        push_full_store(0, id, lines[j], 1'b1);
+        if (j == 0) continue;
+        earlier = j < 5 ? picks.range(0, j - 1) : picks.range(0, j - 5);
+        push_full_store(0, id, lines[earlier], 1'b0);
+      end
+      wait_ops(id);
+      cycles = measure_last[0][1] - measure_first[0][1] + 1;
+      $display("NOTE interleaved stores: %0d transfers in %0d cycles", 2 * openings + held_stores, cycles);
+      if (measure_first[0][1] < 0 || measure_count[0][1] != openings + held_stores) begin
+        bench_fail($sformatf("interleaved stores: %0d of %0d stores measured", measure_count[0][1], openings + held_stores));
+      end else if (cycles != 2 * openings + held_stores) begin
+        bench_fail($sformatf("interleaved stores: %0d transfers took %0d cycles on channel 0, not one a cycle (Logger interface specification, section 2.2)",
+                             2 * openings + held_stores, cycles));
+      end
+      open_rate = real'(cycles - held_stores) / real'(openings);
+      store_rate = real'(cycles - 2 * openings) / real'(held_stores);
+      end_txn(id);
+      store_gap_percent = 10;
+      wait_quiet();
+      reg_read(ADDR_STALLS0, stalls_after);
+      if (stalls_after != stalls_before) begin
+        bench_fail($sformatf("interleaved stores: STALLS0 counted %0d wait cycles where no store can wait", stalls_after - stalls_before));
+      end
+    endtask
+
     task test_workload();
       int groups;
       real open_rate;
       real store_rate;
       real group_rate;
+      real interleaved_open_rate;
+      real interleaved_store_rate;
       setup(1024, 1024, 1024, 1024, 256);
       for (int p = 0; p < PORTS; p++) mc_buffers[p] = 250;
       clear_core_side();
       ack_delay_min = 4;
       ack_delay_max = 30;
+
+      // Openings interleaved with stores to lines out of the line buffer
+      interleaved_stores(interleaved_open_rate, interleaved_store_rate);
 
       // Warm-up traffic
       random_traffic(24, 12, 2, 3, LINE_POOL);
@@ -1591,6 +1782,8 @@ module plog_tb;
       burst_phase(4, 16, 32);
       open_rate = measured_rate(1);
       store_rate = measured_rate(2);
+      if (interleaved_open_rate > open_rate) open_rate = interleaved_open_rate;
+      if (interleaved_store_rate > store_rate) store_rate = interleaved_store_rate;
       wait_quiet();
       write_log_enable = 1'b0;
       group_rate = drain_rate(groups);
@@ -2190,8 +2383,9 @@ module plog_tb;
       value = data;
     endtask
 
-    // A read of REGION1_BASE cut in the same way. A completed read returns
-    // the register, or 0 once a core reset has cleared it, and the next
+    // A read of REGION1_BASE cut in the same way. A read that completes
+    // without pslverr returns the value that the register held before the
+    // reset, even where a core reset has cleared it since, and the next
     // access (STATUS, which reads IDLE alone while disabled) must get its own
     // response, not one left over from the cut read.
     task cut_read(bit core, bit apb, int apb_cycles, int clk_cycles, inout logic [31:0] value, output bit late);
@@ -2224,8 +2418,8 @@ module plog_tb;
       if (!core) which = "APB";
       else if (apb) which = "core and APB";
       else which = "core";
-      if (completed && !slverr && rdata !== value && !(core && rdata === 32'h0)) begin
-        bench_fail($sformatf("%s reset %0d APB and %0d clk cycles into a read: REGION1_BASE read %h, holds %h",
+      if (completed && !slverr && rdata !== value) begin
+        bench_fail($sformatf("%s reset %0d APB and %0d clk cycles into a read: REGION1_BASE read %h without pslverr, held %h before the reset (Logger interface specification, section 8)",
                              which, apb_cycles, clk_cycles, rdata, value));
       end
       if (completed && slverr && rdata !== 32'h0) begin
@@ -2262,13 +2456,218 @@ module plog_tb;
       $display("NOTE write %0d APB cycles after a core reset, phase %0d%%: pslverr %b", apb_cycles, phase_percent, slverr);
     endtask
 
+    // REGION0_BASE holds A5A5A5A5 and a read of it starts with its setup
+    // phase at an APB edge. rst_n alone falls 28 to 48 ns after that edge, so
+    // that the core reset lands after the register bank has acknowledged and
+    // before the APB side captures the response. The read must complete with
+    // pslverr, or without it and with A5A5A5A5.
+    task read_cut_after_acknowledge();
+      int under_way;
+      int refused;
+      under_way = 0;
+      refused = 0;
+      for (int delay = 28; delay <= 48; delay++) begin
+        logic [31:0] rdata;
+        bit slverr;
+        bit completed;
+        realtime fall_time;
+        realtime done_time;
+        reg_write(ADDR_REGION, 32'hA5A5_A5A5);
+        fall_time = 0.0;
+        done_time = 0.0;
+        fork
+          begin
+            apb_access(1'b0, ADDR_REGION, '0, rdata, slverr, completed);
+            done_time = $realtime;
+          end
+          begin
+            @(posedge apb_clk);
+            reset_delay(real'(delay));
+            fall_time = $realtime;
+            pulse_resets(1'b1, 1'b0, 0);
+          end
+        join
+        if (!completed) begin
+          bench_fail($sformatf("read of REGION0_BASE with rst_n falling %0d ns after its setup edge never completed", delay));
+        end else if (!slverr && rdata !== 32'hA5A5_A5A5) begin
+          bench_fail($sformatf("read of REGION0_BASE under way as rst_n fell %0d ns after its setup edge completed without pslverr with %h, held A5A5A5A5 before the reset (Logger interface specification, section 8)",
+                               delay, rdata));
+        end
+        if (completed && done_time > fall_time) under_way++;
+        if (completed && slverr) refused++;
+        wait_apb_settle();
+        reg_check(ADDR_REGION, 32'h0, 32'hFFFF_FFFF, "REGION0_BASE after a core reset");
+      end
+      $display("NOTE read of REGION0_BASE with rst_n falling 28 to 48 ns after its setup edge: %0d of 21 under way at the fall, %0d with pslverr",
+               under_way, refused);
+      if (under_way == 0) bench_fail("no read of REGION0_BASE was under way when rst_n fell, so the cut read went untested");
+    endtask
+
+    // An access whose wait is bounded. One that does not complete in time is
+    // left with the master, which ends it at the next APB reset.
+    task bounded_access(input bit write, input int address, input logic [31:0] wdata, input bit at_once,
+                        output apb_result_t result, output longint ticket, output bit hung);
+      realtime limit;
+      ticket = apb_issued;
+      apb_issued++;
+      apb_requests.push_back(bench_pack::make_request(write, address, wdata, 1'b0, '0, '0, 1'b0, 1'b0, ""));
+      if (at_once) apb_kicks++;
+      limit = $realtime + 40.0 * apb_period_ns;
+      while (apb_served <= ticket && $realtime < limit) tick();
+      hung = apb_served <= ticket;
+      if (hung) return;
+      result = apb_results[ticket];
+      apb_results.delete(ticket);
+    endtask
+
+    // Both resets are held past their minimum. apb_rst_n is released 1 ns
+    // after an APB edge with an access offered at once, so that its setup
+    // phase is the next APB cycle. The APB side first runs at the third APB
+    // edge after that release, and the register bank leaves reset at the
+    // fourth clk edge after rst_n rises. rst_n is released offset_ns after
+    // apb_rst_n or, with from_window set, offset_ns before the latest release
+    // that still lets the register bank leave reset in the last clk cycle
+    // ahead of that APB edge. The access must complete with pslverr and no
+    // effect or normally, and the next access, 5 APB cycles after both
+    // releases, normally.
+    task access_as_resets_end(real offset_ns, bit from_window, bit write, inout int hangs, inout int window_hits,
+                              inout longint stale_ticket);
+      apb_result_t result;
+      apb_result_t next;
+      longint ticket;
+      bit hung;
+      realtime edge_time;
+      realtime apb_release;
+      realtime core_release;
+      longint period_ps;
+      longint rise_ps;
+      longint run_ps;
+      longint last_ps;
+      longint exit_ps;
+      logic [31:0] written;
+      logic [31:0] expected;
+      int address;
+      string what;
+
+      // Both resets, which also end an access left hung by the last step
+      reset_delay(0.0);
+      clk_edges_low = 0;
+      apb_edges_low = 0;
+      rst_n <= 1'b0;
+      apb_rst_n <= 1'b0;
+      model.core_reset();
+      clear_core_side();
+      while (clk_edges_low < 16 || apb_edges_low < 4) #(0.05);
+      if (stale_ticket >= 0) begin
+        while (apb_served <= stale_ticket) tick();
+        apb_results.delete(stale_ticket);
+        stale_ticket = -1;
+      end
+
+      // Release times
+      @(posedge apb_clk);
+      edge_time = $realtime;
+      apb_release = edge_time + apb_period_ns + 1.0;
+      @(posedge clk);
+      period_ps = longint'(period_ns * 1000.0 + 0.5);
+      rise_ps = longint'($realtime * 1000.0 + 0.5);
+      run_ps = longint'((edge_time + 4.0 * apb_period_ns) * 1000.0 + 0.5);
+      last_ps = rise_ps + ((run_ps - rise_ps - 1) / period_ps) * period_ps;
+      if (from_window) core_release = real'(last_ps - 3 * period_ps) / 1000.0 - offset_ns;
+      else core_release = apb_release + offset_ns;
+      written = rand32() | 32'h1;
+      address = write ? ADDR_REGION + 32 : ADDR_CTRL;
+      fork
+        begin
+          reset_delay(apb_release - $realtime);
+          apb_rst_n <= 1'b1;
+          #(0.001);
+          bounded_access(write, address, written, 1'b1, result, ticket, hung);
+        end
+        begin
+          reset_delay(core_release - $realtime);
+          core_release = $realtime;
+          rst_n <= 1'b1;
+        end
+      join
+
+      // Whether the register bank left reset in the last clk cycle before
+      // the APB side ran
+      exit_ps = longint'(core_release * 1000.0 + 0.5);
+      exit_ps = rise_ps + ((exit_ps - rise_ps) / period_ps + 4) * period_ps;
+      if (exit_ps == last_ps) window_hits++;
+
+      if (write) what = "write of REGION2_BASE";
+      else what = "read of CTRL";
+      what = $sformatf("%s offered as apb_rst_n rose, with rst_n released %0.2f ns after apb_rst_n", what, core_release - apb_release);
+      if (hung) begin
+        hangs++;
+        stale_ticket = ticket;
+        bench_fail($sformatf("%s: no pready within 40 APB cycles (an access after the resets must complete, Logger interface specification, section 8)", what));
+        return;
+      end
+      if (!result.completed) bench_fail($sformatf("%s: cut off", what));
+      if (!write && !result.slverr && result.rdata !== 32'h0) begin
+        bench_fail($sformatf("%s: CTRL read %h without pslverr, expected 0 after a core reset", what, result.rdata));
+      end
+
+      // The next access
+      wait_apb_settle();
+      bounded_access(1'b0, address, '0, 1'b0, next, ticket, hung);
+      if (hung) begin
+        hangs++;
+        stale_ticket = ticket;
+        bench_fail($sformatf("%s: the next access had no pready within 40 APB cycles (Logger interface specification, section 8)", what));
+        return;
+      end
+      expected = write && result.completed && !result.slverr ? written : 32'h0;
+      if (next.slverr || next.rdata !== expected) begin
+        bench_fail($sformatf("%s, pslverr %b: the next access, a read, gave pslverr %b and %h, expected no pslverr and %h (Logger interface specification, section 8)",
+                             what, result.slverr, next.slverr, next.rdata, expected));
+      end
+    endtask
+
+    // rst_n released against apb_rst_n in 2 ns steps from 4 ns before it to
+    // 32 ns after it, then in 120 ps steps across the clk cycle in which the
+    // register bank leaves reset just before the APB side first runs. Reads
+    // and writes alternate.
+    task resets_end_under_access();
+      int hangs;
+      int window_hits;
+      int steps;
+      longint stale_ticket;
+      hangs = 0;
+      window_hits = 0;
+      steps = 0;
+      stale_ticket = -1;
+      for (int offset = -4; offset <= 32; offset += 2) begin
+        access_as_resets_end(real'(offset), 1'b0, steps % 2 == 1, hangs, window_hits, stale_ticket);
+        steps++;
+      end
+      window_hits = 0;
+      for (int n = -3; n <= 9; n++) begin
+        access_as_resets_end(0.12 * real'(n), 1'b1, steps % 2 == 1, hangs, window_hits, stale_ticket);
+        steps++;
+      end
+      pulse_resets(1'b1, 1'b1);
+      if (stale_ticket >= 0) begin
+        while (apb_served <= stale_ticket) tick();
+        apb_results.delete(stale_ticket);
+      end
+      wait_apb_settle();
+      $display("NOTE rst_n released against apb_rst_n in %0d steps, %0d in the last clk cycle before the APB side runs: %0d accesses hung",
+               steps, window_hits, hangs);
+      if (window_hits == 0) bench_fail("no release of rst_n let the register bank leave reset in the clk cycle before the APB side ran");
+    endtask
+
     // The APB reset alone acts on APB edges, so it is stepped in APB cycles.
     // The core reset, alone and with the APB reset, is stepped in clk cycles
     // from the start of the access until two APB cycles after it has
     // completed, so that it finds the request and the acknowledge in every
-    // stage of both crossings, first for a write and then for a read. Writes
-    // that start in each of the first six APB cycles after a core reset
-    // follow.
+    // stage of both crossings, first for a write and then for a read. A read
+    // cut between the acknowledge and the capture of its response, writes
+    // that start in each of the first six APB cycles after a core reset, and
+    // accesses offered as both resets end follow.
     task test_reset_crossing();
       logic [31:0] value;
       bit late;
@@ -2292,9 +2691,11 @@ module plog_tb;
         end
         $display("NOTE %s reset stepped through %0d clk cycles of a %s", which, offset, access);
       end
+      read_cut_after_acknowledge();
       for (int cycles = 0; cycles < 6; cycles++) begin
         for (int phase = 0; phase < 100; phase += 25) access_after_core_reset(cycles, phase);
       end
+      resets_end_under_access();
       check_error_register();
       setup(1024, 1024, 1024, 1024, 256);
       random_traffic(20, 8, 2, 3, 64);
