@@ -135,6 +135,7 @@ package plog_model_pkg;
   class model_write;
     int           port;
     longint       position;
+    logic [39:0]  address;
     int           tag;
     line_data_t   data;
     longint       cycle;
@@ -220,8 +221,10 @@ package plog_model_pkg;
     bit          channel_fresh[SLICES];
     model_txn    no_prior_holders[$];
 
-    // Log ports and regions
+    // Log ports and regions. Positions count the lines written since reset,
+    // and a region's position 0 lies at region_start.
     longint      tail[PORTS];
+    longint      region_start[PORTS];
     longint      record_head[PORTS];
     longint      register_head[PORTS];
     model_write  position_write[PORT_SLOTS][longint];
@@ -286,6 +289,7 @@ package plog_model_pkg;
       end
       for (int p = 0; p < PORTS; p++) begin
         tail[p] = 0;
+        region_start[p] = 0;
         record_head[p] = 0;
         register_head[p] = 0;
         position_write[p].delete();
@@ -314,13 +318,23 @@ package plog_model_pkg;
       for (int p = 0; p < PORTS; p++) credits[p] = kept_credits[p];
     endfunction
 
+    // A write to a region's registers restarts its tail and head at
+    // position 0
     function void write_region(int r, int field, logic [31:0] value);
       case (field)
         0: region_base[r][31:0]  = value;
         1: region_base[r][39:32] = value[7:0];
         2: region_size[r]        = longint'(value[23:0]);
-        default: ;
+        default: return;
       endcase
+      region_start[r] = tail[r];
+      record_head[r] = tail[r];
+      register_head[r] = tail[r];
+    endfunction
+
+    function longint region_offset(int p, longint position);
+      if (region_size[p] == 0) return 0;
+      return (position - region_start[p]) % region_size[p];
     endfunction
 
     // -------------------------------------------------------------------------
@@ -370,7 +384,7 @@ package plog_model_pkg;
     function longint region_lines_live(int p);
       longint first;
       if (region_size[p] == 0) return 0;
-      first = tail[p] > region_size[p] ? tail[p] - region_size[p] : 0;
+      first = tail[p] - region_start[p] > region_size[p] ? tail[p] - region_size[p] : region_start[p];
       for (longint q = first; q < tail[p]; q++) begin
         if (!position_free(p, q)) return tail[p] - q;
       end
@@ -538,19 +552,24 @@ package plog_model_pkg;
       end
       position = tail[port];
       tail[port]++;
-      expected = region_base[port] + 40'(position % region_size[port]);
+      if (address - region_base[port] >= 40'(region_size[port])) begin
+        fail($sformatf("log port %0d: line %h written outside region %0d, which holds lines %h to %h",
+                       port, address, port, region_base[port], region_base[port] + 40'(region_size[port] - 1)));
+      end
+      expected = region_base[port] + 40'(region_offset(port, position));
       if (address !== expected) begin
         fail($sformatf("log port %0d: address %h, expected %h (position %0d of region %0d)",
-                       port, address, expected, position % region_size[port], port));
+                       port, address, expected, region_offset(port, position), port));
       end
-      if (position >= region_size[port]) begin
+      if (position - region_start[port] >= region_size[port]) begin
         if (!position_free(port, position - region_size[port])) begin
-          fail($sformatf("log port %0d: position %0d overwritten while it is live", port, position % region_size[port]));
+          fail($sformatf("log port %0d: position %0d overwritten while it is live", port, region_offset(port, position)));
         end
       end
       w = new;
       w.port = port;
       w.position = position;
+      w.address = address;
       w.tag = tag;
       w.data = data;
       w.cycle = now;
@@ -568,7 +587,7 @@ package plog_model_pkg;
       end
       if (pending_data[port].size() == 4) begin
         fail($sformatf("log port %0d: four data lines not followed by a header line (position %0d)",
-                       port, position % region_size[port]));
+                       port, region_offset(port, position)));
         pending_data[port].delete();
       end
       w.kind = WRITE_DATA;
@@ -589,6 +608,28 @@ package plog_model_pkg;
       return 1'b1;
     endfunction
 
+    // A group's lines lie at consecutive positions of its region, as read
+    // from their addresses. Lines outside the region are reported by
+    // log_write.
+    function void group_position_check(int port, model_write header);
+      model_write d;
+      longint first;
+      longint offset;
+      int count;
+      count = pending_data[port].size();
+      first = longint'(pending_data[port][0].address - region_base[port]);
+      for (int s = 0; s <= count; s++) begin
+        d = s < count ? pending_data[port][s] : header;
+        offset = longint'(d.address - region_base[port]);
+        if (offset >= region_size[port]) return;
+        if (offset != (first + s) % region_size[port]) begin
+          fail($sformatf("log port %0d: group of %0d entries from position %0d is split, its line %0d lies at position %0d of a region of %0d lines",
+                         port, count, first, s, offset, region_size[port]));
+          return;
+        end
+      end
+    endfunction
+
     function void parse_header(int port, model_write w);
       model_group g;
       model_entry e;
@@ -601,6 +642,7 @@ package plog_model_pkg;
       logic [31:0] crc;
       longint key;
       int byte_index;
+      group_position_check(port, w);
       g = new;
       g.slice = port;
       g.first_position = pending_data[port][0].position;
@@ -724,10 +766,10 @@ package plog_model_pkg;
           fail($sformatf("%s: head of region %0d is %0d, outside a region of %0d lines", what, p, heads[p], region_size[p]));
           continue;
         end
-        candidate = tail[p] - ((tail[p] % region_size[p]) - longint'(heads[p]) + region_size[p]) % region_size[p];
+        candidate = tail[p] - (region_offset(p, tail[p]) - longint'(heads[p]) + region_size[p]) % region_size[p];
         if (candidate < lower) begin
           fail($sformatf("%s: head of region %0d at %0d is behind the head seen before (%0d)",
-                         what, p, heads[p], lower % region_size[p]));
+                         what, p, heads[p], region_offset(p, lower)));
           continue;
         end
         position = -1;
@@ -741,7 +783,7 @@ package plog_model_pkg;
           candidate -= region_size[p];
         end
         if (position < 0) begin
-          fail($sformatf("%s: head of region %0d at %0d passes live position %0d", what, p, heads[p], live % region_size[p]));
+          fail($sformatf("%s: head of region %0d at %0d passes live position %0d", what, p, heads[p], region_offset(p, live)));
           continue;
         end
         if (p < 4 && position < tail[p] && position_write[p].exists(position)) begin
@@ -766,6 +808,7 @@ package plog_model_pkg;
 
     function bit position_free(int p, longint position);
       model_write w;
+      if (position < region_start[p]) return 1'b1;
       if (!position_write[p].exists(position)) return 1'b0;
       w = position_write[p][position];
       if (p < 4) begin
@@ -1001,18 +1044,20 @@ package plog_model_pkg;
     function void quiet_heads_check(logic [23:0] heads[PORTS]);
       model_record last;
       longint last_commit;
+      longint carried;
       for (int p = 0; p < SLICES; p++) begin
-        if (region_size[p] != 0 && longint'(heads[p]) != tail[p] % region_size[p]) begin
-          fail($sformatf("REGION%0d_HEAD is %0d once idle, the tail is at %0d", p, heads[p], tail[p] % region_size[p]));
+        if (region_size[p] != 0 && longint'(heads[p]) != region_offset(p, tail[p])) begin
+          fail($sformatf("REGION%0d_HEAD is %0d once idle, the tail is at %0d", p, heads[p], region_offset(p, tail[p])));
         end
       end
       check_heads(heads, 1'b0, "REGION_HEAD");
       if (records.size() == 0) return;
       last = records[$];
       for (int p = 0; p < SLICES; p++) begin
-        if (last.head[p] != tail[p]) begin
+        carried = last.head[p] > region_start[p] ? last.head[p] : region_start[p];
+        if (carried != tail[p]) begin
           fail($sformatf("newest record carries head %0d of region %0d once idle, the tail is at %0d",
-                         last.head[p] % region_size[p], p, tail[p] % region_size[p]));
+                         region_offset(p, carried), p, region_offset(p, tail[p])));
         end
       end
       last_commit = -1;
@@ -1021,7 +1066,7 @@ package plog_model_pkg;
       end
       if (last_commit >= 0 && register_head[4] <= last_commit) begin
         fail($sformatf("REGION4_HEAD at %0d has not passed the last commit record at %0d once idle",
-                       heads[4], last_commit % region_size[4]));
+                       heads[4], region_offset(4, last_commit)));
       end
     endfunction
 

@@ -2670,6 +2670,8 @@ module plog_tb;
 
       random_traffic(20, 8, 2, 3, LINE_POOL);
       quiet_checks();
+
+      region_restart();
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3440,6 +3442,111 @@ module plog_tb;
         end_txn(held[n]);
       end
       wait_quiet();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Region restarts, persistent heads and waits
+    // ---------------------------------------------------------------------------
+
+    // Both resets, then every region at a fixed base
+    task restart_logger(int size0, int size1, int size2, int size3, int size4);
+      int sizes[PORTS];
+      flush_all_holds();
+      ack_hold_record = -1;
+      store_gap_percent = 10;
+      pulse_resets(1'b1, 1'b1);
+      wait_apb_settle();
+      sizes = '{size0, size1, size2, size3, size4};
+      for (int r = 0; r < PORTS; r++) begin
+        reg_write(ADDR_REGION + 16*r, 32'h10_0000 * (r + 1));
+        reg_write(ADDR_REGION + 16*r + 8, sizes[r]);
+      end
+      enable_logger();
+    endtask
+
+    // A case that has hung the logger is left through a reset, so that the
+    // rest of the run still runs
+    task abandon_case();
+      flush_all_holds();
+      ack_hold_record = -1;
+      store_gap_percent = 10;
+      pulse_resets(1'b1, 1'b1);
+      wait_apb_settle();
+    endtask
+
+    task slice0_transaction(int lines, int first_index);
+      int id;
+      id = pick_id();
+      open_txn(id);
+      for (int l = 0; l < lines; l++) open_line(0, id, pool_line(0, first_index + l));
+      end_txn(id);
+      wait_quiet();
+    endtask
+
+    // One register of region r is written while the logger is disabled and
+    // idle. The region restarts at position 0, and the next transaction
+    // must be written from there.
+    task region_write_case(int r, int field, int value, string what);
+      logic [31:0] data;
+      logic [23:0] heads[PORTS];
+      int id;
+      reg_write(ADDR_CTRL, 32'h0);
+      reg_check(ADDR_STATUS, 32'h1, 32'h1, "STATUS.IDLE before a region write");
+      reg_write(ADDR_REGION + 16*r + 4*field, value);
+      reg_read(ADDR_REGION + 16*r + 12, data);
+      if (data[23:0] != 0) begin
+        bench_fail($sformatf("%s: REGION%0d_HEAD reads %0d after the write, where the region restarts at position 0", what, r, data[23:0]));
+      end
+      enable_logger();
+      id = pick_id();
+      open_txn(id);
+      open_line(0, id, pool_line(0, 1000));
+      end_txn(id);
+      wait_quiet(8000);
+      if (bench_quiet()) begin
+        for (int p = 0; p < PORTS; p++) begin
+          reg_read(ADDR_REGION + 16*p + 12, data);
+          heads[p] = data[23:0];
+        end
+        model.quiet_heads_check(heads);
+      end
+      $display("NOTE %s: tail of region %0d at %0d after one transaction", what, r, model.region_offset(r, model.tail[r]));
+    endtask
+
+    // Each case resets, places region 0's or region 4's tail, and writes one
+    // register
+    task region_restart();
+      int rounds;
+
+      // Region 0 of 1,024 lines at 600, shrunk to 512 and to 601
+      for (int n = 0; n < 2; n++) begin
+        restart_logger(1024, 512, 512, 512, 256);
+        slice0_transaction(120, 64);
+        slice0_transaction(120, 256);
+        if (model.tail[0] != 600) bench_fail($sformatf("region restart: region 0's tail at %0d before the write, expected 600", model.tail[0]));
+        region_write_case(0, 2, n == 0 ? 512 : 601, n == 0 ? "region 0 shrunk to 512 lines" : "region 0 shrunk to 601 lines");
+      end
+
+      // Region 0 of 512 lines at 511, grown to 1,024
+      restart_logger(512, 512, 512, 512, 256);
+      slice0_transaction(101, 64);
+      slice0_transaction(102, 256);
+      slice0_transaction(1, 512);
+      if (model.tail[0] != 511) bench_fail($sformatf("region restart: region 0's tail at %0d before the write, expected 511", model.tail[0]));
+      region_write_case(0, 2, 1024, "region 0 grown to 1024 lines");
+
+      // Region 4 of 512 lines past 320, shrunk to 308
+      restart_logger(512, 512, 512, 512, 512);
+      rounds = 0;
+      while (model.tail[4] < 320 && rounds < 20) begin
+        random_traffic(40, 16, 0, 1, LINE_POOL);
+        wait_traffic();
+        rounds++;
+      end
+      wait_quiet();
+      if (model.tail[4] < 320 || model.tail[4] >= 512) bench_fail($sformatf("region restart: region 4's tail at %0d before the write, expected 320 to 511", model.tail[4]));
+      region_write_case(4, 2, 308, "region 4 shrunk to 308 lines");
+      if (!bench_quiet()) abandon_case();
     endtask
 
     task test_review();
