@@ -116,6 +116,8 @@ package plog_model_pkg;
     bit          commit_acked;
     bit          wb_done[SLICES];
     int          persistent_count;
+    logic [SLICES-1:0] slices_used;
+    bit          unreadable_flagged;
     model_entry  entries[$];
     longint      lines[$];
 
@@ -124,6 +126,7 @@ package plog_model_pkg;
       this.seq         = seq;
       this.state       = ID_OPEN;
       this.begin_cycle = now;
+      this.slices_used = '0;
       foreach (wb_done[k]) wb_done[k] = 1'b0;
     endfunction
 
@@ -337,6 +340,13 @@ package plog_model_pkg;
       return (position - region_start[p]) % region_size[p];
     endfunction
 
+    // Head of a region in the newest persistent record. A head carried from
+    // before the region restarted counts as its new position 0.
+    function longint persistent_head(int p);
+      if (newest_acked == null || newest_acked.head[p] < region_start[p]) return region_start[p];
+      return newest_acked.head[p];
+    endfunction
+
     // -------------------------------------------------------------------------
     // Transaction channel
     // -------------------------------------------------------------------------
@@ -496,6 +506,7 @@ package plog_model_pkg;
       t.entries.push_back(undo);
       t.entries.push_back(redo);
       t.lines.push_back(way_key(k, line));
+      t.slices_used[k] = 1'b1;
     endfunction
 
     function void plain_store(int k, line_data_t data, logic [63:0] mask, logic [39:0] line, int id);
@@ -564,6 +575,13 @@ package plog_model_pkg;
       if (position - region_start[port] >= region_size[port]) begin
         if (!position_free(port, position - region_size[port])) begin
           fail($sformatf("log port %0d: position %0d overwritten while it is live", port, region_offset(port, position)));
+        end
+
+        // Recovery reads region 4 from the head of the newest persistent
+        // record, so no record may be written over a line from there on
+        if (port == 4 && position - region_size[port] >= persistent_head(port)) begin
+          fail($sformatf("log port 4: record written over position %0d of region 4, at or after the head %0d that the newest persistent record carries",
+                         region_offset(port, position), region_offset(port, persistent_head(port))));
         end
       end
       w = new;
@@ -843,7 +861,7 @@ package plog_model_pkg;
       if (!t.truncated()) return 1'b0;
       if (newest_acked == null) return 1'b0;
       for (int p = 0; p < SLICES; p++) begin
-        if (newest_acked.head[p] < r.counted[p]) return 1'b0;
+        if (persistent_head(p) < r.counted[p]) return 1'b0;
       end
       return 1'b1;
     endfunction
@@ -989,6 +1007,24 @@ package plog_model_pkg;
     // Checks once a cycle and at the end
     // -------------------------------------------------------------------------
 
+    // Recovery reads each region from the head that the newest persistent
+    // record carries. A released transaction may be partly written back, so
+    // no line of a region that holds its entries may be written over from
+    // that head on until it is truncated.
+    function void recovery_check(model_txn t);
+      longint head;
+      for (int p = 0; p < SLICES; p++) begin
+        if (!t.slices_used[p]) continue;
+        head = persistent_head(p);
+        if (tail[p] > head + region_size[p]) begin
+          fail($sformatf("ID %0d is released while region %0d is written over at position %0d, the head that the newest persistent record carries, so recovery cannot reach its entries",
+                         t.id, p, region_offset(p, head)));
+          t.unreadable_flagged = 1'b1;
+          return;
+        end
+      end
+    endfunction
+
     function void cycle_check();
       model_txn t;
       for (int id = 0; id < IDS; id++) begin
@@ -997,6 +1033,7 @@ package plog_model_pkg;
             now - t.complete_cycle == RELEASE_LIMIT + 1) begin
           fail($sformatf("ID %0d not released %0d cycles after its last acknowledge", id, RELEASE_LIMIT));
         end
+        if (t != null && t.state == ID_RELEASED && !t.unreadable_flagged) recovery_check(t);
       end
     endfunction
 

@@ -3448,11 +3448,14 @@ module plog_tb;
     // Region restarts, persistent heads and waits
     // ---------------------------------------------------------------------------
 
+    bit record_acks_late;
+
     // Both resets, then every region at a fixed base
     task restart_logger(int size0, int size1, int size2, int size3, int size4);
       int sizes[PORTS];
       flush_all_holds();
       ack_hold_record = -1;
+      record_acks_late = 1'b0;
       store_gap_percent = 10;
       pulse_resets(1'b1, 1'b1);
       wait_apb_settle();
@@ -3469,9 +3472,92 @@ module plog_tb;
     task abandon_case();
       flush_all_holds();
       ack_hold_record = -1;
+      record_acks_late = 1'b0;
       store_gap_percent = 10;
       pulse_resets(1'b1, 1'b1);
       wait_apb_settle();
+    endtask
+
+    // Log port 4 acknowledges each write a fixed number of cycles after it
+    task late_record_acks(int delay);
+      int tag;
+      ack_hold[4] = 1'b1;
+      while (record_acks_late) begin
+        tick();
+        if (model.outstanding[4].first(tag) == 0) continue;
+        do begin
+          if (model.now - model.outstanding[4][tag].cycle == longint'(delay)) ack_force[4].push_back(tag);
+        end while (model.outstanding[4].next(tag) != 0);
+      end
+      ack_hold[4] = 1'b0;
+    endtask
+
+    // ID 1 fills positions 0 to 319 of region 1 and commits with HEAD1 = 0.
+    // Once it is truncated, the head record that carries 320 is acknowledged
+    // 3,000 cycles late, and ID 2 writes 320 lines from position 320 on. ID 2
+    // must not be released while position 0 is written over and the newest
+    // persistent record still carries HEAD1 = 0.
+    task persistent_head_wrap();
+      model_record commit;
+      int first_record;
+      bit head_written;
+      longint start;
+      restart_logger(512, 512, 512, 512, 256);
+
+      // ID 1, two lines in every set of slice 1
+      open_txn(1);
+      for (int j = 0; j < 128; j++) open_line(1, 1, pool_line(1, 64 + j));
+      wb_hold_id[1] = 1'b1;
+      end_txn(1);
+      start = cycle;
+      while (!model.txn[1].commit_acked && cycle - start < 5000) tick();
+      commit = model.commit_record(model.txn[1]);
+      if (commit == null || !commit.acked || commit.head[1] != 0 || model.tail[1] != 320) begin
+        bench_fail($sformatf("persistent head: ID 1 left region 1 at %0d, expected a commit record with HEAD1 = 0 acknowledged and the tail at 320",
+                             model.tail[1]));
+        abandon_case();
+        return;
+      end
+
+      // Late record acknowledges, writeback done of ID 1
+      record_acks_late = 1'b1;
+      fork
+        late_record_acks(3000);
+      join_none
+      first_record = model.records.size();
+      wb_hold_id[1] = 1'b0;
+      head_written = 1'b0;
+      start = cycle;
+      while (!head_written && cycle - start < 3000) begin
+        tick();
+        for (int i = first_record; i < model.records.size(); i++) begin
+          if (!model.records[i].is_commit && model.records[i].head[1] == 320) head_written = 1'b1;
+        end
+      end
+      if (!head_written) begin
+        bench_fail("persistent head: no head record carried region 1's head to 320 once ID 1 was truncated");
+        abandon_case();
+        return;
+      end
+
+      // ID 2 on the same sets
+      wait_cycles(200);
+      open_txn(2);
+      for (int j = 0; j < 128; j++) open_line(1, 2, pool_line(1, 192 + j));
+      end_txn(2);
+      start = cycle;
+      while (model.txn[2].state == ID_ENDED && cycle - start < 8000) tick();
+      if (model.txn[2].state == ID_ENDED) begin
+        bench_fail($sformatf("persistent head: ID 2 not released %0d cycles after its End, with region 1's tail at %0d",
+                             cycle - start, model.region_offset(1, model.tail[1])));
+        abandon_case();
+        return;
+      end
+      $display("NOTE persistent head: ID 2 released in cycle %0d with %0d lines of region 1 written and HEAD1 = %0d persistent",
+               model.txn[2].release_cycle, model.tail[1], model.region_offset(1, model.persistent_head(1)));
+      record_acks_late = 1'b0;
+      wait_quiet();
+      if (model.tail[1] < 640) bench_fail($sformatf("persistent head: region 1 did not wrap (%0d lines written)", model.tail[1]));
     endtask
 
     task slice0_transaction(int lines, int first_index);
@@ -3581,6 +3667,8 @@ module plog_tb;
       wait_traffic();
       quiet_checks();
       if (model.tail[2] <= model.region_size[2]) bench_fail("R6: region 2 never wrapped");
+
+      persistent_head_wrap();
     endtask
 
     // Every draw is a statement of its own, because simulators evaluate the
