@@ -688,6 +688,7 @@ module plog_tb;
         end
 
         model.cycle_check();
+        if (sequences != null) sequences.wait_checks();
       end else begin
         for (int k = 0; k < SLICES; k++) begin
           if (st_valid[k] === 1'b1 && st_ready[k] === 1'b1) reset_transfers++;
@@ -3448,7 +3449,30 @@ module plog_tb;
     // Region restarts, persistent heads and waits
     // ---------------------------------------------------------------------------
 
-    bit record_acks_late;
+    // An offered End may wait only while region 4 lacks a line for its
+    // commit record. The limit leaves room for head scans and truncation.
+    localparam int END_WAIT_LIMIT = 3000;
+
+    int     end_wait;
+    longint wait_check_cycle;
+    bit     record_acks_late;
+
+    // Called once a cycle while the core is out of reset
+    function void wait_checks();
+      if (cycle != wait_check_cycle + 1) end_wait = 0;
+      wait_check_cycle = cycle;
+
+      if (tx_valid === 1'b1 && tx_ready === 1'b0 && tx_end === 1'b1 && model.enable &&
+          model.txn[tx_id] != null && model.txn[tx_id].state == ID_OPEN && model.record_line_free()) begin
+        end_wait++;
+      end else begin
+        end_wait = 0;
+      end
+      if (end_wait == END_WAIT_LIMIT) begin
+        bench_fail($sformatf("End of ID %0d held for %0d cycles while region 4 has a line for its commit record (%0d records kept, %0d lines reserved)",
+                             tx_id, END_WAIT_LIMIT, model.region_lines_live(4), model.commits_reserved()));
+      end
+    endfunction
 
     // Both resets, then every region at a fixed base
     task restart_logger(int size0, int size1, int size2, int size3, int size4);
@@ -3560,6 +3584,86 @@ module plog_tb;
       if (model.tail[1] < 640) bench_fail($sformatf("persistent head: region 1 did not wrap (%0d lines written)", model.tail[1]));
     endtask
 
+    // ID 1 is held at writeback done while ID 6 is used four times and left
+    // open. The first use's commit record then retires like any other, and
+    // region 4 must still take 70 transactions on other IDs.
+    task reused_id_records();
+      model_txn first_use;
+      model_record held;
+      logic [31:0] data;
+      longint start;
+      longint distance;
+      longint offset;
+      bit passed;
+      int size;
+      restart_logger(512, 512, 512, 512, 256);
+      size = int'(model.region_size[4]);
+
+      // ID 1 held, then the first use of ID 6
+      open_txn(1);
+      open_line(0, 1, pool_line(0, 10));
+      wb_hold_id[1] = 1'b1;
+      end_txn(1);
+      start = cycle;
+      while (!model.txn[1].commit_acked && cycle - start < 3000) tick();
+      open_txn(6);
+      first_use = model.txn[6];
+      open_line(1, 6, pool_line(1, 11));
+      end_txn(6);
+      start = cycle;
+      while (!first_use.truncated() && cycle - start < 3000) tick();
+      held = model.commit_record(first_use);
+      if (held == null || !first_use.truncated() || !model.txn[1].commit_acked) begin
+        bench_fail("reused ID: the first use of ID 6 was not committed and truncated behind ID 1");
+        abandon_case();
+        return;
+      end
+
+      // Three more uses, a fourth left open
+      for (int n = 0; n < 3; n++) begin
+        open_txn(6);
+        end_txn(6);
+      end
+      open_txn(6);
+
+      // Writeback done of ID 1
+      wb_hold_id[1] = 1'b0;
+      start = cycle;
+      while (!model.txn[1].truncated() && cycle - start < 3000) tick();
+
+      // Region 4's head must pass the first use's record
+      offset = model.region_offset(4, held.position);
+      passed = 1'b0;
+      start = cycle;
+      while (!passed && cycle - start < 1500) begin
+        reg_read(ADDR_REGION + 16*4 + 12, data);
+        distance = (longint'(data[23:0]) - offset + size) % size;
+        passed = distance >= 1 && distance <= model.tail[4] - held.position;
+      end
+      if (!passed && model.position_free(4, held.position)) begin
+        bench_fail($sformatf("reused ID: REGION4_HEAD stays at %0d, the commit record of the first use of ID 6, which has retired, while its fifth use is open",
+                             data[23:0]));
+      end else if (!passed) begin
+        bench_fail($sformatf("reused ID: REGION4_HEAD stays at %0d, and the model has not retired the commit record of the first use of ID 6 either",
+                             data[23:0]));
+      end else begin
+        $display("NOTE reused ID: REGION4_HEAD at %0d passed the first record of ID 6 at %0d with its fifth use open", data[23:0], offset);
+      end
+
+      // Region 4 must take more records than the ring holds
+      start_traffic(70, 8, 1, 1, LINE_POOL);
+      start = cycle;
+      while ((traffic_remaining > 0 || active_txns > 0) && end_wait < END_WAIT_LIMIT && cycle - start < 15000) tick();
+      if (traffic_remaining > 0 || active_txns > 0) begin
+        bench_fail($sformatf("reused ID: %0d of 70 transactions ended while ID 6 is open, with %0d region 4 records kept",
+                             70 - traffic_remaining - active_txns, model.region_lines_live(4)));
+        abandon_case();
+        return;
+      end
+      end_txn(6);
+      wait_quiet();
+    endtask
+
     task slice0_transaction(int lines, int first_index);
       int id;
       id = pick_id();
@@ -3669,6 +3773,7 @@ module plog_tb;
       if (model.tail[2] <= model.region_size[2]) bench_fail("R6: region 2 never wrapped");
 
       persistent_head_wrap();
+      reused_id_records();
     endtask
 
     // Every draw is a statement of its own, because simulators evaluate the
