@@ -237,6 +237,7 @@ package plog_model_pkg;
     longint      writes[PORTS];
     model_record records[$];
     model_record newest_acked;
+    longint      last_truncate_cycle;
 
     // Figures
     int          release_latency_max;
@@ -283,6 +284,7 @@ package plog_model_pkg;
       ready.delete();
       records.delete();
       newest_acked = null;
+      last_truncate_cycle = 0;
       next_seq = 0;
       no_prior_holders.delete();
       for (int k = 0; k < SLICES; k++) begin
@@ -992,6 +994,7 @@ package plog_model_pkg;
       end
       t.state = ID_TRUNCATING;
       t.truncate_cycle = now;
+      last_truncate_cycle = now;
       for (int i = no_prior_holders.size() - 1; i >= 0; i--) begin
         if (no_prior_holders[i] == t) begin
           set_error(ERR_STORE_NO_PRIOR);

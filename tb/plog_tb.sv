@@ -2909,6 +2909,8 @@ module plog_tb;
 
       random_traffic(30, 10, 2, 3, LINE_POOL);
       quiet_checks();
+
+      one_transaction_full_slice();
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3450,16 +3452,24 @@ module plog_tb;
     // ---------------------------------------------------------------------------
 
     // An offered End may wait only while region 4 lacks a line for its
-    // commit record. The limit leaves room for head scans and truncation.
-    localparam int END_WAIT_LIMIT = 3000;
+    // commit record, and a store only while ended transactions hold what it
+    // needs. The limits leave room for head scans and truncation.
+    localparam int END_WAIT_LIMIT   = 3000;
+    localparam int STORE_WAIT_LIMIT = 1000;
+    localparam int TRUNCATE_SETTLE  = 200;
 
     int     end_wait;
+    int     store_wait [SLICES];
     longint wait_check_cycle;
     bit     record_acks_late;
 
     // Called once a cycle while the core is out of reset
     function void wait_checks();
-      if (cycle != wait_check_cycle + 1) end_wait = 0;
+      bit blocked;
+      if (cycle != wait_check_cycle + 1) begin
+        end_wait = 0;
+        foreach (store_wait[k]) store_wait[k] = 0;
+      end
       wait_check_cycle = cycle;
 
       if (tx_valid === 1'b1 && tx_ready === 1'b0 && tx_end === 1'b1 && model.enable &&
@@ -3471,6 +3481,20 @@ module plog_tb;
       if (end_wait == END_WAIT_LIMIT) begin
         bench_fail($sformatf("End of ID %0d held for %0d cycles while region 4 has a line for its commit record (%0d records kept, %0d lines reserved)",
                              tx_id, END_WAIT_LIMIT, model.region_lines_live(4), model.commits_reserved()));
+      end
+
+      blocked = model.count_state(ID_ENDED) + model.count_state(ID_RELEASED) != 0 ||
+                model.now - model.last_truncate_cycle < TRUNCATE_SETTLE;
+      for (int k = 0; k < SLICES; k++) begin
+        if (st_valid[k] === 1'b1 && st_ready[k] === 1'b0 && model.enable && !bist_window && !blocked) begin
+          store_wait[k]++;
+        end else begin
+          store_wait[k] = 0;
+        end
+        if (store_wait[k] == STORE_WAIT_LIMIT) begin
+          bench_fail($sformatf("store channel %0d has refused a transfer for %0d cycles while no transaction is ended, so only the waiting one could end the wait",
+                               k, STORE_WAIT_LIMIT));
+        end
       end
     endfunction
 
@@ -3662,6 +3686,53 @@ module plog_tb;
       end
       end_txn(6);
       wait_quiet();
+    endtask
+
+    function void push_full_store(int k, int id, logic [39:0] line, bit opens);
+      longint key;
+      line_data_t data;
+      key = line_key(k, line);
+      if (opens) begin
+        store_queue[k].push_back(bench_pack::make_store(1'b1, cache_value[key], '0, line, id, 0));
+        ops_pending[id]++;
+      end
+      data = rand_line();
+      cache_value[key] = data;
+      store_queue[k].push_back(bench_pack::make_store(1'b0, data, '1, line, id, 0));
+      ops_pending[id]++;
+    endfunction
+
+    // One transaction opens 128 lines of slice 0, two in every set, each
+    // opening followed by a store to the line before it, then stores to
+    // every line. It holds every entry of the slice and must still have
+    // each store accepted.
+    task one_transaction_full_slice();
+      logic [39:0] line;
+      int transfers;
+      longint start;
+      restart_logger(512, 512, 512, 512, 256);
+      open_txn(6);
+      store_gap_percent = 0;
+      for (int j = 0; j < 128; j++) begin
+        line = 40'h1_C000 + 40'(j);
+        claim_line(0, 6, line);
+        push_full_store(0, 6, line, 1'b1);
+        if (j > 0) push_full_store(0, 6, line - 40'h1, 1'b0);
+      end
+      for (int j = 0; j < 128; j++) push_full_store(0, 6, 40'h1_C000 + 40'(j), 1'b0);
+      transfers = ops_pending[6];
+      start = cycle;
+      while (ops_pending[6] > 0 && store_wait[0] < STORE_WAIT_LIMIT && cycle - start < 10000) tick();
+      if (ops_pending[6] > 0) begin
+        bench_fail($sformatf("full slice: %0d of %0d transfers of one transaction with 128 lines in slice 0 accepted, then st0_ready stayed low",
+                             transfers - ops_pending[6], transfers));
+        abandon_case();
+        return;
+      end
+      end_txn(6);
+      store_gap_percent = 10;
+      wait_quiet();
+      $display("NOTE full slice: %0d transfers of one transaction with 128 lines in slice 0 accepted", transfers);
     endtask
 
     task slice0_transaction(int lines, int first_index);
