@@ -109,6 +109,7 @@ package plog_model_pkg;
     longint      begin_cycle;
     longint      end_cycle;
     longint      complete_cycle;
+    longint      release_from;
     longint      release_cycle;
     longint      truncate_cycle;
     bit          complete;
@@ -911,6 +912,7 @@ package plog_model_pkg;
       if (t.persistent_count == t.entries.size() && t.state == ID_ENDED) begin
         t.complete = 1'b1;
         t.complete_cycle = now;
+        t.release_from = now;
       end
     endfunction
 
@@ -946,7 +948,7 @@ package plog_model_pkg;
         t.release_cycle = now;
         releases++;
         if (t.complete_cycle >= 0) begin
-          latency = int'(now - t.complete_cycle);
+          latency = int'(now - t.release_from);
           if (latency > release_latency_max) release_latency_max = latency;
           if (latency > RELEASE_LIMIT) begin
             fail($sformatf("release of ID %0d came %0d cycles after its last acknowledge", id, latency));
@@ -957,7 +959,7 @@ package plog_model_pkg;
         t = txn[id];
         if (t == null || t.state != ID_ENDED || !t.complete || t.complete_cycle < 0) continue;
         for (int other = 0; other < IDS; other++) begin
-          if (mask[other] && txn[other] != null && txn[other].complete_cycle == t.complete_cycle) begin
+          if (mask[other] && txn[other] != null && txn[other].complete_cycle >= 0 && txn[other].release_from == t.release_from) begin
             fail($sformatf("ID %0d completed in the same cycle as ID %0d but was not released with it", id, other));
             break;
           end
@@ -1014,29 +1016,36 @@ package plog_model_pkg;
     // record carries. A released transaction may be partly written back, so
     // no line of a region that holds its entries may be written over from
     // that head on until it is truncated.
-    function void recovery_check(model_txn t);
-      longint head;
+    function int overwritten_region(model_txn t);
       for (int p = 0; p < SLICES; p++) begin
-        if (!t.slices_used[p]) continue;
-        head = persistent_head(p);
-        if (tail[p] > head + region_size[p]) begin
-          fail($sformatf("ID %0d is released while region %0d is written over at position %0d, the head that the newest persistent record carries, so recovery cannot reach its entries",
-                         t.id, p, region_offset(p, head)));
-          t.unreadable_flagged = 1'b1;
-          return;
-        end
+        if (t.slices_used[p] && tail[p] > persistent_head(p) + region_size[p]) return p;
       end
+      return -1;
+    endfunction
+
+    function void recovery_check(model_txn t);
+      int p;
+      p = overwritten_region(t);
+      if (p < 0) return;
+      fail($sformatf("ID %0d is released while region %0d is written over at position %0d, the head that the newest persistent record carries, so recovery cannot reach its entries",
+                     t.id, p, region_offset(p, persistent_head(p))));
+      t.unreadable_flagged = 1'b1;
     endfunction
 
     function void cycle_check();
       model_txn t;
       for (int id = 0; id < IDS; id++) begin
         t = txn[id];
-        if (t != null && t.state == ID_ENDED && t.complete && t.complete_cycle >= 0 &&
-            now - t.complete_cycle == RELEASE_LIMIT + 1) begin
+        if (t == null) continue;
+        if (t.state == ID_RELEASED && !t.unreadable_flagged) recovery_check(t);
+        if (t.state != ID_ENDED || !t.complete || t.complete_cycle < 0) continue;
+
+        // A release may instead wait until a persistent record lets
+        // recovery reach the entries, and the limit then counts from there
+        if (overwritten_region(t) >= 0) t.release_from = now + 1;
+        if (now - t.release_from == RELEASE_LIMIT + 1) begin
           fail($sformatf("ID %0d not released %0d cycles after its last acknowledge", id, RELEASE_LIMIT));
         end
-        if (t != null && t.state == ID_RELEASED && !t.unreadable_flagged) recovery_check(t);
       end
     endfunction
 
