@@ -959,7 +959,8 @@ package plog_model_pkg;
         t = txn[id];
         if (t == null || t.state != ID_ENDED || !t.complete || t.complete_cycle < 0) continue;
         for (int other = 0; other < IDS; other++) begin
-          if (mask[other] && txn[other] != null && txn[other].complete_cycle >= 0 && txn[other].release_from == t.release_from) begin
+          if (!mask[other] || txn[other] == null) continue;
+          if (txn[other].complete_cycle >= 0 && txn[other].release_from == t.release_from) begin
             fail($sformatf("ID %0d completed in the same cycle as ID %0d but was not released with it", id, other));
             break;
           end

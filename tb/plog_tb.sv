@@ -3472,8 +3472,9 @@ module plog_tb;
       end
       wait_check_cycle = cycle;
 
-      if (tx_valid === 1'b1 && tx_ready === 1'b0 && tx_end === 1'b1 && model.enable &&
-          model.txn[tx_id] != null && model.txn[tx_id].state == ID_OPEN && model.record_line_free()) begin
+      if (tx_valid !== 1'b1 || tx_ready !== 1'b0 || tx_end !== 1'b1 || !model.enable || model.txn[tx_id] == null) begin
+        end_wait = 0;
+      end else if (model.txn[tx_id].state == ID_OPEN && model.record_line_free()) begin
         end_wait++;
       end else begin
         end_wait = 0;
