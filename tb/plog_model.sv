@@ -109,6 +109,7 @@ package plog_model_pkg;
     longint      begin_cycle;
     longint      end_cycle;
     longint      complete_cycle;
+    longint      release_from;
     longint      release_cycle;
     longint      truncate_cycle;
     bit          complete;
@@ -116,6 +117,8 @@ package plog_model_pkg;
     bit          commit_acked;
     bit          wb_done[SLICES];
     int          persistent_count;
+    logic [SLICES-1:0] slices_used;
+    bit          unreadable_flagged;
     model_entry  entries[$];
     longint      lines[$];
 
@@ -124,6 +127,7 @@ package plog_model_pkg;
       this.seq         = seq;
       this.state       = ID_OPEN;
       this.begin_cycle = now;
+      this.slices_used = '0;
       foreach (wb_done[k]) wb_done[k] = 1'b0;
     endfunction
 
@@ -135,6 +139,7 @@ package plog_model_pkg;
   class model_write;
     int           port;
     longint       position;
+    logic [39:0]  address;
     int           tag;
     line_data_t   data;
     longint       cycle;
@@ -220,8 +225,10 @@ package plog_model_pkg;
     bit          channel_fresh[SLICES];
     model_txn    no_prior_holders[$];
 
-    // Log ports and regions
+    // Log ports and regions. Positions count the lines written since reset,
+    // and a region's position 0 lies at region_start.
     longint      tail[PORTS];
+    longint      region_start[PORTS];
     longint      record_head[PORTS];
     longint      register_head[PORTS];
     model_write  position_write[PORT_SLOTS][longint];
@@ -231,6 +238,7 @@ package plog_model_pkg;
     longint      writes[PORTS];
     model_record records[$];
     model_record newest_acked;
+    longint      last_truncate_cycle;
 
     // Figures
     int          release_latency_max;
@@ -277,6 +285,7 @@ package plog_model_pkg;
       ready.delete();
       records.delete();
       newest_acked = null;
+      last_truncate_cycle = 0;
       next_seq = 0;
       no_prior_holders.delete();
       for (int k = 0; k < SLICES; k++) begin
@@ -286,6 +295,7 @@ package plog_model_pkg;
       end
       for (int p = 0; p < PORTS; p++) begin
         tail[p] = 0;
+        region_start[p] = 0;
         record_head[p] = 0;
         register_head[p] = 0;
         position_write[p].delete();
@@ -314,13 +324,30 @@ package plog_model_pkg;
       for (int p = 0; p < PORTS; p++) credits[p] = kept_credits[p];
     endfunction
 
+    // A write to a region's registers restarts its tail and head at
+    // position 0
     function void write_region(int r, int field, logic [31:0] value);
       case (field)
         0: region_base[r][31:0]  = value;
         1: region_base[r][39:32] = value[7:0];
         2: region_size[r]        = longint'(value[23:0]);
-        default: ;
+        default: return;
       endcase
+      region_start[r] = tail[r];
+      record_head[r] = tail[r];
+      register_head[r] = tail[r];
+    endfunction
+
+    function longint region_offset(int p, longint position);
+      if (region_size[p] == 0) return 0;
+      return (position - region_start[p]) % region_size[p];
+    endfunction
+
+    // Head of a region in the newest persistent record. A head carried from
+    // before the region restarted counts as its new position 0.
+    function longint persistent_head(int p);
+      if (newest_acked == null || newest_acked.head[p] < region_start[p]) return region_start[p];
+      return newest_acked.head[p];
     endfunction
 
     // -------------------------------------------------------------------------
@@ -370,7 +397,7 @@ package plog_model_pkg;
     function longint region_lines_live(int p);
       longint first;
       if (region_size[p] == 0) return 0;
-      first = tail[p] > region_size[p] ? tail[p] - region_size[p] : 0;
+      first = tail[p] - region_start[p] > region_size[p] ? tail[p] - region_size[p] : region_start[p];
       for (longint q = first; q < tail[p]; q++) begin
         if (!position_free(p, q)) return tail[p] - q;
       end
@@ -482,6 +509,7 @@ package plog_model_pkg;
       t.entries.push_back(undo);
       t.entries.push_back(redo);
       t.lines.push_back(way_key(k, line));
+      t.slices_used[k] = 1'b1;
     endfunction
 
     function void plain_store(int k, line_data_t data, logic [63:0] mask, logic [39:0] line, int id);
@@ -538,19 +566,31 @@ package plog_model_pkg;
       end
       position = tail[port];
       tail[port]++;
-      expected = region_base[port] + 40'(position % region_size[port]);
+      if (address - region_base[port] >= 40'(region_size[port])) begin
+        fail($sformatf("log port %0d: line %h written outside region %0d, which holds lines %h to %h",
+                       port, address, port, region_base[port], region_base[port] + 40'(region_size[port] - 1)));
+      end
+      expected = region_base[port] + 40'(region_offset(port, position));
       if (address !== expected) begin
         fail($sformatf("log port %0d: address %h, expected %h (position %0d of region %0d)",
-                       port, address, expected, position % region_size[port], port));
+                       port, address, expected, region_offset(port, position), port));
       end
-      if (position >= region_size[port]) begin
+      if (position - region_start[port] >= region_size[port]) begin
         if (!position_free(port, position - region_size[port])) begin
-          fail($sformatf("log port %0d: position %0d overwritten while it is live", port, position % region_size[port]));
+          fail($sformatf("log port %0d: position %0d overwritten while it is live", port, region_offset(port, position)));
+        end
+
+        // Recovery reads region 4 from the head of the newest persistent
+        // record, so no record may be written over a line from there on
+        if (port == 4 && position - region_size[port] >= persistent_head(port)) begin
+          fail($sformatf("log port 4: record written over position %0d of region 4, at or after the head %0d that the newest persistent record carries",
+                         region_offset(port, position), region_offset(port, persistent_head(port))));
         end
       end
       w = new;
       w.port = port;
       w.position = position;
+      w.address = address;
       w.tag = tag;
       w.data = data;
       w.cycle = now;
@@ -568,7 +608,7 @@ package plog_model_pkg;
       end
       if (pending_data[port].size() == 4) begin
         fail($sformatf("log port %0d: four data lines not followed by a header line (position %0d)",
-                       port, position % region_size[port]));
+                       port, region_offset(port, position)));
         pending_data[port].delete();
       end
       w.kind = WRITE_DATA;
@@ -589,6 +629,28 @@ package plog_model_pkg;
       return 1'b1;
     endfunction
 
+    // A group's lines lie at consecutive positions of its region, as read
+    // from their addresses. Lines outside the region are reported by
+    // log_write.
+    function void group_position_check(int port, model_write header);
+      model_write d;
+      longint first;
+      longint offset;
+      int count;
+      count = pending_data[port].size();
+      first = longint'(pending_data[port][0].address - region_base[port]);
+      for (int s = 0; s <= count; s++) begin
+        d = s < count ? pending_data[port][s] : header;
+        offset = longint'(d.address - region_base[port]);
+        if (offset >= region_size[port]) return;
+        if (offset != (first + s) % region_size[port]) begin
+          fail($sformatf("log port %0d: group of %0d entries from position %0d is split, its line %0d lies at position %0d of a region of %0d lines",
+                         port, count, first, s, offset, region_size[port]));
+          return;
+        end
+      end
+    endfunction
+
     function void parse_header(int port, model_write w);
       model_group g;
       model_entry e;
@@ -601,6 +663,7 @@ package plog_model_pkg;
       logic [31:0] crc;
       longint key;
       int byte_index;
+      group_position_check(port, w);
       g = new;
       g.slice = port;
       g.first_position = pending_data[port][0].position;
@@ -724,10 +787,10 @@ package plog_model_pkg;
           fail($sformatf("%s: head of region %0d is %0d, outside a region of %0d lines", what, p, heads[p], region_size[p]));
           continue;
         end
-        candidate = tail[p] - ((tail[p] % region_size[p]) - longint'(heads[p]) + region_size[p]) % region_size[p];
+        candidate = tail[p] - (region_offset(p, tail[p]) - longint'(heads[p]) + region_size[p]) % region_size[p];
         if (candidate < lower) begin
           fail($sformatf("%s: head of region %0d at %0d is behind the head seen before (%0d)",
-                         what, p, heads[p], lower % region_size[p]));
+                         what, p, heads[p], region_offset(p, lower)));
           continue;
         end
         position = -1;
@@ -741,7 +804,7 @@ package plog_model_pkg;
           candidate -= region_size[p];
         end
         if (position < 0) begin
-          fail($sformatf("%s: head of region %0d at %0d passes live position %0d", what, p, heads[p], live % region_size[p]));
+          fail($sformatf("%s: head of region %0d at %0d passes live position %0d", what, p, heads[p], region_offset(p, live)));
           continue;
         end
         if (p < 4 && position < tail[p] && position_write[p].exists(position)) begin
@@ -766,6 +829,7 @@ package plog_model_pkg;
 
     function bit position_free(int p, longint position);
       model_write w;
+      if (position < region_start[p]) return 1'b1;
       if (!position_write[p].exists(position)) return 1'b0;
       w = position_write[p][position];
       if (p < 4) begin
@@ -800,7 +864,7 @@ package plog_model_pkg;
       if (!t.truncated()) return 1'b0;
       if (newest_acked == null) return 1'b0;
       for (int p = 0; p < SLICES; p++) begin
-        if (newest_acked.head[p] < r.counted[p]) return 1'b0;
+        if (persistent_head(p) < r.counted[p]) return 1'b0;
       end
       return 1'b1;
     endfunction
@@ -848,6 +912,7 @@ package plog_model_pkg;
       if (t.persistent_count == t.entries.size() && t.state == ID_ENDED) begin
         t.complete = 1'b1;
         t.complete_cycle = now;
+        t.release_from = now;
       end
     endfunction
 
@@ -883,7 +948,7 @@ package plog_model_pkg;
         t.release_cycle = now;
         releases++;
         if (t.complete_cycle >= 0) begin
-          latency = int'(now - t.complete_cycle);
+          latency = int'(now - t.release_from);
           if (latency > release_latency_max) release_latency_max = latency;
           if (latency > RELEASE_LIMIT) begin
             fail($sformatf("release of ID %0d came %0d cycles after its last acknowledge", id, latency));
@@ -894,7 +959,8 @@ package plog_model_pkg;
         t = txn[id];
         if (t == null || t.state != ID_ENDED || !t.complete || t.complete_cycle < 0) continue;
         for (int other = 0; other < IDS; other++) begin
-          if (mask[other] && txn[other] != null && txn[other].complete_cycle == t.complete_cycle) begin
+          if (!mask[other] || txn[other] == null) continue;
+          if (txn[other].complete_cycle >= 0 && txn[other].release_from == t.release_from) begin
             fail($sformatf("ID %0d completed in the same cycle as ID %0d but was not released with it", id, other));
             break;
           end
@@ -931,6 +997,7 @@ package plog_model_pkg;
       end
       t.state = ID_TRUNCATING;
       t.truncate_cycle = now;
+      last_truncate_cycle = now;
       for (int i = no_prior_holders.size() - 1; i >= 0; i--) begin
         if (no_prior_holders[i] == t) begin
           set_error(ERR_STORE_NO_PRIOR);
@@ -946,12 +1013,38 @@ package plog_model_pkg;
     // Checks once a cycle and at the end
     // -------------------------------------------------------------------------
 
+    // Recovery reads each region from the head that the newest persistent
+    // record carries. A released transaction may be partly written back, so
+    // no line of a region that holds its entries may be written over from
+    // that head on until it is truncated.
+    function int overwritten_region(model_txn t);
+      for (int p = 0; p < SLICES; p++) begin
+        if (t.slices_used[p] && tail[p] > persistent_head(p) + region_size[p]) return p;
+      end
+      return -1;
+    endfunction
+
+    function void recovery_check(model_txn t);
+      int p;
+      p = overwritten_region(t);
+      if (p < 0) return;
+      fail($sformatf("ID %0d is released while region %0d is written over at position %0d, the head that the newest persistent record carries, so recovery cannot reach its entries",
+                     t.id, p, region_offset(p, persistent_head(p))));
+      t.unreadable_flagged = 1'b1;
+    endfunction
+
     function void cycle_check();
       model_txn t;
       for (int id = 0; id < IDS; id++) begin
         t = txn[id];
-        if (t != null && t.state == ID_ENDED && t.complete && t.complete_cycle >= 0 &&
-            now - t.complete_cycle == RELEASE_LIMIT + 1) begin
+        if (t == null) continue;
+        if (t.state == ID_RELEASED && !t.unreadable_flagged) recovery_check(t);
+        if (t.state != ID_ENDED || !t.complete || t.complete_cycle < 0) continue;
+
+        // A release may instead wait until a persistent record lets
+        // recovery reach the entries, and the limit then counts from there
+        if (overwritten_region(t) >= 0) t.release_from = now + 1;
+        if (now - t.release_from == RELEASE_LIMIT + 1) begin
           fail($sformatf("ID %0d not released %0d cycles after its last acknowledge", id, RELEASE_LIMIT));
         end
       end
@@ -1001,18 +1094,20 @@ package plog_model_pkg;
     function void quiet_heads_check(logic [23:0] heads[PORTS]);
       model_record last;
       longint last_commit;
+      longint carried;
       for (int p = 0; p < SLICES; p++) begin
-        if (region_size[p] != 0 && longint'(heads[p]) != tail[p] % region_size[p]) begin
-          fail($sformatf("REGION%0d_HEAD is %0d once idle, the tail is at %0d", p, heads[p], tail[p] % region_size[p]));
+        if (region_size[p] != 0 && longint'(heads[p]) != region_offset(p, tail[p])) begin
+          fail($sformatf("REGION%0d_HEAD is %0d once idle, the tail is at %0d", p, heads[p], region_offset(p, tail[p])));
         end
       end
       check_heads(heads, 1'b0, "REGION_HEAD");
       if (records.size() == 0) return;
       last = records[$];
       for (int p = 0; p < SLICES; p++) begin
-        if (last.head[p] != tail[p]) begin
+        carried = last.head[p] > region_start[p] ? last.head[p] : region_start[p];
+        if (carried != tail[p]) begin
           fail($sformatf("newest record carries head %0d of region %0d once idle, the tail is at %0d",
-                         last.head[p] % region_size[p], p, tail[p] % region_size[p]));
+                         region_offset(p, carried), p, region_offset(p, tail[p])));
         end
       end
       last_commit = -1;
@@ -1021,7 +1116,7 @@ package plog_model_pkg;
       end
       if (last_commit >= 0 && register_head[4] <= last_commit) begin
         fail($sformatf("REGION4_HEAD at %0d has not passed the last commit record at %0d once idle",
-                       heads[4], last_commit % region_size[4]));
+                       heads[4], region_offset(4, last_commit)));
       end
     endfunction
 

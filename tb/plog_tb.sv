@@ -691,6 +691,7 @@ module plog_tb;
         end
 
         model.cycle_check();
+        if (sequences != null) sequences.wait_checks();
       end else begin
         for (int k = 0; k < SLICES; k++) begin
           if (st_valid[k] === 1'b1 && st_ready[k] === 1'b1) reset_transfers++;
@@ -3071,6 +3072,8 @@ module plog_tb;
 
       random_traffic(20, 8, 2, 3, LINE_POOL);
       quiet_checks();
+
+      region_restart();
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3307,6 +3310,8 @@ module plog_tb;
 
       random_traffic(30, 10, 2, 3, LINE_POOL);
       quiet_checks();
+
+      one_transaction_full_slice();
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3843,6 +3848,370 @@ module plog_tb;
       wait_quiet();
     endtask
 
+    // ---------------------------------------------------------------------------
+    // Region restarts, persistent heads and waits
+    // ---------------------------------------------------------------------------
+
+    // An offered End may wait only while region 4 lacks a line for its
+    // commit record, and a store only while ended transactions hold what it
+    // needs. The limits leave room for head scans and truncation.
+    localparam int END_WAIT_LIMIT   = 3000;
+    localparam int STORE_WAIT_LIMIT = 1000;
+    localparam int TRUNCATE_SETTLE  = 200;
+
+    int     end_wait;
+    int     store_wait [SLICES];
+    longint wait_check_cycle;
+    bit     record_acks_late;
+
+    // Called once a cycle while the core is out of reset
+    function void wait_checks();
+      bit blocked;
+      if (cycle != wait_check_cycle + 1) begin
+        end_wait = 0;
+        foreach (store_wait[k]) store_wait[k] = 0;
+      end
+      wait_check_cycle = cycle;
+
+      if (tx_valid !== 1'b1 || tx_ready !== 1'b0 || tx_end !== 1'b1 || !model.enable || model.txn[tx_id] == null) begin
+        end_wait = 0;
+      end else if (model.txn[tx_id].state == ID_OPEN && model.record_line_free()) begin
+        end_wait++;
+      end else begin
+        end_wait = 0;
+      end
+      if (end_wait == END_WAIT_LIMIT) begin
+        bench_fail($sformatf("End of ID %0d held for %0d cycles while region 4 has a line for its commit record (%0d records kept, %0d lines reserved)",
+                             tx_id, END_WAIT_LIMIT, model.region_lines_live(4), model.commits_reserved()));
+      end
+
+      blocked = model.count_state(ID_ENDED) + model.count_state(ID_RELEASED) != 0 ||
+                model.now - model.last_truncate_cycle < TRUNCATE_SETTLE;
+      for (int k = 0; k < SLICES; k++) begin
+        if (st_valid[k] === 1'b1 && st_ready[k] === 1'b0 && model.enable && !bist_window && !blocked) begin
+          store_wait[k]++;
+        end else begin
+          store_wait[k] = 0;
+        end
+        if (store_wait[k] == STORE_WAIT_LIMIT) begin
+          bench_fail($sformatf("store channel %0d has refused a transfer for %0d cycles while no transaction is ended, so only the waiting one could end the wait",
+                               k, STORE_WAIT_LIMIT));
+        end
+      end
+    endfunction
+
+    // Both resets, then every region at a fixed base
+    task restart_logger(int size0, int size1, int size2, int size3, int size4);
+      int sizes[PORTS];
+      flush_all_holds();
+      ack_hold_record = -1;
+      record_acks_late = 1'b0;
+      store_gap_percent = 10;
+      pulse_resets(1'b1, 1'b1);
+      wait_apb_settle();
+      sizes = '{size0, size1, size2, size3, size4};
+      for (int r = 0; r < PORTS; r++) begin
+        reg_write(ADDR_REGION + 16*r, 32'h10_0000 * (r + 1));
+        reg_write(ADDR_REGION + 16*r + 8, sizes[r]);
+      end
+      enable_logger();
+    endtask
+
+    // A case that has hung the logger is left through a reset, so that the
+    // rest of the run still runs
+    task abandon_case();
+      flush_all_holds();
+      ack_hold_record = -1;
+      record_acks_late = 1'b0;
+      store_gap_percent = 10;
+      pulse_resets(1'b1, 1'b1);
+      wait_apb_settle();
+    endtask
+
+    // Log port 4 acknowledges each write a fixed number of cycles after it
+    task late_record_acks(int delay);
+      int tag;
+      ack_hold[4] = 1'b1;
+      while (record_acks_late) begin
+        tick();
+        if (model.outstanding[4].first(tag) == 0) continue;
+        do begin
+          if (model.now - model.outstanding[4][tag].cycle == longint'(delay)) ack_force[4].push_back(tag);
+        end while (model.outstanding[4].next(tag) != 0);
+      end
+      ack_hold[4] = 1'b0;
+    endtask
+
+    // ID 1 fills positions 0 to 319 of region 1 and commits with HEAD1 = 0.
+    // Once it is truncated, the head record that carries 320 is acknowledged
+    // 3,000 cycles late, and ID 2 writes 320 lines from position 320 on. ID 2
+    // must not be released while position 0 is written over and the newest
+    // persistent record still carries HEAD1 = 0.
+    task persistent_head_wrap();
+      model_record commit;
+      int first_record;
+      bit head_written;
+      longint start;
+      restart_logger(512, 512, 512, 512, 256);
+
+      // ID 1, two lines in every set of slice 1
+      open_txn(1);
+      for (int j = 0; j < 128; j++) open_line(1, 1, pool_line(1, 64 + j));
+      wb_hold_id[1] = 1'b1;
+      end_txn(1);
+      start = cycle;
+      while (!model.txn[1].commit_acked && cycle - start < 5000) tick();
+      commit = model.commit_record(model.txn[1]);
+      if (commit == null || !commit.acked || commit.head[1] != 0 || model.tail[1] != 320) begin
+        bench_fail($sformatf("persistent head: ID 1 left region 1 at %0d, expected a commit record with HEAD1 = 0 acknowledged and the tail at 320",
+                             model.tail[1]));
+        abandon_case();
+        return;
+      end
+
+      // Late record acknowledges, writeback done of ID 1
+      record_acks_late = 1'b1;
+      fork
+        late_record_acks(3000);
+      join_none
+      first_record = model.records.size();
+      wb_hold_id[1] = 1'b0;
+      head_written = 1'b0;
+      start = cycle;
+      while (!head_written && cycle - start < 3000) begin
+        tick();
+        for (int i = first_record; i < model.records.size(); i++) begin
+          if (!model.records[i].is_commit && model.records[i].head[1] == 320) head_written = 1'b1;
+        end
+      end
+      if (!head_written) begin
+        bench_fail("persistent head: no head record carried region 1's head to 320 once ID 1 was truncated");
+        abandon_case();
+        return;
+      end
+
+      // ID 2 on the same sets
+      wait_cycles(200);
+      open_txn(2);
+      for (int j = 0; j < 128; j++) open_line(1, 2, pool_line(1, 192 + j));
+      end_txn(2);
+      start = cycle;
+      while (model.txn[2].state == ID_ENDED && cycle - start < 8000) tick();
+      if (model.txn[2].state == ID_ENDED) begin
+        bench_fail($sformatf("persistent head: ID 2 not released %0d cycles after its End, with region 1's tail at %0d",
+                             cycle - start, model.region_offset(1, model.tail[1])));
+        abandon_case();
+        return;
+      end
+      $display("NOTE persistent head: ID 2 released in cycle %0d with %0d lines of region 1 written and HEAD1 = %0d persistent",
+               model.txn[2].release_cycle, model.tail[1], model.region_offset(1, model.persistent_head(1)));
+      record_acks_late = 1'b0;
+      wait_quiet();
+      if (model.tail[1] < 640) bench_fail($sformatf("persistent head: region 1 did not wrap (%0d lines written)", model.tail[1]));
+    endtask
+
+    // ID 1 is held at writeback done while ID 6 is used four times and left
+    // open. The first use's commit record then retires like any other, and
+    // region 4 must still take 70 transactions on other IDs.
+    task reused_id_records();
+      model_txn first_use;
+      model_record held;
+      logic [31:0] data;
+      longint start;
+      longint distance;
+      longint offset;
+      bit passed;
+      int size;
+      restart_logger(512, 512, 512, 512, 256);
+      size = int'(model.region_size[4]);
+
+      // ID 1 held, then the first use of ID 6
+      open_txn(1);
+      open_line(0, 1, pool_line(0, 10));
+      wb_hold_id[1] = 1'b1;
+      end_txn(1);
+      start = cycle;
+      while (!model.txn[1].commit_acked && cycle - start < 3000) tick();
+      open_txn(6);
+      first_use = model.txn[6];
+      open_line(1, 6, pool_line(1, 11));
+      end_txn(6);
+      start = cycle;
+      while (!first_use.truncated() && cycle - start < 3000) tick();
+      held = model.commit_record(first_use);
+      if (held == null || !first_use.truncated() || !model.txn[1].commit_acked) begin
+        bench_fail("reused ID: the first use of ID 6 was not committed and truncated behind ID 1");
+        abandon_case();
+        return;
+      end
+
+      // Three more uses, a fourth left open
+      for (int n = 0; n < 3; n++) begin
+        open_txn(6);
+        end_txn(6);
+      end
+      open_txn(6);
+
+      // Writeback done of ID 1
+      wb_hold_id[1] = 1'b0;
+      start = cycle;
+      while (!model.txn[1].truncated() && cycle - start < 3000) tick();
+
+      // Region 4's head must pass the first use's record
+      offset = model.region_offset(4, held.position);
+      passed = 1'b0;
+      start = cycle;
+      while (!passed && cycle - start < 1500) begin
+        reg_read(ADDR_REGION + 16*4 + 12, data);
+        distance = (longint'(data[23:0]) - offset + size) % size;
+        passed = distance >= 1 && distance <= model.tail[4] - held.position;
+      end
+      if (!passed && model.position_free(4, held.position)) begin
+        bench_fail($sformatf("reused ID: REGION4_HEAD stays at %0d, the commit record of the first use of ID 6, which has retired, while its fifth use is open",
+                             data[23:0]));
+      end else if (!passed) begin
+        bench_fail($sformatf("reused ID: REGION4_HEAD stays at %0d, and the model has not retired the commit record of the first use of ID 6 either",
+                             data[23:0]));
+      end else begin
+        $display("NOTE reused ID: REGION4_HEAD at %0d passed the first record of ID 6 at %0d with its fifth use open", data[23:0], offset);
+      end
+
+      // Region 4 must take more records than the ring holds
+      start_traffic(70, 8, 1, 1, LINE_POOL);
+      start = cycle;
+      while ((traffic_remaining > 0 || active_txns > 0) && end_wait < END_WAIT_LIMIT && cycle - start < 15000) tick();
+      if (traffic_remaining > 0 || active_txns > 0) begin
+        bench_fail($sformatf("reused ID: %0d of 70 transactions ended while ID 6 is open, with %0d region 4 records kept",
+                             70 - traffic_remaining - active_txns, model.region_lines_live(4)));
+        abandon_case();
+        return;
+      end
+      end_txn(6);
+      wait_quiet();
+    endtask
+
+    function void push_full_store(int k, int id, logic [39:0] line, bit opens);
+      longint key;
+      line_data_t data;
+      key = line_key(k, line);
+      if (opens) begin
+        store_queue[k].push_back(bench_pack::make_store(1'b1, cache_value[key], '0, line, id, 0));
+        ops_pending[id]++;
+      end
+      data = rand_line();
+      cache_value[key] = data;
+      store_queue[k].push_back(bench_pack::make_store(1'b0, data, '1, line, id, 0));
+      ops_pending[id]++;
+    endfunction
+
+    // One transaction opens 128 lines of slice 0, two in every set, each
+    // opening followed by a store to the line before it, then stores to
+    // every line. It holds every entry of the slice and must still have
+    // each store accepted.
+    task one_transaction_full_slice();
+      logic [39:0] line;
+      int transfers;
+      longint start;
+      restart_logger(512, 512, 512, 512, 256);
+      open_txn(6);
+      store_gap_percent = 0;
+      for (int j = 0; j < 128; j++) begin
+        line = 40'h1_C000 + 40'(j);
+        claim_line(0, 6, line);
+        push_full_store(0, 6, line, 1'b1);
+        if (j > 0) push_full_store(0, 6, line - 40'h1, 1'b0);
+      end
+      for (int j = 0; j < 128; j++) push_full_store(0, 6, 40'h1_C000 + 40'(j), 1'b0);
+      transfers = ops_pending[6];
+      start = cycle;
+      while (ops_pending[6] > 0 && store_wait[0] < STORE_WAIT_LIMIT && cycle - start < 10000) tick();
+      if (ops_pending[6] > 0) begin
+        bench_fail($sformatf("full slice: %0d of %0d transfers of one transaction with 128 lines in slice 0 accepted, then st0_ready stayed low",
+                             transfers - ops_pending[6], transfers));
+        abandon_case();
+        return;
+      end
+      end_txn(6);
+      store_gap_percent = 10;
+      wait_quiet();
+      $display("NOTE full slice: %0d transfers of one transaction with 128 lines in slice 0 accepted", transfers);
+    endtask
+
+    task slice0_transaction(int lines, int first_index);
+      int id;
+      id = pick_id();
+      open_txn(id);
+      for (int l = 0; l < lines; l++) open_line(0, id, pool_line(0, first_index + l));
+      end_txn(id);
+      wait_quiet();
+    endtask
+
+    // One register of region r is written while the logger is disabled and
+    // idle. The region restarts at position 0, and the next transaction
+    // must be written from there.
+    task region_write_case(int r, int field, int value, string what);
+      logic [31:0] data;
+      logic [23:0] heads[PORTS];
+      int id;
+      reg_write(ADDR_CTRL, 32'h0);
+      reg_check(ADDR_STATUS, 32'h1, 32'h1, "STATUS.IDLE before a region write");
+      reg_write(ADDR_REGION + 16*r + 4*field, value);
+      reg_read(ADDR_REGION + 16*r + 12, data);
+      if (data[23:0] != 0) begin
+        bench_fail($sformatf("%s: REGION%0d_HEAD reads %0d after the write, where the region restarts at position 0", what, r, data[23:0]));
+      end
+      enable_logger();
+      id = pick_id();
+      open_txn(id);
+      open_line(0, id, pool_line(0, 1000));
+      end_txn(id);
+      wait_quiet(8000);
+      if (bench_quiet()) begin
+        for (int p = 0; p < PORTS; p++) begin
+          reg_read(ADDR_REGION + 16*p + 12, data);
+          heads[p] = data[23:0];
+        end
+        model.quiet_heads_check(heads);
+      end
+      $display("NOTE %s: tail of region %0d at %0d after one transaction", what, r, model.region_offset(r, model.tail[r]));
+    endtask
+
+    // Each case resets, places region 0's or region 4's tail, and writes one
+    // register
+    task region_restart();
+      int rounds;
+
+      // Region 0 of 1,024 lines at 600, shrunk to 512 and to 601
+      for (int n = 0; n < 2; n++) begin
+        restart_logger(1024, 512, 512, 512, 256);
+        slice0_transaction(120, 64);
+        slice0_transaction(120, 256);
+        if (model.tail[0] != 600) bench_fail($sformatf("region restart: region 0's tail at %0d before the write, expected 600", model.tail[0]));
+        region_write_case(0, 2, n == 0 ? 512 : 601, n == 0 ? "region 0 shrunk to 512 lines" : "region 0 shrunk to 601 lines");
+      end
+
+      // Region 0 of 512 lines at 511, grown to 1,024
+      restart_logger(512, 512, 512, 512, 256);
+      slice0_transaction(101, 64);
+      slice0_transaction(102, 256);
+      slice0_transaction(1, 512);
+      if (model.tail[0] != 511) bench_fail($sformatf("region restart: region 0's tail at %0d before the write, expected 511", model.tail[0]));
+      region_write_case(0, 2, 1024, "region 0 grown to 1024 lines");
+
+      // Region 4 of 512 lines past 320, shrunk to 308
+      restart_logger(512, 512, 512, 512, 512);
+      rounds = 0;
+      while (model.tail[4] < 320 && rounds < 20) begin
+        random_traffic(40, 16, 0, 1, LINE_POOL);
+        wait_traffic();
+        rounds++;
+      end
+      wait_quiet();
+      if (model.tail[4] < 320 || model.tail[4] >= 512) bench_fail($sformatf("region restart: region 4's tail at %0d before the write, expected 320 to 511", model.tail[4]));
+      region_write_case(4, 2, 308, "region 4 shrunk to 308 lines");
+      if (!bench_quiet()) abandon_case();
+    endtask
+
     task test_review();
       setup(512, 1024, 520, 1024, 256);
       clear_core_side();
@@ -3875,6 +4244,9 @@ module plog_tb;
       wait_traffic();
       quiet_checks();
       if (model.tail[2] <= model.region_size[2]) bench_fail("R6: region 2 never wrapped");
+
+      persistent_head_wrap();
+      reused_id_records();
     endtask
 
     // Every draw is a statement of its own, because simulators evaluate the
