@@ -722,42 +722,24 @@ module plog_drain
   logic [POS_W:0]     head_sum;
   logic [POS_W:0]     head_over;
   logic [POS_W:0]     reference_difference;
-  logic               reference_full;
   logic [POS_W-1:0]   reference_distance;
-  logic [POS_W:0]     filled;
 
   function automatic logic [POS_W-1:0] wrap_distance(input logic [POS_W:0]   difference,
                                                      input logic [POS_W-1:0] region_size);
     return difference[POS_W] ? difference[POS_W-1:0] + region_size : difference[POS_W-1:0];
   endfunction
 
-  // Lines written and not yet passed by the head
-  always_ff @(posedge clk) begin
-    if (!region_rst_n) begin
-      filled <= '0;
-    end else begin
-      filled <= filled + (POS_W+1)'(select_data || select_header)
-                - ((scan_step == 7'd70) ? (POS_W+1)'(scan_minimum) : '0);
-    end
-  end
-
-  // The start of the open group, or the tail, taken once the head has moved.
-  // A full region has its tail on the head, which reads as no distance. Its
-  // head then moves at most size - 1 lines in one scan and the last line in
-  // the next, so that no step of the head is a whole lap, which the commit
-  // port could not tell from none.
+  // The start of the open group, or the tail, taken once the head has moved
   always_ff @(posedge clk) begin
     if (!region_rst_n) begin
       reference_difference <= '0;
-      reference_full       <= 1'b0;
       reference_distance   <= '0;
     end else begin
       if (scan_step == 7'(SCAN_LAST - 1)) begin
         reference_difference <= {1'b0, group_open ? group_start : tail} - {1'b0, head};
-        reference_full       <= !group_open && (tail == head) && (filled != '0);
       end
       if (scan_step == 7'(SCAN_LAST)) begin
-        reference_distance <= reference_full ? size_last : wrap_distance(reference_difference, cfg_size);
+        reference_distance <= wrap_distance(reference_difference, cfg_size);
       end
     end
   end
