@@ -2829,6 +2829,115 @@ module plog_tb;
       wait_quiet();
     endtask
 
+    // A released transaction whose writeback done is held keeps the head of
+    // region k while later transactions fill the region behind it. A group
+    // of two entries writes three lines and reserves four, so the fill stops
+    // one line short of the head. The End after it must wait, and must go
+    // ahead once the held transaction is truncated.
+    task region_to_head(int k);
+      int size;
+      int held;
+      int id;
+      int pairs;
+      int free_lines;
+      int bulk;
+      int next_line;
+      int delay;
+      int ids[$];
+      longint start_tail;
+      longint tail_before;
+      longint start;
+      logic [31:0] data;
+      wait_quiet();
+      size = int'(model.region_size[k]);
+      if (model.region_lines_live(k) != 0) begin
+        bench_fail($sformatf("region to head: region %0d holds %0d live lines before the fill", k, model.region_lines_live(k)));
+        return;
+      end
+      start_tail = model.tail[k];
+      next_line = 4100;
+
+      // Head held by one transaction
+      held = pick_id();
+      open_txn(held);
+      open_line(k, held, pool_line(k, 4095));
+      wb_hold_id[held] = 1'b1;
+      end_txn(held);
+      start = cycle;
+      while (model.txn[held].state != ID_RELEASED && cycle - start < 3000) tick();
+      free_lines = size - int'(model.tail[k] - start_tail);
+
+      // Four-line transactions, ten region lines each
+      bulk = (free_lines - 7) / 10;
+      for (int n = 0; n < bulk; n++) begin
+        id = pick_id();
+        while (id < 0) begin
+          tick();
+          id = pick_id();
+        end
+        open_txn(id);
+        ids.push_back(id);
+        for (int l = 0; l < 4; l++) open_line(k, id, pool_line(k, next_line + l));
+        next_line += 4;
+        end_txn(id);
+      end
+      start = cycle;
+      foreach (ids[n]) begin
+        while (model.txn[ids[n]].state inside {ID_OPEN, ID_ENDED} && cycle - start < 20000) tick();
+      end
+
+      // Last lines one transaction at a time, so that every End finds its
+      // reservation exactly where the bench counts it
+      free_lines = size - int'(model.tail[k] - start_tail);
+      while (free_lines >= 4) begin
+        pairs = ((free_lines - 4) % 3 == 0 || free_lines < 8) ? 1 : 2;
+        id = pick_id();
+        open_txn(id);
+        for (int l = 0; l < pairs; l++) open_line(k, id, pool_line(k, next_line + l));
+        next_line += pairs;
+        end_txn(id);
+        start = cycle;
+        while (model.txn[id].state == ID_ENDED && cycle - start < 3000) tick();
+        if (model.txn[id].state == ID_ENDED) begin
+          bench_fail($sformatf("region to head: End of ID %0d reserving %0d lines waited with %0d lines free in region %0d",
+                               id, 4 * pairs, free_lines, k));
+          break;
+        end
+        free_lines = size - int'(model.tail[k] - start_tail);
+      end
+      if (free_lines != 1) begin
+        bench_fail($sformatf("region to head: region %0d filled to %0d of %0d lines behind ID %0d, expected one line short",
+                             k, size - free_lines, size, held));
+      end
+
+      // One more End, which does not fit
+      id = pick_id();
+      open_txn(id);
+      open_line(k, id, pool_line(k, next_line));
+      end_txn(id);
+      tail_before = model.tail[k];
+      wait_cycles(300);
+      if (model.tail[k] != tail_before || model.txn[id].state != ID_ENDED) begin
+        bench_fail($sformatf("region to head: End of ID %0d went ahead with %0d line free in region %0d", id, free_lines, k));
+      end
+      reg_read(ADDR_REGION + 16*k + 12, data);
+      $display("NOTE region to head: region %0d filled to %0d of %0d lines behind ID %0d, head at %0d, End of ID %0d waiting",
+               k, size - free_lines, size, held, data[23:0], id);
+
+      // Writeback done of the held transaction frees the region
+      wb_hold_id[held] = 1'b0;
+      start = cycle;
+      while (!model.txn[id].truncated() && cycle - start < 1000) tick();
+      delay = int'(cycle - start);
+      if (!model.txn[id].truncated()) begin
+        bench_fail($sformatf("region to head: ID %0d not truncated %0d cycles after the writeback done of ID %0d, but a waiting End must go ahead once truncation frees its region",
+                             id, delay, held));
+      end else begin
+        $display("NOTE region to head: ID %0d truncated %0d cycles after the writeback done of ID %0d", id, delay, held);
+      end
+      wait_quiet();
+    endtask
+
     task test_capacity();
       int ids[$];
       int x;
@@ -2903,6 +3012,8 @@ module plog_tb;
       model.set_error(ERR_BEGIN_OPEN);
       reg_check(ADDR_NEXT_SEQ, model.next_seq, 32'hFFFF, "NEXT_SEQ after a dropped Begin");
       clear_errors();
+
+      region_to_head(2);
 
       random_traffic(30, 10, 2, 3, LINE_POOL);
       quiet_checks();
