@@ -4201,7 +4201,7 @@ module plog_tb;
       wait_quiet();
     endtask
 
-    function void push_full_store(int k, int id, logic [39:0] line, bit opens);
+    function void queue_full_store(int k, int id, logic [39:0] line, bit opens);
       longint key;
       line_data_t data;
       key = line_key(k, line);
@@ -4229,10 +4229,10 @@ module plog_tb;
       for (int j = 0; j < 128; j++) begin
         line = 40'h1_C000 + 40'(j);
         claim_line(0, 6, line);
-        push_full_store(0, 6, line, 1'b1);
-        if (j > 0) push_full_store(0, 6, line - 40'h1, 1'b0);
+        queue_full_store(0, 6, line, 1'b1);
+        if (j > 0) queue_full_store(0, 6, line - 40'h1, 1'b0);
       end
-      for (int j = 0; j < 128; j++) push_full_store(0, 6, 40'h1_C000 + 40'(j), 1'b0);
+      for (int j = 0; j < 128; j++) queue_full_store(0, 6, 40'h1_C000 + 40'(j), 1'b0);
       transfers = ops_pending[6];
       start = cycle;
       while (ops_pending[6] > 0 && store_wait[0] < STORE_WAIT_LIMIT && cycle - start < 10000) tick();
