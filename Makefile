@@ -12,7 +12,7 @@ include scripts/checks.mk
 -include model/model.mk
 
 .PHONY: all synth floorplan place cts route finish eco sim lint model equiv \
-        check early ci ci-flow signoff handoff versions clean FORCE
+        check early ci ci-flow signoff handoff versions clean macro-views FORCE
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -205,8 +205,17 @@ equiv: $(LEVELS:%=equiv-%)
 # Sign-off
 # -----------------------------------------------------------------------------
 
+# The macros' Liberty views without their power, which sign-off reads so
+# that each macro counts at the requirements' estimate alone
+MACRO_VIEWS := $(foreach macro,fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64,build/macro_views/$(macro).lib)
+
+$(MACRO_VIEWS) &: scripts/macro_views.py | build
+	python3 scripts/macro_views.py build/macro_views
+
+macro-views: $(MACRO_VIEWS)
+
 # Quick checks of sources and bench, as in every landing
-check: | build
+check: $(MACRO_VIEWS) | build
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff_$${level}_check || exit 1; \
 	done
@@ -215,7 +224,7 @@ check: | build
 early_input = $(if $(wildcard flow/$1/place.tcl),build/$1/place.def,build/$1/synth/synth.v)
 
 # Each in a folder of its own, so that the whole run's folder stays
-early-%: FORCE
+early-%: $(MACRO_VIEWS) FORCE
 	signoff run signoff/$*.toml --early $(call early_input,$*) --out build/signoff_early_$*
 
 early: $(LEVELS:%=early-%)
@@ -249,7 +258,8 @@ SIGNOFF_THREADS  ?= 8
 SIGNOFF_FLAGS    ?= --record
 
 signoff:
-	rm -rf build/plog_slice build/plog
+	rm -rf build/plog_slice build/plog build/macro_views
+	$(MAKE) macro-views
 	$(MAKE) plog_slice-$(call last_stage,plog_slice) plog_slice-views THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) plog-$(call last_stage,plog) THREADS=$(SIGNOFF_THREADS)
 	status=0; \

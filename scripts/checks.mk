@@ -173,6 +173,8 @@ check-bad: $(CHECK_CELLS) records-bad
 	  FLAT_SLICE_NETLIST=tests/cases/flat_missing/plog_slice.v FLAT_REPORT=$(CHK)/bad/flat.rpt \
 	  $(call check_openroad,scripts/flat_timing.tcl,$(CHK)/bad/flat.log)
 	grep -q "flat timing: cannot read tests/cases/flat_missing/plog.v" $(CHK)/bad/flat.log
+	! python3 scripts/macro_views.py $(CHK)/bad/macro_views --views tests/cases/macro_views_missing > $(CHK)/bad/macro_views.log 2>&1
+	grep -q "macro_views: cannot read tests/cases/macro_views_missing/fakeram7_64x256.lib" $(CHK)/bad/macro_views.log
 	@echo "check-bad: every check failed on its bad input"
 
 # -----------------------------------------------------------------------------

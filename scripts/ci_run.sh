@@ -63,8 +63,10 @@ wait_for() {
 }
 
 # Sources against the lock, the design description and the testbench, with
-# mutants and coverage, beside the flow. Each takes four cores.
+# mutants and coverage, beside the flow. Each takes four cores. Sign-off
+# reads the macros' views without power from the build folder.
 mkdir -p build/ci_logs
+step "macro views without power" make macro-views
 for level in plog_slice plog; do
   background_step "signoff lock, design, bench, mutants, coverage: $level" "build/ci_logs/signoff_$level.log" \
     signoff run "signoff/$level.toml" -j 4 --only lock,design,bench,mutants,coverage --out "build/signoff_${level}_check"

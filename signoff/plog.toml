@@ -41,18 +41,22 @@ sdc  = ["constraints/plog_shift.sdc"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
+lib   = { slow = "$build/macro_views/fakeram7_64x256.lib", typical = "$build/macro_views/fakeram7_64x256.lib", fast = "$build/macro_views/fakeram7_64x256.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+lib   = { slow = "$build/macro_views/fakeregfile_128x64.lib", typical = "$build/macro_views/fakeregfile_128x64.lib", fast = "$build/macro_views/fakeregfile_128x64.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+lib   = { slow = "$build/macro_views/fakeregfile_64x64.lib", typical = "$build/macro_views/fakeregfile_64x64.lib", fast = "$build/macro_views/fakeregfile_64x64.lib" }
 
-# Estimated macro power of the requirements, in place of the kit views'.
-# Each slice counts at its own run's power, which holds its macros at the
-# same figures.
+# Estimated macro power of the requirements. Sign-off adds it to what a
+# macro's Liberty view states, so the views above are the kit's with their
+# power taken out (scripts/macro_views.py, make macro-views). Each slice
+# counts at its own run's power, which holds its macros at the same figures.
 [power]
 macro_mw.fakeregfile_64x64 = 1.5
 
