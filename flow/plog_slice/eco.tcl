@@ -49,8 +49,11 @@ if {$repair} {
   remove_fillers
   set before [cell_places]
   global_route -start_incremental
+  # Repaired on global routes with 3 ps in hand, since the routed and
+  # extracted paths of the slice of commit a67a71f came out up to 0.8 ps
+  # worse than these estimates (-0.7 ps on the tracker outputs at 0)
   if {$setup_slack < $eco_setup_trigger} {
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin 3
   }
   repair_timing -hold -hold_margin $eco_hold_margin
 
