@@ -11,7 +11,8 @@ Matola-PLOG logger: integration notes
 
 ``plog`` is placed as one hard block between the four memory-side cache slices
 to its north and the routes to the memory controller on its south side. Its
-outline is 934.4 um by 315.1 um (Logger specification, section 8). The four
+outline is 941.76 um by 315.90 um, with slices of 227.34 um by 226.26 um
+(Logger specification, section 8). The four
 slice partitions are placed in orientation R0 in a row along the north edge,
 and slice K lies directly under the pins of cache slice K. The cache slices
 must therefore be placed so that each one's store, release and writeback-done

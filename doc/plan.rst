@@ -765,29 +765,31 @@ placement blockage covers the core above the strip up to the slices' north
 edge. A channel of eight rows (2.16 um) above the slices holds the buffers of
 the north ports.
 
-The sizes were set again from the first synthesis, as this table shows. The
-cell area is taken after the swap to scan flops.
+The sizes follow the synthesis of the delivered layout, as this table shows.
+The cell area is taken after the swap to scan flops.
 
-====================  ============================================  ============
-Quantity              Arithmetic                                    Value
-====================  ============================================  ============
-Data macro            33.25 x 46.80 um                              1,556 um2
-Header file           8.36 x 33.60 um                               281 um2
-Way file              8.36 x 28.00 um                               234 um2
-Macros of a slice     8 x 1,556 + 4 x 281 + 4 x 234                 14,509 um2
-Cells of a slice      98,893 cells, 24,268 of them registers        16,348 um2
-Slice core at 62%     (16,348 + 14,509) / 0.62                      49,769 um2
-Slice core side       sqrt(49,769) = 223.1, up to the 0.27 um row   223.3 um
-Slice die side        223.3 + 2 x 1.08                              225.5 um
-Data macro column     4 x 46.8 + 2 x 1.08                           189.4 um
-Block width           4 x 225.5 + 3 x 10 + 2 x 1.08, on 0.432 um    934.4 um
-Slice origin, y       934.4 / 3 - 1.08 - 2.16 - 225.5, up to 4.32   86.4 um
-Block height          86.4 + 225.5 + 2.16 + 1.08                    315.1 um
-Block area            934.4 x 315.1                                 0.294 mm2
-Strip height          86.4 - 1.08 - 1.08                            84.2 um
-====================  ============================================  ============
+====================  ================================================  ==================
+Quantity              Arithmetic                                        Value
+====================  ================================================  ==================
+Data macro            33.25 x 46.80 um                                  1,556 um2
+Header file           8.36 x 33.60 um                                   281 um2
+Way file              8.36 x 28.00 um                                   234 um2
+Macros of a slice     8 x 1,556 + 4 x 281 + 4 x 234                     14,509 um2
+Cells of a slice      101,208 cells, 24,894 of them registers           16,916 um2
+Slice core at 62%     (16,916 + 14,509) / 0.62                          50,685 um2
+Slice core width      sqrt(50,685) = 225.1, up to the 0.27 um row       225.18 um
+Slice core height     225.18 less 1.08 um steps to a die of at          224.10 um
+                      most 51,600 um2
+Slice die             core + 2 x 1.08 each way                          227.34 x 226.26 um
+Data macro column     4 x 46.8 + 2 x 1.08                               189.4 um
+Block width           4 x 227.34 + 3 x 10 + 2 x 1.08, on 0.432 um       941.76 um
+Slice origin, y       941.76 / 3 - 1.08 - 2.16 - 226.26, up to 4.32     86.4 um
+Block height          86.4 + 226.26 + 2.16 + 1.08                       315.90 um
+Block area            941.76 x 315.90                                   0.298 mm2
+Strip height          86.4 - 1.08 - 1.08                                84.2 um
+====================  ================================================  ==================
 
-The top has 36,096 cells. Slice origins are kept on a 0.432 um grid common to
+The top has 38,522 cells. Slice origins are kept on a 0.432 um grid common to
 rows, sites and the pin layers' tracks. The pin counts are listed in this
 table.
 
