@@ -3612,10 +3612,12 @@ module plog_tb;
     endtask
 
     // Thirty-two lines opened in a row in each slice, then stores back to
-    // back to every fourth of them. Redo entries take the banks in turn, so
-    // the lines stored to tend to share a bank, and more of them are stored
-    // to than the merge line buffer holds. Fetches then find every buffered
-    // line in their own bank and queue for the parking register.
+    // back to lines that share a bank. With equal free counts and the redo
+    // turn at t, the redo entries of successive openings take banks t, t+2,
+    // t+3, t+1, t+2, t, t+1 and t+3, and the pattern repeats. Lines 0, 5, 8,
+    // 13, 16 and 21 therefore share bank t, and lines 2, 7, 10, 15, 18 and 23
+    // share bank t+3, which takes the undo entry of the 34th opening. The
+    // slices must hold no entries at the start.
     //
     // Stores that go round five such lines come first. Each fetch parks the
     // line that a store just behind it wants, and that store takes the line
@@ -3625,6 +3627,8 @@ module plog_tb;
     task review_one_bank_stores();
       int id;
       real rate;
+      int bank_t_lines[6] = '{0, 5, 8, 13, 16, 21};
+      int bank_t3_lines[6] = '{2, 7, 10, 15, 18, 23};
       id = pick_id();
       open_txn(id);
       store_gap_percent = 0;
@@ -3638,7 +3642,7 @@ module plog_tb;
       // retry while the line buffer fills with lines of that bank.
       reset_measure();
       for (int n = 0; n < 60; n++) begin
-        for (int k = 0; k < SLICES; k++) push_store(k, id, pool_line(k, 1300 + 4 * (n % 5)), 1'b0, n < 20 ? 0 : 2);
+        for (int k = 0; k < SLICES; k++) push_store(k, id, pool_line(k, 1300 + bank_t_lines[n % 5]), 1'b0, n < 20 ? 0 : 2);
       end
       wait_ops(id);
       rate = measured_rate(2);
@@ -3650,6 +3654,35 @@ module plog_tb;
           for (int k = 0; k < SLICES; k++) push_store(k, id, pool_line(k, 1300 + phase + 4 * (n % 8)), 1'b0, 0);
         end
       end
+
+      // Six lines of one bank. A fetch then finds every buffered line in
+      // its own bank while the parking register holds the line of the fetch
+      // before, and a buffered line must be written back first.
+      for (int n = 0; n < 48; n++) begin
+        for (int k = 0; k < SLICES; k++) push_store(k, id, pool_line(k, 1300 + bank_t_lines[n % 6]), 1'b0, 0);
+      end
+      wait_ops(id);
+      wait_cycles(40);
+
+      // One burst: an opening, the line buffer filled from the undo bank of
+      // the next opening, a fetch through the parking register, and that
+      // opening directly behind it. The first opening leaves one transfer
+      // waiting in the store queue, so the second prior value issues in the
+      // cycle after the fetch. It must move its undo entry to the redo bank
+      // and take a victim at once, because the parking register is taken.
+      reset_measure();
+      for (int k = 0; k < SLICES; k++) begin
+        claim_line(k, id, pool_line(k, 1332));
+        claim_line(k, id, pool_line(k, 1333));
+        push_store(k, id, pool_line(k, 1332), 1'b1, 2);
+        for (int n = 0; n < 5; n++) push_store(k, id, pool_line(k, 1300 + bank_t3_lines[n]), 1'b0, 2);
+        push_store(k, id, pool_line(k, 1333), 1'b1, 2);
+        for (int n = 0; n < 12; n++) push_store(k, id, pool_line(k, n % 2 == 0 ? 1333 : 1300 + bank_t3_lines[4]), 1'b0, 2);
+      end
+      wait_ops(id);
+      $display("NOTE opening behind a parked fetch: %0d stores in %0d cycles", measure_count[0][2],
+               measure_last[0][2] - measure_first[0][2] + 1);
+
       end_txn(id);
       store_gap_percent = 10;
       wait_quiet();
