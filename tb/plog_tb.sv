@@ -3688,6 +3688,38 @@ module plog_tb;
       wait_quiet();
     endtask
 
+    // Two transactions with their lines in one slice, B storing round five
+    // lines of bank t. Once the End of A is applied, the drain reads the
+    // entries of A while every buffered line is in bank t. A refused drain
+    // read blocks the bank, so a store of B that takes its line back from
+    // the parking register finds no victim and waits for a spill. The delay
+    // of the End moves the refusal against the stores of B.
+    task review_reclaim_in_flush(int delay);
+      int a;
+      int b;
+      int bank_t_lines[5] = '{5, 8, 13, 16, 21};
+      a = pick_id();
+      open_txn(a);
+      b = pick_id();
+      open_txn(b);
+      store_gap_percent = 0;
+      for (int k = 0; k < SLICES; k++) begin
+        for (int l = 0; l < 24; l++) open_line(k, (l == 0 || l == 22) ? a : b, pool_line(k, 1400 + l));
+      end
+      wait_ops(a);
+      wait_ops(b);
+      for (int k = 0; k < SLICES; k++) begin
+        push_store(k, a, pool_line(k, 1400), 1'b0, 0);
+        for (int n = 0; n < 40; n++) push_store(k, b, pool_line(k, 1400 + bank_t_lines[n % 5]), 1'b0, 0);
+      end
+      wait_ops(a);
+      wait_cycles(delay);
+      end_txn(a);
+      end_txn(b);
+      store_gap_percent = 10;
+      wait_quiet();
+    endtask
+
     task review_r13();
       int id;
       id = pick_id();
@@ -4370,6 +4402,7 @@ module plog_tb;
       for (int way = 0; way < 4; way++) review_held_line(way);
       review_store_drain();
       review_one_bank_stores();
+      for (int delay = 0; delay < 4; delay++) review_reclaim_in_flush(delay);
       review_r13();
       review_header_acks();
       review_same_line();
