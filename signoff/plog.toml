@@ -56,9 +56,12 @@ lib   = { slow = "$build/macro_views/fakeregfile_64x64.lib", typical = "$build/m
 # Estimated macro power of the requirements. Sign-off adds it to what a
 # macro's Liberty view states, so the views above are the kit's with their
 # power taken out (scripts/macro_views.py, make macro-views). Each slice
-# counts at its own run's power, which holds its macros at the same figures.
+# counts at the power of its own sign-off run with its macros at the same
+# figures (91.1 mW, run 38), given here because the top's run read 0 mW for
+# each slice without it.
 [power]
 macro_mw.fakeregfile_64x64 = 1.5
+macro_mw.plog_slice        = 91.1
 
 # The hardened slice, placed four times
 [[macro]]
