@@ -921,6 +921,23 @@ Top     2 x 1.5 mW                    3 mW
 Block   4 x 46 + 3 mW                 187 mW
 ======  ============================  ==============
 
+Sign-off counts each macro at these figures alone. It adds a macro's
+estimate to the power that its Liberty view states, so it reads copies of
+the kit's views with their power groups taken out. On that basis the
+static drops are as this table lists, each against its level's share of
+1.5%.
+
+======  =============  ==========  ==========  ==========
+Level   Power          VDD drop    VSS drop    Run
+======  =============  ==========  ==========  ==========
+Slice   91.1 mW        1.24%       0.58%       38
+Top     395.3 mW       0.60%       0.47%       38
+======  =============  ==========  ==========  ==========
+
+The top's power holds each slice at the slice's own figure. The slice's
+figure is below the 132.8 mW that section 9.3 takes for each slice, so the
+bound derived there holds.
+
 10 Budgets
 ==========
 

@@ -59,6 +59,11 @@ Run Level      Commit    Stage      WNS (ps)    TNS (ns)   Hold   Overflow DRC A
 33  plog_slice 3cd900f   eco        +1.2        0          +11.4  0        0   die 227.6 x 226.5
 33  plog       c420d82   placement  +22.7       0          --     --       --  die 943.1 x 316.2
 33  plog       c420d82   eco        +9.4        0          +14.3  0        0   die 943.1 x 316.2
+37  plog_slice 4fdfe5d   placement  +8.5        0          --     --       --  die 227.3 x 226.3
+37  plog_slice 4fdfe5d   route      -2.5        -0.0075    +6.4   1 edge   0   die 227.3 x 226.3
+37  plog_slice 4fdfe5d   eco        +1.6        0          +10.7  1 edge   0   die 227.3 x 226.3
+37  plog       4fdfe5d   placement  +28.0       0          --     --       --  die 941.8 x 315.9
+37  plog       4fdfe5d   eco        +4.2        0          +11.2  0        0   die 941.8 x 315.9
 === ========== ========= ========== =========== ========== ====== ======== === =================
 
 Run 2 placed the working copy that became commit 3938ca2, so its commit is
@@ -96,3 +101,9 @@ fix (commit c420d82), at eight threads. Run 34 is the slice's whole sign-off run
 run 33's slice, which passed, and run 35 the top's whole run of run 33's
 top, unfinished at its record. Run 36 is the mutation check of the bench
 of commit 708feff in CI.
+Run 37 rebuilt both levels from synthesis at eight threads on the repaired
+RTL of commit 4fdfe5d, with the slice's route stage leaving its one
+crowded gcell edge to the router and its repair stage aiming 3 ps over. Run 38 is
+sign-off's checks of run 37's layouts, each with ``--only``, run 39 is
+``make ci`` in a fresh clone of commit 8aaddf0, and run 40 is sign-off's
+bench, coverage and mutation checks of the bench of commit f25f0e5.
