@@ -12,34 +12,32 @@ were laid out again from synthesis at eight threads (commit 4fdfe5d).
 
 The faults, their repairs and the bench checks are listed in this table.
 
-=== =================================== ================================= =================================
-No. Fault at da46f32                    Repair                            Bench check, run
-=== =================================== ================================= =================================
-1   A slice wrote over lines at or      Free space counts from the head   ``persistent_head_wrap`` and a
-    after the head of the newest        of the newest persistent record,  model rule on every run (review)
-    persistent record, so a released    sent to each slice on
-    transaction could not be            ``trk_persist``, and a head
-    recovered                           record is written when a slice
-                                        head has passed it (14d430e)
-2   A resized region was written        A write to a region's registers   ``region_restart`` and a model
-    outside itself or wrapped at its    restarts its tail and head at 0   rule on every run (errors)
-    old size                            (6193161)
-3   A reused ID's old commit record     The oldest record is truncated    ``reused_id_records`` (review)
-    looked untruncated after four       unless its ID is live with that
-    uses, and region 4 filled           record's slot (e905457)
-4   One transaction holding 128 lines   Each entry pair takes the two     ``one_transaction_full_slice``
-    of a slice stopped the store        banks with most free entries,     and a stall monitor (capacity)
-    channel                             counted exactly (d589b3c, b97617f)
-5   Stores to held lines behind         An allocation swaps its banks     ``interleaved_stores``, folded
-    opening stores lost three cycles    before it takes the parking       into the store figures
-                                        register (e4a74cb)                (workload)
-6   An APB read as a core reset began   The response registers have no    ``read_cut_after_acknowledge``,
-    completed OKAY with a changing      reset (bf3bd51)                   ``cut_read`` and a read-back
-    response                                                              monitor (reset_crossing)
-7   The first APB access after both     The APB side's synchronizer of    ``access_as_resets_end``
-    resets could hang                   the core state has no reset       sweeps (reset_crossing)
-                                        (3f6448c)
-=== =================================== ================================= =================================
+===  ===================================  ===================================  ===================================
+No.  Fault at da46f32                     Repair                               Bench check, run
+===  ===================================  ===================================  ===================================
+1    A slice wrote over lines at or       Free space counts from the head of   ``persistent_head_wrap`` and a
+     after the head of the newest         the newest persistent record, sent   model rule on every run (review)
+     persistent record, so a released     to each slice on ``trk_persist``,
+     transaction could not be recovered   and a head record is written when a
+                                          slice head has passed it (14d430e)
+2    A resized region was written         A write to a region's registers      ``region_restart`` and a model rule
+     outside itself or wrapped at its     restarts its tail and head at 0      on every run (errors)
+     old size                             (6193161)
+3    A reused ID's old commit record      The oldest record is truncated       ``reused_id_records`` (review)
+     looked untruncated after four uses,  unless its ID is live with that
+     and region 4 filled                  record's slot (e905457)
+4    One transaction holding 128 lines    Each entry pair takes the two banks  ``one_transaction_full_slice`` and
+     of a slice stopped the store         with most free entries, counted      a stall monitor (capacity)
+     channel                              exactly (d589b3c, b97617f)
+5    Stores to held lines behind opening  An allocation swaps its banks        ``interleaved_stores``, folded into
+     stores lost three cycles             before it takes the parking          the store figures (workload)
+                                          register (e4a74cb)
+6    An APB read as a core reset began    The response registers have no       ``read_cut_after_acknowledge``,
+     completed OKAY with a changing       reset (bf3bd51)                      ``cut_read`` and a read-back
+     response                                                                  monitor (reset_crossing)
+7    The first APB access after both      The APB side's synchronizer of the   ``access_as_resets_end`` sweeps
+     resets could hang                    core state has no reset (3f6448c)    (reset_crossing)
+===  ===================================  ===================================  ===================================
 
 On commit da46f32 the new checks end the runs with lines such as these::
 

@@ -2,9 +2,9 @@
 .. 038-partial-signoff.rst: sign-off checks of run 37's layouts
 .. ----------------------------------------------------------------------------
 
-=========================================
+===========================================
 Run 38: sign-off checks of run 37's layouts
-=========================================
+===========================================
 
 No whole sign-off run was made on the layouts of run 37 (commit 4fdfe5d).
 The checks of sign-off that were run on them, each with ``--only`` and a

@@ -2,9 +2,9 @@
 .. 039-ci-and-bench-checks.rst: continuous integration and bench checks
 .. ----------------------------------------------------------------------------
 
-===============================================
+=================================================
 Run 39 and 40: CI and the bench's sign-off checks
-===============================================
+=================================================
 
 Run 39 is ``make ci`` (``.ci/run``) in a fresh clone of commit 8aaddf0 with
 an empty HOME and build folder, at eight threads. Its layouts are those of
