@@ -161,9 +161,24 @@ proc slow_slice_port_buffers {} {
 # against +51.5 ps). This stage repairs them with those differences added.
 set eco_flat_output_late  45
 set eco_flat_output_early 57
+
+# Sign-off read the acknowledge input ak3_tag[1] into ak_tag_q[25] 5.8 ps
+# below this stage's report at SS (-0.7 ps against +5.1 ps, run 38): its
+# mean register arrival, in a session of one corner on its own extraction,
+# stands that much later against the capturing register than the register
+# that this stage takes for the mean. Flat timing of the whole block read
+# tx_id 2.3 ps short at SS where this stage read it met. The late delays of
+# the credit, acknowledge and transaction inputs are repaired with this
+# allowance on their budgets (those of the block's constraints).
+set eco_window_setup_allowance 6
+set window_input_budgets {{^(lg[0-9]+_credit|ak[0-9]+_)} 400 {^tx_(valid|end|id)} 370}
 proc read_repair_constraints {} {
   read_built_constraints
   read_top_constraints
+  foreach {pattern budget} $::window_input_budgets {
+    set_input_delay -clock clk -reference_pin [get_pins $::port_reference(clk,late)] \
+      -max [expr {$budget + $::eco_window_setup_allowance}] [filter_ports [all_inputs] $pattern]
+  }
   foreach {late ports} $::output_budgets {
     set logs [filter_ports $ports {^lg[0-9]+_}]
     if {[llength $logs]} {
