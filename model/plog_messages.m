@@ -19,12 +19,12 @@ const
   RECORD_LINES   : 3;
   STORE_MAX      : 1;
   VALUE_COUNT    : 2;
-  GEN_COUNT      : 2;
 
 -- Variant switches, rewritten by the fault targets of model.mk
   CAPACITY_CONTRACT : true;
   COMMIT_RESERVE    : true;
   EARLY_RELEASE     : false;
+  SLOT_MATCH        : true;
 
 -- -----------------------------------------------------------------------------
 -- Types
@@ -39,21 +39,17 @@ type
   Group      : 0 .. ENTRY_COUNT - 1;
   GroupCount : 0 .. ENTRY_COUNT;
   Tag        : 0 .. TAG_COUNT - 1;
-  RecordSlot     : 0 .. RECORD_LINES - 1;
-  RecordFill: 0 .. RECORD_LINES;
+  RecordSlot : 0 .. RECORD_LINES - 1;
+  RecordFill : 0 .. RECORD_LINES;
   Value      : 0 .. VALUE_COUNT - 1;
-  Gen        : scalarset(GEN_COUNT);
 
   Write      : enum { Unsent, Outstanding, Acked };
   TxnState   : enum { Free, Open, Ended, Released, Truncating };
   EntryState : enum { EntryFree, EntryOpen, EntryReady, EntryGrouped };
 
-  Owners     : array [Id] of array [Gen] of boolean;
-
   EntryRecord : record
     state  : EntryState;
     owner  : Id;
-    gen    : Gen;
     line   : Line;
     redo   : boolean;
     value  : Value;
@@ -69,10 +65,12 @@ type
     redo   : Entry;
   end;
 
+  -- commits is a checker field: the commit record of each transaction
+  -- with an entry in the group, once written
   GroupRecord : record
-    owners : Owners;
-    header : Write;
-    lines  : 0 .. GROUP_MAX + 1;
+    header  : Write;
+    lines   : 0 .. GROUP_MAX + 1;
+    commits : array [Id] of RecordSlot;
   end;
 
   TagRecord : record
@@ -123,18 +121,20 @@ type
 
   TxnRecord : record
     state         : TxnState;
-    gen           : Gen;
     wbDone        : array [Slice] of boolean;
     commitPending : boolean;
     commitAcked   : boolean;
   end;
 
+  -- ahead counts the groups of each slice that the record counts and the
+  -- head has not yet passed. readFrom is a checker field: a group of the
+  -- transaction stays readable until a record at or after it is persistent.
   LogRecord : record
-    head  : boolean;
-    id    : Id;
-    gen   : Gen;
-    acked : boolean;
-    live  : Owners;
+    head     : boolean;
+    id       : Id;
+    acked    : boolean;
+    ahead    : array [Slice] of GroupCount;
+    readFrom : RecordFill;
   end;
 
   OfferRecord : record
@@ -148,15 +148,18 @@ type
 -- -----------------------------------------------------------------------------
 
 var
-  txOffer      : OfferRecord;
-  txns         : array [Id] of TxnRecord;
-  slices       : array [Slice] of SliceRecord;
-  caches       : array [Slice] of CacheRecord;
-  records      : array [RecordSlot] of LogRecord;
-  recordCount  : RecordFill;
-  recordBusy   : boolean;
-  commitSlots  : RecordFill;
-  durable      : Owners;
+  txOffer       : OfferRecord;
+  txns          : array [Id] of TxnRecord;
+  slices        : array [Slice] of SliceRecord;
+  caches        : array [Slice] of CacheRecord;
+  records       : array [RecordSlot] of LogRecord;
+  recordCount   : RecordFill;
+  recordBusy    : boolean;
+  commitSlots   : RecordFill;
+  latestLive    : array [Id] of boolean;
+  latestSlot    : array [Id] of RecordSlot;
+  flightPassed  : RecordFill;
+  persistPassed : RecordFill;
 
 -- -----------------------------------------------------------------------------
 -- Helpers
@@ -187,11 +190,10 @@ begin
        & slices[s].groups[slices[s].entries[e].group].header = Acked;
 end;
 
-function OwnsEntry(s: Slice; e: Entry; i: Id; g: Gen): boolean;
+function OwnsEntry(s: Slice; e: Entry; i: Id): boolean;
 begin
   return slices[s].entries[e].state != EntryFree
-       & slices[s].entries[e].owner = i
-       & slices[s].entries[e].gen = g;
+       & slices[s].entries[e].owner = i;
 end;
 
 function EntryCount(s: Slice; i: Id): 0 .. ENTRY_COUNT;
@@ -199,7 +201,7 @@ var count: 0 .. ENTRY_COUNT;
 begin
   count := 0;
   for e: Entry do
-    if OwnsEntry(s, e, i, txns[i].gen) then
+    if OwnsEntry(s, e, i) then
       count := count + 1;
     endif;
   endfor;
@@ -210,31 +212,6 @@ end;
 function RegionFree(s: Slice): 0 .. REGION_LINES;
 begin
   return REGION_LINES - slices[s].used - slices[s].reserved;
-end;
-
--- Live owners of the groups between each region head and tail
-function LiveOwners(): Owners;
-var live: Owners;
-begin
-  for i: Id do
-    for g: Gen do
-      live[i][g] := false;
-    endfor;
-  endfor;
-  for s: Slice do
-    for k: Group do
-      if k < slices[s].groupCount then
-        for i: Id do
-          for g: Gen do
-            if slices[s].groups[k].owners[i][g] then
-              live[i][g] := true;
-            endif;
-          endfor;
-        endfor;
-      endif;
-    endfor;
-  endfor;
-  return live;
 end;
 
 function HeldLines(s: Slice): 0 .. LINE_COUNT;
@@ -258,7 +235,7 @@ begin
     if slices[s].applied[i] & !slices[s].done[i] then
       finished := true;
       for e: Entry do
-        if OwnsEntry(s, e, i, txns[i].gen) then
+        if OwnsEntry(s, e, i) then
           if EARLY_RELEASE then
             if !(slices[s].entries[e].state = EntryGrouped
                  & slices[s].entries[e].data = Acked) then
@@ -278,29 +255,35 @@ begin
   endfor;
 end;
 
--- Groups are freed from the head only, once no entry of theirs is held
+-- Groups are freed from the head only, once every entry of theirs is truncated
 procedure AdvanceHead(s: Slice);
-var passable: boolean;
 begin
   while slices[s].groupCount > 0 do
-    passable := true;
-    for i: Id do
-      for g: Gen do
-        if slices[s].groups[0].owners[i][g] then
-          for e: Entry do
-            if OwnsEntry(s, e, i, g) then
-              passable := false;
-            endif;
-          endfor;
+    for e: Entry do
+      if slices[s].entries[e].state = EntryGrouped then
+        if slices[s].entries[e].group = 0 then
+          return;
         endif;
-      endfor;
+      endif;
     endfor;
-    if !passable then
-      return;
-    endif;
 
     assert slices[s].groups[0].header = Acked "head passes an unacknowledged group";
     slices[s].used := slices[s].used - slices[s].groups[0].lines;
+
+    -- Records
+    for k: RecordSlot do
+      if k < recordCount then
+        if records[k].ahead[s] > 0 then
+          records[k].ahead[s] := records[k].ahead[s] - 1;
+        endif;
+      endif;
+    endfor;
+    for i: Id do
+      if !isundefined(slices[s].groups[0].commits[i]) then
+        records[slices[s].groups[0].commits[i]].readFrom := recordCount;
+      endif;
+    endfor;
+
     for k: Group do
       if k + 1 < slices[s].groupCount then
         slices[s].groups[k] := slices[s].groups[k + 1];
@@ -322,42 +305,56 @@ begin
   endwhile;
 end;
 
+-- The heads have passed every group that the record counts
+function Current(k: RecordSlot): boolean;
+begin
+  return forall s: Slice do records[k].ahead[s] = 0 endforall;
+end;
+
+-- A record counts the groups formed before it, and its heads pass the
+-- records of region 4 that are current when it is written. Those form a
+-- prefix, because the head passes groups in order.
 procedure AppendRecord(head: boolean);
 begin
+  flightPassed := 0;
+  while flightPassed < recordCount & Current(flightPassed) do
+    flightPassed := flightPassed + 1;
+  endwhile;
+  assert flightPassed >= persistPassed "heads of a new record behind a persistent one";
+
   records[recordCount].head := head;
   records[recordCount].acked := false;
-  records[recordCount].live := LiveOwners();
+  for s: Slice do
+    records[recordCount].ahead[s] := slices[s].groupCount;
+  endfor;
   recordCount := recordCount + 1;
   recordBusy := true;
 end;
 
-function LiveNow(i: Id; g: Gen): boolean;
-var live: Owners;
+-- A newer persistent record carries heads past every group that it counts
+function Persisted(k: RecordSlot): boolean;
 begin
-  live := LiveOwners();
-  return live[i][g];
+  return k < persistPassed;
 end;
 
--- A record is passed by a newer acknowledged record whose heads lie past it
+-- A head record is passed once a newer record is persistent
 function Superseded(k: RecordSlot): boolean;
 begin
-  for n: RecordSlot do
-    if n > k & n < recordCount then
-      if records[n].acked then
-        if records[k].head then
-          return true;
-        elsif !records[n].live[records[k].id][records[k].gen] then
-          return true;
-        endif;
-      endif;
-    endif;
-  endfor;
-  return false;
+  return exists n: RecordSlot do n > k & n < recordCount & records[n].acked endexists;
 end;
 
-function Truncated(i: Id; g: Gen): boolean;
+-- The ID is reused only once free, so an older record of it belongs to a
+-- truncated use. SLOT_MATCH false keeps every record of a reused ID while
+-- the ID is not free.
+function Truncated(k: RecordSlot): boolean;
+var i: Id;
 begin
-  return txns[i].gen != g | txns[i].state = Free;
+  i := records[k].id;
+  if SLOT_MATCH then
+    return !latestLive[i] | latestSlot[i] != k;
+  else
+    return txns[i].state = Free;
+  endif;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -392,55 +389,25 @@ endruleset;
 -- Transaction tracker
 -- -----------------------------------------------------------------------------
 
--- A use of an ID takes a generation that no record or group still names
-function GenerationFree(i: Id; g: Gen): boolean;
+rule "tracker accepts Begin"
+  txOffer.valid & !txOffer.isEnd & txns[txOffer.id].state = Free
+==>
+var i: Id;
 begin
-  if txns[i].gen = g then
-    return false;
-  endif;
+  i := txOffer.id;
   for s: Slice do
-    for k: Group do
-      if k < slices[s].groupCount then
-        if slices[s].groups[k].owners[i][g] then
-          return false;
-        endif;
-      endif;
+    for w: Way do
+      assert !(slices[s].ways[w].valid & slices[s].ways[w].owner = i) "Begin while a way is held";
     endfor;
+    assert EntryCount(s, i) = 0 "Begin while an entry is held";
+    assert !caches[s].released[i] "Begin before writeback done";
   endfor;
-  for k: RecordSlot do
-    if k < recordCount then
-      if !records[k].head & records[k].id = i & records[k].gen = g then
-        return false;
-      endif;
-    endif;
-  endfor;
-  return true;
+  assert !txns[i].commitPending "Begin before the commit record";
+
+  txns[i].state := Open;
+  undefine txOffer;
+  txOffer.valid := false;
 end;
-
-ruleset g: Gen do
-  rule "tracker accepts Begin"
-    txOffer.valid & !txOffer.isEnd & txns[txOffer.id].state = Free
-    & GenerationFree(txOffer.id, g)
-  ==>
-  var i: Id;
-  begin
-    i := txOffer.id;
-    for s: Slice do
-      for w: Way do
-        assert !(slices[s].ways[w].valid & slices[s].ways[w].owner = i) "Begin while a way is held";
-      endfor;
-      assert EntryCount(s, i) = 0 "Begin while an entry is held";
-      assert !caches[s].released[i] "Begin before writeback done";
-    endfor;
-    assert !txns[i].commitPending "Begin before the commit record";
-
-    txns[i].state := Open;
-    txns[i].gen := g;
-    durable[i][g] := false;
-    undefine txOffer;
-    txOffer.valid := false;
-  end;
-endruleset;
 
 -- Under COMMIT_RESERVE an End takes a region 4 line for its commit record,
 -- and one line always stays free for a head record.
@@ -473,7 +440,7 @@ ruleset i: Id do
   begin
     for s: Slice do
       for e: Entry do
-        if OwnsEntry(s, e, i, txns[i].gen) then
+        if OwnsEntry(s, e, i) then
           assert EntryPersistent(s, e) "release before an entry is persistent";
         endif;
       endfor;
@@ -486,7 +453,7 @@ ruleset i: Id do
         endif;
       endfor;
       for e: Entry do
-        if OwnsEntry(s, e, i, txns[i].gen) then
+        if OwnsEntry(s, e, i) then
           undefine slices[s].entries[e].value;
         endif;
       endfor;
@@ -507,8 +474,16 @@ ruleset i: Id do
       assert commitSlots > 0 "commit record without a reservation";
       commitSlots := commitSlots - 1;
     endif;
+    for s: Slice do
+      for e: Entry do
+        if OwnsEntry(s, e, i) then
+          slices[s].groups[slices[s].entries[e].group].commits[i] := recordCount;
+        endif;
+      endfor;
+    endfor;
+    latestLive[i] := true;
+    latestSlot[i] := recordCount;
     records[recordCount].id := i;
-    records[recordCount].gen := txns[i].gen;
     AppendRecord(false);
     txns[i].commitPending := false;
   end;
@@ -531,6 +506,8 @@ ruleset i: Id do
   begin
     txns[i].state := Free;
     txns[i].commitAcked := false;
+    latestLive[i] := false;
+    undefine latestSlot[i];
     for s: Slice do
       txns[i].wbDone[s] := false;
     endfor;
@@ -547,20 +524,21 @@ rule "commit port acknowledge"
 begin
   records[recordCount - 1].acked := true;
   recordBusy := false;
+  persistPassed := flightPassed;
+  undefine flightPassed;
   if !records[recordCount - 1].head then
     txns[records[recordCount - 1].id].commitAcked := true;
-    durable[records[recordCount - 1].id][records[recordCount - 1].gen] := true;
   endif;
 end;
 
--- Written when only a missing record holds region 4's head
+-- Written when only the heads hold region 4's oldest commit record
 rule "tracker writes head record"
   !recordBusy & recordCount > 0
   & recordCount + commitSlots < RECORD_LINES
   & !records[0].head
-  & Truncated(records[0].id, records[0].gen)
-  & !Superseded(0)
-  & !LiveNow(records[0].id, records[0].gen)
+  & Truncated(0)
+  & !Persisted(0)
+  & Current(0)
 ==>
 begin
   AppendRecord(true);
@@ -568,10 +546,26 @@ end;
 
 rule "region 4 head advances"
   recordCount > 0
-  & (records[0].head | Truncated(records[0].id, records[0].gen))
-  & Superseded(0)
+  & (records[0].head -> Superseded(0))
+  & (!records[0].head -> (Truncated(0) & Persisted(0)))
 ==>
 begin
+  -- Recovery reads from the heads of the newest persistent record
+  if !records[0].head then
+    assert records[0].acked
+           & forall s: Slice do
+               forall k: Group do
+                 k < slices[s].groupCount
+                 -> (isundefined(slices[s].groups[k].commits[records[0].id])
+                     | slices[s].groups[k].commits[records[0].id] != 0)
+               endforall
+             endforall
+           & (isundefined(records[0].readFrom)
+              | exists n: RecordSlot do
+                  n >= records[0].readFrom & n < recordCount & records[n].acked
+                endexists) "a readable committed transaction loses its commit record";
+  endif;
+
   for k: RecordSlot do
     if k + 1 < recordCount then
       records[k] := records[k + 1];
@@ -579,6 +573,36 @@ begin
   endfor;
   recordCount := recordCount - 1;
   undefine records[recordCount];
+
+  -- Slots count from region 4's head
+  for k: RecordSlot do
+    if k < recordCount & !isundefined(records[k].readFrom) then
+      records[k].readFrom := records[k].readFrom - 1;
+    endif;
+  endfor;
+  if persistPassed > 0 then
+    persistPassed := persistPassed - 1;
+  endif;
+  if recordBusy & flightPassed > 0 then
+    flightPassed := flightPassed - 1;
+  endif;
+  for i: Id do
+    if latestLive[i] then
+      assert latestSlot[i] > 0 "latest commit record of a live ID passed";
+      latestSlot[i] := latestSlot[i] - 1;
+    endif;
+  endfor;
+  for s: Slice do
+    for k: Group do
+      if k < slices[s].groupCount then
+        for i: Id do
+          if !isundefined(slices[s].groups[k].commits[i]) then
+            slices[s].groups[k].commits[i] := slices[s].groups[k].commits[i] - 1;
+          endif;
+        endfor;
+      endif;
+    endfor;
+  endfor;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -678,7 +702,7 @@ ruleset s: Slice do
       if slices[s].ways[way].owner = p.id then
         assert !p.opening "prior value for a line already held";
         redo := slices[s].ways[way].redo;
-        assert OwnsEntry(s, redo, p.id, txns[p.id].gen)
+        assert OwnsEntry(s, redo, p.id)
                & slices[s].entries[redo].state = EntryOpen "store merged into an entry that is not open";
         slices[s].entries[redo].value := p.value;
         ClearStore(p);
@@ -715,7 +739,6 @@ ruleset s: Slice do
       if e = undo | e = redo then
         slices[s].entries[e].state := EntryOpen;
         slices[s].entries[e].owner := p.id;
-        slices[s].entries[e].gen := txns[p.id].gen;
         slices[s].entries[e].line := p.line;
         slices[s].entries[e].redo := (e = redo);
         slices[s].entries[e].data := Unsent;
@@ -745,7 +768,7 @@ ruleset s: Slice do
     endfor;
 
     for e: Entry do
-      if OwnsEntry(s, e, i, txns[i].gen) then
+      if OwnsEntry(s, e, i) then
         slices[s].entries[e].state := EntryReady;
       endif;
     endfor;
@@ -775,17 +798,11 @@ ruleset s: Slice do
   var taken: 0 .. GROUP_MAX;
   begin
     k := slices[s].groupCount;
-    for i: Id do
-      for g: Gen do
-        slices[s].groups[k].owners[i][g] := false;
-      endfor;
-    endfor;
     taken := 0;
     for e: Entry do
       if slices[s].entries[e].state = EntryReady & taken < GROUP_MAX then
         slices[s].entries[e].state := EntryGrouped;
         slices[s].entries[e].group := k;
-        slices[s].groups[k].owners[slices[s].entries[e].owner][slices[s].entries[e].gen] := true;
         taken := taken + 1;
       endif;
     endfor;
@@ -878,7 +895,7 @@ ruleset s: Slice; i: Id do
       endif;
     endfor;
     for e: Entry do
-      if OwnsEntry(s, e, i, txns[i].gen) then
+      if OwnsEntry(s, e, i) then
         assert EntryPersistent(s, e) "truncation of an entry that is not persistent";
         ClearEntry(slices[s].entries[e]);
       endif;
@@ -900,17 +917,12 @@ begin
   txOffer.valid := false;
   for i: Id do
     txns[i].state := Free;
-    for g: Gen do
-      txns[i].gen := g;
-    endfor;
     txns[i].commitPending := false;
     txns[i].commitAcked := false;
     for s: Slice do
       txns[i].wbDone[s] := false;
     endfor;
-    for g: Gen do
-      durable[i][g] := false;
-    endfor;
+    latestLive[i] := false;
   endfor;
 
   for s: Slice do
@@ -949,6 +961,9 @@ begin
   recordCount := 0;
   recordBusy := false;
   commitSlots := 0;
+  undefine latestSlot;
+  undefine flightPassed;
+  persistPassed := 0;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -976,23 +991,6 @@ invariant "a held line names its own entries"
           & !slices[s].entries[slices[s].ways[w].undo].redo
           & slices[s].entries[slices[s].ways[w].redo].redo)
     endforall
-  endforall;
-
--- Recovery reads from the heads of the newest persistent record, so every
--- committed transaction whose entries lie past those heads keeps its record.
-invariant "a readable committed transaction keeps its commit record"
-  forall n: RecordSlot do
-    (n < recordCount & records[n].acked
-     & !exists m: RecordSlot do m > n & m < recordCount & records[m].acked endexists)
-    -> forall i: Id do
-         forall g: Gen do
-           (records[n].live[i][g] & durable[i][g])
-           -> exists k: RecordSlot do
-                k < recordCount & !records[k].head
-                & records[k].id = i & records[k].gen = g
-              endexists
-         endforall
-       endforall
   endforall;
 
 invariant "region space is never overdrawn"
