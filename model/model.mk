@@ -50,6 +50,7 @@ MODEL_FAULTS := \
   early_release:plog_messages:release.before.an.entry.is.persistent:EARLY_RELEASE=true \
   no_contract:plog_messages:every.transaction.can.complete..violated:CAPACITY_CONTRACT=false,ID_COUNT=1 \
   no_commit_reserve:plog_messages:deadlock:COMMIT_RESERVE=false \
+  no_slot_match:plog_messages:deadlock:SLOT_MATCH=false \
   no_forward:plog_coalescer:store.to.a.line.that.its.transaction.does.not.hold:FORWARD_AHEAD=false \
   no_write_bypass:plog_coalescer:read.of.undefined.value.in.compareRead:WRITE_BYPASS=false \
   no_end_flush:plog_coalescer:read.of.undefined.value.in.entries:END_FLUSH=false
