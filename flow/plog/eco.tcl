@@ -271,6 +271,17 @@ if {$repair} {
   repair_timing -hold -hold_margin $eco_shift_hold_margin
   read_repair_constraints
   slow_slice_port_buffers
+
+  # The test muxes' selects are constant under the case analysis on
+  # test_mode, so no earlier repair saw their load, while sign-off reads
+  # their slew in every mode (one select of the transaction table's bypass
+  # muxes, an INVx1 with 47 loads, at 329 ps against 320 ps at SS, run 42).
+  # Their drivers are repaired with test_mode free.
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+  read_repair_constraints
+
   set_dont_use $hold_cells
   detailed_placement
   check_placement
