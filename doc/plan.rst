@@ -930,13 +930,13 @@ static drops are as this table lists, each against its level's share of
 ======  =============  ==========  ==========  ==========
 Level   Power          VDD drop    VSS drop    Run
 ======  =============  ==========  ==========  ==========
-Slice   91.1 mW        1.24%       0.58%       38
-Top     395.3 mW       0.60%       0.47%       38
+Slice   91.1 mW        1.24%       0.58%       41
+Top     395.3 mW       0.60%       0.47%       43
 ======  =============  ==========  ==========  ==========
 
-The top's power holds each slice at the slice's own figure. The slice's
-figure is below the 132.8 mW that section 9.3 takes for each slice, so the
-bound derived there holds.
+The top's power holds each slice at the figure of the slice's own whole
+sign-off run. That figure is below the 132.8 mW that section 9.3 takes for
+each slice, so the bound derived there holds.
 
 10 Budgets
 ==========

@@ -56,12 +56,10 @@ lib   = { slow = "$build/macro_views/fakeregfile_64x64.lib", typical = "$build/m
 # Estimated macro power of the requirements. Sign-off adds it to what a
 # macro's Liberty view states, so the views above are the kit's with their
 # power taken out (scripts/macro_views.py, make macro-views). Each slice
-# counts at the power of its own sign-off run with its macros at the same
-# figures (91.1 mW, run 38), given here because the top's run read 0 mW for
-# each slice without it.
+# counts with the power of the slice's own whole run, which must stand in
+# the build folder first.
 [power]
 macro_mw.fakeregfile_64x64 = 1.5
-macro_mw.plog_slice        = 91.1
 
 # The hardened slice, placed four times
 [[macro]]
