@@ -7,13 +7,13 @@ Memory BIST record
 ==================
 
 This record is written by ``make bist-record`` (``scripts/bist_record.py``) and
-is not edited by hand. Its routed netlists were built from commit 4fdfe5d. The
+is not edited by hand. Its routed netlists were built from commit c4e3506. The
 inputs are listed in this table.
 
 ================== ========================== =================
 Input              File                       SHA-256, first 12
 ================== ========================== =================
-Top netlist        ``build/plog/eco.v``       c88d46a016f4
+Top netlist        ``build/plog/eco.v``       09658e5b2ea7
 Slice netlist      ``build/plog_slice/eco.v`` a20c1198763d
 Design description ``designs/plog.json``      c18bc09651b1
 ================== ========================== =================
@@ -42,14 +42,14 @@ wall-clock seconds of the simulation.
 ====== ======== ================================================================== =========== ======== =================== =======
 Run    Level    Faulty macros                                                      BIST_CYCLES STATUS   Fail bits           Seconds
 ====== ======== ================================================================== =========== ======== =================== =======
-clean  RTL      none                                                               1,285       0000000d 0_00000000_00000000 5
-clean  Netlists none                                                               1,285       0000000d 0_00000000_00000000 21
-fault1 RTL      34: data bits 255:0, data bits 511:256, table file 0, table file 1 1,285       00000005 3_00ff00ff_00ff00ff 8
-fault1 Netlists 34: data bits 255:0, data bits 511:256, table file 0, table file 1 1,285       00000005 3_00ff00ff_00ff00ff 23
-fault2 RTL      16: header files                                                   1,285       00000005 0_0f000f00_0f000f00 4
-fault2 Netlists 16: header files                                                   1,285       00000005 0_0f000f00_0f000f00 24
+clean  RTL      none                                                               1,285       0000000d 0_00000000_00000000 3
+clean  Netlists none                                                               1,285       0000000d 0_00000000_00000000 20
+fault1 RTL      34: data bits 255:0, data bits 511:256, table file 0, table file 1 1,285       00000005 3_00ff00ff_00ff00ff 3
+fault1 Netlists 34: data bits 255:0, data bits 511:256, table file 0, table file 1 1,285       00000005 3_00ff00ff_00ff00ff 15
+fault2 RTL      16: header files                                                   1,285       00000005 0_0f000f00_0f000f00 2
+fault2 Netlists 16: header files                                                   1,285       00000005 0_0f000f00_0f000f00 18
 fault3 RTL      16: coalescer ways                                                 1,285       00000005 0_f000f000_f000f000 5
-fault3 Netlists 16: coalescer ways                                                 1,285       00000005 0_f000f000_f000f000 27
+fault3 Netlists 16: coalescer ways                                                 1,285       00000005 0_f000f000_f000f000 18
 ====== ======== ================================================================== =========== ======== =================== =======
 
 Every run reads ``STATUS.IDLE`` as 1 before the start and ``ERROR`` as 0 after
@@ -145,10 +145,10 @@ in this table.
 ====== ================ ========== ============ =======
 Run    Plusargs         Result     mbist_cycles Seconds
 ====== ================ ========== ============ =======
-clean  +test=bist       BENCH PASS 1,285        13
-fault1 +test=bist_fault BENCH PASS 1,285        7
-fault2 +test=bist_fault BENCH PASS 1,285        6
-fault3 +test=bist_fault BENCH PASS 1,285        13
+clean  +test=bist       BENCH PASS 1,285        8
+fault1 +test=bist_fault BENCH PASS 1,285        6
+fault2 +test=bist_fault BENCH PASS 1,285        4
+fault3 +test=bist_fault BENCH PASS 1,285        5
 ====== ================ ========== ============ =======
 
 4 Not checked

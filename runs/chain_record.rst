@@ -8,12 +8,12 @@ Scan chain record
 
 This record is written by ``make chain-record`` (``scripts/chain_record.py``)
 and is not edited by hand. Its lengths are traced in the routed DEFs of both
-levels, built from commit 4fdfe5d. The inputs are listed in this table.
+levels, built from commit c4e3506. The inputs are listed in this table.
 
 ============ ============================ =================
 Input        File                         SHA-256, first 12
 ============ ============================ =================
-Top layout   ``build/plog/eco.def``       c0e857c742dd
+Top layout   ``build/plog/eco.def``       2f30375bdcdf
 Slice layout ``build/plog_slice/eco.def`` e194b32b80db
 ============ ============================ =================
 

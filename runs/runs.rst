@@ -64,6 +64,8 @@ Run Level      Commit    Stage      WNS (ps)    TNS (ns)   Hold   Overflow DRC A
 37  plog_slice 4fdfe5d   eco        +1.6        0          +10.7  1 edge   0   die 227.3 x 226.3
 37  plog       4fdfe5d   placement  +28.0       0          --     --       --  die 941.8 x 315.9
 37  plog       4fdfe5d   eco        +4.2        0          +11.2  0        0   die 941.8 x 315.9
+42  plog       2fe15fc   eco        +11.0       0          +11.2  0        0   die 941.8 x 315.9
+43  plog       c4e3506   eco        +11.0       0          +11.3  0        0   die 941.8 x 315.9
 === ========== ========= ========== =========== ========== ====== ======== === =================
 
 Run 2 placed the working copy that became commit 3938ca2, so its commit is
@@ -107,3 +109,8 @@ crowded gcell edge to the router and its repair stage aiming 3 ps over. Run 38 i
 sign-off's checks of run 37's layouts, each with ``--only``, run 39 is
 ``make ci`` in a fresh clone of commit 8aaddf0, and run 40 is sign-off's
 bench, coverage and mutation checks of the bench of commit f25f0e5.
+Run 41 is the slice's whole sign-off run of run 37's slice, which passed.
+Runs 42 and 43 ran the top's repair stage again on run 37's finish stage,
+with the port setup allowance of commit 2fe15fc and then the test selects'
+repair of commit c4e3506, each followed by sign-off's checks with
+``--only`` and the project's own checks.
