@@ -57,9 +57,15 @@ the same 395.3 mW, with the note ``each plog_slice counts with the 91.11
 mW of its own run``, so the entry was taken out of the configuration.
 
 Sign-off's constraint audit (clocks, sdc, constrained, exceptions) was
-started alone at 23:52 on run 42's layout, with three jobs. Its func mode
-took 78 minutes and its mbist mode 74, each well within the 180 minutes of
-``patience = 3``, and its shift mode had run 80 minutes without a verdict
-when this record was written. LVS last passed at the top in run 35 (run
-33's layout), and DRC, routing, macros and the audit in run 21 (release
-1.0). The top has no whole run on its present layout.
+run alone from 23:52 on run 42's layout, with three jobs, and passed all
+four checks after 5 h 1 min::
+
+   PASS  exceptions   3 of 3 items passed, 18079 s
+   PASS  clocks       21 of 21 items passed, 18080 s
+   PASS  constrained  26 of 26 items passed, 18082 s
+   PASS  sdc          30 of 30 items passed, 18099 s
+
+Its func mode took 78 minutes, mbist 74 and shift about 90, each within
+the 180 minutes of ``patience = 3``. LVS last passed at the top in run 35
+(run 33's layout), and DRC, routing and macros in run 21 (release 1.0).
+The top has no whole run on its present layout.
