@@ -114,3 +114,6 @@ Runs 42 and 43 ran the top's repair stage again on run 37's finish stage,
 with the port setup allowance of commit 2fe15fc and then the test selects'
 repair of commit c4e3506, each followed by sign-off's checks with
 ``--only`` and the project's own checks.
+Run 44 is the top's whole sign-off run of run 43's top on commit d1c6598,
+unfinished at its record, with routing, goals and levels run alone beside
+it.
