@@ -84,8 +84,8 @@ R10   The east slice's clock pin is 779   serious   Trunk on M6 and M7 with doub
       and a slice tree of 65,000 cells              BUFx16f-class buffers about every   622.8 ps, skew 60.5 ps,
       needs about 280 ps. The stock                 160 um, with the slice tree at 280  23.8 ps in each slice.
       trunk then misses 650 ps.                     ps. On the present floorplan the    The trunk reaches the
-                                                    route is 906.7 um and the trunk is  slice pins in about 340
-                                                    estimated at 360 ps (Logger         ps at SS (open)
+                                                    route is 913.3 um and the trunk is  slice pins in about 340
+                                                    estimated at 363 ps (Logger         ps at SS (open)
                                                     specification, section 5.2).
 R11   A BIST start written while          serious   A start is accepted only while the  Testbench runs bist
       transactions are open takes the               logger is disabled and idle. Ready  (refused starts, traffic

@@ -523,34 +523,36 @@ clocked from the same trunk, and their insertion is matched to the mean
 arrival at the slices' registers. The route lengths follow from the
 floorplan of section 8, as this table shows.
 
-==================================  ==============================  ============
-Quantity                            Arithmetic                      Value
-==================================  ==============================  ============
-East slice clock pin, x             707.6 + 225.5 / 2               820.3 um
-Slice clock pins, y                 slice origin                    86.4 um
-Shortest route to the east slice    820.3 + 86.4                    906.7 um
-H route to any slice                467.2 + 235.4 + 117.7 + 86.4    906.7 um
-Trunk segments                      906.7 / 160                     about 6
-==================================  ==============================  ============
+==================================  ======================================  ============
+Quantity                            Arithmetic                              Value
+==================================  ======================================  ============
+East slice origin, x                1.08 + 3 x (227.34 + 10), up to 0.432   713.23 um
+East slice clock pin, x             713.23 + 227.34 / 2                     826.9 um
+Slice clock pins, y                 slice origin                            86.4 um
+Shortest route to the east slice    826.9 + 86.4                            913.3 um
+H route to any slice                470.9 + 237.4 + 118.6 + 86.4            913.3 um
+Trunk segments                      913.3 / 160                             about 6
+==================================  ======================================  ============
 
-In the H route, 467.2 um runs from the corner to the centre of the strip,
-235.4 um from there to the midpoint of a pair of slices and 117.7 um on to a
-slice's pin. The tree has not been built yet. The insertion budget is
-estimated as this table shows, with the trunk scaled from 310 ps for the
-779.8 um route of the first floorplan.
+In the H route, 470.9 um runs from the corner to the centre of the strip,
+237.4 um (237.3 um west) from there to the midpoint of a pair of slices and
+118.6 um on to a slice's pin. The insertion budget is estimated as this table
+shows, with the trunk scaled from 310 ps for the 779.8 um route of the first
+floorplan.
 
 ==============================================  ====================  ==========
 Part                                            Arithmetic            Value
 ==============================================  ====================  ==========
-Trunk to a slice clock pin                      310 x 906.7 / 779.8   360 ps
+Trunk to a slice clock pin                      310 x 913.3 / 779.8   363 ps
 Slice tree, with M5 wire values for clock nets                        280 ps
-Insertion at a slice register                   360 + 280             640 ps
+Insertion at a slice register                   363 + 280             643 ps
 Limit                                                                 650 ps
-Margin                                          650 - 640             10 ps
+Margin                                          650 - 643             7 ps
 ==============================================  ====================  ==========
 
-The slice tree figure was estimated for 65,000 cells and has not been set
-again for the synthesized slice, so the margin is open until the tree is built.
+The slice tree figure was estimated for 65,000 cells. The built tree's
+insertion and skews are measured by the clock check of section 5.3 and listed
+in the README's table of targets and results.
 
 The four slices are identical hardened copies with alike trees, so their
 register arrivals differ only by the arrivals at their clock pins. The skew
@@ -569,11 +571,10 @@ Margin                                120 - 100                             20 p
 ====================================  ====================================  ==============
 
 Paths between a slice and the strip share their clock path only up to the
-centre of the strip, which is 458.6 of the 891.6 um of the trunk. The remaining
-433 um (about 172 ps) on each side costs 2 x 5% x 172 = 17 ps under OCV. This
+centre of the strip, which is 470.9 of the 913.3 um of the route. The remaining
+442.4 um (about 176 ps) on each side costs 2 x 5% x 176 = 18 ps under OCV. This
 and the offset of a slice's mean arrival are checked by flat timing of both
-levels with extracted parasitics. The figures in this section are estimates
-until the flat design has been extracted.
+levels with extracted parasitics. The figures in this section are estimates.
 
 5.3 Insertion and skew
 ----------------------
