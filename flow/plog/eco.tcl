@@ -34,6 +34,72 @@ set eco_shift_hold_margin 12
 set eco_credit_hold_allowance 6
 set rvt_and_lvt_buffers {BUFx*_ASAP7_75t_R BUFx*_ASAP7_75t_L HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
 
+# -----------------------------------------------------------------------------
+# Decap cells
+# -----------------------------------------------------------------------------
+
+# The route stage puts decap cells into the free space before detailed
+# routing, so that the router sees their first-metal shapes. The repair takes
+# them out with the fill and puts them back where they stood, before its own
+# detailed route, wherever its cells left the place free. Filler cells fill
+# the rest.
+proc take_out_decaps {pattern} {
+  set block [ord::get_db_block]
+  set records {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match $pattern [$master getName]]} {
+      lappend records [list [$inst getName] [$master getName] [$inst getOrient] {*}[$inst getLocation]]
+      odb::dbInst_destroy $inst
+    }
+  }
+  puts "Change: [llength $records] decap cells taken out"
+  return $records
+}
+
+proc put_back_decaps {records} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  # Cells of each row, as sorted spans
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  foreach y [dict keys $rows] {
+    dict set rows $y [lsort -integer -index 0 [dict get $rows $y]]
+  }
+  set restored 0
+  foreach record $records {
+    lassign $record name master_name orient x y
+    set master [$db findMaster $master_name]
+    set x_max [expr {$x + [$master getWidth]}]
+    set free 1
+    if {[dict exists $rows $y]} {
+      set spans [dict get $rows $y]
+      # The placed cells of a row do not overlap, so they end in the order
+      # in which they start: the last one to start before this cell's end
+      # is the only one that can overlap it
+      set at [lsearch -bisect -integer -index 0 $spans [expr {$x_max - 1}]]
+      if {$at >= 0 && [lindex $spans $at 1] > $x} {
+        set free 0
+      }
+    }
+    if {$free} {
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr restored
+    }
+  }
+  puts "Change: $restored of [llength $records] decap cells put back"
+  return $restored
+}
+
 # The cells between PORTS and the registers they reach, on each end's
 # shortest path: every instance on those paths that is neither a register, a
 # macro nor a clock buffer
@@ -225,6 +291,7 @@ set repair [expr {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_ma
 # -----------------------------------------------------------------------------
 
 if {$repair} {
+  set decaps [take_out_decaps DECAPx*]
   remove_fillers
   set before [cell_places]
   global_route -start_incremental
@@ -287,6 +354,7 @@ if {$repair} {
   check_placement
   destroy_changed_wires $before
   global_route -end_incremental
+  put_back_decaps $decaps
 
   close [open $build/reports/eco_drc.rpt w]
   detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_end_iteration

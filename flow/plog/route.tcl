@@ -120,6 +120,14 @@ report_worst_slack -min -digits 1
 # Detailed route
 # -----------------------------------------------------------------------------
 
+# The strip is mostly free space. Filled with the two narrow filler cells
+# alone it held 2.6 million of them, nearly three quarters of the database
+# (run 45). Decap cells now take the free space first, before detailed
+# routing, so that the router sees their first-metal shapes. The filler
+# cells fill the odd sites that the decap cells' even widths leave.
+filler_placement [concat {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+                          DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*} $filler_cells]
+
 close [open $build/reports/route_drc.rpt w]
 detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 add_stage_figure router_violations [report_entries $build/reports/route_drc.rpt]
