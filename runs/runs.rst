@@ -66,6 +66,7 @@ Run Level      Commit    Stage      WNS (ps)    TNS (ns)   Hold   Overflow DRC A
 37  plog       4fdfe5d   eco        +4.2        0          +11.2  0        0   die 941.8 x 315.9
 42  plog       2fe15fc   eco        +11.0       0          +11.2  0        0   die 941.8 x 315.9
 43  plog       c4e3506   eco        +11.0       0          +11.3  0        0   die 941.8 x 315.9
+45  plog       f212223   eco        +3.6        0          +11.5  0        0   die 941.8 x 315.9
 === ========== ========= ========== =========== ========== ====== ======== === =================
 
 Run 2 placed the working copy that became commit 3938ca2, so its commit is
@@ -117,3 +118,8 @@ repair of commit c4e3506, each followed by sign-off's checks with
 Run 44 is the top's whole sign-off run of run 43's top on commit d1c6598,
 unfinished at its record, with routing, goals and levels run alone beside
 it.
+Run 45 is the top's whole sign-off run of run 43's top on commit 8732860,
+stopped before its end, and the top's route, finish and repair stages built
+again with decap cells in the strip (commit f212223) at eight threads. Run
+46 is the top's whole sign-off run of that layout, with the project's own
+checks and flat timing run beside it.

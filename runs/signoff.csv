@@ -1,23 +1,23 @@
 name,figure,value
-plog,bench_cycles,8684
+plog,bench_cycles,9873
 plog,bench_drain_cycles_per_group,5
 plog,bench_mbist_cycles,1285
 plog,bench_open_store_cycles,2
 plog,bench_release_latency_max,8
 plog,bench_store_cycles,1
-plog,cell_area_um2,7183.73
-plog,core_area_um2,292911
-plog,die_area_um2,295611
-plog,excepted_endpoints,2332
+plog,cell_area_um2,8395.66
+plog,core_area_um2,294790
+plog,die_area_um2,297502
+plog,excepted_endpoints,2232
 plog,exceptions,14
-plog,hold_slack_ns,0.000787
+plog,hold_slack_ns,0.00643
 plog,max_delays_ns,0.74
 plog,period_ns,0.74
-plog,power_mw,579.672
-plog,setup_slack_ns,0.008394
-plog,synth_cells,36986
-plog,timed_endpoints,85744
-plog,wire_length_um,1.00534e+06
+plog,power_mw,395.281
+plog,setup_slack_ns,0.002534
+plog,synth_cells,38516
+plog,timed_endpoints,89287
+plog,wire_length_um,1.08593e+06
 plog_slice,bench_cycles,9873
 plog_slice,bench_drain_cycles_per_group,5
 plog_slice,bench_mbist_cycles,1285
